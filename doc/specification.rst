@@ -1,0 +1,751 @@
+======================
+Debander Specification
+======================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+The debander removes false contours from the video of a 4K television
+processor. It sits in the panel-rate pipe between the upscaler and the HDR
+tone mapper, and receives one 4:2:2 pixel (10-bit Y, 10-bit Cb or Cr) per
+clock with data-enable, line-start and frame-start flags. There is no
+backpressure. The panel raster is 4400 x 2250 clocks at 144 Hz, so the core
+clock is the 1.4256 GHz pixel clock (701 ps).
+
+The block builds a three-level Gaussian pyramid of every frame. At each level a
+band detector scores runs of small same-sign code steps, and an edge mask
+protects real detail. The coarsest level is smoothed, and each coarse result is
+expanded 2:1 and blended into the next finer level under the mask. The output
+is 12-bit Y and C with the input flags, after a constant delay of 13 line
+periods plus a fixed number of clocks. Strengths, thresholds and blend curves
+per level are held in registers behind an AXI4-Lite port, which are described
+in *Debander Interface*.
+
+The block is hardened flat in ASAP7 as a 3:1 strip with 28 single-port SRAM
+macros (fakeram7_256x256). The frame-rate converter lies to its north and the
+panel overdrive block to its south. Pixels enter on the west edge and leave on
+the east edge.
+
+Formats and Planes
+==================
+
+The input frame G0 has W active pixels per line and H lines. Column x of the
+chroma input holds Cb for even x and Cr for odd x. Level n of the pyramid has
+width Wn and height Hn, as given below.
+
+=====  ============  ===============  =========  ===============
+Level  Width         Height           Values     Working value
+=====  ============  ===============  =========  ===============
+0      W0 = W        H0 = H           10 bit     g = 4 G0
+1      W1 = W / 2    H1 = ceil(H/2)   12 bit     G1
+2      W2 = W / 4    H2 = ceil(H1/2)  12 bit     G2
+=====  ============  ===============  =========  ===============
+
+Every level has a Y plane and a C column stream of Wn columns. Cb and Cr are
+separate planes of Wn/2 samples per row. Plane index m of Cb lies at column
+2m, and plane index m of Cr at column 2m+1. All filters work on planes, so the
+horizontal neighbour of a sample is column +-1 in Y and column +-2 (plane
+index +-1) in C. The detector, mask and blend of level n work on the working
+values of that level, which are all on the 12-bit scale.
+
+Function
+========
+
+All operations are integer and bit exact. In the formulas, s(r, m) is the
+working value of one plane at row r and plane index m, and ``>>`` is an
+arithmetic shift right (floor). A division written with / in a row or index
+expression rounds down.
+
+Reduce
+------
+
+Each coarse level is a separable 5-tap binomial low-pass with 2:1 decimation,
+and coarse sample m is co-sited with fine sample 2m. With w = [1 4 6 4 1]::
+
+   S(j, m) = sum over a, b in -2..2 of  w(a) w(b) G(n)(2j+a, 2m+b)
+
+   G1(j, m) = (S + 32)  >> 6      from the 10-bit G0
+   G2(k, m) = (S + 128) >> 8      from the 12-bit G1
+
+The kernel sums to 256, so G1 is G0 on the 12-bit scale and G2 keeps it.
+Coarse column i of the C stream is Cb plane index i/2 for even i and Cr plane
+index (i-1)/2 for odd i.
+
+Band Detector
+-------------
+
+The detector at sample (r, m) of a plane counts ten code steps: eight
+horizontal steps over plane indices m-4 to m+4 and two vertical steps over
+rows r-1 to r+1::
+
+   d(k) = s(r, m-3+k) - s(r, m-4+k)        k = 0..7
+   d(8) = s(r, m)     - s(r-1, m)
+   d(9) = s(r+1, m)   - s(r, m)
+
+With T the STEP threshold of the level, a step is flat if d = 0, small if
+1 <= abs(d) <= T and large if abs(d) > T. Over the ten steps, n_large counts
+the large steps, n_pos the small positive and n_neg the small negative ones::
+
+   score = max(0, 7 - 4 n_large - 2 min(n_pos, n_neg))       range 0..7
+
+Edge Mask
+---------
+
+The mask applies a Sobel operator to the 3 x 3 neighbourhood of the sample in
+its plane::
+
+   gx = (s(r-1,m+1) + 2 s(r,m+1) + s(r+1,m+1)) - (s(r-1,m-1) + 2 s(r,m-1) + s(r+1,m-1))
+   gy = (s(r+1,m-1) + 2 s(r+1,m) + s(r+1,m+1)) - (s(r-1,m-1) + 2 s(r-1,m) + s(r-1,m+1))
+
+   edge = (abs(gx) + abs(gy)) > E
+
+E is the EDGE threshold of the level.
+
+Weight and Blend
+----------------
+
+The blend weight a of a sample comes from its own score and mask at its own
+level. STRENGTH is STRENGTH_Y for the Y plane and STRENGTH_C for Cb and Cr,
+and CURVE is the 8-entry curve of the level::
+
+   a = 0                                            if edge, or the level is
+                                                    disabled, or ENABLE = 0
+   a = (CURVE[score] * min(STRENGTH, 16)) >> 4      otherwise, range 0..15
+
+   blend(g, t) = (16 g + a (t - g) + 8) >> 4        signed
+
+The result lies between g and t, so it is never clipped.
+
+Targets and Output
+------------------
+
+Each level blends its own working value towards a target. The three targets
+are built from the coarsest level upwards::
+
+   level 2   t  = (sum of [1 2 1] x [1 2 1] over the 3 x 3 of G2 + 8) >> 4
+             O2 = blend(G2, t)
+
+   level 1   t  = expand(O2)
+             O1 = blend(G1, t)
+             S1(j, m) = (O1(j, m-1) + 2 O1(j, m) + O1(j, m+1) + 2) >> 2
+
+   level 0   t  = expand(S1)
+             O0 = blend(4 G0, t)
+
+pix_out_y at column x is O0 of the Y plane, and pix_out_c at column x is O0 of
+Cb plane index x/2 for even x and of Cr plane index (x-1)/2 for odd x. When a
+level is disabled its weight is 0, so its result equals its working value.
+
+Expansion
+---------
+
+The expansion is the fixed-point bilinear interpolation of *Real-Time Image
+Resizing Hardware Accelerator for Object Detection Algorithms* (Section II.C.1,
+Figure 2) at a factor of one half, with row and plane indices counted from 0.
+It works per plane. For fine row y and fine plane index p, with C the coarse
+plane::
+
+   y0 = y >> 1        y1 = y0 + 1 if y is odd, else y0
+   p0 = p >> 1        p1 = p0 + 1 if p is odd, else p0
+   (y1 and p1 clamped to the coarse plane)
+
+   expand(y, p) = (C(y0,p0) + C(y0,p1) + C(y1,p0) + C(y1,p1)) >> 2
+
+The result is the co-sited coarse sample, the floor of the mean of two, or the
+floor of the mean of four. Indices start at 0 because the reduce places
+coarse sample m on fine sample 2m. Counting from 1, as Figure 2 does, would put
+coarse sample m on fine sample 2m-1 and read one sample past the end of the
+line. The later phase would also need 18 level-0 lines and 9 level-1 lines,
+which the 28 macros do not hold.
+
+Edge Rule
+---------
+
+Every window is clamped to its plane. Rows are clamped to [0, Hn-1] and plane
+indices to [0, Nn-1], where Nn is Wn for Y and Wn/2 for Cb and Cr. This
+replicates the first and last sample and row of the plane. The rule covers the
+top, bottom, left and right edges of every level and the first lines after a
+frame start. A live row that does not exist is handled in the same way, as
+section 4 describes.
+
+Line Timing and Delay
+=====================
+
+Line time t counts from 0 at line 0 of the frame. Input row t, if present,
+arrives and is written to the level-0 store in line time t. Each line time
+produces at most one row of each result, as shown in the following table. A
+row that is listed as live is produced in the same line time and is taken
+directly from its producer. Rows are clamped to their level, and a live row
+that does not exist is replaced by the clamped stored row. A row of a level
+that does not exist is not produced.
+
+=================  ==============  ===================================================
+Result             Line time       Rows read (live row last)
+=================  ==============  ===================================================
+G1 row j           2j + 2          G0 rows 2j-2 to 2j+1, live G0 row 2j+2
+G2 row k           4k + 6          G1 rows 2k-2 to 2k+1, live G1 row 2k+2
+O2 row k           4k + 10         G2 rows k-1 and k, live G2 row k+1
+O1 and S1 row j    2j + 12         G1 rows j-1 to j+1, O2 row j/2 stored, and for
+                                   odd j live O2 row (j+1)/2
+O0 row y           y + 13          G0 rows y-1 to y+1, S1 row y/2 stored, and for
+                                   odd y live S1 row (y+1)/2
+=================  ==============  ===================================================
+
+The vertical delay is set by the longest chain, which ends at output row
+y = 4k+1. That row needs live S1 row 2k+1, which needs live O2 row k+1, which
+needs live G2 row k+2, which needs live G1 row 2k+6, which needs input row
+4k+14. Every stage of the chain therefore works on a live row in line time
+y+13, and no earlier line time can produce O0 row y. Even rows are held back to
+the line time of the following odd row, so the delay is 13 line periods for
+every row. The oldest G0 row still read is row t-14, so 15 rows are live in
+any line time and the 16-slot level-0 store holds them.
+
+Within a line time every pipeline works on the live row and finishes before
+the next line tick. Output pixel x of row y appears P clocks after input pixel
+x of the line time, where P is the horizontal latency of the datapath. The
+horizontal latency is fixed by the pipeline:
+
+   P = 256 clocks
+
+An input pixel (x, y) on the input ports in clock cycle n gives output pixel
+(x, y) on the output ports in cycle n + D, with::
+
+   D = 13 L + P
+
+where L is the line period of the frame. The output carries the input flags at
+the same delay (pix_out_de, pix_out_line_start at x = 0, pix_out_frame_start at
+x = 0 and y = 0). Every pix_out port is 0 outside output pixels. D is below the
+limit of 17 line periods for every legal raster, because P is less than one
+line period. The target for P is at most 280 clocks, which leaves 40 clocks of
+the minimum horizontal blanking for the last store writes of each line.
+
+Raster
+======
+
+Raster Rules
+------------
+
+The input raster must follow the rules below. The block measures the raster of
+every frame anew, so the size may change from one frame to the next.
+
+- pix_in_line_start is high with the first active pixel of a line, with
+  pix_in_de high in the same clock.
+- pix_in_frame_start is high with the line start of line 0.
+- pix_in_de is high for exactly W consecutive clocks from the line start.
+- W is the length of the de run of line 0. It must be a multiple of 120 from
+  240 to 3840.
+- L is the distance between the line starts of lines 0 and 1. It must satisfy
+  W + 320 <= L <= 8191.
+- Every later line starts exactly L clocks after the previous one.
+- The frame ends when no line start arrives at the expected clock. H is the
+  number of lines so far and must be from 2 to 2160.
+
+W is a multiple of 120 because the level-0 word holds 12 pixels, the coarse
+words hold 10 samples and the level-2 chroma planes must have an even width.
+
+After the last line the block keeps running line times of L clocks from its
+own timer until line time H+12 has ended, and it is then idle. A frame start is
+accepted from the first clock after that, so the minimum vertical blanking is
+13 line periods. Stated at the input ports, frame starts must be at least
+(H + 13) L clocks apart.
+
+The following table gives the panel raster and the smallest raster that the
+rules allow at the width of the workload run.
+
+===================  ===========  =====  =====  ==========  ===========
+Raster               W x H        L      HB     VB (lines)  Frame (clk)
+===================  ===========  =====  =====  ==========  ===========
+Panel, 4K at 144 Hz  3840 x 2160  4400   560    90          9,900,000
+Workload, minimum    960 x 30     1280   320    13          55,040
+===================  ===========  =====  =====  ==========  ===========
+
+Frame Acceptance
+----------------
+
+A frame start is accepted only while the block is idle, the core is out of
+reset and the AXI reset hold is clear (section 7). While the block is idle and
+not ready, every pixel input is ignored and no error is flagged. The first
+frame after a combined reset therefore uses the reset values of the registers.
+In the clock edge that samples an accepted frame start, the configuration
+shadow copies every read-write register field, and the frame uses these
+copies throughout.
+
+Raster Errors
+-------------
+
+Any of the conditions in the following table aborts the frame in progress. The
+block sets STATUS.RASTER_ERROR and writes the code to STATUS.ERROR_CODE. When
+more than one condition occurs in one clock, the lowest code is recorded.
+
+====  =======  ===============================================================
+Code  Name     Condition
+====  =======  ===============================================================
+1     FLAG     frame_start without line_start, line_start without de, or de
+               without a line in progress outside an expected line start
+2     TIMING   line_start or frame_start at any clock other than the expected
+               line start while a frame is active or flushing (line 1 earlier
+               than W + 320 after line 0, a later line not exactly L after the
+               previous one, a frame start before the previous frame has
+               ended)
+3     GAP      de falls before the W pixels of the line
+4     LONG     de stays high after W pixels (after 3840 on line 0), or line
+               2160 of a frame starts
+5     SIZE     line 0 width not a multiple of 120 or below 240, or no line 1
+               within 8191 clocks of line 0
+6     MISSING  line_start without frame_start while idle and ready
+====  =======  ===============================================================
+
+Let e be the cycle in which the offending input is on the input ports. Output
+cycles before e + 2 are as if the frame had continued. From cycle e + 2 on,
+every pix_out port is 0 until the output of the next accepted frame. The block
+is then idle and waits for a frame start, which it accepts in any cycle after
+e. The offending input is never accepted as a frame start. An error while idle
+(code 1 or 6) aborts nothing but sets the status as well. ERROR_CODE keeps the
+last code until the next error or a core reset.
+
+Memories
+========
+
+Allocation
+----------
+
+The line stores use 28 macros, allocated as in the following table. Each macro
+holds 256 words of 256 bits, and bits 255:240 of every written word are 0.
+
+=======  ======  ===========  ========  =====  =====================  ===========
+Store    Macros  Sample       Per word  Words  Slots                  Words used
+                                        a row
+=======  ======  ===========  ========  =====  =====================  ===========
+Level 0  20      C10, Y10     12        320    16 G0 rows             5120 / 5120
+Level 1  6       C12, Y12     10        192    7 G1 rows, 1 S1 row    1536 / 1536
+Level 2  2       C12, Y12     10        96     3 G2 rows, 1 O2 row    384 / 512
+=======  ======  ===========  ========  =====  =====================  ===========
+
+Packing and Slot Mapping
+------------------------
+
+Word w of a row holds columns 12w to 12w+11 at level 0 and columns 10w to
+10w+9 at levels 1 and 2. Sample i of a word sits at the bits below.
+
+=======  ====================  ===========================
+Store    Sample i at bits      Content
+=======  ====================  ===========================
+Level 0  [20i+19 : 20i]        {C[9:0], Y[9:0]}, i = 0..11
+Level 1  [24i+23 : 24i]        {C[11:0], Y[11:0]}, i = 0..9
+Level 2  [24i+23 : 24i]        {C[11:0], Y[11:0]}, i = 0..9
+=======  ====================  ===========================
+
+Rows map to slots, and a slot and word map to a bank and address as follows.
+
+=======  ===========================  =========================================
+Store    Slot                         Bank and address
+=======  ===========================  =========================================
+Level 0  s = row mod 16               w < 256: bank s, address w.
+                                      w >= 256: bank 16 + s/4,
+                                      address 64 (s mod 4) + w - 256
+Level 1  G1 row mod 7, S1 in slot 7   a = 192 slot + w: bank a/256,
+                                      address a mod 256
+Level 2  G2 row mod 3, O2 in slot 3   a = 96 slot + w: bank a/256,
+                                      address a mod 256
+=======  ===========================  =========================================
+
+The S1 and O2 rows are replaced in place, so every word of the old row must be
+read before the new row overwrites it.
+
+Placement
+---------
+
+The banks are placed around the pin channels of section 8 as follows.
+
+===========  ===========================================
+Channel      Banks
+===========  ===========================================
+1 to 5       Level 0, banks 4(k-1) to 4k-1 in channel k
+6            Level 1, banks 0 to 3
+7, south     Level 1, banks 4 and 5
+7, north     Level 2, banks 0 and 1
+===========  ===========================================
+
+Each half of channel 7 has its own staging and capture flops on the schedule
+and clock gate of its own store. Every SRAM input is launched from a
+negative-edge flop in its channel, and read data is registered in its channel
+before any fan-out. The four macros of a channel share one set of write-data
+flops.
+
+Access Schedules
+----------------
+
+Each store makes at most one access per cycle over the whole store, on a fixed
+schedule that restarts at every line tick. Slot k of the schedule is every
+cycle c with c mod period = k, where c counts from 0 at the line tick. A tap
+or write stream of level 0 carries pixel x at c = x + phase, of level 1 sample
+i at c = 2i + phase, and of level 2 sample i at c = 4i + phase. A set of
+phases is legal when the slots of one store are distinct modulo its period.
+The read latency from a slot to the tap output is fixed by the store. The
+clock gate of each store follows its own schedule. The S1 and O2 read ports
+run whenever an output or O1 row is produced, not only when their level
+produces.
+
+In the following tables, j = (t-12)/2 is the O1 row of line time t, and k is
+the level-2 row of the condition. The level-0 schedule comes first. Its period
+is 12 clocks, one
+word of each stream, and 8 of the 12 slots are used.
+
+====================  ==================================  ========
+Access                Enabled                             Slot
+====================  ==================================  ========
+Write live row t      row t present                       (RTL)
+Reduce read 0 to 3    t even, G1 row (t-2)/2 exists       (RTL)
+Output read 0 to 2    t >= 13, row t-13 exists            (RTL)
+====================  ==================================  ========
+
+The following table gives the level-1 schedule. The period is 20 clocks, and at
+most 11 of the 20 slots are used in one line time.
+
+====================  ==================================  ========
+Access                Enabled                             Slot
+====================  ==================================  ========
+G1 write              t even, G1 row (t-2)/2 exists       (RTL)
+S1 write              t even, t >= 12, G1 row j exists    (RTL)
+Reduce read 0 to 3    t = 4k+6, G2 row k exists           (RTL)
+O1 read 0 to 2        t even, t >= 12, G1 row j exists    (RTL)
+S1 read               t >= 13, row t-13 exists            (RTL)
+====================  ==================================  ========
+
+The following table gives the level-2 schedule. The period is 40 clocks, and
+at most 5 of the 40 slots are used in one line time.
+
+====================  ==================================  ========
+Access                Enabled                             Slot
+====================  ==================================  ========
+G2 write              t = 4k+6, G2 row k exists           (RTL)
+O2 write              t = 4k+10, G2 row k exists          (RTL)
+O2-stage read 0, 1    t = 4k+10, G2 row k exists          (RTL)
+O2 read               t even, t >= 12, G1 row j exists    (RTL)
+====================  ==================================  ========
+
+The entries marked (RTL) are the slot numbers of the RTL and are entered here
+from it. A testbench assertion checks that no store is accessed twice in a
+cycle and that no word is read after it has been overwritten.
+
+SRAM Model
+----------
+
+The project's simulations use their own model of fakeram7_256x256, because the
+model of the kit ORs a write into the old word. With ce_in and we_in high the
+model replaces the word with wd_in, and rd_out returns the old word. With
+ce_in high and we_in low it reads. With ce_in low rd_out holds. The design uses
+rd_out only in the cycle after a read.
+
+Clocks, Resets and Modes
+========================
+
+Clocks
+------
+
+Every sink is on one tree from the clk pin, the clock pins of the 28 macros
+included. The register clock is made inside the block, as the following table
+shows.
+
+=======  ========================================  ========  ====================
+Clock    Source                                    func      shift, capture
+=======  ========================================  ========  ====================
+clk      Port clk, south edge                      701 ps    5 ns
+reg_clk  Clock gate of the divider, enable phase   1403 ps   equal to clk
+=======  ========================================  ========  ====================
+
+The flop phase toggles on every clk rising edge while the core is out of
+reset and is held at 0 in core reset. The clock gate (ICGx1_ASAP7_75t_L) takes
+CLK = clk, ENA = phase and SE = scan_mode, so reg_clk follows the high phase of
+every other clk cycle and rises on every other clk rising edge. In the edge
+numbering of a generated clock, which counts both edges of clk, it has the
+edges 1, 2 and 5. The reg_clk_phase port is a clk register equal to phase. It is high in
+the clk cycle that ends on a reg_clk rising edge, so an AXI master outside can
+run on clk with it as an enable. Paths between clk and reg_clk are timed as
+synchronous paths.
+
+Resets
+------
+
+rst_n and s_axi_aresetn are asynchronous inputs, active low. Each is
+synchronized by two plain flops on clk, which always runs, and is used
+synchronously, so both assertion and release take effect on clk edges. The
+following table gives what each synchronized reset does.
+
+====================  =========================================================
+Reset                 Effect
+====================  =========================================================
+Core (rst_n)          Resets the clk-domain control: frame state, counters, valid
+                      bits, error flags and FRAME_SIZE. Holds phase at 0, so
+                      reg_clk stops and reg_clk_phase is low. Clears the AXI
+                      output mask. The register file and the configuration shadow
+                      keep their contents. Datapath registers have no reset
+AXI (s_axi_aresetn)   Sets the clk-domain hold axi_reset_hold. While the hold is
+                      set, the AXI slave and register file are reset at every
+                      reg_clk edge, the AXI output mask is clear and no frame start
+                      is accepted. The hold clears once two reg_clk rising edges
+                      have passed with the AXI reset released and the core out of
+                      reset
+====================  =========================================================
+
+Because the hold outlasts a core reset, an AXI reset asserted inside a core
+reset is not lost. pix_out_y and pix_out_c are 0 whenever pix_out_de is 0,
+because the output register loads 0 when no pixel is valid.
+
+All AXI VALID and READY outputs are ANDed with the clk flop axi_enable. It is 0
+while the core is in reset or the hold is set, and it changes only on a clk
+edge on which reg_clk also rises, or while the core is in reset. A master on
+reg_clk therefore sees these outputs change only at its own clock edges. A
+testbench assertion checks this rule, and it is the written reason for the
+two-cycle setup exception on the paths from axi_enable to the ports. The
+latencies of both resets at the ports are given in *Debander Interface*.
+
+Modes
+-----
+
+The block has three modes, selected by the scan pins as follows.
+
+=========  =========  =======  ============================================
+Mode       scan_mode  scan_en  Clocking
+=========  =========  =======  ============================================
+func       0          0        reg_clk divided from clk
+shift      1          1        16 chains shift at 200 MHz on clk
+capture    1          0        every flop captures on clk
+=========  =========  =======  ============================================
+
+In the test modes the divider's clock gate passes clk, because its test enable
+is scan_mode. Every other clock gate takes scan_en as its test enable. The
+negative-edge flops of the SRAM inputs sit at the head of their chains.
+scan_out is tied low in the RTL and is driven by the chains after stitching.
+
+Floorplan
+=========
+
+Core Size
+---------
+
+The core is sized from the synthesized cell area at 62% utilization and an
+aspect ratio of 3:1, both held exactly. The following table gives the
+derivation at the estimated cell area. The figures are estimates until the
+first synthesis, and the floorplan script derives them again from the
+synthesized area.
+
+=====================================  ============
+Item                                   Value
+=====================================  ============
+Macro area, 28 x 33.25 x 84 um         78,204 um2
+Cell area after scan (estimate)        12,100 um2
+Core area, (78,204 + 12,100) / 0.62    145,650 um2
+Core width, sqrt(3 x area)             661.0 um
+Core height, width / 3                 220.3 um
+=====================================  ============
+
+Macro Rows and Channels
+-----------------------
+
+The macros stand upright in two rows. The south row is flush with the south
+core edge and the north row with the north edge, which leaves a central
+channel of 220.3 - 2 x 84 = 52.3 um. Each row holds seven pairs. In a pair the
+two macros face each other across a vertical pin channel, and the west macro
+is mirrored (MY) so that its pins face east. The north row is mirrored about
+x (MX and R180). All clock, address and control pins then lie where the pin
+channels meet the central channel, and the read-data pins lie at the outer
+ends. Pin channel k (k = 1 to 7, from the west) serves pair k of both rows.
+
+The pin channel width is set by the routing demand at its busiest cut, which
+is 240 read bits, 240 write bits fanned to four macros and 40 control bits,
+520 wires in all. The vertical signal layers M3, M5 and M7 give 27.8, 20.8
+and 15.6 tracks per um (pitches 36, 48 and 64 nm), 64.2 in all. With half of
+them usable after power straps, vias and detours, 520 wires need 16.2 um, so
+the channel is 16.5 um. That is also above the 14 um below which rows beside a
+macro receive no tap cells.
+
+The width of the core is then shared out as the following table shows.
+
+========================  =======  ========
+Item                      Count    Width
+========================  =======  ========
+Macros                    14       465.5 um
+Pin channels, 16.5 um     7        115.5 um
+Gaps between pairs, 2 um  6        12.0 um
+End zones                 2        68.0 um
+Core width                         661.0 um
+========================  =======  ========
+
+Pairs stand back to back with a gap of 2 um, which is kept free of cells. The
+end zones take the remaining width, 34 um each at the estimated area. They must
+be at least 25 um wide, which holds for any cell area above about 7,400 um2.
+Pair k starts 34 + 85 (k-1) um from the west core edge, so channel 4 is centred
+on the south edge at x = 330.5 um. The die adds a margin of 2 um on every side
+for the power grid.
+
+Regions
+-------
+
+The data flow runs from west to east, and the regions follow it as below.
+
+=============================  ================================================
+Region                         Contents
+=============================  ================================================
+West zone                      pixel_input with the write packer, raster_timing
+Pin channels 1 to 5            Level-0 store, four banks a channel
+Central channel, west half     Level-0 write register near channel 3, read
+                               taps, G0 to G1 reduce, register file and
+                               shadows near channel 4
+Pin channel 6, channel 7       Level-1 store, and level-2 store in the north
+                               half of channel 7
+Central channel, east half     G1 to G2 reduce, detectors, masks, smoothing,
+                               expansions, level-1 blend
+East zone                      Level-0 blend, pixel_output
+=============================  ================================================
+
+Pins
+----
+
+The pins are placed by interface as follows. The north edge has no pins.
+
+=======================  ======  ===============================================
+Pins                     Edge    Position
+=======================  ======  ===============================================
+pix_in_*                 West    Height of the central channel
+pix_out_*                East    Height of the central channel
+clk                      South   Mouth of channel 4
+rst_n, s_axi_aresetn     South   Beside clk
+reg_clk_phase            South   Beside clk
+s_axi_*                  South   Mouths of channels 3 and 5
+scan_*                   South   Mouths of channels 1, 2, 6 and 7
+=======================  ======  ===============================================
+
+Every port buffer then lands in placeable rows. Soft blockages keep the placer
+out of the channel mouths that the routing needs.
+
+Power Grid
+----------
+
+Signals use M2 to M7, and M8 and M9 carry power only. The supply pins of the
+block are the M9 straps. The grid is given in the following table, with the
+pitch between straps of one rail.
+
+=====  ==========  ========  ========  ========================================
+Layer  Direction   Width     Pitch     Use
+=====  ==========  ========  ========  ========================================
+M1,M2  horizontal  0.018 um  0.27 um   Cell rails
+M5     vertical    0.12 um   10.8 um   Over logic, onto the rails
+M5     vertical    0.24 um   8.1 um    Over each macro onto its M4 supply pins,
+                                       four per rail
+M6     horizontal  0.288 um  10.8 um   Whole core, across the macros
+M7     vertical    0.448 um  21.6 um   Whole core
+M8     horizontal  1.0 um    21.6 um   Whole core
+M9     vertical    1.6 um    43.2 um   Whole core, supply pins
+=====  ==========  ========  ========  ========================================
+
+The obstruction of the macros ends at M4, so the M6 straps cross every macro
+and join its M5 straps to M7 every 10.8 um. A macro strap fed only from the
+central channel would drop about 63 mV along its 84 um, against a budget of
+18.9 mV. The following table derives the worst static drop of one rail at
+0.63 V. It assumes 2 mW per macro (3.17 mA, 1.14 uA/um2 over the macro), 40 mW
+of logic with hot spots of 2 uA/um2, M8 at the sheet resistance of M7, and
+supply at every M9 strap. All its figures are estimates. The sign-off IR
+analysis gives the measured drop.
+
+==========================================  ==========
+Segment                                     Drop
+==========================================  ==========
+M1 and M2 rails between M5 straps           0.2 mV
+M5 over a macro between M6 straps           0.3 mV
+M6 between M7 straps                        1.7 mV
+M7 between M8 straps                        2.2 mV
+M8 between M9 straps                        4.0 mV
+Via stacks V1 to V8                         3.4 mV
+Total                                       11.8 mV
+Budget, 3% of 0.63 V                        18.9 mV
+==========================================  ==========
+
+The block is flat, so it holds the whole 3% per rail that the chip gives it.
+
+Clock Tree
+----------
+
+The tree runs from a root buffer at the mouth of channel 4 up that channel to
+the central channel, then east and west along it, with short branches into
+each pin channel and the end zones. The macro clock pins hang on the same tree
+as the flops. The farthest sink is about 110 um up and 330 um along from the
+root. The clock wires use M5 to M7 with double width and spacing. The
+following table gives the targets and the estimates. Estimates rest on about
+ten buffer stages of 22 ps to 28 ps and an abstract SRAM clock pin.
+
+===================================  ======  =============  ========
+Item                                 Limit   Target         Estimate
+===================================  ======  =============  ========
+clk insertion delay                  380 ps  330 ps         280 ps
+reg_clk insertion delay              450 ps  clk +- 30 ps   300 ps
+Skew within clk, SRAM pins included  60 ps   40 ps          n/a
+Skew within reg_clk                  60 ps   40 ps          n/a
+===================================  ======  =============  ========
+
+The divider and its clock gate sit near the root. The reg_clk sinks (the AXI
+slave and the register file) are balanced to within 30 ps of the clk sinks
+that they exchange data with, so that the paths between the domains need few
+hold buffers.
+
+Timing Budgets
+==============
+
+The following table gives the path budgets at the slow corner (SS, 0.63 V,
+100 C, 5% OCV, 21 ps setup uncertainty). The SRAM has only a typical view, so
+its timing is derated by 10% and the SRAM figures are estimates.
+
+=================================  ==================================================
+Path                               Budget
+=================================  ==================================================
+SRAM read to the first flop        240 ps clock to output plus wire, about 380 ps of
+                                   slack
+Staging flop to SRAM input         Falling edge launch, about 190 ps of setup slack
+                                   and 290 ps of hold slack with no buffers
+Write word to the staging flops    Registered near channel 3, then half a cycle
+                                   (about 250 ps) for at most 200 um of wire
+Pixel input                        About 375 ps from the port to the first flop,
+                                   registered in the west zone
+Pixel output                       About 310 ps from the last flop to the port,
+                                   registered in the east zone
+AXI4-Lite                          About 580 ps in and 550 ps out, registered at the
+                                   slave
+axi_enable to AXI outputs          Two clk cycles for setup, with the reason in
+                                   section 7
+reg_clk to clk                     One clk period, into the configuration shadow only
+=================================  ==================================================
+
+Negative-edge staging meets the 50 ps hold of the SRAM without hold buffers.
+The hold-buffer budget of 7% of the final cell area is then left for scan
+shift, the ports and the paths between clk and reg_clk. LVT is the primary
+threshold voltage, and SLVT is used by repair only, on at most 35% of cells.
+
+Sizing Parameter
+================
+
+PYRAMID_LEVELS sets the number of pyramid levels. The block is built and
+hardened with 3. A value of 2 is described here for sizing. It removes level 2,
+and level 1 then takes the place of the top level, as follows::
+
+   level 1   t  = (sum of [1 2 1] x [1 2 1] over the 3 x 3 of G1 + 8) >> 4
+             O1 = blend(G1, t)
+             S1 = horizontal smoothing of O1
+
+Level 0 is unchanged. The line times for 2 levels are given below.
+
+=================  ==============  ===================================================
+Result             Line time       Rows read (live row last)
+=================  ==============  ===================================================
+G1 row j           2j + 2          G0 rows 2j-2 to 2j+1, live G0 row 2j+2
+O1 and S1 row j    2j + 4          G1 rows j-1 and j, live G1 row j+1
+O0 row y           y + 5           G0 rows y-1 to y+1, S1 row y/2 stored, and for
+                                   odd y live S1 row (y+1)/2
+=================  ==============  ===================================================
+
+The delay falls to 5 L + P. Seven G0 rows are live, so the level-0 store has 7
+slots in 9 macros, and the level-1 store holds 3 G1 rows and 1 S1 row in 3
+macros. The 2-level block thus uses 12 macros, 16 fewer than the 3-level one,
+and keeps one pixel per clock. CAPABILITY reports the built value.

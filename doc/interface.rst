@@ -1,0 +1,343 @@
+==================
+Debander Interface
+==================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+The debander has a pixel input on the west edge, a pixel output on the east
+edge, and an AXI4-Lite register port, clock, resets and scan pins on the south
+edge. The pixel ports and reg_clk_phase run on clk. The AXI4-Lite port runs on
+reg_clk, the divided clock made inside the block, whose phase is given at the
+reg_clk_phase port. The function, the raster rules and the delay are given in
+*Debander Specification*.
+
+Ports
+=====
+
+The following table lists every port. Budgets apply in the func mode and are
+the largest input or output delay against the clock named, with 0 as the
+smallest. Every input is driven by a BUFx4_ASAP7_75t_L and every output is
+loaded with 5 fF. In the shift and capture modes every port except clk has a
+budget of 1.5 ns against clk.
+
+======================  ===  =====  ========  =====  ======================
+Port                    Dir  Width  Clock     Edge   Budget
+======================  ===  =====  ========  =====  ======================
+clk                     in   1      --        South  period 701 ps
+rst_n                   in   1      async     South  280 ps in, to clk
+s_axi_aresetn           in   1      async     South  280 ps in, to clk
+reg_clk_phase           out  1      clk       South  315 ps out
+pix_in_y                in   10     clk       West   280 ps in
+pix_in_c                in   10     clk       West   280 ps in
+pix_in_de               in   1      clk       West   280 ps in
+pix_in_line_start       in   1      clk       West   280 ps in
+pix_in_frame_start      in   1      clk       West   280 ps in
+pix_out_y               out  12     clk       East   315 ps out
+pix_out_c               out  12     clk       East   315 ps out
+pix_out_de              out  1      clk       East   315 ps out
+pix_out_line_start      out  1      clk       East   315 ps out
+pix_out_frame_start     out  1      clk       East   315 ps out
+s_axi_awaddr            in   12     reg_clk   South  770 ps in
+s_axi_awvalid           in   1      reg_clk   South  770 ps in
+s_axi_awready           out  1      reg_clk   South  770 ps out
+s_axi_wdata             in   32     reg_clk   South  770 ps in
+s_axi_wstrb             in   4      reg_clk   South  770 ps in
+s_axi_wvalid            in   1      reg_clk   South  770 ps in
+s_axi_wready            out  1      reg_clk   South  770 ps out
+s_axi_bresp             out  2      reg_clk   South  770 ps out
+s_axi_bvalid            out  1      reg_clk   South  770 ps out
+s_axi_bready            in   1      reg_clk   South  770 ps in
+s_axi_araddr            in   12     reg_clk   South  770 ps in
+s_axi_arvalid           in   1      reg_clk   South  770 ps in
+s_axi_arready           out  1      reg_clk   South  770 ps out
+s_axi_rdata             out  32     reg_clk   South  770 ps out
+s_axi_rresp             out  2      reg_clk   South  770 ps out
+s_axi_rvalid            out  1      reg_clk   South  770 ps out
+s_axi_rready            in   1      reg_clk   South  770 ps in
+scan_in                 in   16     clk       South  280 ps in
+scan_out                out  16     clk       South  315 ps out
+scan_en                 in   1      --        South  constant in func
+scan_mode               in   1      --        South  constant in func
+======================  ===  =====  ========  =====  ======================
+
+The pixel ports follow the raster rules and the output timing of the
+specification. Every pix_out port is 0 outside output pixels, and pix_out_y
+and pix_out_c are 0 whenever pix_out_de is 0. scan_out is tied low in the RTL
+and is driven by the scan chains after stitching.
+
+Clocks and Resets at the Ports
+==============================
+
+reg_clk rises on every other clk rising edge, and reg_clk_phase is high in the
+clk cycle that ends on a reg_clk rising edge. A master on clk samples the AXI
+outputs and changes the AXI inputs only on clk edges that end a cycle in which
+reg_clk_phase is high. reg_clk_phase is low, and reg_clk is stopped, while the
+core is in reset.
+
+Both reset pins are asynchronous and active low. Each is synchronized by two
+flops on clk, so assertion and release act from a fixed number of clk edges
+after the first clk edge that samples the pin. The following table gives the
+port outcome of each reset.
+
+===============  ===========================================================
+Reset            Outcome at the ports
+===============  ===========================================================
+rst_n            The frame in progress is abandoned, every pix_out port is 0
+                 and reg_clk_phase is low. Every AXI VALID and READY output
+                 is low and no AXI transfer completes. STATUS and FRAME_SIZE
+                 read 0 afterwards. The registers keep their values
+s_axi_aresetn    Every AXI VALID and READY output is low and no transfer
+                 completes. The registers return to their reset values. No
+                 frame start is accepted until the AXI reset hold clears. A
+                 frame in progress continues with its own copy of the
+                 registers, and STATUS and FRAME_SIZE keep their values
+===============  ===========================================================
+
+The AXI VALID and READY outputs are masked by a clk flop that changes only on
+clk edges on which reg_clk rises, or while the core is in reset. After
+s_axi_aresetn falls, a master on reg_clk therefore sees them low from the
+first reg_clk edge after the synchronized reset, within a range of one reg_clk
+cycle that depends on where the pin falls against reg_clk. The hold that
+masks them clears two reg_clk rising edges after both synchronized resets are
+released, and the mask opens on a later reg_clk edge.
+
+**To be completed from the RTL:** counting from the first clk rising edge that
+samples s_axi_aresetn low, the AXI VALID and READY outputs are low from clk
+edge [A] or [A+1], whichever is a reg_clk rising edge, and counting from the
+first clk edge that samples both reset pins high, the first handshake can
+complete on clk edge [B] or [B+1], and a frame start is accepted from clk edge
+[C]; after rst_n falls every pix_out port is 0 from clk edge [D].
+
+Modes are selected by scan_mode and scan_en as the specification gives. Both
+pins must be held at 0 in the func mode.
+
+AXI4-Lite Port
+==============
+
+The port is an AXI4-Lite slave with 12-bit byte addresses and 32-bit data. It
+takes one write and one read at a time, and the two channels work
+independently. All statements below count reg_clk rising edges, and a
+transfer completes on the edge on which its address handshake takes place.
+
+Write Channel
+-------------
+
+AWREADY and WREADY rise together in the cycle after an edge at which AWVALID
+and WVALID are both high and the slave holds no write. They are high for that
+one cycle, so AW and W complete on the same edge, and the order in which the
+master raises AWVALID and WVALID is free. The register is written on that
+edge. BVALID is high from the cycle after it until an edge at which BREADY is
+high. The slave holds a write from its handshake edge to the edge at which
+BVALID and BREADY are both high.
+
+Read Channel
+------------
+
+ARREADY rises for one cycle in the cycle after an edge at which ARVALID is
+high and the slave holds no read. The read data are taken on the handshake
+edge. RVALID and RDATA are valid from the cycle after it until an edge at
+which RREADY is high, and RDATA has no meaning while RVALID is low. The slave
+holds a read from its handshake edge to the edge at which RVALID and RREADY
+are both high.
+
+Responses and Decoding
+----------------------
+
+BRESP and RRESP are always OKAY (0). Address bits [1:0] are ignored, so every
+address selects a whole register. WSTRB is honoured bytewise, and a write with
+WSTRB 0 changes nothing but is answered. A write to an unmapped address or to
+a read-only field is ignored. A read of an unmapped address returns 0, and
+unused bits read 0.
+
+Registers
+=========
+
+The registers sit in the reg_clk domain, except for STATUS and FRAME_SIZE,
+which are read from clk flops through a synchronous crossing. The following
+table gives the register map, with n the level from 0 to PYRAMID_LEVELS-1.
+
+===============  ================  =======  ===================================  ============
+Address          Name              Access   Fields                               Reset
+===============  ================  =======  ===================================  ============
+0x000            CONTROL           RW       [0] ENABLE,                          0x0000_0071
+                                            [6:4] LEVEL_ENABLE, bit n for
+                                            level n
+0x004            STATUS            RW1C,    [0] RASTER_ERROR, sticky, write 1    0x0000_0000
+                                   RO       clears; [1] FRAME_ACTIVE;
+                                            [6:4] ERROR_CODE
+0x008            FRAME_SIZE        RO       [11:0] W, [27:16] H                  0x0000_0000
+0x00C            CAPABILITY        RO       [3:0] PYRAMID_LEVELS                 0x0000_0003
+0x100 + 0x10 n   LEVELn_STRENGTH   RW       [4:0] STRENGTH_Y, [12:8] STRENGTH_C  0x0000_1010
+0x104 + 0x10 n   LEVELn_THRESHOLD  RW       [11:0] STEP, [31:16] EDGE            0x0100_0008
+0x108 + 0x10 n   LEVELn_CURVE      RW       entry s at [4s+3:4s], s = 0..7       0xFFEC_8420
+===============  ================  =======  ===================================  ============
+
+The RW registers are reset by s_axi_aresetn only, and STATUS and FRAME_SIZE
+by rst_n only.
+
+CONTROL.ENABLE at 0 sets every blend weight to 0, so the output equals 4 G0.
+LEVEL_ENABLE bit n at 0 does the same for level n alone.
+
+STATUS.RASTER_ERROR is set by any raster error and cleared by writing 1 to
+bit 0. STATUS.ERROR_CODE gives the code of the last raster error (0 for none)
+and is not cleared by the write. STATUS.FRAME_ACTIVE is high from the edge
+that accepts a frame start until the frame has flushed or been aborted.
+
+FRAME_SIZE gives W and H of the last frame that ended normally. It changes in
+the clk cycle in which the end of that frame is detected, which is the first
+expected line start that does not come.
+
+The configuration shadow copies every RW field on the clk edge that samples an
+accepted frame start, and the frame uses the copies until it has flushed. A
+register write therefore takes effect at the next accepted frame start.
+
+Hazards
+=======
+
+This section gives the outcome at the ports wherever two events can meet on one
+address, register or resource, or states that their order is free. Line
+periods, error codes and e are as defined in the specification.
+
+Resets
+------
+
+The following table gives the outcomes of the resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome at the ports
+   * - rst_n alone in mid-frame
+     - Outputs become 0 as in section 3 and stay 0 until the output of the next accepted frame. No error is recorded. Registers keep their values.
+   * - rst_n alone during an AXI transfer
+     - The transfer stops with its VALID and READY outputs low. It resumes after the release, because reg_clk stopped and the slave state was kept. A master that saw a VALID output fall must be reset too.
+   * - s_axi_aresetn alone in mid-frame
+     - The frame completes with its copied registers. The next frame start is accepted only after the hold clears.
+   * - s_axi_aresetn alone during a transfer
+     - The transfer is discarded. A write that completed before the reset is lost with the other register values.
+   * - s_axi_aresetn inside rst_n
+     - The AXI reset takes effect when reg_clk restarts, and the hold clears two reg_clk edges after both resets are released.
+   * - Order of release of the two resets
+     - Free. The outcome depends only on the later release.
+   * - Access in the first cycle after a reset ends
+     - The master waits for READY, which rises after the mask opens. The transfer then completes normally, and a write after an AXI reset lands on the reset values.
+   * - Frame start in the first cycles after a reset ends
+     - Ignored without error while the core is in reset or the hold is set. The later line starts of that frame then give code 6, and the next accepted frame start is processed.
+   * - First frame after a combined reset
+     - Uses the reset values of the registers, because no frame start is accepted while the hold is set.
+   * - Error flags after each reset
+     - rst_n clears STATUS and FRAME_SIZE. s_axi_aresetn leaves them unchanged.
+
+Register Accesses
+-----------------
+
+The following table gives the outcomes of register accesses that meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome at the ports
+   * - Write completing on the clk edge that samples an accepted frame start
+     - The shadow copies the value before the write, and the write applies from the next frame.
+   * - Write completing on an edge before the one that samples the frame start
+     - The write applies to that frame.
+   * - Read and write of one address completing on one edge
+     - The read returns the value before the write.
+   * - Order of the read and write channels
+     - Free. Each channel keeps its own order, with one transfer outstanding.
+   * - Read of STATUS or FRAME_SIZE completing on the clk edge on which the field changes
+     - The read returns the value before that edge.
+   * - Write 1 to RASTER_ERROR
+     - The clear acts on the two clk edges that follow the completing edge. A set on the same clk edge as the clear wins, and an error set on the first of the two edges is cleared on the second. ERROR_CODE keeps its value.
+   * - Write to STATUS with WSTRB[0] low, or with bit 0 at 0
+     - Nothing is cleared.
+   * - Write to FRAME_SIZE or CAPABILITY
+     - Ignored, and answered with OKAY.
+   * - Write while a frame is active
+     - The frame keeps its copies, and the value applies from the next frame.
+
+Raster
+------
+
+The following table gives the outcomes of raster faults. Every error sets
+STATUS.RASTER_ERROR and ERROR_CODE, and an abort makes every pix_out port 0
+from cycle e + 2 until the output of the next accepted frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome at the ports
+   * - frame_start with line_start in mid-line
+     - Code 2, abort. The frame start is not accepted, so the later lines of that frame give code 6 each.
+   * - frame_start without line_start
+     - Code 1. Abort if a frame is active or flushing.
+   * - frame_start before the previous frame has flushed (vertical blanking below 13 lines)
+     - Code 2, abort of the flushing frame, whose remaining output rows are lost. The frame start is not accepted.
+   * - Missing frame_start while idle
+     - Code 6 at every line start, no abort. The outputs stay 0.
+   * - Missing frame_start with the line at the expected line start
+     - Taken as the next line of the frame in progress.
+   * - Line 1 earlier than W + 320 after line 0 (horizontal blanking below 320)
+     - Code 2, abort.
+   * - Later line not exactly L after the previous one
+     - Code 2, abort.
+   * - Line longer than W pixels (3840 on line 0)
+     - Code 4, abort, in the first cycle in which de is still high after them.
+   * - de gap inside a line
+     - Code 3, abort.
+   * - Line 0 width not a multiple of 120, or below 240
+     - Code 5, abort, in the cycle in which de falls.
+   * - No line 1 within 8191 clocks
+     - Code 5, abort, in the cycle 8191 clocks after the start of line 0.
+   * - Line 2160 starts
+     - Code 4, abort.
+   * - Two conditions in one cycle
+     - The lowest code is recorded.
+   * - Change of raster between frames
+     - Each frame is measured anew. The previous frame flushes with its own line period, and FRAME_SIZE changes when the new frame ends.
+
+Frame Edges
+-----------
+
+The top, bottom, left and right edges of every level and the first lines after
+a frame start follow the edge rule of the specification, which replicates the
+first and last sample and row. A frame of 2 lines and a line of 240 pixels are
+legal and give bit-exact output by the same rule.
+
+Review Findings
+---------------
+
+The following table gives the port outcome for each finding of the design
+review.
+
+=====  ========================================================================
+No.    Outcome at the ports
+=====  ========================================================================
+R1     Every output row carries its coarse term, on even and odd lines alike,
+       and matches the reference model bit for bit
+R2     After an AXI reset inside a core reset, every AXI output is defined and
+       the registers hold their reset values once the hold clears
+R3     Level-2 rows are never overwritten before they are read, so the output
+       matches the reference model
+R4     Level-1 and level-2 writes in channel 7 never collide, so the output
+       matches the reference model
+R5     None. It is a timing matter of the level-0 write bus
+R6     None. It is a floorplan matter
+R7     None. It is a power grid matter
+R8     The expansion is co-sited with the reduce, as the specification gives,
+       and the last sample of a row or plane is replicated
+R9     The output matches the reference model at the minimum horizontal
+       blanking of 320 clocks
+R10    The AXI VALID and READY outputs fall with the latency of section 3. The
+       master must be reset with the block
+=====  ========================================================================

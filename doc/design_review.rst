@@ -1,0 +1,150 @@
+======================
+Debander Design Review
+======================
+
+.. sectnum::
+   :suffix: .
+
+Findings
+========
+
+Before design work began, the architecture was reviewed by engineers who had
+no part in it and who read only the requirements and the architecture. Each
+worked concrete cases through it, one on ordinary operation, one on limits and
+mode changes and one on the budgets. Every finding below came with a failing
+case, and the architecture was changed as stated. A second reading of the
+changed architecture found two more cases, S1 and S2. The following table
+gives each finding with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The coarse clock gates followed coarse production, so in odd line times
+       the S1 read port and its expansion were shut. Output row 100 (line time
+       113) lost its coarse term, and O1 row 50 lost O2 row 25 in the same way.
+     - High
+     - Each store gate follows its own access table. The S1 read port and
+       expansion run with the level-0 path, the O2 ones with the level-1
+       enable.
+     - Workload run and banded run, on RTL and netlists
+   * - R2
+     - With both resets low at power-up and s_axi_aresetn released first, the
+       stopped reg_clk never saw the AXI reset, and the AXI outputs stayed
+       unknown.
+     - High
+     - Both resets are synchronized on clk. The AXI reset sets a hold that
+       lasts until two reg_clk edges after both resets are released.
+     - Reset runs
+   * - R3
+     - The level-2 store held two G2 rows, but in line time 50 rows 9 and 10
+       are read while row 11 is written and must be kept.
+     - High
+     - Three G2 rows and one O2 row, 384 of 512 words.
+     - Store assertions, workload run
+   * - R4
+     - Channel 7 had one set of write flops for two stores, and in line time
+       106 a level-1 and a level-2 write could fall in one cycle.
+     - Medium
+     - Each half of channel 7 has its own staging and capture flops on its own
+       store schedule and gate.
+     - Store assertions, workload run
+   * - R5
+     - The half-cycle write bus ran about 390 um from the west zone to channel
+       5, about 330 ps against 250 ps.
+     - Medium
+     - The write word is registered near channel 3, so no half-cycle path is
+       longer than 200 um.
+     - Placed timing
+   * - R6
+     - Seven pairs with 18 um channels, 3 um gaps and 30 um end zones needed
+       669.5 um of a 661 um core.
+     - Medium
+     - Channels of 16.5 um, gaps of 2 um and end zones of at least 25 um,
+       derived from the synthesized area at 62% and 3:1.
+     - Floorplan check in CI
+   * - R7
+     - M5 straps over a macro fed only from the central channel dropped about
+       11% of the supply at 2 mW.
+     - Medium
+     - M6 straps cross the macros and join M5 to M7 every 10.8 um.
+     - Sign-off ir
+   * - R8
+     - Figure 2 of *Real-Time Image Resizing Hardware Accelerator for Object
+       Detection Algorithms* (Section II.C.1) counts from 1, which puts coarse
+       sample m on fine sample 2m-1, reads past the row end and needs 18
+       level-0 and 9 level-1 lines.
+     - Medium
+     - Indices count from 0, co-sited with the reduce, and the last sample is
+       replicated.
+     - Frame edge run, workload run
+   * - R9
+     - A 5-line level-0 window overwrote a row still being read once P
+       exceeded the horizontal blanking.
+     - Medium
+     - Every vertical window after the reduce is 3 lines.
+     - Store assertions in the workload run at minimum blanking
+   * - R10
+     - AXI VALID and READY stayed high for about three cycles after
+       s_axi_aresetn fell.
+     - Medium
+     - None in the logic, because an asynchronous clear would need a timing
+       exception from the reset pin to the outputs, and ASAP7 scan flops have
+       no reset.
+       The latency is stated, and the AXI master is reset with the block.
+     - Reset runs
+   * - S1
+     - The AXI outputs could not fall a fixed number of clk cycles after the
+       reset and still meet their port budget on reg_clk.
+     - Medium
+     - The output mask changes only on reg_clk edges or during core reset,
+       with a one-cycle latency range stated in the specification. This rule,
+       checked by an RTL assertion, is the reason for the two-cycle setup
+       exception.
+     - Reset runs, RTL assertion
+   * - S2
+     - The first frame after a combined reset could start before the register
+       reset and use register values from before it.
+     - Medium
+     - No frame start is accepted while the AXI reset hold is set.
+     - Reset runs, with frame_start in each of the first eight clk cycles
+       after the release
+
+Two smaller points were taken in as well. The hold-buffer budget is 7% of the
+final cell area, not a fixed area, and the simulations use the project's own
+model of the SRAM macro, because the model of the kit ORs a write into the old
+word.
+
+Tests and Runs
+==============
+
+The runs named in the table are the following.
+
+=============================  ==============================================
+Run                            What it does
+=============================  ==============================================
+Workload run                   Two frames of 960 x 30 at minimum blanking,
+                               checked bit for bit against the reference
+                               model, with throughput and delay measured
+Banded run                     Banded content on even and odd lines at every
+                               level
+Reset runs                     Each reset alone in mid-traffic, an AXI reset
+                               inside a core reset, and an access and a frame
+                               start in the first cycles after each release
+Frame edge run                 Frames at the smallest legal width and height,
+                               exercising every plane edge
+Store assertions               No bank accessed twice in a cycle, one writer
+                               per flop set, no word read after it is
+                               overwritten
+Floorplan check in CI          Utilization, aspect, keep-outs, pin sides and
+                               macro orientations of the placed design
+Sign-off ir                    Static IR drop of the routed block
+Placed timing                  Setup and hold of the placed and routed staging
+                               paths at the slow corner
+=============================  ==============================================

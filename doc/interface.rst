@@ -280,7 +280,8 @@ from cycle e + 2 until the output of the next accepted frame.
    * - frame_start with line_start in mid-line
      - Code 2, abort. The frame start is not accepted, so the later lines of that frame give code 6 each.
    * - frame_start without line_start
-     - Code 1. Abort if a frame is active or flushing.
+     - Code 1 while idle, with no abort. Code 2 and abort while a frame is
+       active or flushing.
    * - frame_start before the previous frame has flushed (vertical blanking below 13 lines)
      - Code 2, abort of the flushing frame, whose remaining output rows are lost. The frame start is not accepted.
    * - Missing frame_start while idle
@@ -302,7 +303,7 @@ from cycle e + 2 until the output of the next accepted frame.
    * - Line 2160 starts
      - Code 4, abort.
    * - Two conditions in one cycle
-     - The lowest code is recorded.
+     - Code 2 if it is among them, otherwise the lowest code.
    * - Change of raster between frames
      - Each frame is measured anew. The previous frame flushes with its own line period, and FRAME_SIZE changes when the new frame ends.
 

@@ -278,7 +278,8 @@ Raster Errors
 
 Any of the conditions in the following table aborts the frame in progress. The
 block sets STATUS.RASTER_ERROR and writes the code to STATUS.ERROR_CODE. When
-more than one condition occurs in one clock, the lowest code is recorded.
+more than one condition holds in one clock, code 2 is recorded if it is among
+them, and otherwise the lowest code.
 
 ====  =======  ===============================================================
 Code  Name     Condition

@@ -626,8 +626,8 @@ out of the channel mouths that the routing needs.
 Power Grid
 ----------
 
-Signals use M2 to M7, and M8 and M9 carry power only. The supply pins of the
-block are the M9 straps. The grid is given in the following table, with the
+Signal routing stays within M1 to M7, and M8 and M9 carry power only. The
+supply pins of the block are the M9 straps. The grid is given in the following table, with the
 pitch between straps of one rail.
 
 =====  ==========  ========  ========  ========================================
@@ -699,25 +699,29 @@ The following table gives the path budgets at the slow corner (SS, 0.63 V,
 100 C, 5% OCV, 21 ps setup uncertainty). The SRAM has only a typical view, so
 its timing is derated by 10% and the SRAM figures are estimates.
 
-=================================  ==================================================
+=================================  ===================================================
 Path                               Budget
-=================================  ==================================================
-SRAM read to the first flop        240 ps clock to output plus wire, about 380 ps of
-                                   slack
-Staging flop to SRAM input         Falling edge launch, about 190 ps of setup slack
-                                   and 290 ps of hold slack with no buffers
-Write word to the staging flops    Registered near channel 3, then half a cycle
+=================================  ===================================================
+SRAM read to the first flop        701 - 21 - 240 ps = 440 ps, with 218 ps clock to
+                                   output derated by 10% to 240 ps. About 380 ps of
+                                   slack remain after wire and setup, because read
+                                   data is registered in its channel
+Staging flop to SRAM input         Launched on the falling edge, 350 - 21 - 50 ps =
+                                   279 ps with the 50 ps SRAM setup. About 190 ps of
+                                   slack remain after clock to output and wire, and
+                                   hold slack is about 290 ps with no buffers
+Write word to staging flops        Registered near channel 3, then half a cycle
                                    (about 250 ps) for at most 200 um of wire
-Pixel input                        About 375 ps from the port to the first flop,
-                                   registered in the west zone
-Pixel output                       About 310 ps from the last flop to the port,
-                                   registered in the east zone
-AXI4-Lite                          About 580 ps in and 550 ps out, registered at the
-                                   slave
-axi_enable to AXI outputs          Two clk cycles for setup, with the reason in
+Pixel input                        701 - 280 - 21 ps = 400 ps, about 375 ps from the
+                                   port to the first flop after setup
+Pixel output                       701 - 315 - 21 ps = 365 ps, about 310 ps from the
+                                   last flop to the port after clock to output
+AXI4-Lite                          1403 - 770 - 21 ps = 612 ps, about 580 ps in and
+                                   550 ps out, registered at the slave
+axi_enable to AXI outputs          Two clk cycles for setup, for the reason given in
                                    section 7
 reg_clk to clk                     One clk period, into the configuration shadow only
-=================================  ==================================================
+=================================  ===================================================
 
 Negative-edge staging meets the 50 ps hold of the SRAM without hold buffers.
 The hold-buffer budget of 7% of the final cell area is then left for scan

@@ -269,7 +269,7 @@ A frame start is accepted only while the block is idle, the core is out of
 reset and the AXI reset hold is clear (section 7). While the block is idle and
 not ready, every pixel input is ignored and no error is flagged. The first
 frame after a combined reset therefore uses the reset values of the registers.
-In the clock edge that samples an accepted frame start, the configuration
+On the clock edge that samples an accepted frame start, the configuration
 shadow copies every read-write register field, and the frame uses these
 copies throughout.
 

@@ -23,26 +23,94 @@ module axi_lite_slave (
     output wire [ 1:0] s_axi_rresp,
     output wire        s_axi_rvalid,
     input  wire        s_axi_rready,
-    output wire        write_enable,
-    output wire [11:0] write_address,
-    output wire [31:0] write_data,
-    output wire [ 3:0] write_strobe,
-    output wire [11:0] read_address,
+    output reg         write_enable,
+    output reg  [11:0] write_address,
+    output reg  [31:0] write_data,
+    output reg  [ 3:0] write_strobe,
+    output reg  [11:0] read_address,
     input  wire [31:0] read_data
 );
 
-  assign s_axi_awready = 1'b0;
-  assign s_axi_wready  = 1'b0;
+  // Every handshake below uses the masked outputs, so the slave never counts
+  // a transfer that the master could not see.
+  reg        write_ready;
+  reg        write_response;
+  reg        read_ready;
+  reg        read_pending;
+  reg        read_response;
+  reg [31:0] read_word;
+
+  assign s_axi_awready = write_ready & axi_enable;
+  assign s_axi_wready  = write_ready & axi_enable;
+  assign s_axi_bvalid  = write_response & axi_enable;
   assign s_axi_bresp   = 2'b00;
-  assign s_axi_bvalid  = 1'b0;
-  assign s_axi_arready = 1'b0;
-  assign s_axi_rdata   = 32'd0;
+  assign s_axi_arready = read_ready & axi_enable;
+  assign s_axi_rvalid  = read_response & axi_enable;
   assign s_axi_rresp   = 2'b00;
-  assign s_axi_rvalid  = 1'b0;
-  assign write_enable  = 1'b0;
-  assign write_address = 12'd0;
-  assign write_data    = 32'd0;
-  assign write_strobe  = 4'd0;
-  assign read_address  = 12'd0;
+  assign s_axi_rdata   = read_word;
+
+  wire write_accept = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
+  wire write_done   = s_axi_bvalid & s_axi_bready;
+  wire read_accept  = s_axi_arready & s_axi_arvalid;
+  wire read_done    = s_axi_rvalid & s_axi_rready;
+
+  // ---------------------------------------------------------------------------
+  // Write channels
+  // ---------------------------------------------------------------------------
+
+  // The ready is held for one cycle only.  A master that keeps both valids
+  // high, as the protocol asks, is always taken in that cycle.
+  always @(posedge reg_clock) begin
+    if (reset) begin
+      write_ready    <= 1'b0;
+      write_enable   <= 1'b0;
+      write_response <= 1'b0;
+    end else begin
+      write_ready  <= !write_ready && s_axi_awvalid && s_axi_wvalid && !write_enable && !write_response;
+      write_enable <= write_accept;
+      if (write_enable) begin
+        write_response <= 1'b1;
+      end else if (write_done) begin
+        write_response <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge reg_clock) begin
+    if (write_accept) begin
+      write_address <= s_axi_awaddr;
+      write_data    <= s_axi_wdata;
+      write_strobe  <= s_axi_wstrb;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read channels
+  // ---------------------------------------------------------------------------
+
+  always @(posedge reg_clock) begin
+    if (reset) begin
+      read_ready    <= 1'b0;
+      read_pending  <= 1'b0;
+      read_response <= 1'b0;
+    end else begin
+      read_ready   <= !read_ready && s_axi_arvalid && !read_pending && !read_response;
+      read_pending <= read_accept;
+      if (read_pending) begin
+        read_response <= 1'b1;
+      end else if (read_done) begin
+        read_response <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge reg_clock) begin
+    if (read_accept) begin
+      read_address <= s_axi_araddr;
+    end
+    if (read_pending) begin
+      read_word <= read_data;
+    end
+  end
 
 endmodule

@@ -8,6 +8,16 @@ module reset_synchronizer (
     output wire reset_out
 );
 
-  assign reset_out = 1'b1;
+  // Plain flops, because the scan flops of the library have no reset pin.
+  // Both assertion and release therefore take two clock edges.
+  reg stage;
+  reg released;
+
+  always @(posedge clock) begin
+    stage    <= reset_n_in;
+    released <= stage;
+  end
+
+  assign reset_out = ~released;
 
 endmodule

@@ -11,13 +11,13 @@ module pixel_input (
     input  wire         pix_in_de,
     input  wire         pix_in_line_start,
     input  wire         pix_in_frame_start,
-    output wire         live_valid,
-    output wire [  9:0] live_y,
-    output wire [  9:0] live_c,
-    output wire [239:0] packed_word,
-    output wire         packed_valid,
-    output wire [  8:0] packed_index,
-    output wire [ 12:0] column,
+    output reg          live_valid,
+    output reg  [  9:0] live_y,
+    output reg  [  9:0] live_c,
+    output reg  [239:0] packed_word,
+    output reg          packed_valid,
+    output reg  [  8:0] packed_index,
+    output reg  [ 12:0] column,
     output wire         next_frame_start,
     output wire         next_line_tick,
     output wire         next_row_present,
@@ -25,27 +25,287 @@ module pixel_input (
     output wire         next_frame_idle,
     output wire         raster_abort,
     output wire         raster_error,
-    output wire [  2:0] raster_error_code,
-    output wire [ 11:0] measured_width,
-    output wire [  8:0] measured_words
+    output reg  [  2:0] raster_error_code,
+    output reg  [ 11:0] measured_width,
+    output reg  [  8:0] measured_words
 );
 
-  assign live_valid        = 1'b0;
-  assign live_y            = 10'd0;
-  assign live_c            = 10'd0;
-  assign packed_word       = 240'd0;
-  assign packed_valid      = 1'b0;
-  assign packed_index      = 9'd0;
-  assign column            = 13'd0;
-  assign next_frame_start  = 1'b0;
-  assign next_line_tick    = 1'b0;
-  assign next_row_present  = 1'b0;
-  assign next_frame_end    = 1'b0;
-  assign next_frame_idle   = 1'b0;
-  assign raster_abort      = 1'b0;
-  assign raster_error      = 1'b0;
-  assign raster_error_code = 3'd0;
-  assign measured_width    = 12'd0;
-  assign measured_words    = 9'd0;
+  localparam [1:0] IDLE  = 2'd0;
+  localparam [1:0] LINE0 = 2'd1;
+  localparam [1:0] FRAME = 2'd2;
+  localparam [1:0] FLUSH = 2'd3;
+
+  localparam [2:0] NO_ERROR      = 3'd0;
+  localparam [2:0] FLAG_ERROR    = 3'd1;
+  localparam [2:0] TIMING_ERROR  = 3'd2;
+  localparam [2:0] GAP_ERROR     = 3'd3;
+  localparam [2:0] LONG_ERROR    = 3'd4;
+  localparam [2:0] SIZE_ERROR    = 3'd5;
+  localparam [2:0] MISSING_ERROR = 3'd6;
+
+  localparam [11:0] MAX_WIDTH       = 12'd3840;
+  localparam [11:0] MAX_LINES       = 12'd2160;
+  localparam [12:0] LINE1_TIMEOUT   = 13'd8190;
+  localparam [12:0] BLANKING_MARGIN = 13'd318;
+  localparam [ 3:0] FLUSH_LINES     = 4'd13;
+
+  // ---------------------------------------------------------------------------
+  // Pixel register
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clock) begin
+    live_y <= pix_in_y;
+    live_c <= pix_in_c;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Raster state
+  // ---------------------------------------------------------------------------
+
+  // column counts the cycles of the current line time, 0 with line_tick.  The
+  // flags at the pins in the cycle with column = k belong to column k + 1, so
+  // the next line is due at the pins when column = L - 1.
+  reg [ 1:0] mode;
+  reg        line_due;
+  reg [12:0] due_column;
+  reg [12:0] window_column;
+  reg        window_open;
+  reg [11:0] row_count;
+  reg [ 3:0] flush_count;
+
+  // Run of the current line: run_active while de must stay high (line 0 until
+  // it falls), run_tail for the one cycle after pixel W - 1.
+  reg        run_active;
+  reg        run_tail;
+  reg        run_line_zero;
+  reg [11:0] run_count;
+  reg [ 6:0] run_modulo;
+  reg [ 4:0] run_blocks;
+  reg        run_legal;
+  reg [11:0] last_count;
+
+  // ---------------------------------------------------------------------------
+  // Pin decode
+  // ---------------------------------------------------------------------------
+
+  // Every term below is a register compare gated by a pin, to keep the paths
+  // from the pins short.  A flush that ends in this cycle counts as idle, so a
+  // frame_start with exactly 13 blank lines is taken.
+  wire frame_pin = pix_in_frame_start;
+  wire line_pin  = pix_in_line_start;
+  wire de_pin    = pix_in_de;
+
+  wire flush_over = mode == FLUSH && line_due && flush_count == FLUSH_LINES;
+  wire waiting    = mode == IDLE || flush_over;
+  wire busy       = !waiting;
+  wire ignore     = waiting && axi_reset_hold;
+  wire start_pair = line_pin && de_pin;
+
+  wire line0_open   = mode == LINE0 && window_open;
+  wire frame_due    = mode == FRAME && line_due;
+  wire expected     = line0_open || frame_due;
+  wire width_full   = run_count == MAX_WIDTH;
+  wire run_last     = run_count == last_count;
+  wire line1_late   = mode == LINE0 && column == LINE1_TIMEOUT;
+  wire lines_full   = row_count == MAX_LINES;
+
+  wire flag_fault   = (frame_pin && !line_pin) || (line_pin && !de_pin) || (de_pin && !line_pin && !run_active && !run_tail);
+  wire timing_fault = busy && start_pair && (frame_pin || !expected);
+  wire gap_fault    = busy && run_active && !run_line_zero && !de_pin;
+  wire long_fault   = busy && ((run_tail && de_pin) || (run_active && run_line_zero && de_pin && width_full) || (frame_due && start_pair && lines_full));
+  wire size_fault   = busy && ((run_active && run_line_zero && !de_pin && !run_legal) || (line1_late && !line_pin));
+  wire missing      = waiting && start_pair && !frame_pin;
+
+  always @(*) begin
+    raster_error_code = NO_ERROR;
+    if (flag_fault) begin
+      raster_error_code = FLAG_ERROR;
+    end else if (timing_fault) begin
+      raster_error_code = TIMING_ERROR;
+    end else if (gap_fault) begin
+      raster_error_code = GAP_ERROR;
+    end else if (long_fault) begin
+      raster_error_code = LONG_ERROR;
+    end else if (size_fault) begin
+      raster_error_code = SIZE_ERROR;
+    end else if (missing) begin
+      raster_error_code = MISSING_ERROR;
+    end
+  end
+
+  assign raster_error = raster_error_code != NO_ERROR && !ignore;
+  assign raster_abort = raster_error && busy;
+
+  // ---------------------------------------------------------------------------
+  // Events of the next cycle
+  // ---------------------------------------------------------------------------
+
+  wire line_taken  = busy && !raster_error && start_pair && expected;
+  wire row_absent  = !raster_error && ((frame_due && !line_pin) || (mode == FLUSH && line_due && !flush_over));
+  wire run_pixel   = run_active && de_pin && !raster_error;
+  wire line0_ended = run_active && run_line_zero && !de_pin && !raster_error;
+
+  assign next_frame_start = waiting && !ignore && frame_pin && start_pair;
+  assign next_row_present = next_frame_start || line_taken;
+  assign next_line_tick   = next_row_present || row_absent;
+  assign next_frame_end   = frame_due && !line_pin && !raster_error;
+  assign next_frame_idle  = flush_over;
+
+  // ---------------------------------------------------------------------------
+  // Frame sequence
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clock) begin
+    if (reset || raster_abort) begin
+      mode        <= IDLE;
+      window_open <= 1'b0;
+    end else if (next_frame_start) begin
+      mode        <= LINE0;
+      window_open <= 1'b0;
+      row_count   <= 12'd1;
+    end else begin
+      case (mode)
+        LINE0: begin
+          if (!run_active && column == window_column) begin
+            window_open <= 1'b1;
+          end
+          if (line_taken) begin
+            mode       <= FRAME;
+            due_column <= column - 13'd1;
+            row_count  <= row_count + 12'd1;
+          end
+        end
+        FRAME: begin
+          if (line_taken) begin
+            row_count <= row_count + 12'd1;
+          end
+          if (next_frame_end) begin
+            mode        <= FLUSH;
+            flush_count <= 4'd1;
+          end
+        end
+        FLUSH: begin
+          if (flush_over) begin
+            mode <= IDLE;
+          end else if (line_due) begin
+            flush_count <= flush_count + 4'd1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // line_due is high in the cycle with column = L - 1, once L is known.
+  always @(posedge clock) begin
+    if (reset) begin
+      column   <= 13'd0;
+      line_due <= 1'b0;
+    end else begin
+      if (next_line_tick) begin
+        column <= 13'd0;
+      end else if (mode == IDLE) begin
+        column <= 13'd0;
+      end else begin
+        column <= column + 13'd1;
+      end
+      line_due <= (mode == FRAME || mode == FLUSH) && !next_line_tick && !raster_abort && column == due_column;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line run and width
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clock) begin
+    if (reset || raster_abort) begin
+      run_active <= 1'b0;
+      run_tail   <= 1'b0;
+    end else if (next_row_present) begin
+      run_active    <= 1'b1;
+      run_tail      <= 1'b0;
+      run_line_zero <= next_frame_start;
+      run_count     <= 12'd1;
+      run_modulo    <= 7'd1;
+      run_blocks    <= 5'd0;
+      run_legal     <= 1'b0;
+    end else begin
+      run_tail <= 1'b0;
+      if (run_pixel) begin
+        run_count  <= run_count + 12'd1;
+        run_modulo <= run_modulo == 7'd119 ? 7'd0 : run_modulo + 7'd1;
+        run_blocks <= run_modulo == 7'd119 ? run_blocks + 5'd1 : run_blocks;
+        run_legal  <= run_modulo == 7'd119 && run_count >= 12'd239;
+        if (!run_line_zero && run_last) begin
+          run_active <= 1'b0;
+          run_tail   <= 1'b1;
+        end
+      end else if (line0_ended) begin
+        run_active <= 1'b0;
+      end
+    end
+  end
+
+  // W is taken when line 0 ends, W / 12 = 10 * (W / 120).
+  always @(posedge clock) begin
+    if (reset) begin
+      measured_width <= 12'd0;
+      measured_words <= 9'd0;
+    end else if (line0_ended && run_legal) begin
+      measured_width <= run_count;
+      measured_words <= {run_blocks, 3'd0} + {3'd0, run_blocks, 1'b0};
+      last_count     <= run_count - 12'd1;
+      window_column  <= {1'b0, run_count} + BLANKING_MARGIN;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Live pixel and word packer
+  // ---------------------------------------------------------------------------
+
+  reg [3:0] live_slot;
+  reg [8:0] live_index;
+
+  always @(posedge clock) begin
+    if (reset) begin
+      live_valid <= 1'b0;
+      live_slot  <= 4'd0;
+      live_index <= 9'd0;
+    end else begin
+      live_valid <= next_row_present || run_pixel;
+      if (next_row_present) begin
+        live_slot  <= 4'd0;
+        live_index <= 9'd0;
+      end else if (live_valid && live_slot == 4'd11) begin
+        live_slot  <= 4'd0;
+        live_index <= live_index + 9'd1;
+      end else if (live_valid) begin
+        live_slot <= live_slot + 4'd1;
+      end
+    end
+  end
+
+  // Slot i of the word takes pixel 12 w + i, so the word is whole, and valid,
+  // in the one cycle after its last pixel.
+  integer slot;
+
+  always @(posedge clock) begin
+    for (slot = 0; slot < 12; slot = slot + 1) begin
+      if (live_valid && live_slot == slot[3:0]) begin
+        packed_word[20*slot+:20] <= {live_c, live_y};
+      end
+    end
+  end
+
+  always @(posedge clock) begin
+    if (reset) begin
+      packed_valid <= 1'b0;
+      packed_index <= 9'd0;
+    end else begin
+      packed_valid <= live_valid && live_slot == 4'd11;
+      packed_index <= live_index;
+    end
+  end
 
 endmodule

@@ -15,107 +15,395 @@ module raster_timing #(
     input  wire        next_frame_idle,
     input  wire        raster_abort,
     input  wire        raster_error,
-    input  wire  [2:0] raster_error_code,
+    input  wire [ 2:0] raster_error_code,
     input  wire [11:0] measured_width,
-    input  wire  [8:0] measured_words,
+    input  wire [ 8:0] measured_words,
     input  wire [12:0] column,
-    output wire        line_tick,
-    output wire [11:0] frame_width,
-    output wire  [8:0] frame_words,
-    output wire        l0_write_enable,
-    output wire [11:0] l0_write_row,
-    output wire        l0_reduce_enable,
-    output wire [11:0] l0_reduce_row0,
-    output wire [11:0] l0_reduce_row1,
-    output wire [11:0] l0_reduce_row2,
-    output wire [11:0] l0_reduce_row3,
-    output wire        l0_reduce_live_absent,
-    output wire        l0_output_enable,
-    output wire [11:0] l0_output_row0,
-    output wire [11:0] l0_output_row1,
-    output wire [11:0] l0_output_row2,
-    output wire        l0_output_row_odd,
-    output wire        l1_g1_write_enable,
-    output wire [10:0] l1_g1_write_row,
-    output wire        l1_reduce_enable,
-    output wire [10:0] l1_reduce_row0,
-    output wire [10:0] l1_reduce_row1,
-    output wire [10:0] l1_reduce_row2,
-    output wire [10:0] l1_reduce_row3,
-    output wire        l1_reduce_live_absent,
-    output wire        l1_o1_enable,
-    output wire [10:0] l1_o1_row0,
-    output wire [10:0] l1_o1_row1,
-    output wire [10:0] l1_o1_row2,
-    output wire        l1_o1_row_odd,
-    output wire        l1_o2_live_absent,
-    output wire        l1_s1_read_enable,
-    output wire        l1_s1_live_absent,
-    output wire        l2_g2_write_enable,
-    output wire  [9:0] l2_g2_write_row,
-    output wire        l2_o2_enable,
-    output wire  [9:0] l2_o2_row0,
-    output wire  [9:0] l2_o2_row1,
-    output wire        l2_o2_live_absent,
-    output wire        l2_o2_read_enable,
-    output wire        out_de,
-    output wire        out_line_start,
-    output wire        out_frame_start,
-    output wire        frame_start_accepted,
-    output wire        status_raster_error,
-    output wire        status_frame_active,
-    output wire  [2:0] status_error_code,
-    output wire [11:0] frame_size_width,
-    output wire [11:0] frame_size_height
+    output reg         line_tick,
+    output reg  [11:0] frame_width,
+    output reg  [ 8:0] frame_words,
+    output reg         l0_write_enable,
+    output reg  [11:0] l0_write_row,
+    output reg         l0_reduce_enable,
+    output reg  [11:0] l0_reduce_row0,
+    output reg  [11:0] l0_reduce_row1,
+    output reg  [11:0] l0_reduce_row2,
+    output reg  [11:0] l0_reduce_row3,
+    output reg         l0_reduce_live_absent,
+    output reg         l0_output_enable,
+    output reg  [11:0] l0_output_row0,
+    output reg  [11:0] l0_output_row1,
+    output reg  [11:0] l0_output_row2,
+    output reg         l0_output_row_odd,
+    output reg         l1_g1_write_enable,
+    output reg  [10:0] l1_g1_write_row,
+    output reg         l1_reduce_enable,
+    output reg  [10:0] l1_reduce_row0,
+    output reg  [10:0] l1_reduce_row1,
+    output reg  [10:0] l1_reduce_row2,
+    output reg  [10:0] l1_reduce_row3,
+    output reg         l1_reduce_live_absent,
+    output reg         l1_o1_enable,
+    output reg  [10:0] l1_o1_row0,
+    output reg  [10:0] l1_o1_row1,
+    output reg  [10:0] l1_o1_row2,
+    output reg         l1_o1_row_odd,
+    output reg         l1_o2_live_absent,
+    output reg         l1_s1_read_enable,
+    output reg         l1_s1_live_absent,
+    output reg         l2_g2_write_enable,
+    output reg  [ 9:0] l2_g2_write_row,
+    output reg         l2_o2_enable,
+    output reg  [ 9:0] l2_o2_row0,
+    output reg  [ 9:0] l2_o2_row1,
+    output reg         l2_o2_live_absent,
+    output reg         l2_o2_read_enable,
+    output reg         out_de,
+    output reg         out_line_start,
+    output reg         out_frame_start,
+    output reg         frame_start_accepted,
+    output reg         status_raster_error,
+    output reg         status_frame_active,
+    output reg  [ 2:0] status_error_code,
+    output reg  [11:0] frame_size_width,
+    output reg  [11:0] frame_size_height
 );
 
-  assign line_tick              = 1'b0;
-  assign frame_width            = 0;
-  assign frame_words            = 0;
-  assign l0_write_enable        = 1'b0;
-  assign l0_write_row           = 0;
-  assign l0_reduce_enable       = 1'b0;
-  assign l0_reduce_row0         = 0;
-  assign l0_reduce_row1         = 0;
-  assign l0_reduce_row2         = 0;
-  assign l0_reduce_row3         = 0;
-  assign l0_reduce_live_absent  = 1'b0;
-  assign l0_output_enable       = 1'b0;
-  assign l0_output_row0         = 0;
-  assign l0_output_row1         = 0;
-  assign l0_output_row2         = 0;
-  assign l0_output_row_odd      = 1'b0;
-  assign l1_g1_write_enable     = 1'b0;
-  assign l1_g1_write_row        = 0;
-  assign l1_reduce_enable       = 1'b0;
-  assign l1_reduce_row0         = 0;
-  assign l1_reduce_row1         = 0;
-  assign l1_reduce_row2         = 0;
-  assign l1_reduce_row3         = 0;
-  assign l1_reduce_live_absent  = 1'b0;
-  assign l1_o1_enable           = 1'b0;
-  assign l1_o1_row0             = 0;
-  assign l1_o1_row1             = 0;
-  assign l1_o1_row2             = 0;
-  assign l1_o1_row_odd          = 1'b0;
-  assign l1_o2_live_absent      = 1'b0;
-  assign l1_s1_read_enable      = 1'b0;
-  assign l1_s1_live_absent      = 1'b0;
-  assign l2_g2_write_enable     = 1'b0;
-  assign l2_g2_write_row        = 0;
-  assign l2_o2_enable           = 1'b0;
-  assign l2_o2_row0             = 0;
-  assign l2_o2_row1             = 0;
-  assign l2_o2_live_absent      = 1'b0;
-  assign l2_o2_read_enable      = 1'b0;
-  assign out_de                 = 1'b0;
-  assign out_line_start         = 1'b0;
-  assign out_frame_start        = 1'b0;
-  assign frame_start_accepted   = 1'b0;
-  assign status_raster_error    = 1'b0;
-  assign status_frame_active    = 1'b0;
-  assign status_error_code      = 0;
-  assign frame_size_width       = 0;
-  assign frame_size_height      = 0;
+  localparam [11:0]  UNKNOWN_HEIGHT = 12'hFFF;
+  localparam integer OUTPUT_OFFSET  = HORIZONTAL_LATENCY - 3;
+  localparam [12:0]  OUTPUT_COLUMN  = OUTPUT_OFFSET[12:0];
+  localparam [11:0]  FIRST_OUTPUT   = 12'd13;
+
+  // ---------------------------------------------------------------------------
+  // Line time and frame height
+  // ---------------------------------------------------------------------------
+
+  // The height reads as 4095 until the frame ends, so that no row is clamped
+  // and every coarse row exists while input lines still arrive.
+  reg [11:0] line_time;
+  reg [11:0] height;
+
+  always @(posedge clock) begin
+    if (reset) begin
+      line_tick            <= 1'b0;
+      frame_start_accepted <= 1'b0;
+      line_time            <= 12'd0;
+      height               <= UNKNOWN_HEIGHT;
+    end else begin
+      line_tick            <= next_line_tick;
+      frame_start_accepted <= next_frame_start;
+      if (next_frame_start) begin
+        line_time <= 12'd0;
+        height    <= UNKNOWN_HEIGHT;
+      end else if (next_line_tick) begin
+        line_time <= line_time + 12'd1;
+        if (next_frame_end) begin
+          height <= line_time + 12'd1;
+        end
+      end
+    end
+  end
+
+  // Line 1 starts from the pins, and every later line time starts L clocks
+  // after the previous one.  plan_due is high in the cycle before such a
+  // line tick, with column = L - 2 (the same timer as in pixel_input).
+  wire line1_tick = next_line_tick && !next_frame_start && line_time == 12'd0;
+
+  reg        timed;
+  reg [12:0] due_column;
+  reg        plan_due;
+
+  always @(posedge clock) begin
+    if (reset || next_frame_start || raster_abort || next_frame_idle) begin
+      timed    <= 1'b0;
+      plan_due <= 1'b0;
+    end else begin
+      if (line1_tick) begin
+        timed      <= 1'b1;
+        due_column <= column - 13'd1;
+      end
+      plan_due <= timed && !next_line_tick && column == due_column;
+    end
+  end
+
+  // W is known from line time 1 on.
+
+  always @(posedge clock) begin
+    if (reset) begin
+      frame_width <= 12'd0;
+      frame_words <= 9'd0;
+    end else if (line1_tick) begin
+      frame_width <= measured_width;
+      frame_words <= measured_words;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Plan of the next line time
+  // ---------------------------------------------------------------------------
+
+  // Two register stages compute the plan of line time t + 1 from the current
+  // t and height.  Both hold for a whole line time, so the plan has settled
+  // long before plan_due loads it.
+  reg        [11:0] plan_line;
+  reg        [11:0] rows1;
+  reg        [11:0] last0;
+
+  always @(posedge clock) begin
+    plan_line <= line_time + 12'd1;
+    last0     <= height - 12'd1;
+    rows1     <= {1'b0, height[11:1]} + {11'd0, height[0]};
+  end
+
+  reg signed [13:0] reduce0_base;
+  reg signed [13:0] output_row;
+  reg               reduce0_due;
+  reg        [10:0] g1_row;
+  reg               reduce1_due;
+  reg        [ 9:0] g2_row;
+  reg               o1_due;
+  reg signed [13:0] o1_row;
+  reg               o2_due;
+  reg        [ 9:0] o2_row;
+  reg        [11:0] rows2;
+  reg        [11:0] last1;
+  reg        [11:0] last2;
+
+  // Low bits of the shifted differences and the top bits of the clamped
+  // coarse rows are zero by construction and are dropped.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire       [11:0] plan_minus6  = plan_line - 12'd6;
+  wire       [11:0] plan_minus10 = plan_line - 12'd10;
+  wire       [11:0] plan_minus12 = plan_line - 12'd12;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire       [11:0] rows2_value  = {1'b0, rows1[11:1]} + {11'd0, rows1[0]};
+
+  always @(posedge clock) begin
+    reduce0_base <= $signed({2'b00, plan_line}) - 14'sd4;
+    output_row   <= $signed({2'b00, plan_line}) - 14'sd13;
+    reduce0_due  <= !plan_line[0] && plan_line >= 12'd2;
+    g1_row       <= plan_line[11:1] - 11'd1;
+    reduce1_due  <= plan_line[1:0] == 2'd2 && plan_line >= 12'd6;
+    g2_row       <= plan_minus6[11:2];
+    o1_due       <= !plan_line[0] && plan_line >= 12'd12;
+    o1_row       <= {3'b000, plan_minus12[11:1]};
+    o2_due       <= plan_line[1:0] == 2'd2 && plan_line >= 12'd10;
+    o2_row       <= plan_minus10[11:2];
+    rows2        <= rows2_value;
+    last1        <= rows1 - 12'd1;
+    last2        <= rows2_value - 12'd1;
+  end
+
+  // Rows are clamped to the plane, which replicates the first and last row.
+  function [11:0] clamp_row;
+    input signed [13:0] row;
+    input [11:0] last;
+    begin
+      if (row < 0) begin
+        clamp_row = 12'd0;
+      end else if (row > $signed({2'b00, last})) begin
+        clamp_row = last;
+      end else begin
+        clamp_row = row[11:0];
+      end
+    end
+  endfunction
+
+  wire signed [13:0] g1_base      = $signed({3'b000, g2_row, 1'b0}) - 14'sd2;
+  wire signed [13:0] o2_base      = $signed({4'b0000, o2_row});
+  wire        [11:0] output_last  = last0;
+  wire               output_exists = output_row >= 0 && output_row <= $signed({2'b00, output_last});
+
+  wire [11:0] plan_reduce_row0 = clamp_row(reduce0_base, last0);
+  wire [11:0] plan_reduce_row1 = clamp_row(reduce0_base + 14'sd1, last0);
+  wire [11:0] plan_reduce_row2 = clamp_row(reduce0_base + 14'sd2, last0);
+  wire [11:0] plan_reduce_row3 = clamp_row(reduce0_base + 14'sd3, last0);
+  wire [11:0] plan_output_row0 = clamp_row(output_row - 14'sd1, last0);
+  wire [11:0] plan_output_row1 = clamp_row(output_row, last0);
+  wire [11:0] plan_output_row2 = clamp_row(output_row + 14'sd1, last0);
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [11:0] plan_g1_row0     = clamp_row(g1_base, last1);
+  wire [11:0] plan_g1_row1     = clamp_row(g1_base + 14'sd1, last1);
+  wire [11:0] plan_g1_row2     = clamp_row(g1_base + 14'sd2, last1);
+  wire [11:0] plan_g1_row3     = clamp_row(g1_base + 14'sd3, last1);
+  wire [11:0] plan_o1_row0     = clamp_row(o1_row - 14'sd1, last1);
+  wire [11:0] plan_o1_row1     = clamp_row(o1_row, last1);
+  wire [11:0] plan_o1_row2     = clamp_row(o1_row + 14'sd1, last1);
+  wire [11:0] plan_o2_row0     = clamp_row(o2_base - 14'sd1, last2);
+  wire [11:0] plan_o2_row1     = clamp_row(o2_base, last2);
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  wire plan_reduce0 = reduce0_due && {1'b0, g1_row} < rows1;
+  wire plan_output  = output_exists;
+  wire plan_reduce1 = reduce1_due && {2'b00, g2_row} < rows2;
+  wire plan_o1      = o1_due && o1_row[11:0] < rows1;
+  wire plan_o2      = o2_due && {2'b00, o2_row} < rows2;
+
+  // A live row that does not exist is replaced by the last stored row.
+  wire [11:0] g1_live     = {1'b0, g2_row, 1'b0} + 12'd2;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [11:0] o1_next     = o1_row[11:0] + 12'd1;
+  wire [11:0] output_next = output_row[11:0] + 12'd1;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [11:0] o2_next     = {2'b00, o2_row} + 12'd1;
+
+  wire plan_g1_absent = g1_live >= rows1;
+  wire plan_o2_absent = o1_row[0] && {1'b0, o1_next[11:1]} >= rows2;
+  wire plan_s1_absent = output_row[0] && {1'b0, output_next[11:1]} >= rows1;
+  wire plan_g2_absent = o2_next >= rows2;
+
+  // ---------------------------------------------------------------------------
+  // Plan fields
+  // ---------------------------------------------------------------------------
+
+  // Lines 0 and 1 start from the pins, every later line on plan_due.  Only the
+  // write enable and the live tap of level 0 depend on the pins then.
+  always @(posedge clock) begin
+    if (reset) begin
+      l0_write_enable    <= 1'b0;
+      l0_reduce_enable   <= 1'b0;
+      l0_output_enable   <= 1'b0;
+      l1_g1_write_enable <= 1'b0;
+      l1_reduce_enable   <= 1'b0;
+      l1_o1_enable       <= 1'b0;
+      l1_s1_read_enable  <= 1'b0;
+      l2_g2_write_enable <= 1'b0;
+      l2_o2_enable       <= 1'b0;
+      l2_o2_read_enable  <= 1'b0;
+    end else if (next_frame_start) begin
+      l0_write_enable       <= 1'b1;
+      l0_write_row          <= 12'd0;
+      l0_reduce_live_absent <= 1'b0;
+      l0_reduce_enable      <= 1'b0;
+      l0_output_enable      <= 1'b0;
+      l1_g1_write_enable    <= 1'b0;
+      l1_reduce_enable      <= 1'b0;
+      l1_o1_enable          <= 1'b0;
+      l1_s1_read_enable     <= 1'b0;
+      l2_g2_write_enable    <= 1'b0;
+      l2_o2_enable          <= 1'b0;
+      l2_o2_read_enable     <= 1'b0;
+    end else if (raster_abort || next_frame_idle) begin
+      l0_write_enable    <= 1'b0;
+      l0_reduce_enable   <= 1'b0;
+      l0_output_enable   <= 1'b0;
+      l1_g1_write_enable <= 1'b0;
+      l1_reduce_enable   <= 1'b0;
+      l1_o1_enable       <= 1'b0;
+      l1_s1_read_enable  <= 1'b0;
+      l2_g2_write_enable <= 1'b0;
+      l2_o2_enable       <= 1'b0;
+      l2_o2_read_enable  <= 1'b0;
+    end else if (line1_tick) begin
+      l0_write_row <= 12'd1;
+    end else if (plan_due) begin
+      l0_write_enable       <= next_row_present;
+      l0_write_row          <= plan_line;
+      l0_reduce_enable      <= plan_reduce0;
+      l0_reduce_row0        <= plan_reduce_row0;
+      l0_reduce_row1        <= plan_reduce_row1;
+      l0_reduce_row2        <= plan_reduce_row2;
+      l0_reduce_row3        <= plan_reduce_row3;
+      l0_reduce_live_absent <= !next_row_present;
+      l0_output_enable      <= plan_output;
+      l0_output_row0        <= plan_output_row0;
+      l0_output_row1        <= plan_output_row1;
+      l0_output_row2        <= plan_output_row2;
+      l0_output_row_odd     <= output_row[0];
+      l1_g1_write_enable    <= plan_reduce0;
+      l1_g1_write_row       <= g1_row;
+      l1_reduce_enable      <= plan_reduce1;
+      l1_reduce_row0        <= plan_g1_row0[10:0];
+      l1_reduce_row1        <= plan_g1_row1[10:0];
+      l1_reduce_row2        <= plan_g1_row2[10:0];
+      l1_reduce_row3        <= plan_g1_row3[10:0];
+      l1_reduce_live_absent <= plan_g1_absent;
+      l1_o1_enable          <= plan_o1;
+      l1_o1_row0            <= plan_o1_row0[10:0];
+      l1_o1_row1            <= plan_o1_row1[10:0];
+      l1_o1_row2            <= plan_o1_row2[10:0];
+      l1_o1_row_odd         <= o1_row[0];
+      l1_o2_live_absent     <= plan_o2_absent;
+      l1_s1_read_enable     <= plan_output;
+      l1_s1_live_absent     <= plan_s1_absent;
+      l2_g2_write_enable    <= plan_reduce1;
+      l2_g2_write_row       <= g2_row;
+      l2_o2_enable          <= plan_o2;
+      l2_o2_row0            <= plan_o2_row0[9:0];
+      l2_o2_row1            <= plan_o2_row1[9:0];
+      l2_o2_live_absent     <= plan_g2_absent;
+      l2_o2_read_enable     <= plan_o1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output flags
+  // ---------------------------------------------------------------------------
+
+  // out_de is high in column x + P - 2 for output pixel x, so pixel_output
+  // drives the port in column x + P - 1, D = 13 L + P after the input pins.
+  // An abort clears the flags on the edge that samples the offending input.
+  reg [11:0] out_left;
+
+  wire out_begin = l0_output_enable && column == OUTPUT_COLUMN;
+
+  always @(posedge clock) begin
+    if (reset || raster_abort) begin
+      out_de          <= 1'b0;
+      out_line_start  <= 1'b0;
+      out_frame_start <= 1'b0;
+      out_left        <= 12'd0;
+    end else if (out_begin) begin
+      out_de          <= 1'b1;
+      out_line_start  <= 1'b1;
+      out_frame_start <= line_time == FIRST_OUTPUT;
+      out_left        <= frame_width - 12'd1;
+    end else begin
+      out_de          <= out_left != 12'd0;
+      out_line_start  <= 1'b0;
+      out_frame_start <= 1'b0;
+      if (out_left != 12'd0) begin
+        out_left <= out_left - 12'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status
+  // ---------------------------------------------------------------------------
+
+  // The clear is a level of one reg_clk period, two clock cycles.  Only its
+  // first cycle clears, so that an error in the second cycle is kept.
+  reg clear_seen;
+
+  wire clear_pulse = status_clear && !clear_seen;
+
+  always @(posedge clock) begin
+    if (reset) begin
+      clear_seen          <= 1'b0;
+      status_raster_error <= 1'b0;
+      status_error_code   <= 3'd0;
+      status_frame_active <= 1'b0;
+      frame_size_width    <= 12'd0;
+      frame_size_height   <= 12'd0;
+    end else begin
+      clear_seen <= status_clear;
+      if (raster_error) begin
+        status_raster_error <= 1'b1;
+        status_error_code   <= raster_error_code;
+      end else if (clear_pulse) begin
+        status_raster_error <= 1'b0;
+      end
+      if (next_frame_start) begin
+        status_frame_active <= 1'b1;
+      end else if (raster_abort || next_frame_idle) begin
+        status_frame_active <= 1'b0;
+      end
+      if (next_frame_end) begin
+        frame_size_width  <= frame_width;
+        frame_size_height <= line_time + 12'd1;
+      end
+    end
+  end
 
 endmodule

@@ -3,20 +3,22 @@
 // ----------------------------------------------------------------------------
 
 module line_store_level0 #(
-    parameter WRITE_PHASE    = 15,
-    parameter REDUCE_PHASE_0 = 8,
-    parameter REDUCE_PHASE_1 = 9,
-    parameter REDUCE_PHASE_2 = 10,
-    parameter REDUCE_PHASE_3 = 11,
-    parameter OUTPUT_PHASE_0 = 12,
-    parameter OUTPUT_PHASE_1 = 13,
-    parameter OUTPUT_PHASE_2 = 14
+    parameter integer WRITE_PHASE    = 15,
+    parameter integer REDUCE_PHASE_0 = 8,
+    parameter integer REDUCE_PHASE_1 = 9,
+    parameter integer REDUCE_PHASE_2 = 10,
+    parameter integer REDUCE_PHASE_3 = 11,
+    parameter integer OUTPUT_PHASE_0 = 12,
+    parameter integer OUTPUT_PHASE_1 = 13,
+    parameter integer OUTPUT_PHASE_2 = 14
 ) (
     input  wire         clk,
     input  wire         reset,
     input  wire         line_tick,
     input  wire [11:0]  frame_width,
 
+    // Rows map to slots by their low four bits.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire         l0_write_enable,
     input  wire [11:0]  l0_write_row,
     input  wire         l0_reduce_enable,
@@ -28,6 +30,7 @@ module line_store_level0 #(
     input  wire [11:0]  l0_output_row0,
     input  wire [11:0]  l0_output_row1,
     input  wire [11:0]  l0_output_row2,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     input  wire [239:0] packed_word,
     input  wire         packed_valid,
@@ -42,12 +45,342 @@ module line_store_level0 #(
     output wire [19:0]  output_sample_2
 );
 
-    assign reduce_sample_0 = 20'd0;
-    assign reduce_sample_1 = 20'd0;
-    assign reduce_sample_2 = 20'd0;
-    assign reduce_sample_3 = 20'd0;
-    assign output_sample_0 = 20'd0;
-    assign output_sample_1 = 20'd0;
-    assign output_sample_2 = 20'd0;
+    // ------------------------------------------------------------------------
+    // Schedule
+    // ------------------------------------------------------------------------
+
+    // Word w of a tap is read in cycle 12 w + phase - READ_LATENCY, and word w
+    // of the live row is written in cycle 12 w + WRITE_PHASE.
+    localparam integer PERIOD       = 12;
+    localparam integer READ_LATENCY = 4;
+
+    localparam integer OFFSET_WRITE    = WRITE_PHASE;
+    localparam integer OFFSET_REDUCE_0 = REDUCE_PHASE_0 - READ_LATENCY;
+    localparam integer OFFSET_REDUCE_1 = REDUCE_PHASE_1 - READ_LATENCY;
+    localparam integer OFFSET_REDUCE_2 = REDUCE_PHASE_2 - READ_LATENCY;
+    localparam integer OFFSET_REDUCE_3 = REDUCE_PHASE_3 - READ_LATENCY;
+    localparam integer OFFSET_OUTPUT_0 = OUTPUT_PHASE_0 - READ_LATENCY;
+    localparam integer OFFSET_OUTPUT_1 = OUTPUT_PHASE_1 - READ_LATENCY;
+    localparam integer OFFSET_OUTPUT_2 = OUTPUT_PHASE_2 - READ_LATENCY;
+
+    localparam [127:0] OFFSETS = {
+        OFFSET_OUTPUT_2[15:0],
+        OFFSET_OUTPUT_1[15:0],
+        OFFSET_OUTPUT_0[15:0],
+        OFFSET_REDUCE_3[15:0],
+        OFFSET_REDUCE_2[15:0],
+        OFFSET_REDUCE_1[15:0],
+        OFFSET_REDUCE_0[15:0],
+        OFFSET_WRITE[15:0]
+    };
+
+    // Access 0 is the write, 1 to 4 the reduce taps, 5 to 7 the output taps.
+    wire [7:0] access_enable = {
+        {3{l0_output_enable}},
+        {4{l0_reduce_enable}},
+        l0_write_enable
+    };
+
+    reg        write_pending;
+    wire       line_start;
+    wire       select_valid;
+    wire [7:0] select_access;
+    wire [8:0] select_word;
+
+    // The level-0 store runs on clk, so it needs no gate window or column.
+    /* verilator lint_off PINCONNECTEMPTY */
+
+    store_schedule #(
+        .PERIOD   (PERIOD),
+        .ACCESSES (8),
+        .OFFSETS  (OFFSETS),
+        .WRITES   (8'b0000_0001)
+    ) u_schedule (
+        .clock         (clk),
+        .reset         (reset),
+        .line_tick     (line_tick),
+        .frame_width   (frame_width),
+        .access_enable (access_enable),
+        .access_ready  ({7'h7f, write_pending}),
+        .line_start    (line_start),
+        .line_enable   (),
+        .line_width    (),
+        .column        (),
+        .line_active   (),
+        .select_valid  (select_valid),
+        .select_access (select_access),
+        .select_word   (select_word)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    wire select_write = select_valid & select_access[0];
+
+    // ------------------------------------------------------------------------
+    // Write word
+    // ------------------------------------------------------------------------
+
+    // This register is placed near channel 3, so that the half-cycle path to
+    // the staging flops of channels 1 to 5 stays short.
+    reg [239:0] write_word;
+    reg [8:0]   write_index;
+
+    always @(posedge clk) begin
+        if (packed_valid) begin
+            write_word  <= packed_word;
+            write_index <= packed_index;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset || line_tick)
+            write_pending <= 1'b0;
+        else if (packed_valid)
+            write_pending <= 1'b1;
+        else if (select_write)
+            write_pending <= 1'b0;
+    end
+
+    // ------------------------------------------------------------------------
+    // Request
+    // ------------------------------------------------------------------------
+
+    // Slot s keeps words 0 to 255 in bank s and words 256 to 319 in bank
+    // 16 + s/4 at address 64 (s mod 4) + w - 256.
+    reg [3:0] chosen_slot;
+
+    always @(*) begin
+        chosen_slot = 4'd0;
+        chosen_slot = chosen_slot | (l0_write_row[3:0]   & {4{select_access[0]}});
+        chosen_slot = chosen_slot | (l0_reduce_row0[3:0] & {4{select_access[1]}});
+        chosen_slot = chosen_slot | (l0_reduce_row1[3:0] & {4{select_access[2]}});
+        chosen_slot = chosen_slot | (l0_reduce_row2[3:0] & {4{select_access[3]}});
+        chosen_slot = chosen_slot | (l0_reduce_row3[3:0] & {4{select_access[4]}});
+        chosen_slot = chosen_slot | (l0_output_row0[3:0] & {4{select_access[5]}});
+        chosen_slot = chosen_slot | (l0_output_row1[3:0] & {4{select_access[6]}});
+        chosen_slot = chosen_slot | (l0_output_row2[3:0] & {4{select_access[7]}});
+    end
+
+    wire       upper_word = select_word[8];
+    wire [4:0] bank       = upper_word ? {3'b100, chosen_slot[3:2]} : {1'b0, chosen_slot};
+    wire [7:0] address    = upper_word ? {chosen_slot[1:0], select_word[5:0]} : select_word[7:0];
+
+    reg [19:0] request_chip_enable;
+    reg        request_write_enable;
+    reg [7:0]  request_address;
+    reg [6:0]  request_tap;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            request_chip_enable  <= 20'd0;
+            request_write_enable <= 1'b0;
+            request_address      <= 8'd0;
+            request_tap          <= 7'd0;
+        end else begin
+            request_chip_enable  <= select_valid ? (20'd1 << bank) : 20'd0;
+            request_write_enable <= select_write;
+            request_address      <= address;
+            request_tap          <= select_valid ? select_access[7:1] : 7'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Channels 1 to 5
+    // ------------------------------------------------------------------------
+
+    // An unsplit channel reads through its south port.
+    /* verilator lint_off PINCONNECTEMPTY */
+    wire [239:0] channel1_read_data;
+    wire [239:0] channel2_read_data;
+    wire [239:0] channel3_read_data;
+    wire [239:0] channel4_read_data;
+    wire [239:0] channel5_read_data;
+
+    sram_channel u_channel1 (
+        .south_clock        (clk),
+        .south_chip_enable  (request_chip_enable[1:0]),
+        .south_write_enable (request_write_enable),
+        .south_address      (request_address),
+        .south_write_data   (write_word),
+        .south_read_data    (channel1_read_data),
+        .north_clock        (1'b0),
+        .north_chip_enable  (request_chip_enable[3:2]),
+        .north_write_enable (1'b0),
+        .north_address      (8'd0),
+        .north_write_data   (240'd0),
+        .north_read_data    ()
+    );
+
+    sram_channel u_channel2 (
+        .south_clock        (clk),
+        .south_chip_enable  (request_chip_enable[5:4]),
+        .south_write_enable (request_write_enable),
+        .south_address      (request_address),
+        .south_write_data   (write_word),
+        .south_read_data    (channel2_read_data),
+        .north_clock        (1'b0),
+        .north_chip_enable  (request_chip_enable[7:6]),
+        .north_write_enable (1'b0),
+        .north_address      (8'd0),
+        .north_write_data   (240'd0),
+        .north_read_data    ()
+    );
+
+    sram_channel u_channel3 (
+        .south_clock        (clk),
+        .south_chip_enable  (request_chip_enable[9:8]),
+        .south_write_enable (request_write_enable),
+        .south_address      (request_address),
+        .south_write_data   (write_word),
+        .south_read_data    (channel3_read_data),
+        .north_clock        (1'b0),
+        .north_chip_enable  (request_chip_enable[11:10]),
+        .north_write_enable (1'b0),
+        .north_address      (8'd0),
+        .north_write_data   (240'd0),
+        .north_read_data    ()
+    );
+
+    sram_channel u_channel4 (
+        .south_clock        (clk),
+        .south_chip_enable  (request_chip_enable[13:12]),
+        .south_write_enable (request_write_enable),
+        .south_address      (request_address),
+        .south_write_data   (write_word),
+        .south_read_data    (channel4_read_data),
+        .north_clock        (1'b0),
+        .north_chip_enable  (request_chip_enable[15:14]),
+        .north_write_enable (1'b0),
+        .north_address      (8'd0),
+        .north_write_data   (240'd0),
+        .north_read_data    ()
+    );
+
+    sram_channel u_channel5 (
+        .south_clock        (clk),
+        .south_chip_enable  (request_chip_enable[17:16]),
+        .south_write_enable (request_write_enable),
+        .south_address      (request_address),
+        .south_write_data   (write_word),
+        .south_read_data    (channel5_read_data),
+        .north_clock        (1'b0),
+        .north_chip_enable  (request_chip_enable[19:18]),
+        .north_write_enable (1'b0),
+        .north_address      (8'd0),
+        .north_write_data   (240'd0),
+        .north_read_data    ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // ------------------------------------------------------------------------
+    // Read bus and taps
+    // ------------------------------------------------------------------------
+
+    // Only the channel that was read has a non-zero capture register, so the
+    // read bus is the OR of the five.
+    reg [239:0] read_bus;
+
+    always @(posedge clk) begin
+        read_bus <= channel1_read_data
+                  | channel2_read_data
+                  | channel3_read_data
+                  | channel4_read_data
+                  | channel5_read_data;
+    end
+
+    reg [6:0] tap_capture;
+    reg [6:0] tap_bus;
+    reg [6:0] tap_load;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            tap_capture <= 7'd0;
+            tap_bus     <= 7'd0;
+            tap_load    <= 7'd0;
+        end else begin
+            tap_capture <= request_tap;
+            tap_bus     <= tap_capture;
+            tap_load    <= tap_bus;
+        end
+    end
+
+    store_read_tap #(.SAMPLE_BITS(20)) u_reduce_tap0 (
+        .clock     (clk),
+        .load      (tap_load[0]),
+        .advance   (1'b1),
+        .read_word (read_bus),
+        .sample    (reduce_sample_0)
+    );
+
+    store_read_tap #(.SAMPLE_BITS(20)) u_reduce_tap1 (
+        .clock     (clk),
+        .load      (tap_load[1]),
+        .advance   (1'b1),
+        .read_word (read_bus),
+        .sample    (reduce_sample_1)
+    );
+
+    store_read_tap #(.SAMPLE_BITS(20)) u_reduce_tap2 (
+        .clock     (clk),
+        .load      (tap_load[2]),
+        .advance   (1'b1),
+        .read_word (read_bus),
+        .sample    (reduce_sample_2)
+    );
+
+    store_read_tap #(.SAMPLE_BITS(20)) u_reduce_tap3 (
+        .clock     (clk),
+        .load      (tap_load[3]),
+        .advance   (1'b1),
+        .read_word (read_bus),
+        .sample    (reduce_sample_3)
+    );
+
+    store_read_tap #(.SAMPLE_BITS(20)) u_output_tap0 (
+        .clock     (clk),
+        .load      (tap_load[4]),
+        .advance   (1'b1),
+        .read_word (read_bus),
+        .sample    (output_sample_0)
+    );
+
+    store_read_tap #(.SAMPLE_BITS(20)) u_output_tap1 (
+        .clock     (clk),
+        .load      (tap_load[5]),
+        .advance   (1'b1),
+        .read_word (read_bus),
+        .sample    (output_sample_1)
+    );
+
+    store_read_tap #(.SAMPLE_BITS(20)) u_output_tap2 (
+        .clock     (clk),
+        .load      (tap_load[6]),
+        .advance   (1'b1),
+        .read_word (read_bus),
+        .sample    (output_sample_2)
+    );
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!reset && packed_valid && write_pending && !select_write)
+            $error("%m: word %0d arrived before word %0d was written", packed_index, write_index);
+
+        if (!reset && select_write && (select_word != write_index))
+            $error("%m: word %0d written in the slot of word %0d", write_index, select_word);
+    end
+
+    // No row slot is read in the line time in which it is written.
+    always @(posedge clk) begin
+        if (!reset && line_start && l0_write_enable) begin
+            if (l0_reduce_enable && (l0_reduce_row0[3:0] == l0_write_row[3:0] || l0_reduce_row1[3:0] == l0_write_row[3:0]
+                                  || l0_reduce_row2[3:0] == l0_write_row[3:0] || l0_reduce_row3[3:0] == l0_write_row[3:0]))
+                $error("%m: reduce reads slot %0d while row %0d is written to it", l0_write_row[3:0], l0_write_row);
+            if (l0_output_enable && (l0_output_row0[3:0] == l0_write_row[3:0] || l0_output_row1[3:0] == l0_write_row[3:0]
+                                  || l0_output_row2[3:0] == l0_write_row[3:0]))
+                $error("%m: output reads slot %0d while row %0d is written to it", l0_write_row[3:0], l0_write_row);
+        end
+    end
 
 endmodule

@@ -83,7 +83,7 @@ module sram_group #(
     // One writer or reader per staging set and cycle.
     always @(negedge clock) begin
         if ((chip_enable & (chip_enable - 1'b1)) != 0)
-            $error("sram_group: %b enables more than one macro in one cycle", chip_enable);
+            $error("%m: %b enables more than one macro in one cycle", chip_enable);
     end
 
 endmodule

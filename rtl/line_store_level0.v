@@ -49,12 +49,14 @@ module line_store_level0 #(
     // Schedule
     // ------------------------------------------------------------------------
 
-    // Word w of a tap is read in cycle 12 w + phase - READ_LATENCY, and word w
-    // of the live row is written in cycle 12 w + WRITE_PHASE.
+    // Word w of a tap is read in cycle 12 w + phase - READ_LATENCY. Live word
+    // w stays in the write register from cycle 12 w + 13 to 12 w + 24, and is
+    // written in the cycle of that window whose slot is WRITE_PHASE mod 12.
     localparam integer PERIOD       = 12;
     localparam integer READ_LATENCY = 4;
+    localparam integer WRITE_SLOT   = WRITE_PHASE % PERIOD;
 
-    localparam integer OFFSET_WRITE    = WRITE_PHASE;
+    localparam integer OFFSET_WRITE    = 13 + (WRITE_SLOT + PERIOD - 1) % PERIOD;
     localparam integer OFFSET_REDUCE_0 = REDUCE_PHASE_0 - READ_LATENCY;
     localparam integer OFFSET_REDUCE_1 = REDUCE_PHASE_1 - READ_LATENCY;
     localparam integer OFFSET_REDUCE_2 = REDUCE_PHASE_2 - READ_LATENCY;
@@ -81,7 +83,6 @@ module line_store_level0 #(
         l0_write_enable
     };
 
-    reg        write_pending;
     wire       line_start;
     wire       select_valid;
     wire [7:0] select_access;
@@ -101,7 +102,7 @@ module line_store_level0 #(
         .line_tick     (line_tick),
         .frame_width   (frame_width),
         .access_enable (access_enable),
-        .access_ready  ({7'h7f, write_pending}),
+        .access_ready  (8'hff),
         .line_start    (line_start),
         .line_enable   (),
         .line_width    (),
@@ -129,15 +130,6 @@ module line_store_level0 #(
             write_word  <= packed_word;
             write_index <= packed_index;
         end
-    end
-
-    always @(posedge clk) begin
-        if (reset || line_tick)
-            write_pending <= 1'b0;
-        else if (packed_valid)
-            write_pending <= 1'b1;
-        else if (select_write)
-            write_pending <= 1'b0;
     end
 
     // ------------------------------------------------------------------------
@@ -168,6 +160,7 @@ module line_store_level0 #(
     reg        request_write_enable;
     reg [7:0]  request_address;
     reg [6:0]  request_tap;
+    reg [8:0]  request_word;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -175,11 +168,13 @@ module line_store_level0 #(
             request_write_enable <= 1'b0;
             request_address      <= 8'd0;
             request_tap          <= 7'd0;
+            request_word         <= 9'd0;
         end else begin
             request_chip_enable  <= select_valid ? (20'd1 << bank) : 20'd0;
             request_write_enable <= select_write;
             request_address      <= address;
             request_tap          <= select_valid ? select_access[7:1] : 7'd0;
+            request_word         <= select_word;
         end
     end
 
@@ -363,12 +358,27 @@ module line_store_level0 #(
     // Assertions
     // ------------------------------------------------------------------------
 
+    // The write slot is fixed, so the packed words must follow their timing.
+    reg write_pending;
+
     always @(posedge clk) begin
-        if (!reset && packed_valid && write_pending && !select_write)
+        if (reset || line_tick)
+            write_pending <= 1'b0;
+        else if (packed_valid)
+            write_pending <= 1'b1;
+        else if (request_write_enable)
+            write_pending <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!reset && packed_valid && write_pending && !request_write_enable)
             $error("%m: word %0d arrived before word %0d was written", packed_index, write_index);
 
-        if (!reset && select_write && (select_word != write_index))
-            $error("%m: word %0d written in the slot of word %0d", write_index, select_word);
+        if (!reset && request_write_enable && !write_pending)
+            $error("%m: word %0d written before it arrived", request_word);
+
+        if (!reset && request_write_enable && write_pending && (request_word != write_index))
+            $error("%m: word %0d written in the slot of word %0d", write_index, request_word);
     end
 
     // No row slot is read in the line time in which it is written.

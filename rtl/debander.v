@@ -63,15 +63,15 @@ module debander #(
   localparam integer LEVEL_LATENCY   = DETECT_LATENCY + BLEND_LATENCY;
 
   // Level-0 reduce: four stored rows and the live row meet here
-  localparam integer REDUCE0_ALIGN   = 12;
+  localparam integer REDUCE0_ALIGN   = 10;
   localparam integer G1_PHASE        = REDUCE0_ALIGN + REDUCE_LATENCY;
 
   // Level-1 reduce ticks in the first cycle of each live G1 sample
   localparam integer REDUCE1_ALIGN   = G1_PHASE;
   localparam integer G2_PHASE        = REDUCE1_ALIGN + 2 * REDUCE_LATENCY - 1;
 
-  // Level 2 ticks in the last cycle of each live G2 sample
-  localparam integer LEVEL2_ALIGN    = G2_PHASE + 3;
+  // Level 2 ticks in the first cycle of each live G2 sample
+  localparam integer LEVEL2_ALIGN    = G2_PHASE;
   localparam integer O2_PHASE        = LEVEL2_ALIGN + 4 * LEVEL_LATENCY - 3;
 
   // Level 1 ticks in the first cycle of each O2 sample
@@ -90,7 +90,23 @@ module debander #(
   localparam integer HORIZONTAL_LATENCY = OUTPUT_PHASE + 2;
   localparam integer WORK_TAIL          = HORIZONTAL_LATENCY + 8;
 
-  // Store read phases and the delays that align them
+  // ---------------------------------------------------------------------------
+  // Store phases
+  // ---------------------------------------------------------------------------
+
+  // A store reads word w of a tap 4 cycles before its first sample and writes
+  // word w of a stream in the first cycle in which the word is complete. The
+  // phases below give every access its own slot modulo the store period, and
+  // each in-place S1 or O2 word is read about 20 (S1) or 40 (O2) cycles
+  // before the new row overwrites it. A row that is read early is delayed to
+  // its stream.
+  //
+  //   level 0, period 12: write 1, reduce 3 to 6, output 10, 11, 0
+  //   level 1, period 20: G1 write 18, reduce 12 to 15, O1 3 to 5,
+  //                       S1 write 11, S1 read 7
+  //   level 2, period 40: G2 write 33, O2 stage 31 and 32, O2 write 22,
+  //                       O2 read 20
+  localparam integer L0_WRITE_PHASE    = 13;
   localparam integer L0_REDUCE_PHASE_0 = REDUCE0_ALIGN - 3;
   localparam integer L0_REDUCE_PHASE_1 = REDUCE0_ALIGN - 2;
   localparam integer L0_REDUCE_PHASE_2 = REDUCE0_ALIGN - 1;
@@ -108,8 +124,8 @@ module debander #(
   localparam integer L1_O1_PHASE_2     = LEVEL1_ALIGN;
   localparam integer L1_S1_READ_PHASE  = S1_PHASE - 1;
 
-  localparam integer L2_O2_PHASE_0     = LEVEL2_ALIGN - 2;
-  localparam integer L2_O2_PHASE_1     = LEVEL2_ALIGN - 1;
+  localparam integer L2_O2_PHASE_0     = LEVEL2_ALIGN - 1;
+  localparam integer L2_O2_PHASE_1     = LEVEL2_ALIGN;
   localparam integer L2_O2_READ_PHASE  = EXPAND2_FIRST - 1;
 
   // ===========================================================================
@@ -643,7 +659,7 @@ module debander #(
   wire [19:0] l0_output_sample_2;
 
   line_store_level0 #(
-      .WRITE_PHASE   (12),
+      .WRITE_PHASE   (L0_WRITE_PHASE),
       .REDUCE_PHASE_0(L0_REDUCE_PHASE_0),
       .REDUCE_PHASE_1(L0_REDUCE_PHASE_1),
       .REDUCE_PHASE_2(L0_REDUCE_PHASE_2),

@@ -52,6 +52,9 @@ module line_store_level0 #(
     // Word w of a tap is read in cycle 12 w + phase - READ_LATENCY. Live word
     // w stays in the write register from cycle 12 w + 13 to 12 w + 24, and is
     // written in the cycle of that window whose slot is WRITE_PHASE mod 12.
+    // The write slot is kept in every word period of the line and used only
+    // when a word has arrived, because the width of line 0 is measured while
+    // it is written.
     localparam integer PERIOD       = 12;
     localparam integer READ_LATENCY = 4;
     localparam integer WRITE_SLOT   = WRITE_PHASE % PERIOD;
@@ -95,14 +98,14 @@ module line_store_level0 #(
         .PERIOD   (PERIOD),
         .ACCESSES (8),
         .OFFSETS  (OFFSETS),
-        .WRITES   (8'b0000_0001)
+        .WRITES   (8'b0000_0001),
+        .PACED    (8'b0000_0001)
     ) u_schedule (
         .clock         (clk),
         .reset         (reset),
         .line_tick     (line_tick),
         .frame_width   (frame_width),
         .access_enable (access_enable),
-        .access_ready  (8'hff),
         .line_start    (line_start),
         .line_enable   (),
         .line_width    (),
@@ -115,6 +118,8 @@ module line_store_level0 #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     wire select_write = select_valid & select_access[0];
+    wire write_ready;
+    wire write_skip   = select_write & ~write_ready;
 
     // ------------------------------------------------------------------------
     // Write word
@@ -170,13 +175,27 @@ module line_store_level0 #(
             request_tap          <= 7'd0;
             request_word         <= 9'd0;
         end else begin
-            request_chip_enable  <= select_valid ? (20'd1 << bank) : 20'd0;
-            request_write_enable <= select_write;
+            request_chip_enable  <= (select_valid & ~write_skip) ? (20'd1 << bank) : 20'd0;
+            request_write_enable <= select_write & write_ready;
             request_address      <= address;
             request_tap          <= select_valid ? select_access[7:1] : 7'd0;
             request_word         <= select_word;
         end
     end
+
+    // A word waits here from its arrival until its write slot.
+    reg write_pending;
+
+    always @(posedge clk) begin
+        if (reset || line_tick)
+            write_pending <= 1'b0;
+        else if (packed_valid)
+            write_pending <= 1'b1;
+        else if (request_write_enable)
+            write_pending <= 1'b0;
+    end
+
+    assign write_ready = write_pending | packed_valid;
 
     // ------------------------------------------------------------------------
     // Channels 1 to 5
@@ -359,25 +378,14 @@ module line_store_level0 #(
     // ------------------------------------------------------------------------
 
     // The write slot is fixed, so the packed words must follow their timing.
-    reg write_pending;
-
-    always @(posedge clk) begin
-        if (reset || line_tick)
-            write_pending <= 1'b0;
-        else if (packed_valid)
-            write_pending <= 1'b1;
-        else if (request_write_enable)
-            write_pending <= 1'b0;
-    end
-
     always @(posedge clk) begin
         if (!reset && packed_valid && write_pending && !request_write_enable)
             $error("%m: word %0d arrived before word %0d was written", packed_index, write_index);
 
-        if (!reset && request_write_enable && !write_pending)
-            $error("%m: word %0d written before it arrived", request_word);
+        if (!reset && line_tick && write_pending)
+            $error("%m: word %0d was not written in its line time", write_index);
 
-        if (!reset && request_write_enable && write_pending && (request_word != write_index))
+        if (!reset && request_write_enable && (request_word != write_index))
             $error("%m: word %0d written in the slot of word %0d", write_index, request_word);
     end
 

@@ -135,7 +135,6 @@ module line_store_level1 #(
         .line_tick     (line_tick),
         .frame_width   (frame_width),
         .access_enable (access_enable),
-        .access_ready  ({10{1'b1}}),
         .line_start    (line_start),
         .line_enable   (line_enable),
         .line_width    (line_width),

@@ -108,7 +108,6 @@ module line_store_level2 #(
         .line_tick     (line_tick),
         .frame_width   (frame_width),
         .access_enable (access_enable),
-        .access_ready  ({5{1'b1}}),
         .line_start    (line_start),
         .line_enable   (line_enable),
         .line_width    (line_width),

@@ -6,14 +6,14 @@ module store_schedule #(
     parameter                   PERIOD   = 12,
     parameter                   ACCESSES = 8,
     parameter [16*ACCESSES-1:0] OFFSETS  = {16*ACCESSES{1'b0}},
-    parameter [ACCESSES-1:0]    WRITES   = {ACCESSES{1'b0}}
+    parameter [ACCESSES-1:0]    WRITES   = {ACCESSES{1'b0}},
+    parameter [ACCESSES-1:0]    PACED    = {ACCESSES{1'b0}}
 ) (
     input  wire                clock,
     input  wire                reset,
     input  wire                line_tick,
     input  wire [11:0]         frame_width,
     input  wire [ACCESSES-1:0] access_enable,
-    input  wire [ACCESSES-1:0] access_ready,
 
     output reg                 line_start,
     output reg  [ACCESSES-1:0] line_enable,
@@ -71,7 +71,7 @@ module store_schedule #(
                 line_active <= 1'b0;
             else if (line_start)
                 line_active <= |access_enable;
-            else if (column >= busy_end)
+            else if (column >= busy_end || column == 13'h1fff)
                 line_active <= 1'b0;
 
             if (line_start) begin
@@ -86,7 +86,8 @@ module store_schedule #(
     // ------------------------------------------------------------------------
 
     // column is c. The target counters run two cycles ahead, because the
-    // access chosen in cycle c is made in cycle c + 2.
+    // access chosen in cycle c is made in cycle c + 2. Both stop at their
+    // end value, which no legal line period reaches.
     reg [13:0] target_column;
     reg [5:0]  target_slot;
     reg [8:0]  target_period;
@@ -102,7 +103,7 @@ module store_schedule #(
             target_column <= 14'd3;
             target_slot   <= FIRST_SLOT;
             target_period <= 9'd0;
-        end else if (line_active || line_start) begin
+        end else if (column != 13'h1fff) begin
             column        <= column + 1'b1;
             target_column <= target_column + 1'b1;
             if (target_slot == PERIOD - 1) begin
@@ -132,11 +133,16 @@ module store_schedule #(
             localparam [13:0]  START    = OFFSET[13:0];
 
             wire       started = target_column >= START;
-            wire       in_row  = target_column < {2'b00, line_width} + START;
             wire [8:0] word    = target_period - QUOTIENT;
 
-            assign wanted[access] = line_active & line_enable[access] & access_ready[access]
-                                 & (target_slot == SLOT) & started & in_row;
+            // A paced access takes every slot of its line from its start,
+            // because its row may be longer than the width known so far.
+            if (PACED[access]) begin : g_paced
+                assign wanted[access] = line_enable[access] & (target_slot == SLOT) & started;
+            end else begin : g_bounded
+                wire in_row = target_column < {2'b00, line_width} + START;
+                assign wanted[access] = line_active & line_enable[access] & (target_slot == SLOT) & started & in_row;
+            end
 
             assign access_word[access] = word;
         end

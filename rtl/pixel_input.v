@@ -80,7 +80,7 @@ module pixel_input (
   reg        run_line_zero;
   reg [11:0] run_count;
   reg [ 6:0] run_modulo;
-  reg [ 4:0] run_blocks;
+  reg [ 5:0] run_blocks;
   reg        run_legal;
   reg [11:0] last_count;
 
@@ -109,8 +109,11 @@ module pixel_input (
   wire line1_late   = mode == LINE0 && column == LINE1_TIMEOUT;
   wire lines_full   = row_count == MAX_LINES;
 
+  // A frame_start while busy, or a line_start off the expected clock, is a
+  // timing fault even without de or line_start, because code 2 takes
+  // precedence over the others of the same clock.
+  wire timing_fault = busy && (frame_pin || (line_pin && !expected));
   wire flag_fault   = (frame_pin && !line_pin) || (line_pin && !de_pin) || (de_pin && !line_pin && !run_active && !run_tail);
-  wire timing_fault = busy && start_pair && (frame_pin || !expected);
   wire gap_fault    = busy && run_active && !run_line_zero && !de_pin;
   wire long_fault   = busy && ((run_tail && de_pin) || (run_active && run_line_zero && de_pin && width_full) || (frame_due && start_pair && lines_full));
   wire size_fault   = busy && ((run_active && run_line_zero && !de_pin && !run_legal) || (line1_late && !line_pin));
@@ -118,10 +121,10 @@ module pixel_input (
 
   always @(*) begin
     raster_error_code = NO_ERROR;
-    if (flag_fault) begin
-      raster_error_code = FLAG_ERROR;
-    end else if (timing_fault) begin
+    if (timing_fault) begin
       raster_error_code = TIMING_ERROR;
+    end else if (flag_fault) begin
+      raster_error_code = FLAG_ERROR;
     end else if (gap_fault) begin
       raster_error_code = GAP_ERROR;
     end else if (long_fault) begin
@@ -228,14 +231,14 @@ module pixel_input (
       run_line_zero <= next_frame_start;
       run_count     <= 12'd1;
       run_modulo    <= 7'd1;
-      run_blocks    <= 5'd0;
+      run_blocks    <= 6'd0;
       run_legal     <= 1'b0;
     end else begin
       run_tail <= 1'b0;
       if (run_pixel) begin
         run_count  <= run_count + 12'd1;
         run_modulo <= run_modulo == 7'd119 ? 7'd0 : run_modulo + 7'd1;
-        run_blocks <= run_modulo == 7'd119 ? run_blocks + 5'd1 : run_blocks;
+        run_blocks <= run_modulo == 7'd119 ? run_blocks + 6'd1 : run_blocks;
         run_legal  <= run_modulo == 7'd119 && run_count >= 12'd239;
         if (!run_line_zero && run_last) begin
           run_active <= 1'b0;
@@ -254,7 +257,7 @@ module pixel_input (
       measured_words <= 9'd0;
     end else if (line0_ended && run_legal) begin
       measured_width <= run_count;
-      measured_words <= {run_blocks, 3'd0} + {3'd0, run_blocks, 1'b0};
+      measured_words <= {run_blocks, 3'd0} + {2'd0, run_blocks, 1'b0};
       last_count     <= run_count - 12'd1;
       window_column  <= {1'b0, run_count} + BLANKING_MARGIN;
     end

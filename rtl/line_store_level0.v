@@ -86,7 +86,6 @@ module line_store_level0 #(
         l0_write_enable
     };
 
-    wire       line_start;
     wire       select_valid;
     wire [7:0] select_access;
     wire [8:0] select_word;
@@ -106,7 +105,6 @@ module line_store_level0 #(
         .line_tick     (line_tick),
         .frame_width   (frame_width),
         .access_enable (access_enable),
-        .line_start    (line_start),
         .line_enable   (),
         .line_width    (),
         .column        (),
@@ -391,7 +389,7 @@ module line_store_level0 #(
 
     // No row slot is read in the line time in which it is written.
     always @(posedge clk) begin
-        if (!reset && line_start && l0_write_enable) begin
+        if (!reset && line_tick && l0_write_enable) begin
             if (l0_reduce_enable && (l0_reduce_row0[3:0] == l0_write_row[3:0] || l0_reduce_row1[3:0] == l0_write_row[3:0]
                                   || l0_reduce_row2[3:0] == l0_write_row[3:0] || l0_reduce_row3[3:0] == l0_write_row[3:0]))
                 $error("%m: reduce reads slot %0d while row %0d is written to it", l0_write_row[3:0], l0_write_row);

@@ -112,7 +112,6 @@ module line_store_level1 #(
         l1_g1_write_enable
     };
 
-    wire        line_start;
     // Only the two write enables pace logic outside the schedule.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [9:0]  line_enable;
@@ -135,7 +134,6 @@ module line_store_level1 #(
         .line_tick     (line_tick),
         .frame_width   (frame_width),
         .access_enable (access_enable),
-        .line_start    (line_start),
         .line_enable   (line_enable),
         .line_width    (line_width),
         .column        (column),
@@ -194,7 +192,7 @@ module line_store_level1 #(
             o1_slot0      <= 3'd0;
             o1_slot1      <= 3'd0;
             o1_slot2      <= 3'd0;
-        end else if (line_start) begin
+        end else if (line_tick) begin
             g1_write_slot <= g1_write_slot_next;
             reduce_slot0  <= reduce_slot0_next;
             reduce_slot1  <= reduce_slot1_next;
@@ -421,7 +419,7 @@ module line_store_level1 #(
 
     // No G1 slot is read in the line time in which it is written.
     always @(posedge clk) begin
-        if (!reset && line_start && l1_g1_write_enable) begin
+        if (!reset && line_tick && l1_g1_write_enable) begin
             if (l1_reduce_enable && (reduce_slot0_next == g1_write_slot_next || reduce_slot1_next == g1_write_slot_next
                                   || reduce_slot2_next == g1_write_slot_next || reduce_slot3_next == g1_write_slot_next))
                 $error("%m: reduce reads slot %0d while G1 row %0d is written to it", g1_write_slot_next, l1_g1_write_row);

@@ -85,7 +85,6 @@ module line_store_level2 #(
         l2_g2_write_enable
     };
 
-    wire        line_start;
     // Only the two write enables pace logic outside the schedule.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [4:0]  line_enable;
@@ -108,7 +107,6 @@ module line_store_level2 #(
         .line_tick     (line_tick),
         .frame_width   (frame_width),
         .access_enable (access_enable),
-        .line_start    (line_start),
         .line_enable   (line_enable),
         .line_width    (line_width),
         .column        (column),
@@ -152,7 +150,7 @@ module line_store_level2 #(
             g2_write_slot <= 2'd0;
             o2_slot0      <= 2'd0;
             o2_slot1      <= 2'd0;
-        end else if (line_start) begin
+        end else if (line_tick) begin
             g2_write_slot <= g2_write_slot_next;
             o2_slot0      <= o2_slot0_next;
             o2_slot1      <= o2_slot1_next;
@@ -312,7 +310,7 @@ module line_store_level2 #(
 
     // No G2 slot is read in the line time in which it is written.
     always @(posedge clk) begin
-        if (!reset && line_start && l2_g2_write_enable && l2_o2_enable
+        if (!reset && line_tick && l2_g2_write_enable && l2_o2_enable
             && (o2_slot0_next == g2_write_slot_next || o2_slot1_next == g2_write_slot_next))
             $error("%m: O2 stage reads slot %0d while G2 row %0d is written to it", g2_write_slot_next, l2_g2_write_row);
     end

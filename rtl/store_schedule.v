@@ -15,7 +15,6 @@ module store_schedule #(
     input  wire [11:0]         frame_width,
     input  wire [ACCESSES-1:0] access_enable,
 
-    output reg                 line_start,
     output reg  [ACCESSES-1:0] line_enable,
     output reg  [11:0]         line_width,
     output reg  [12:0]         column,
@@ -54,30 +53,21 @@ module store_schedule #(
     // Line control
     // ------------------------------------------------------------------------
 
-    // The plan fields are taken one cycle after the line tick, which holds
-    // whether they change with the tick or one cycle later.
+    // The plan fields are taken in the line-tick cycle, which is the first
+    // cycle in which they hold.
     wire [12:0] busy_end = {1'b0, line_width} + TAIL;
 
     always @(posedge clock) begin
         if (reset) begin
-            line_start  <= 1'b0;
             line_active <= 1'b0;
             line_enable <= {ACCESSES{1'b0}};
             line_width  <= 12'd0;
-        end else begin
-            line_start <= line_tick;
-
-            if (line_tick)
-                line_active <= 1'b0;
-            else if (line_start)
-                line_active <= |access_enable;
-            else if (column >= busy_end || column == 13'h1fff)
-                line_active <= 1'b0;
-
-            if (line_start) begin
-                line_enable <= access_enable;
-                line_width  <= frame_width;
-            end
+        end else if (line_tick) begin
+            line_active <= |access_enable;
+            line_enable <= access_enable;
+            line_width  <= frame_width;
+        end else if (column >= busy_end || column == 13'h1fff) begin
+            line_active <= 1'b0;
         end
     end
 
@@ -137,11 +127,16 @@ module store_schedule #(
 
             // A paced access takes every slot of its line from its start,
             // because its row may be longer than the width known so far.
+            // The first access can be chosen in cycle 1 and made in cycle 3.
+            if (OFFSET < 3) begin : g_early
+                $error("store_schedule: access %0d at offset %0d comes before cycle 3", access, OFFSET);
+            end
+
             if (PACED[access]) begin : g_paced
-                assign wanted[access] = line_enable[access] & (target_slot == SLOT) & started;
+                assign wanted[access] = ~line_tick & line_enable[access] & (target_slot == SLOT) & started;
             end else begin : g_bounded
                 wire in_row = target_column < {2'b00, line_width} + START;
-                assign wanted[access] = line_active & line_enable[access] & (target_slot == SLOT) & started & in_row;
+                assign wanted[access] = ~line_tick & line_active & line_enable[access] & (target_slot == SLOT) & started & in_row;
             end
 
             assign access_word[access] = word;

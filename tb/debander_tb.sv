@@ -1,0 +1,839 @@
+// ----------------------------------------------------------------------------
+// debander_tb.sv  Self-checking top-level testbench of the debander
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module debander_tb;
+
+  localparam int PAIR_DEPTH    = 1 << 19;
+  localparam int EVENT_DEPTH   = 4096;
+  localparam int REPORT_LIMIT  = 8;
+  localparam int STOP_LIMIT    = 200;
+  localparam int MASK_EDGES    = 5;
+  localparam int OP_TIMEOUT    = 4000;
+  localparam int PREAMBLE      = 16;
+
+  localparam logic [7:0] EVENT_CORE_RESET = 8'd1;
+  localparam logic [7:0] EVENT_AXI_RESET  = 8'd2;
+  localparam logic [7:0] EVENT_WRITE      = 8'd3;
+  localparam logic [7:0] EVENT_READ       = 8'd4;
+  localparam logic [7:0] EVENT_WRITE_READ = 8'd5;
+  localparam logic [7:0] EVENT_END        = 8'd7;
+
+  localparam logic [7:0] FLAG_EXACT        = 8'h01;
+  localparam logic [7:0] FLAG_BREADY_DELAY = 8'h02;
+  localparam logic [7:0] FLAG_RREADY_DELAY = 8'h04;
+
+  // --------------------------------------------------------------------------
+  // Clock and ports
+  // --------------------------------------------------------------------------
+
+  realtime period_ns = 0.701;
+  realtime high_ns;
+  realtime low_ns;
+  logic    clk = 1'b0;
+
+  logic        rst_n;
+  logic        s_axi_aresetn;
+  wire         reg_clk_phase;
+  logic [9:0]  pix_in_y;
+  logic [9:0]  pix_in_c;
+  logic        pix_in_de;
+  logic        pix_in_line_start;
+  logic        pix_in_frame_start;
+  wire  [11:0] pix_out_y;
+  wire  [11:0] pix_out_c;
+  wire         pix_out_de;
+  wire         pix_out_line_start;
+  wire         pix_out_frame_start;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  wire         s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  wire         s_axi_wready;
+  wire  [1:0]  s_axi_bresp;
+  wire         s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  wire         s_axi_arready;
+  wire  [31:0] s_axi_rdata;
+  wire  [1:0]  s_axi_rresp;
+  wire         s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [15:0] scan_in;
+  wire  [15:0] scan_out;
+  logic        scan_en;
+  logic        scan_mode;
+
+  debander dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .s_axi_aresetn       (s_axi_aresetn),
+    .reg_clk_phase       (reg_clk_phase),
+    .pix_in_y            (pix_in_y),
+    .pix_in_c            (pix_in_c),
+    .pix_in_de           (pix_in_de),
+    .pix_in_line_start   (pix_in_line_start),
+    .pix_in_frame_start  (pix_in_frame_start),
+    .pix_out_y           (pix_out_y),
+    .pix_out_c           (pix_out_c),
+    .pix_out_de          (pix_out_de),
+    .pix_out_line_start  (pix_out_line_start),
+    .pix_out_frame_start (pix_out_frame_start),
+    .s_axi_awaddr        (s_axi_awaddr),
+    .s_axi_awvalid       (s_axi_awvalid),
+    .s_axi_awready       (s_axi_awready),
+    .s_axi_wdata         (s_axi_wdata),
+    .s_axi_wstrb         (s_axi_wstrb),
+    .s_axi_wvalid        (s_axi_wvalid),
+    .s_axi_wready        (s_axi_wready),
+    .s_axi_bresp         (s_axi_bresp),
+    .s_axi_bvalid        (s_axi_bvalid),
+    .s_axi_bready        (s_axi_bready),
+    .s_axi_araddr        (s_axi_araddr),
+    .s_axi_arvalid       (s_axi_arvalid),
+    .s_axi_arready       (s_axi_arready),
+    .s_axi_rdata         (s_axi_rdata),
+    .s_axi_rresp         (s_axi_rresp),
+    .s_axi_rvalid        (s_axi_rvalid),
+    .s_axi_rready        (s_axi_rready),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode)
+  );
+
+  initial begin
+    real requested;
+    if ($value$plusargs("period_ns=%f", requested))
+      period_ns = requested;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns  = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Vectors
+  // --------------------------------------------------------------------------
+
+  string test_name;
+
+  logic [63:0]  stimulus_memory [0:PAIR_DEPTH-1];
+  logic [63:0]  expected_memory [0:PAIR_DEPTH-1];
+  logic [191:0] event_memory    [0:EVENT_DEPTH-1];
+
+  logic [31:0] reset_cycle [0:EVENT_DEPTH-1];
+  logic [7:0]  reset_kind  [0:EVENT_DEPTH-1];
+  logic        reset_level [0:EVENT_DEPTH-1];
+  logic [191:0] op_memory  [0:EVENT_DEPTH-1];
+  int          reset_count;
+  int          op_count;
+  logic [31:0] end_cycle;
+  bit          end_found;
+
+  int          stimulus_index;
+  int          expected_index;
+  logic [31:0] stimulus_value;
+  logic [31:0] expected_value;
+
+  task automatic fail_run(input string message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endtask
+
+  task automatic load_file(input string path, output bit found);
+    int handle;
+    handle = $fopen(path, "r");
+    found = handle != 0;
+    if (found)
+      $fclose(handle);
+  endtask
+
+  task automatic load_vectors();
+    string directory;
+    bit found;
+    directory = {"tests/cases/", test_name, "/"};
+    foreach (stimulus_memory[index]) stimulus_memory[index] = '1;
+    foreach (expected_memory[index]) expected_memory[index] = '1;
+    foreach (event_memory[index]) event_memory[index] = '1;
+
+    load_file({directory, "stimulus.mem"}, found);
+    if (!found) fail_run({"missing ", directory, "stimulus.mem"});
+    load_file({directory, "expected.mem"}, found);
+    if (!found) fail_run({"missing ", directory, "expected.mem"});
+    load_file({directory, "events.mem"}, found);
+    if (!found) fail_run({"missing ", directory, "events.mem"});
+    $readmemh({directory, "stimulus.mem"}, stimulus_memory);
+    $readmemh({directory, "expected.mem"}, expected_memory);
+    $readmemh({directory, "events.mem"}, event_memory);
+
+    reset_count = 0;
+    op_count = 0;
+    end_found = 1'b0;
+    for (int index = 0; index < EVENT_DEPTH; index++) begin
+      logic [31:0] cycle;
+      logic [7:0]  kind;
+      cycle = event_memory[index][191:160];
+      kind  = event_memory[index][159:152];
+      if (cycle == 32'hFFFF_FFFF)
+        break;
+      case (kind)
+        EVENT_CORE_RESET, EVENT_AXI_RESET: begin
+          reset_cycle[reset_count] = cycle;
+          reset_kind[reset_count]  = kind;
+          reset_level[reset_count] = event_memory[index][96];
+          reset_count++;
+        end
+        EVENT_WRITE, EVENT_READ, EVENT_WRITE_READ: begin
+          op_memory[op_count] = event_memory[index];
+          op_count++;
+        end
+        EVENT_END: begin
+          end_cycle = cycle;
+          end_found = 1'b1;
+        end
+        default: fail_run($sformatf("unknown event kind %0d in events.mem line %0d", kind, index + 2));
+      endcase
+    end
+    if (!end_found)
+      fail_run("events.mem has no end event");
+    if (stimulus_memory[0][63:32] != 32'd0 || expected_memory[0][63:32] != 32'd0)
+      fail_run("vector files do not start at cycle 0");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Output check
+  // --------------------------------------------------------------------------
+
+  int          mismatches;
+  int          expected_frame;
+  int          expected_row;
+  logic [31:0] expected_line_cycle;
+  int          optional_state;
+  bit          optional_present_seen;
+  int          optional_frames;
+
+  localparam int OPTIONAL_UNDECIDED = 0;
+  localparam int OPTIONAL_PRESENT   = 1;
+  localparam int OPTIONAL_ABSENT    = 2;
+
+  function automatic string pixel_text(input logic [26:0] word);
+    return $sformatf("fs %0d ls %0d de %0d y %03h c %03h", word[26], word[25], word[24], word[11:0], word[23:12]);
+  endfunction
+
+  task automatic check_outputs(input logic [31:0] cycle);
+    logic [26:0] got;
+    logic [26:0] expected;
+    bit          dont_care;
+    bit          optional;
+    while (expected_memory[expected_index][63:32] <= cycle) begin
+      expected_value = expected_memory[expected_index][31:0];
+      expected_index++;
+    end
+    got       = {pix_out_frame_start, pix_out_line_start, pix_out_de, pix_out_c, pix_out_y};
+    expected  = expected_value[26:0];
+    dont_care = expected_value[31];
+    optional  = expected_value[30];
+
+    if (expected[26]) begin
+      expected_frame++;
+      expected_row = 0;
+      expected_line_cycle = cycle;
+    end else if (expected[25]) begin
+      expected_row++;
+      expected_line_cycle = cycle;
+    end
+
+    // frames that may or may not be accepted after a reset release
+    if (optional) begin
+      if (optional_state == OPTIONAL_UNDECIDED && expected[24]) begin
+        optional_frames++;
+        if (got[24] === 1'b1) begin
+          optional_state = OPTIONAL_PRESENT;
+          optional_present_seen = 1'b1;
+          $display("note: optional frame %0d at cycle %0d accepted", optional_frames, cycle);
+        end else begin
+          optional_state = OPTIONAL_ABSENT;
+          $display("note: optional frame %0d at cycle %0d not accepted", optional_frames, cycle);
+          if (optional_present_seen)
+            report_mismatch(cycle, expected, got, "frame start ignored although an earlier one was accepted");
+        end
+      end
+      if (optional_state == OPTIONAL_ABSENT)
+        expected = '0;
+    end else begin
+      optional_state = OPTIONAL_UNDECIDED;
+    end
+
+    if (!dont_care && got !== expected)
+      report_mismatch(cycle, expected, got, "output");
+  endtask
+
+  task automatic report_mismatch(input logic [31:0] cycle, input logic [26:0] expected,
+                                 input logic [26:0] got, input string what);
+    mismatches++;
+    if (mismatches <= REPORT_LIMIT)
+      $display("MISMATCH %s cycle %0d frame %0d row %0d column %0d expected %s got %s",
+               what, cycle, expected_frame, expected_row, cycle - expected_line_cycle,
+               pixel_text(expected), pixel_text(got));
+    if (mismatches >= STOP_LIMIT)
+      finish_run(cycle);
+  endtask
+
+  task automatic axi_error(input logic [31:0] cycle, input string message);
+    mismatches++;
+    if (mismatches <= REPORT_LIMIT)
+      $display("AXI ERROR cycle %0d: %s", cycle, message);
+    if (mismatches >= STOP_LIMIT)
+      finish_run(cycle);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Figures
+  // --------------------------------------------------------------------------
+
+  longint      first_input_cycle;
+  longint      first_output_cycle;
+  longint      input_line_cycle [0:1];
+  int          input_lines_seen;
+  longint      output_line_begin;
+  longint      output_last_de;
+  longint      output_line_pixels;
+  bit          output_line_open;
+  longint      figure_pixels;
+  longint      figure_clocks;
+
+  task automatic measure_output(input logic [31:0] cycle);
+    if (pix_out_de === 1'b1 && first_output_cycle < 0)
+      first_output_cycle = longint'(cycle);
+    if (pix_out_line_start === 1'b1) begin
+      close_output_line();
+      output_line_open   = 1'b1;
+      output_line_begin  = longint'(cycle);
+      output_line_pixels = 0;
+    end
+    if (pix_out_de === 1'b1 && output_line_open) begin
+      output_line_pixels++;
+      output_last_de = longint'(cycle);
+    end
+  endtask
+
+  task automatic close_output_line();
+    if (output_line_open && output_line_pixels > 0) begin
+      figure_pixels += output_line_pixels;
+      figure_clocks += output_last_de - output_line_begin + 1;
+    end
+    output_line_open = 1'b0;
+  endtask
+
+  task automatic measure_input(input logic [31:0] cycle, input logic [31:0] value);
+    if (value[20] && first_input_cycle < 0)
+      first_input_cycle = longint'(cycle);
+    if (value[21] && input_lines_seen < 2) begin
+      input_line_cycle[input_lines_seen] = longint'(cycle);
+      input_lines_seen++;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite master and monitor
+  // --------------------------------------------------------------------------
+
+  // master outputs as presented at the next reg_clk edge
+  logic [11:0] master_awaddr;
+  logic        master_awvalid;
+  logic [31:0] master_wdata;
+  logic [3:0]  master_wstrb;
+  logic        master_wvalid;
+  logic        master_bready;
+  logic [11:0] master_araddr;
+  logic        master_arvalid;
+  logic        master_rready;
+
+  // values going into the coming reg_clk edge
+  logic        edge_pending;
+  logic        snap_awvalid, snap_awready, snap_wvalid, snap_wready;
+  logic        snap_bvalid, snap_bready, snap_arvalid, snap_arready;
+  logic        snap_rvalid, snap_rready;
+  logic [1:0]  snap_bresp, snap_rresp;
+  logic [31:0] snap_rdata;
+
+  // previous edge, for the hold checks
+  logic        held_bvalid, held_rvalid;
+  logic [1:0]  held_bresp, held_rresp;
+  logic [31:0] held_rdata;
+
+  int          edge_count;
+  bit          axi_trace;
+  int          op_index;
+  bit          op_busy;
+  logic [191:0] op_word;
+  logic [31:0] op_issue_cycle;
+  int          op_issue_edge;
+  bit          op_reset_seen;
+  bit          op_aw_done, op_w_done, op_b_done, op_ar_done, op_r_done;
+  int          op_aw_edge, op_ar_edge;
+  int          op_delay_edges;
+  bit          op_write, op_read;
+
+  int          core_low_edges;
+  int          axi_low_edges;
+  int          core_since_release;
+  int          axi_since_release;
+  logic [8:0]  last_slave_outputs;
+  logic [35:0] last_slave_data;
+  bit          mask_measure;
+  int          mask_measure_edges;
+
+  function automatic bit reset_window();
+    return core_low_edges > 0 || axi_low_edges > 0 || core_since_release < 8 || axi_since_release < 24;
+  endfunction
+
+  task automatic drive_master();
+    s_axi_awaddr = master_awaddr;
+    s_axi_awvalid = master_awvalid;
+    s_axi_wdata = master_wdata;
+    s_axi_wstrb = master_wstrb;
+    s_axi_wvalid = master_wvalid;
+    s_axi_bready = master_bready;
+    s_axi_araddr = master_araddr;
+    s_axi_arvalid = master_arvalid;
+    s_axi_rready = master_rready;
+  endtask
+
+  task automatic master_reset();
+    master_awaddr  = '0;
+    master_awvalid = 1'b0;
+    master_wdata   = '0;
+    master_wstrb   = '0;
+    master_wvalid  = 1'b0;
+    master_bready  = 1'b0;
+    master_araddr  = '0;
+    master_arvalid = 1'b0;
+    master_rready  = 1'b0;
+    if (op_busy) begin
+      $display("note: AXI op %0d abandoned by the AXI reset", op_index);
+      op_busy = 1'b0;
+      op_index++;
+    end
+    held_bvalid = 1'b0;
+    held_rvalid = 1'b0;
+    drive_master();
+  endtask
+
+  // one reg_clk edge, seen from the snapshot taken before it
+  task automatic axi_edge(input logic [31:0] cycle);
+    bit aw_handshake, w_handshake, b_handshake, ar_handshake, r_handshake;
+    bit checks;
+    edge_count++;
+    checks = !reset_window();
+    if (axi_trace)
+      $display("edge %0d cycle %0d op %0d busy %0d aw %0d%0d w %0d%0d b %0d%0d ar %0d%0d r %0d%0d rdata %08h",
+               edge_count, cycle, op_index, op_busy, snap_awvalid, snap_awready, snap_wvalid, snap_wready,
+               snap_bvalid, snap_bready, snap_arvalid, snap_arready, snap_rvalid, snap_rready, snap_rdata);
+
+    aw_handshake = snap_awvalid && snap_awready;
+    w_handshake  = snap_wvalid && snap_wready;
+    b_handshake  = snap_bvalid && snap_bready;
+    ar_handshake = snap_arvalid && snap_arready;
+    r_handshake  = snap_rvalid && snap_rready;
+
+    // protocol rules
+    if (checks) begin
+      if (snap_awready !== snap_wready)
+        axi_error(cycle, "AWREADY and WREADY differ");
+      if (held_bvalid && (snap_bvalid !== 1'b1 || snap_bresp !== held_bresp))
+        axi_error(cycle, "BVALID or BRESP changed before BREADY");
+      if (held_rvalid && (snap_rvalid !== 1'b1 || snap_rdata !== held_rdata || snap_rresp !== held_rresp))
+        axi_error(cycle, "RVALID, RDATA or RRESP changed before RREADY");
+      if (snap_bvalid === 1'b1 && !(op_busy && op_write && op_aw_done && op_w_done && !op_b_done))
+        axi_error(cycle, "BVALID without an outstanding write");
+      if (snap_rvalid === 1'b1 && !(op_busy && op_read && op_ar_done && !op_r_done))
+        axi_error(cycle, "RVALID without an outstanding read");
+      if (snap_bvalid === 1'b1 && snap_bresp !== 2'b00)
+        axi_error(cycle, $sformatf("BRESP %0d", snap_bresp));
+      if (snap_rvalid === 1'b1 && snap_rresp !== 2'b00)
+        axi_error(cycle, $sformatf("RRESP %0d", snap_rresp));
+      if ((snap_awready === 1'b1 || snap_wready === 1'b1) && op_busy && op_write && op_aw_done && !op_b_done)
+        axi_error(cycle, "AWREADY with a write response pending");
+      if (snap_arready === 1'b1 && op_busy && op_read && op_ar_done && !op_r_done)
+        axi_error(cycle, "ARREADY with read data pending");
+    end
+    held_bvalid = snap_bvalid === 1'b1 && !b_handshake;
+    held_bresp  = snap_bresp;
+    held_rvalid = snap_rvalid === 1'b1 && !r_handshake;
+    held_rdata  = snap_rdata;
+    held_rresp  = snap_rresp;
+
+    if (op_busy)
+      axi_progress(cycle, aw_handshake, w_handshake, b_handshake, ar_handshake, r_handshake);
+    if (!op_busy)
+      axi_issue(cycle);
+    drive_master();
+  endtask
+
+  task automatic axi_progress(input logic [31:0] cycle, input bit aw_handshake, input bit w_handshake,
+                              input bit b_handshake, input bit ar_handshake, input bit r_handshake);
+    logic [7:0]  kind;
+    logic [7:0]  flags;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [11:0] address;
+    kind     = op_word[159:152];
+    flags    = op_word[151:144];
+    address  = op_word[139:128];
+    expected = op_word[63:32];
+    mask     = op_word[31:0];
+
+    if (op_write && aw_handshake) begin
+      op_aw_done = 1'b1;
+      op_aw_edge = edge_count;
+      master_awvalid = 1'b0;
+    end
+    if (op_write && w_handshake) begin
+      op_w_done = 1'b1;
+      master_wvalid = 1'b0;
+      if (!aw_handshake)
+        axi_error(cycle, "W handshake without AW in the same edge");
+    end
+    if (op_read && ar_handshake) begin
+      op_ar_done = 1'b1;
+      op_ar_edge = edge_count;
+      master_arvalid = 1'b0;
+    end
+
+    // READY one reg_clk cycle after VALID
+    if (!op_reset_seen && edge_count == op_issue_edge + 2) begin
+      if (op_write && !(op_aw_done && op_aw_edge == edge_count))
+        axi_error(cycle, $sformatf("write to %03h not accepted on the second reg_clk edge", address));
+      if (op_read && !(op_ar_done && op_ar_edge == edge_count))
+        axi_error(cycle, $sformatf("read of %03h not accepted on the second reg_clk edge", address));
+    end
+    if (kind == EVENT_WRITE_READ && op_aw_done && op_ar_done && op_aw_edge != op_ar_edge)
+      axi_error(cycle, "write and read of one address did not complete on one edge");
+
+    if (op_write && b_handshake && !op_b_done) begin
+      op_b_done = 1'b1;
+      master_bready = 1'b0;
+    end
+    if (op_read && r_handshake && !op_r_done) begin
+      op_r_done = 1'b1;
+      master_rready = 1'b0;
+      if ((snap_rdata & mask) !== (expected & mask))
+        axi_error(cycle, $sformatf("read of %03h returned %08h, expected %08h under mask %08h",
+                                   address, snap_rdata, expected, mask));
+    end
+
+    // delayed BREADY and RREADY
+    if (op_write && !op_b_done && !master_bready && snap_bvalid === 1'b1) begin
+      if (op_delay_edges > 0)
+        op_delay_edges--;
+      else
+        master_bready = 1'b1;
+    end
+    if (op_read && !op_r_done && !master_rready && snap_rvalid === 1'b1) begin
+      if (op_delay_edges > 0)
+        op_delay_edges--;
+      else
+        master_rready = 1'b1;
+    end
+
+    if ((!op_write || (op_aw_done && op_w_done && op_b_done)) && (!op_read || (op_ar_done && op_r_done))) begin
+      op_busy = 1'b0;
+      op_index++;
+    end
+  endtask
+
+  task automatic axi_issue(input logic [31:0] cycle);
+    logic [7:0]  kind;
+    logic [7:0]  flags;
+    logic [31:0] start;
+    if (op_index >= op_count || s_axi_aresetn !== 1'b1)
+      return;
+    op_word = op_memory[op_index];
+    start   = op_word[191:160];
+    kind    = op_word[159:152];
+    flags   = op_word[151:144];
+    if (cycle < start)
+      return;
+    if ((flags & FLAG_EXACT) != 0 && cycle != start)
+      axi_error(cycle, $sformatf("op %0d meant for cycle %0d issued at cycle %0d", op_index, start, cycle));
+
+    op_busy        = 1'b1;
+    op_issue_cycle = cycle;
+    op_issue_edge  = edge_count;
+    op_reset_seen  = reset_window();
+    op_write       = kind == EVENT_WRITE || kind == EVENT_WRITE_READ;
+    op_read        = kind == EVENT_READ || kind == EVENT_WRITE_READ;
+    op_aw_done     = 1'b0;
+    op_w_done      = 1'b0;
+    op_b_done      = 1'b0;
+    op_ar_done     = 1'b0;
+    op_r_done      = 1'b0;
+    op_delay_edges = int'(op_word[79:72]);
+
+    if (op_write) begin
+      master_awaddr  = op_word[139:128];
+      master_awvalid = 1'b1;
+      master_wdata   = op_word[127:96];
+      master_wstrb   = op_word[67:64];
+      master_wvalid  = 1'b1;
+      master_bready  = (flags & FLAG_BREADY_DELAY) == 0;
+    end
+    if (op_read) begin
+      master_araddr  = op_word[139:128];
+      master_arvalid = 1'b1;
+      master_rready  = (flags & FLAG_RREADY_DELAY) == 0;
+    end
+  endtask
+
+  task automatic axi_monitor(input logic [31:0] cycle, input logic previous_phase);
+    logic [8:0]  slave_outputs;
+    logic [35:0] slave_data;
+    slave_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid,
+                     s_axi_bresp, s_axi_rresp};
+    slave_data = {s_axi_rdata, s_axi_bresp, s_axi_rresp};
+
+    // reg_clk domain outputs move only on reg_clk edges, or in core reset
+    if (previous_phase !== 1'b1 && core_low_edges == 0 && core_since_release >= 8
+        && (slave_outputs !== last_slave_outputs || slave_data !== last_slave_data))
+      axi_error(cycle, "AXI output changed on a clk edge without a reg_clk edge");
+
+    // no port accepts a transfer while the logic behind it is in reset
+    if ((core_low_edges >= MASK_EDGES || axi_low_edges >= MASK_EDGES)
+        && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+      axi_error(cycle, "AXI VALID or READY high in reset");
+
+    if (mask_measure && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} === 5'b0) begin
+      $display("note: AXI VALID and READY low %0d clk edges after s_axi_aresetn fell", mask_measure_edges);
+      mask_measure = 1'b0;
+    end
+
+    last_slave_outputs = slave_outputs;
+    last_slave_data    = slave_data;
+
+    if (op_busy && reset_window())
+      op_reset_seen = 1'b1;
+    if (op_busy && cycle - op_issue_cycle > OP_TIMEOUT)
+      fail_run($sformatf("AXI op %0d issued at cycle %0d never completed", op_index, op_issue_cycle));
+  endtask
+
+  task automatic take_snapshot();
+    snap_awvalid = master_awvalid;
+    snap_wvalid  = master_wvalid;
+    snap_bready  = master_bready;
+    snap_arvalid = master_arvalid;
+    snap_rready  = master_rready;
+    snap_awready = s_axi_awready;
+    snap_wready  = s_axi_wready;
+    snap_bvalid  = s_axi_bvalid;
+    snap_bresp   = s_axi_bresp;
+    snap_arready = s_axi_arready;
+    snap_rvalid  = s_axi_rvalid;
+    snap_rdata   = s_axi_rdata;
+    snap_rresp   = s_axi_rresp;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  int reset_index;
+
+  task automatic count_reset_edges();
+    if (rst_n === 1'b0) begin
+      core_low_edges++;
+      core_since_release = 0;
+    end else begin
+      core_low_edges = 0;
+      if (core_since_release < 1000) core_since_release++;
+    end
+    if (s_axi_aresetn === 1'b0) begin
+      axi_low_edges++;
+      axi_since_release = 0;
+      if (mask_measure) mask_measure_edges++;
+    end else begin
+      axi_low_edges = 0;
+      if (axi_since_release < 1000) axi_since_release++;
+    end
+  endtask
+
+  task automatic apply_resets(input logic [31:0] next_cycle);
+    while (reset_index < reset_count && reset_cycle[reset_index] <= next_cycle) begin
+      if (reset_kind[reset_index] == EVENT_CORE_RESET) begin
+        rst_n = reset_level[reset_index];
+      end else begin
+        s_axi_aresetn = reset_level[reset_index];
+        if (reset_level[reset_index] == 1'b0) begin
+          mask_measure = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} != 5'b0;
+          mask_measure_edges = 0;
+          master_reset();
+        end
+      end
+      reset_index++;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+
+  task automatic drive_pixels(input logic [31:0] next_cycle);
+    while (stimulus_memory[stimulus_index][63:32] <= next_cycle) begin
+      stimulus_value = stimulus_memory[stimulus_index][31:0];
+      stimulus_index++;
+    end
+    pix_in_frame_start = stimulus_value[22];
+    pix_in_line_start = stimulus_value[21];
+    pix_in_de = stimulus_value[20];
+    pix_in_c = stimulus_value[19:10];
+    pix_in_y = stimulus_value[9:0];
+    measure_input(next_cycle, stimulus_value);
+  endtask
+
+  task automatic finish_run(input logic [31:0] cycle);
+    close_output_line();
+    if (test_name == "workload") begin
+      if (figure_clocks > 0)
+        $display("FIGURE pixels_per_clock %0.6f", real'(figure_pixels) / real'(figure_clocks));
+      if (first_output_cycle >= 0 && first_input_cycle >= 0 && input_lines_seen == 2)
+        $display("FIGURE delay_lines %0.6f", real'(first_output_cycle - first_input_cycle)
+                 / real'(input_line_cycle[1] - input_line_cycle[0]));
+    end
+    if (mismatches == 0 && op_index < op_count)
+      fail_run($sformatf("%0d AXI ops left at cycle %0d", op_count - op_index, cycle));
+    if (mismatches != 0)
+      fail_run($sformatf("%0d mismatches in run %s", mismatches, test_name));
+    $display("run %s: %0d cycles, %0d AXI ops, %0d output pixels checked", test_name, cycle,
+             op_count, figure_pixels);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    realtime limit;
+    #1;
+    wait (end_found);
+    limit = (real'(end_cycle) + 20000.0) * period_ns;
+    #(limit);
+    fail_run("watchdog expired");
+  end
+
+  initial begin : main
+    logic [31:0] cycle;
+    logic        previous_phase;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    axi_trace = $test$plusargs("axi_trace");
+    mismatches            = 0;
+    expected_frame        = -1;
+    expected_row          = 0;
+    expected_line_cycle   = 0;
+    optional_state        = OPTIONAL_UNDECIDED;
+    optional_present_seen = 1'b0;
+    optional_frames       = 0;
+    first_input_cycle     = -1;
+    first_output_cycle    = -1;
+    input_lines_seen      = 0;
+    output_line_open      = 1'b0;
+    figure_pixels         = 0;
+    figure_clocks         = 0;
+    edge_count            = 0;
+    op_index              = 0;
+    op_busy               = 1'b0;
+    reset_index           = 0;
+    stimulus_index        = 0;
+    expected_index        = 0;
+    stimulus_value        = '0;
+    expected_value        = '0;
+    core_low_edges        = 0;
+    axi_low_edges         = 0;
+    core_since_release    = 0;
+    axi_since_release     = 0;
+    mask_measure          = 1'b0;
+    held_bvalid           = 1'b0;
+    held_rvalid           = 1'b0;
+
+    // inputs idle, both resets asserted
+    rst_n              = 1'b0;
+    s_axi_aresetn      = 1'b0;
+    pix_in_y           = '0;
+    pix_in_c           = '0;
+    pix_in_de          = 1'b0;
+    pix_in_line_start  = 1'b0;
+    pix_in_frame_start = 1'b0;
+    scan_in            = '0;
+    scan_en            = 1'b0;
+    scan_mode          = 1'b0;
+    master_reset();
+
+    load_vectors();
+    $display("run %s: %0d AXI ops, %0d reset events, %0d cycles", test_name, op_count, reset_count, end_cycle);
+
+    // preamble: hold both resets, release, wait for the first reg_clk edge
+    for (int count = 0; count < PREAMBLE; count++) begin
+      @(negedge clk);
+      count_reset_edges();
+      if (count >= MASK_EDGES
+          && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+        fail_run("AXI VALID or READY high in reset");
+      if (count >= 10 && {pix_out_frame_start, pix_out_line_start, pix_out_de, pix_out_c, pix_out_y} !== '0)
+        fail_run("pixel outputs not 0 in reset");
+      if (count >= 10 && reg_clk_phase !== 1'b0)
+        fail_run("reg_clk_phase not low in core reset");
+    end
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    for (int count = 0; ; count++) begin
+      @(negedge clk);
+      count_reset_edges();
+      if (reg_clk_phase === 1'b1)
+        break;
+      if (count > 64)
+        fail_run("reg_clk_phase never rose after reset");
+    end
+
+    // cycle -1: the next rising edge is the first reg_clk edge
+    take_snapshot();
+    edge_pending = 1'b1;
+    last_slave_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid,
+                          s_axi_bresp, s_axi_rresp};
+    last_slave_data = {s_axi_rdata, s_axi_bresp, s_axi_rresp};
+    apply_resets(0);
+    drive_pixels(0);
+
+    cycle = 0;
+    forever begin
+      @(negedge clk);
+      count_reset_edges();
+      previous_phase = edge_pending;
+      edge_pending = 1'b0;
+
+      check_outputs(cycle);
+      measure_output(cycle);
+      axi_monitor(cycle, previous_phase);
+      if (previous_phase)
+        axi_edge(cycle);
+      if (reg_clk_phase === 1'b1) begin
+        take_snapshot();
+        edge_pending = 1'b1;
+      end
+
+      if (cycle == end_cycle)
+        finish_run(cycle);
+      apply_resets(cycle + 1);
+      drive_pixels(cycle + 1);
+      cycle++;
+    end
+  end
+
+endmodule

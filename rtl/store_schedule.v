@@ -66,7 +66,7 @@ module store_schedule #(
             line_active <= |access_enable;
             line_enable <= access_enable;
             line_width  <= frame_width;
-        end else if (column >= busy_end || column == 13'h1fff) begin
+        end else if (column == busy_end) begin
             line_active <= 1'b0;
         end
     end
@@ -76,8 +76,7 @@ module store_schedule #(
     // ------------------------------------------------------------------------
 
     // column is c. The target counters run two cycles ahead, because the
-    // access chosen in cycle c is made in cycle c + 2. Both stop at their
-    // end value, which no legal line period reaches.
+    // access chosen in cycle c is made in cycle c + 2.
     reg [13:0] target_column;
     reg [5:0]  target_slot;
     reg [8:0]  target_period;
@@ -93,7 +92,7 @@ module store_schedule #(
             target_column <= 14'd3;
             target_slot   <= FIRST_SLOT;
             target_period <= 9'd0;
-        end else if (column != 13'h1fff) begin
+        end else begin
             column        <= column + 1'b1;
             target_column <= target_column + 1'b1;
             if (target_slot == PERIOD - 1) begin

@@ -124,13 +124,13 @@ module store_schedule #(
             wire       started = target_column >= START;
             wire [8:0] word    = target_period - QUOTIENT;
 
-            // A paced access takes every slot of its line from its start,
-            // because its row may be longer than the width known so far.
             // The first access can be chosen in cycle 1 and made in cycle 3.
             if (OFFSET < 3) begin : g_early
                 $error("store_schedule: access %0d at offset %0d comes before cycle 3", access, OFFSET);
             end
 
+            // A paced access takes every slot of its line from its start,
+            // because its row may be longer than the width known so far.
             if (PACED[access]) begin : g_paced
                 assign wanted[access] = ~line_tick & line_enable[access] & (target_slot == SLOT) & started;
             end else begin : g_bounded

@@ -41,15 +41,18 @@ module clock_divider (
   // AXI reset hold
   // ---------------------------------------------------------------------------
 
-  // The hold is released on the second reg_clock edge after both resets have
-  // gone, and the register clock domain is still reset on that edge.  A core
-  // reset stops reg_clock, so an AXI reset inside it is kept until then.
+  // The hold is set on a reg_clock edge, or in core reset, together with the
+  // output mask below, so that no master sees a handshake output while the
+  // register clock domain is reset.  It is released on the second reg_clock
+  // edge after both resets have gone, and the domain is still reset on that
+  // edge.  A core reset stops reg_clock, so an AXI reset inside it is kept.
+  // The synchronized AXI reset must therefore last one reg_clock period.
   reg release_count;
   reg hold_next;
 
   always @(*) begin
     hold_next = axi_reset_hold;
-    if (axi_reset) begin
+    if (axi_reset && (phase || reset)) begin
       hold_next = 1'b1;
     end else if (!reset && phase && release_count) begin
       hold_next = 1'b0;

@@ -8,7 +8,7 @@ import numpy as np
 # Constants
 # ----------------------------------------------------------------------------
 
-HORIZONTAL_LATENCY = 256
+HORIZONTAL_LATENCY = 143
 
 LINE_DELAY      = 13
 FLUSH_LINES     = 13
@@ -89,11 +89,13 @@ class RegisterFile:
         self.values = dict(RESET_VALUES)
 
     def write(self, address, data, strobe=0xF):
+        address &= 0xFFC
         if address in self.values:
             merged = merge_bytes(self.values[address], data, strobe)
             self.values[address] = merged & WRITE_MASKS[address]
 
     def read(self, address, status=0, frame_size=0):
+        address &= 0xFFC
         if address in self.values:
             return self.values[address]
         if address == STATUS:
@@ -467,13 +469,18 @@ def expected_outputs(model, luma, chroma, length, dont_care_spans=()):
     kills = []
     starts = []
     for frame in model.frames:
+        kill = None
+        if frame.abort is not None:
+            kill = frame.abort + (8 if frame.reset_abort else 2)
+            kills.append(kill)
         if frame.width is None or frame.period is None:
-            if frame.abort is not None:
-                kills.append(frame.abort + 2)
             continue
         delay = output_delay(frame.period)
         first = frame.start + delay
+        if kill is not None and kill <= first:
+            continue
         starts.append(first)
+        stream_end = length if kill is None else min(kill, length)
         frame_luma, frame_chroma = frame_image(frame, luma, chroma)
         out_luma, out_chroma = process_frame(frame_luma, frame_chroma, frame.config)
         rows, width = out_luma.shape
@@ -484,15 +491,13 @@ def expected_outputs(model, luma, chroma, length, dont_care_spans=()):
             words |= OUT_OPTIONAL
         for row in range(rows):
             begin = first + row * frame.period
-            if begin >= length:
+            if begin >= stream_end:
                 break
-            end = min(begin + width, length)
+            end = min(begin + width, stream_end)
             out[begin:end] = words[row, :end - begin]
         if frame.optional:
-            last = min(first + (rows - 1) * frame.period + width, length)
+            last = min(first + (rows - 1) * frame.period + width, stream_end)
             out[first:last] |= OUT_OPTIONAL
-        if frame.abort is not None:
-            kills.append(frame.abort + (8 if frame.reset_abort else 2))
     starts.sort()
     for kill in kills:
         later = [start for start in starts if start >= kill]

@@ -263,7 +263,6 @@ class Run:
             if frame.abort is not None:
                 events.append((frame.abort + 1, "active", 0))
             elif frame.end is not None:
-                events.append((frame.end, "flush", 1))
                 events.append((frame.start + (frame.height + model.FLUSH_LINES) * frame.period,
                                "active", 0))
         for op in self.ops:
@@ -276,43 +275,35 @@ class Run:
         return events
 
     def status_at(self, events, cycle):
-        sticky, code, size, active, flushing, code_known = 0, 0, 0, 0, False, True
+        sticky, code, size, active = 0, 0, 0, 0
         for time, kind, value in events:
             if time > cycle:
                 break
             if kind == "error":
-                sticky, code, code_known = 1, value, True
+                sticky, code = 1, value
             elif kind == "size":
                 size = value
             elif kind == "active":
-                active, flushing = value, False
-            elif kind == "flush":
-                flushing = True
+                active = value
             elif kind == "clear":
-                sticky, code_known = 0, False
+                sticky = 0
             elif kind == "reset":
-                sticky, code, size, active, flushing, code_known = 0, 0, 0, 0, False, True
-        status = sticky | active << 1 | code << model.STATUS_CODE_SHIFT
-        unknown = (model.STATUS_FRAME_ACTIVE if flushing else 0) | (0 if code_known else model.STATUS_CODE_MASK)
-        return status, size, unknown
+                sticky, code, size, active = 0, 0, 0, 0
+        return sticky | active << 1 | code << model.STATUS_CODE_SHIFT, size
 
     def expect_read(self, op, index, events):
         cycle = self.op_time(op)
         registers = self.registers_for_read(index)
-        status, size, unknown = self.status_at(events, cycle)
+        status, size = self.status_at(events, cycle)
         expected = registers.read(op["address"], status, size)
         mask = op["mask"]
-        if op["address"] in (model.STATUS, model.FRAME_SIZE):
+        if op["address"] & 0xFFC in (model.STATUS, model.FRAME_SIZE):
             times = [cycle - READ_GUARD] + [time for time, _, _ in events
                                             if cycle - READ_GUARD <= time <= cycle + OP_WINDOW]
             for time in times:
-                other_status, other_size, other_unknown = self.status_at(events, time)
-                other = other_status if op["address"] == model.STATUS else other_size
+                other_status, other_size = self.status_at(events, time)
+                other = other_status if op["address"] & 0xFFC == model.STATUS else other_size
                 mask &= ~(other ^ expected)
-                if op["address"] == model.STATUS:
-                    mask &= ~other_unknown
-            if op["address"] == model.STATUS:
-                mask &= ~unknown
         return expected & mask, mask
 
     # ------------------------------------------------------------------------
@@ -452,7 +443,7 @@ def run_core_reset():
     run.write(cycle + 64, model.STATUS, 1)
     run.read(cycle + 96, model.STATUS, mask=model.STATUS_RASTER_ERROR)
     run.frame(second, *banded_frame(height, width, 202))
-    run.read(second + (height + 14) * period, model.FRAME_SIZE)
+    run.read(second + (height + 12) * period, model.FRAME_SIZE)
     run.finish(end)
     return run
 
@@ -548,6 +539,9 @@ def run_registers():
         cycle += 64
     run.write(cycle, model.strength_address(1), 0x1B1B, 0x0)
     cycle = run.read_all(cycle + 32, [model.strength_address(1)])
+    run.write(cycle, model.strength_address(2) + 2, 0x0C0D, 0x3)
+    cycle = run.read_all(cycle + 32, [model.strength_address(2) + 1, model.strength_address(2) + 3,
+                                      model.CAPABILITY + 2, 0x10E])
 
     for address in (model.FRAME_SIZE, model.CAPABILITY, model.STATUS):
         run.write(cycle, address, 0xFFFFFFFE)
@@ -617,7 +611,7 @@ def run_raster_errors():
     cycle = status_reads(error + 200) + 400
 
     # LONG on line 15
-    start, width, period = cycle, 240, 560
+    start = cycle
     run.frame(start, *banded_frame(20, width, 602))
     error = start + 15 * period + width
     run.de[error] = True
@@ -632,29 +626,29 @@ def run_raster_errors():
     run.cut(error + 1, start + 20 * period)
     cycle = status_reads(error + 200) + 400
 
-    # TIMING, line 17 three clocks early
+    # TIMING, a line start between lines 16 and 17
     start = cycle
-    luma, chroma = banded_frame(17, width, 604)
-    run.frame(start, luma, chroma)
-    error = start + 17 * period - 3
+    run.frame(start, *banded_frame(17, width, 604))
+    error = start + 16 * period + 400
     run.ls[error] = run.de[error] = True
     cycle = status_reads(error + 400) + 400
 
     # TIMING, line start while flushing
     start = cycle
     run.frame(start, *banded_frame(17, width, 605))
-    error = start + 27 * period + 100
+    error = start + 27 * period + 400
     run.ls[error] = run.de[error] = True
     cycle = status_reads(error + 400) + 400
 
     # TIMING, frame start while flushing, not accepted
     start = cycle
     run.frame(start, *banded_frame(17, width, 606))
-    error = start + 29 * period + 10
+    error = start + 29 * period + 420
     run.fs[error] = run.ls[error] = run.de[error] = True
     cycle = status_reads(error + 400) + 400
 
     # FLAG, line start without de on line 2
+    width, period = 240, 560
     start = cycle
     run.frame(start, *banded_frame(4, width, 607))
     error = start + 2 * period

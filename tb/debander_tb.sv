@@ -8,7 +8,6 @@ module debander_tb;
 
   localparam int PAIR_DEPTH    = 1 << 19;
   localparam int EVENT_DEPTH   = 4096;
-  localparam int REPORT_LIMIT  = 8;
   localparam int STOP_LIMIT    = 200;
   localparam int MASK_EDGES    = 5;
   localparam int OP_TIMEOUT    = 4000;
@@ -214,6 +213,7 @@ module debander_tb;
   // --------------------------------------------------------------------------
 
   int          mismatches;
+  int          report_limit;
   int          expected_frame;
   int          expected_row;
   logic [31:0] expected_line_cycle;
@@ -280,17 +280,17 @@ module debander_tb;
   task automatic report_mismatch(input logic [31:0] cycle, input logic [26:0] expected,
                                  input logic [26:0] got, input string what);
     mismatches++;
-    if (mismatches <= REPORT_LIMIT)
+    if (mismatches <= report_limit)
       $display("MISMATCH %s cycle %0d frame %0d row %0d column %0d expected %s got %s",
                what, cycle, expected_frame, expected_row, cycle - expected_line_cycle,
                pixel_text(expected), pixel_text(got));
-    if (mismatches >= STOP_LIMIT)
+    if (mismatches >= STOP_LIMIT && report_limit < STOP_LIMIT)
       finish_run(cycle);
   endtask
 
   task automatic axi_error(input logic [31:0] cycle, input string message);
     mismatches++;
-    if (mismatches <= REPORT_LIMIT)
+    if (mismatches <= report_limit)
       $display("AXI ERROR cycle %0d: %s", cycle, message);
     if (mismatches >= STOP_LIMIT)
       finish_run(cycle);
@@ -734,6 +734,8 @@ module debander_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     axi_trace = $test$plusargs("axi_trace");
+    if (!$value$plusargs("report_limit=%d", report_limit))
+      report_limit = 8;
     mismatches            = 0;
     expected_frame        = -1;
     expected_row          = 0;

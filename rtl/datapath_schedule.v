@@ -55,29 +55,34 @@ module datapath_schedule #(
   // Column counter
   // ---------------------------------------------------------------------------
 
-  // position equals c from c = 1 on. next_position is c + 1, so every
-  // marker and enable below is a register that is high in its own cycle.
+  // position equals c from c = 1 on and stops once the line's work is done.
+  // A marker or enable below is set in the cycle before its own, so it
+  // compares with its phase minus one.
   reg  [12:0] position;
-  wire [12:0] next_position = line_tick ? 13'd1 : position + {12'd0, position != 13'h1fff};
+  reg         working;
+  reg  [12:0] work_last;
 
   always @(posedge clock) begin
     if (reset) begin
-      position <= 13'h1fff;
-    end else begin
-      position <= next_position;
+      position <= 13'd0;
+    end else if (line_tick) begin
+      position <= 13'd1;
+    end else if (working) begin
+      position <= position + 13'd1;
     end
   end
 
   // Every unit has finished WORK_TAIL clocks after the last input column
-  reg         working;
-  wire [12:0] work_end = {1'b0, frame_width} + WORK_TAIL[12:0];
+  always @(posedge clock) begin
+    work_last <= {1'b0, frame_width} + WORK_TAIL[12:0] - 13'd1;
+  end
 
   always @(posedge clock) begin
     if (reset) begin
       working <= 1'b0;
     end else if (line_tick) begin
       working <= 1'b1;
-    end else if (next_position == work_end) begin
+    end else if (position == work_last) begin
       working <= 1'b0;
     end
   end
@@ -137,7 +142,7 @@ module datapath_schedule #(
   localparam [31:0] LEVEL1_SLOT = LEVEL1_FIRST % 4;
   localparam [31:0] LEVEL2_SLOT = LEVEL2_FIRST % 4;
 
-  wire next_working = working & ~line_tick & (next_position != work_end);
+  wire next_working = working & ~line_tick & (position != work_last);
 
   always @(posedge clock) begin
     if (reset) begin
@@ -147,9 +152,9 @@ module datapath_schedule #(
       level2_gate_enable  <= 1'b0;
     end else begin
       reduce0_gate_enable <= next_working & reduce0_line;
-      reduce1_gate_enable <= next_working & reduce1_line & (next_position[0] == REDUCE1_SLOT[0]);
-      level1_gate_enable  <= next_working & level1_line & (next_position[0] == LEVEL1_SLOT[0]);
-      level2_gate_enable  <= next_working & level2_line & (next_position[1:0] == LEVEL2_SLOT[1:0]);
+      reduce1_gate_enable <= next_working & reduce1_line & (position[0] != REDUCE1_SLOT[0]);
+      level1_gate_enable  <= next_working & level1_line & (position[0] != LEVEL1_SLOT[0]);
+      level2_gate_enable  <= next_working & level2_line & (position[1:0] + 2'd1 == LEVEL2_SLOT[1:0]);
     end
   end
 
@@ -158,14 +163,14 @@ module datapath_schedule #(
   // ---------------------------------------------------------------------------
 
   always @(posedge clock) begin
-    reduce0_first <= next_position == REDUCE0_FIRST[12:0];
-    reduce1_first <= next_position == REDUCE1_FIRST[12:0];
-    level2_first  <= next_position == LEVEL2_FIRST[12:0];
-    level1_first  <= next_position == LEVEL1_FIRST[12:0];
-    expand2_first <= next_position == EXPAND2_FIRST[12:0];
-    smooth1_first <= next_position == SMOOTH1_FIRST[12:0];
-    expand1_first <= next_position == EXPAND1_FIRST[12:0];
-    level0_first  <= next_position == LEVEL0_FIRST[12:0];
+    reduce0_first <= position == REDUCE0_FIRST[12:0] - 13'd1;
+    reduce1_first <= position == REDUCE1_FIRST[12:0] - 13'd1;
+    level2_first  <= position == LEVEL2_FIRST[12:0] - 13'd1;
+    level1_first  <= position == LEVEL1_FIRST[12:0] - 13'd1;
+    expand2_first <= position == EXPAND2_FIRST[12:0] - 13'd1;
+    smooth1_first <= position == SMOOTH1_FIRST[12:0] - 13'd1;
+    expand1_first <= position == EXPAND1_FIRST[12:0] - 13'd1;
+    level0_first  <= position == LEVEL0_FIRST[12:0] - 13'd1;
   end
 
 endmodule

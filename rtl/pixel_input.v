@@ -95,11 +95,6 @@ module pixel_input (
   wire line_pin  = pix_in_line_start;
   wire de_pin    = pix_in_de;
 
-  // After a reset, the AXI reset hold or a raster error, de alone is not
-  // checked until the next line_start, so that the rest of a cut or refused
-  // line raises no second error and ERROR_CODE keeps the first cause.
-  reg de_unchecked;
-
   wire flush_over = mode == FLUSH && line_due && flush_count == FLUSH_LINES;
   wire waiting    = mode == IDLE || flush_over;
   wire busy       = !waiting;
@@ -118,7 +113,7 @@ module pixel_input (
   // timing fault even without de or line_start, because code 2 takes
   // precedence over the others of the same clock.
   wire timing_fault = busy && (frame_pin || (line_pin && !expected));
-  wire flag_fault   = (frame_pin && !line_pin) || (line_pin && !de_pin) || (de_pin && !line_pin && !run_active && !run_tail && !de_unchecked);
+  wire flag_fault   = (frame_pin && !line_pin) || (line_pin && !de_pin) || (de_pin && !line_pin && !run_active && !run_tail);
   wire gap_fault    = busy && run_active && !run_line_zero && !de_pin;
   wire long_fault   = busy && ((run_tail && de_pin) || (run_active && run_line_zero && de_pin && width_full) || (frame_due && start_pair && lines_full));
   wire size_fault   = busy && ((run_active && run_line_zero && !de_pin && !run_legal) || (line1_late && !line_pin));
@@ -156,20 +151,13 @@ module pixel_input (
   assign next_frame_start = waiting && !ignore && !reset && frame_pin && start_pair;
   assign next_row_present = next_frame_start || line_taken;
   assign next_line_tick   = next_row_present || row_absent;
-  assign next_frame_end   = frame_due && !line_pin && !raster_error;
+  assign next_frame_end   = frame_due && !line_pin && !frame_pin;
   assign next_frame_idle  = flush_over;
 
   // ---------------------------------------------------------------------------
   // Frame sequence
   // ---------------------------------------------------------------------------
 
-  always @(posedge clock) begin
-    if (reset || ignore || raster_error) begin
-      de_unchecked <= 1'b1;
-    end else if (line_pin) begin
-      de_unchecked <= 1'b0;
-    end
-  end
 
   always @(posedge clock) begin
     if (reset || raster_abort) begin

@@ -340,15 +340,25 @@ module raster_timing #(
   // Output flags
   // ---------------------------------------------------------------------------
 
-  // out_de is high in column x + P - 2 for output pixel x, so pixel_output
-  // drives the port in column x + P - 1, D = 13 L + P after the input pins.
-  // An abort clears the flags on the edge that samples the offending input.
+  // out_de is high in column x + P - 2 for output pixel x, and pixel_output
+  // loads the pixel on the edge that ends that column.  The flags are cleared
+  // one edge after the edge that samples an offending input, so the ports
+  // are 0 from the second edge after it.
   reg [11:0] out_left;
+  reg        abort_seen;
 
   wire out_begin = l0_output_enable && column == OUTPUT_COLUMN;
 
   always @(posedge clock) begin
-    if (reset || raster_abort) begin
+    if (reset) begin
+      abort_seen <= 1'b0;
+    end else begin
+      abort_seen <= raster_abort;
+    end
+  end
+
+  always @(posedge clock) begin
+    if (reset || abort_seen) begin
       out_de          <= 1'b0;
       out_line_start  <= 1'b0;
       out_frame_start <= 1'b0;

@@ -74,21 +74,29 @@ module level_blend (
   // Product and rounding
   // ---------------------------------------------------------------------------
 
-  reg  [16:0] product_y;
-  reg  [16:0] product_c;
+  // The product is kept as two partial products, one per weight bit pair,
+  // which the rounding adder below sums.
+  reg  [14:0] lower_product_y;
+  reg  [14:0] lower_product_c;
+  reg  [14:0] upper_product_y;
+  reg  [14:0] upper_product_c;
   reg  [23:0] sample_stage3;
 
   always @(posedge clock) begin
-    product_y     <= $signed({1'b0, weight_y}) * $signed(difference_y2);
-    product_c     <= $signed({1'b0, weight_c}) * $signed(difference_c2);
-    sample_stage3 <= sample_stage2;
+    lower_product_y <= $signed({1'b0, weight_y[1:0]}) * $signed(difference_y2);
+    lower_product_c <= $signed({1'b0, weight_c[1:0]}) * $signed(difference_c2);
+    upper_product_y <= $signed({1'b0, weight_y[3:2]}) * $signed(difference_y2);
+    upper_product_c <= $signed({1'b0, weight_c[3:2]}) * $signed(difference_c2);
+    sample_stage3   <= sample_stage2;
   end
 
   // 16 g + a (t - g) + 8 lies in 0 to 16 * 4095 + 8, so the top bits of the
   // signed sum are never set and the result needs no clamp.
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [17:0] total_y = {2'b00, sample_stage3[11:0], 4'b1000} + {product_y[16], product_y};
-  wire [17:0] total_c = {2'b00, sample_stage3[23:12], 4'b1000} + {product_c[16], product_c};
+  wire [17:0] total_y = {2'b00, sample_stage3[11:0], 4'b1000} + {{3{lower_product_y[14]}}, lower_product_y}
+                      + {{1{upper_product_y[14]}}, upper_product_y, 2'b00};
+  wire [17:0] total_c = {2'b00, sample_stage3[23:12], 4'b1000} + {{3{lower_product_c[14]}}, lower_product_c}
+                      + {{1{upper_product_c[14]}}, upper_product_c, 2'b00};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Four samples from input to output

@@ -86,7 +86,10 @@ module debander #(
   localparam integer OUTPUT_PHASE    = LEVEL0_ALIGN + LEVEL_LATENCY;
 
   // Output pixel x is on the ports in cycle x + OUTPUT_PHASE + 1 of its line
-  // time, and input pixel x was on the ports in cycle x - 1.
+  // time, and input pixel x was on the ports in cycle x - 1. raster_timing
+  // takes this distance (144). Counted from the edge that samples the input
+  // to the edge that loads the output, as the output delay D is, the
+  // horizontal latency is one clock less (143).
   localparam integer HORIZONTAL_LATENCY = OUTPUT_PHASE + 2;
   localparam integer WORK_TAIL          = HORIZONTAL_LATENCY + 8;
 

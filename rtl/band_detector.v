@@ -40,16 +40,17 @@ module band_detector (
   // Sample window and vertical steps
   // ---------------------------------------------------------------------------
 
-  // Only the positions that hold plane neighbours are read
+  // The middle C position only passes the older sample on
+  wire [23:0] sample_y;
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [35:0] sample_y;
   wire [35:0] sample_c;
   /* verilator lint_on UNUSEDSIGNAL */
   reg  [ 2:0] first_delay;
 
   level_window #(
-      .WIDTH(12),
-      .DEPTH(3)
+      .WIDTH  (12),
+      .DEPTH_Y(2),
+      .DEPTH_C(3)
   ) u_samples (
       .clock   (clock),
       .in_first(in_first),
@@ -99,14 +100,16 @@ module band_detector (
 
   // Steps outside the plane are flat, which the window gives on its own:
   // the first class of a plane is flat and fills the older positions.
+  // Positions 0 to 3 of Y and the odd positions of C only pass classes on
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [29:0] class_window_y;
+  wire [23:0] class_window_y;
   wire [29:0] class_window_c;
   /* verilator lint_on UNUSEDSIGNAL */
 
   level_window #(
       .WIDTH        (2),
-      .DEPTH        (15),
+      .DEPTH_Y      (12),
+      .DEPTH_C      (15),
       .REPLICATE_END(0)
   ) u_classes (
       .clock   (clock),

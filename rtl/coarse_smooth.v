@@ -54,15 +54,16 @@ module coarse_smooth #(
   // Horizontal pass over three plane neighbours
   // ---------------------------------------------------------------------------
 
-  // Only the positions that hold plane neighbours are read
+  // Some positions only pass samples on
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [5*SUM_WIDTH-1:0] window_y;
+  wire [4*SUM_WIDTH-1:0] window_y;
   wire [5*SUM_WIDTH-1:0] window_c;
   /* verilator lint_on UNUSEDSIGNAL */
 
   level_window #(
-      .WIDTH(SUM_WIDTH),
-      .DEPTH(5)
+      .WIDTH  (SUM_WIDTH),
+      .DEPTH_Y(4),
+      .DEPTH_C(5)
   ) u_window (
       .clock   (clock),
       .in_first(column_first),

@@ -36,15 +36,16 @@ module edge_mask (
   // Window of three plane neighbours
   // ---------------------------------------------------------------------------
 
-  // Only the positions that hold plane neighbours are read
+  // Some positions only pass samples on
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [134:0] window_y;
+  wire [107:0] window_y;
   wire [134:0] window_c;
   /* verilator lint_on UNUSEDSIGNAL */
 
   level_window #(
-      .WIDTH(27),
-      .DEPTH(5)
+      .WIDTH  (27),
+      .DEPTH_Y(4),
+      .DEPTH_C(5)
   ) u_window (
       .clock   (clock),
       .in_first(first_delay),

@@ -4,22 +4,23 @@
 
 module level_window #(
     parameter integer WIDTH         = 12,
-    parameter integer DEPTH         = 5,
+    parameter integer DEPTH_Y       = 4,
+    parameter integer DEPTH_C       = 5,
     parameter integer REPLICATE_END = 1
 ) (
-    input  wire                   clock,
-    input  wire                   in_first,
-    input  wire [           11:0] in_width,
-    input  wire [      WIDTH-1:0] in_y,
-    input  wire [      WIDTH-1:0] in_c,
-    output wire [DEPTH*WIDTH-1:0] out_y,
-    output wire [DEPTH*WIDTH-1:0] out_c
+    input  wire                     clock,
+    input  wire                     in_first,
+    input  wire [             11:0] in_width,
+    input  wire [        WIDTH-1:0] in_y,
+    input  wire [        WIDTH-1:0] in_c,
+    output wire [DEPTH_Y*WIDTH-1:0] out_y,
+    output wire [DEPTH_C*WIDTH-1:0] out_c
 );
 
   // Position 0 holds the newest column. A C plane neighbour sits two
   // positions away, because Cb and Cr alternate in the stream.
-  reg     [WIDTH-1:0] y_tap      [0:DEPTH-1];
-  reg     [WIDTH-1:0] c_tap      [0:DEPTH-1];
+  reg     [WIDTH-1:0] y_tap      [0:DEPTH_Y-1];
+  reg     [WIDTH-1:0] c_tap      [0:DEPTH_C-1];
   reg                 second;
   integer             index;
 
@@ -61,16 +62,20 @@ module level_window #(
     second   <= in_first;
     y_tap[0] <= entry_y;
     c_tap[0] <= entry_c;
-    for (index = 1; index < DEPTH; index = index + 1) begin
+    for (index = 1; index < DEPTH_Y; index = index + 1) begin
       y_tap[index] <= in_first ? entry_y : y_tap[index-1];
+    end
+    for (index = 1; index < DEPTH_C; index = index + 1) begin
       c_tap[index] <= (chroma_start && index % 2 == 0) ? entry_c : c_tap[index-1];
     end
   end
 
   genvar position;
   generate
-    for (position = 0; position < DEPTH; position = position + 1) begin : g_out
+    for (position = 0; position < DEPTH_Y; position = position + 1) begin : g_out_y
       assign out_y[position*WIDTH+:WIDTH] = y_tap[position];
+    end
+    for (position = 0; position < DEPTH_C; position = position + 1) begin : g_out_c
       assign out_c[position*WIDTH+:WIDTH] = c_tap[position];
     end
   endgenerate

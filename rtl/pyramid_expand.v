@@ -38,8 +38,8 @@ module pyramid_expand (
   reg  [ 1:0] fine_phase;
   reg  [11:0] column;
   reg         past_end;
-  reg  [12:0] coarse_y   [0:3];
-  reg  [12:0] coarse_c   [0:3];
+  reg  [12:0] coarse_y   [0:2];
+  reg  [12:0] coarse_c   [0:2];
   integer     index;
 
   // A new coarse column enters on the clock after start and on every
@@ -70,7 +70,7 @@ module pyramid_expand (
     if (shift) begin
       coarse_y[0] <= beyond_end ? coarse_y[0] : vertical_y;
       coarse_c[0] <= beyond_end ? coarse_c[1] : vertical_c;
-      for (index = 1; index < 4; index = index + 1) begin
+      for (index = 1; index < 3; index = index + 1) begin
         coarse_y[index] <= coarse_y[index-1];
         coarse_c[index] <= coarse_c[index-1];
       end

@@ -69,12 +69,13 @@ module pyramid_reduce #(
     start_delay <= {start_delay[3:0], first_delay[1]};
   end
 
-  wire [10*SUM_WIDTH-1:0] window_y;
+  wire [ 7*SUM_WIDTH-1:0] window_y;
   wire [10*SUM_WIDTH-1:0] window_c;
 
   level_window #(
-      .WIDTH(SUM_WIDTH),
-      .DEPTH(10)
+      .WIDTH  (SUM_WIDTH),
+      .DEPTH_Y(7),
+      .DEPTH_C(10)
   ) u_window (
       .clock   (clock),
       .in_first(first_delay[1]),
@@ -95,26 +96,34 @@ module pyramid_reduce #(
     end
   end
 
-  function automatic [SUM_WIDTH-1:0] tap;
+  function automatic [SUM_WIDTH-1:0] tap_y;
+    input [7*SUM_WIDTH-1:0] window;
+    input integer position;
+    begin
+      tap_y = window[position*SUM_WIDTH+:SUM_WIDTH];
+    end
+  endfunction
+
+  function automatic [SUM_WIDTH-1:0] tap_c;
     input [10*SUM_WIDTH-1:0] window;
     input integer position;
     begin
-      tap = window[position*SUM_WIDTH+:SUM_WIDTH];
+      tap_c = window[position*SUM_WIDTH+:SUM_WIDTH];
     end
   endfunction
 
   // Y is centred on fine column 2i, Cb on 2i and Cr on 2i - 1
   wire                 chroma_red = phase[1] & ~start_delay[4];
-  wire [SUM_WIDTH-1:0] tap_y0 = tap(window_y, 2);
-  wire [SUM_WIDTH-1:0] tap_y1 = tap(window_y, 3);
-  wire [SUM_WIDTH-1:0] tap_y2 = tap(window_y, 4);
-  wire [SUM_WIDTH-1:0] tap_y3 = tap(window_y, 5);
-  wire [SUM_WIDTH-1:0] tap_y4 = tap(window_y, 6);
-  wire [SUM_WIDTH-1:0] tap_c0 = chroma_red ? tap(window_c, 1) : tap(window_c, 0);
-  wire [SUM_WIDTH-1:0] tap_c1 = chroma_red ? tap(window_c, 3) : tap(window_c, 2);
-  wire [SUM_WIDTH-1:0] tap_c2 = chroma_red ? tap(window_c, 5) : tap(window_c, 4);
-  wire [SUM_WIDTH-1:0] tap_c3 = chroma_red ? tap(window_c, 7) : tap(window_c, 6);
-  wire [SUM_WIDTH-1:0] tap_c4 = chroma_red ? tap(window_c, 9) : tap(window_c, 8);
+  wire [SUM_WIDTH-1:0] tap_y0 = tap_y(window_y, 2);
+  wire [SUM_WIDTH-1:0] tap_y1 = tap_y(window_y, 3);
+  wire [SUM_WIDTH-1:0] tap_y2 = tap_y(window_y, 4);
+  wire [SUM_WIDTH-1:0] tap_y3 = tap_y(window_y, 5);
+  wire [SUM_WIDTH-1:0] tap_y4 = tap_y(window_y, 6);
+  wire [SUM_WIDTH-1:0] tap_c0 = chroma_red ? tap_c(window_c, 1) : tap_c(window_c, 0);
+  wire [SUM_WIDTH-1:0] tap_c1 = chroma_red ? tap_c(window_c, 3) : tap_c(window_c, 2);
+  wire [SUM_WIDTH-1:0] tap_c2 = chroma_red ? tap_c(window_c, 5) : tap_c(window_c, 4);
+  wire [SUM_WIDTH-1:0] tap_c3 = chroma_red ? tap_c(window_c, 7) : tap_c(window_c, 6);
+  wire [SUM_WIDTH-1:0] tap_c4 = chroma_red ? tap_c(window_c, 9) : tap_c(window_c, 8);
 
   // ---------------------------------------------------------------------------
   // Horizontal pass and rounding

@@ -548,6 +548,10 @@ def run_registers():
         run.read(cycle + 32, address)
         cycle += 64
 
+    run.write(cycle, model.curve_address(2), 0x2468ACE0, bready_delay=5)
+    run.read(cycle + 40, model.curve_address(2), rready_delay=5)
+    cycle += 100
+
     run.write_read(cycle, model.curve_address(1), 0x13572468)
     run.read(cycle + 32, model.curve_address(1))
     run.write_read(cycle + 64, model.threshold_address(2), 0x0040_0011, 0x5)

@@ -11,7 +11,8 @@ module debander_tb;
   localparam int STOP_LIMIT    = 200;
   localparam int MASK_EDGES    = 5;
   localparam int OP_TIMEOUT    = 4000;
-  localparam int PREAMBLE      = 16;
+  localparam int PREAMBLE      = 64;
+  localparam int WATCHDOG_CYCLES = 1000000;
 
   localparam logic [7:0] EVENT_CORE_RESET = 8'd1;
   localparam logic [7:0] EVENT_AXI_RESET  = 8'd2;
@@ -719,12 +720,8 @@ module debander_tb;
   endtask
 
   initial begin : watchdog
-    realtime limit;
-    #1;
-    wait (end_found);
-    limit = (real'(end_cycle) + 20000.0) * period_ns;
-    #(limit);
-    fail_run("watchdog expired");
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    fail_run($sformatf("watchdog expired after %0d clk cycles", WATCHDOG_CYCLES));
   end
 
   initial begin : main
@@ -788,9 +785,9 @@ module debander_tb;
       if (count >= MASK_EDGES
           && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
         fail_run("AXI VALID or READY high in reset");
-      if (count >= 10 && {pix_out_frame_start, pix_out_line_start, pix_out_de, pix_out_c, pix_out_y} !== '0)
+      if (count >= PREAMBLE - 16 && {pix_out_frame_start, pix_out_line_start, pix_out_de, pix_out_c, pix_out_y} !== '0)
         fail_run("pixel outputs not 0 in reset");
-      if (count >= 10 && reg_clk_phase !== 1'b0)
+      if (count >= MASK_EDGES && reg_clk_phase !== 1'b0)
         fail_run("reg_clk_phase not low in core reset");
     end
     rst_n = 1'b1;

@@ -100,7 +100,7 @@ module debander #(
   // A store reads word w of a tap 4 cycles before its first sample and writes
   // word w of a stream in the first cycle in which the word is complete. The
   // phases below give every access its own slot modulo the store period, and
-  // each in-place S1 or O2 word is read about 20 (S1) or 40 (O2) cycles
+  // each in-place S1 or O2 word is read 24 (S1) or 42 (O2) cycles
   // before the new row overwrites it. A row that is read early is delayed to
   // its stream.
   //

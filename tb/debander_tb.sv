@@ -392,6 +392,7 @@ module debander_tb;
   logic [8:0]  last_slave_outputs;
   logic [35:0] last_slave_data;
   bit          mask_measure;
+  logic        previous_phase_output;
   int          mask_measure_edges;
 
   function automatic bit reset_window();
@@ -613,6 +614,13 @@ module debander_tb;
         && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
       axi_error(cycle, "AXI VALID or READY high in reset");
 
+    // reg_clk_phase alternates out of reset and is low in core reset
+    if (core_low_edges >= MASK_EDGES && reg_clk_phase !== 1'b0)
+      axi_error(cycle, "reg_clk_phase high in core reset");
+    if (core_low_edges == 0 && core_since_release >= 8 && reg_clk_phase === previous_phase_output)
+      axi_error(cycle, "reg_clk_phase did not toggle");
+    previous_phase_output = reg_clk_phase;
+
     if (mask_measure && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} === 5'b0) begin
       $display("note: AXI VALID and READY low %0d clk edges after s_axi_aresetn fell", mask_measure_edges);
       mask_measure = 1'b0;
@@ -807,6 +815,7 @@ module debander_tb;
     last_slave_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid,
                           s_axi_bresp, s_axi_rresp};
     last_slave_data = {s_axi_rdata, s_axi_bresp, s_axi_rresp};
+    previous_phase_output = reg_clk_phase;
     apply_resets(0);
     drive_pixels(0);
 

@@ -702,15 +702,34 @@ def run_raster_errors():
 
 
 def run_frame_edges():
-    run = Run("frame_edges", 200000, 17)
+    run = Run("frame_edges", 600000, 17)
     cycle = 200
-    shapes = [(2, 240, 560), (3, 360, 680), (5, 240, 600), (17, 360, 680), (2, 360, 700), (4, 240, 561)]
+    shapes = [(2, 240, 560), (3, 360, 680), (5, 240, 600), (17, 360, 680), (2, 360, 700), (4, 240, 561),
+              (3, 3840, 4160), (2, 3480, 3800), (2, 240, model.LINE_PERIOD_MAX)]
     for index, (height, width, period) in enumerate(shapes):
         after = run.frame(cycle, *random_frame(height, width, 700 + index), period=period, junk=True)
         run.read(after - 200, model.FRAME_SIZE)
         cycle = after + (0 if index % 2 else 37)
     run.finish(cycle + 64)
     run.length = cycle + 65
+    return run
+
+
+def run_tall_frame():
+    width, height = 240, model.HEIGHT_MAX + 1
+    period = period_for(width)
+    start = 200
+    rows = np.arange(height)[:, None]
+    luma = np.repeat(200 + (rows % 97) * 5 + (rows // 97) % 3, width, axis=1)
+    chroma = np.repeat(600 - (rows % 89) * 4, width, axis=1)
+    run = Run("tall_frame", start + (height + 14) * period, 20)
+    run.frame(start, luma, chroma)
+    error = start + model.HEIGHT_MAX * period
+    run.cut(error + 1, error + period)
+    run.read(error - 5 * period, model.STATUS)
+    run.read(error + 400, model.STATUS)
+    run.read(error + 440, model.FRAME_SIZE)
+    run.finish(error + 600)
     return run
 
 
@@ -772,6 +791,7 @@ RUNS = {
     "registers": run_registers,
     "raster_errors": run_raster_errors,
     "frame_edges": run_frame_edges,
+    "tall_frame": run_tall_frame,
     "coarse_rows": run_coarse_rows,
     "levels": run_levels,
 }

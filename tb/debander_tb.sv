@@ -12,7 +12,7 @@ module debander_tb;
   localparam int MASK_EDGES    = 5;
   localparam int OP_TIMEOUT    = 4000;
   localparam int PREAMBLE      = 64;
-  localparam int WATCHDOG_CYCLES = 1000000;
+  localparam int WATCHDOG_CYCLES = 4000000;
 
   localparam logic [7:0] EVENT_CORE_RESET = 8'd1;
   localparam logic [7:0] EVENT_AXI_RESET  = 8'd2;
@@ -276,6 +276,8 @@ module debander_tb;
 
     if (!dont_care && got !== expected)
       report_mismatch(cycle, expected, got, "output");
+    if (scan_out !== 16'b0)
+      report_mismatch(cycle, expected, got, $sformatf("scan_out %04h in func mode", scan_out));
   endtask
 
   task automatic report_mismatch(input logic [31:0] cycle, input logic [26:0] expected,

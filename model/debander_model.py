@@ -316,6 +316,21 @@ class RasterModel:
         self.sizes = []
         self.active_spans = []
 
+    def idle_step(self, n, fs, ls, de):
+        """One clock while idle and ready: a new frame, or an error that aborts nothing.
+
+        A line without frame start gives code 6 at its line start, and each of
+        its later pixels code 1, because no line is in progress.
+        """
+        if not (fs or ls or de):
+            return None
+        if fs and ls and de:
+            frame = Frame(n, self.config_at(n) if self.config_at else Config(), bool(self.optional[n]))
+            self.frames.append(frame)
+            return frame
+        self.errors.append((n, ERROR_MISSING if ls and de else ERROR_FLAG))
+        return None
+
     def run(self):
         state = IDLE
         frame = None
@@ -336,19 +351,10 @@ class RasterModel:
                     continue
 
             if state == IDLE:
-                if not (fs or ls or de):
-                    continue
-                if fs and ls and de:
-                    config = self.config_at(n) if self.config_at else Config()
-                    frame = Frame(n, config, bool(self.optional[n]))
-                    self.frames.append(frame)
+                frame = self.idle_step(n, fs, ls, de)
+                if frame is not None:
                     state = ACTIVE
                     line_begin = n
-                    continue
-                if ls and de:
-                    self.errors.append((n, ERROR_MISSING))
-                else:
-                    self.errors.append((n, ERROR_FLAG))
                 continue
 
             offset = n - frame.start
@@ -415,18 +421,12 @@ class RasterModel:
                     state = IDLE
                     self.active_spans.append((frame.start, n))
                     frame = None
-                    if self.not_ready[n] or not (fs or ls or de):
+                    if self.not_ready[n]:
                         continue
-                    if fs and ls and de:
-                        config = self.config_at(n) if self.config_at else Config()
-                        frame = Frame(n, config, bool(self.optional[n]))
-                        self.frames.append(frame)
+                    frame = self.idle_step(n, fs, ls, de)
+                    if frame is not None:
                         state = ACTIVE
                         line_begin = n
-                    elif ls and de:
-                        self.errors.append((n, ERROR_MISSING))
-                    else:
-                        self.errors.append((n, ERROR_FLAG))
                     continue
                 if fs or ls:
                     code = ERROR_TIMING

@@ -312,10 +312,12 @@ class RasterTest(unittest.TestCase):
         self.assertEqual(flow.errors, [(100 + 8191, model.ERROR_SIZE)])
 
         fs, ls, de = raster(length, [])
-        ls[500] = de[500] = True
+        ls[500] = True
+        de[500:740] = True
         de[900] = True
         flow = model.RasterModel(fs, ls, de, quiet).run()
-        self.assertEqual(flow.errors, [(500, model.ERROR_MISSING), (900, model.ERROR_FLAG)])
+        self.assertEqual(flow.errors[0], (500, model.ERROR_MISSING))
+        self.assertEqual(flow.errors[1:], [(n, model.ERROR_FLAG) for n in range(501, 740)] + [(900, model.ERROR_FLAG)])
         self.assertEqual(flow.frames, [])
 
 

@@ -439,9 +439,9 @@ def run_core_reset():
     run.read(rise, model.curve_address(2))
     cycle = run.read_all(rise + 40, RW_REGISTERS)
     run.read(cycle, model.FRAME_SIZE)
-    run.read(cycle + 32, model.STATUS, mask=model.STATUS_RASTER_ERROR)
+    run.read(cycle + 32, model.STATUS)
     run.write(cycle + 64, model.STATUS, 1)
-    run.read(cycle + 96, model.STATUS, mask=model.STATUS_RASTER_ERROR)
+    run.read(cycle + 96, model.STATUS)
     run.frame(second, *banded_frame(height, width, 202))
     run.read(second + (height + 12) * period, model.FRAME_SIZE)
     run.finish(end)
@@ -685,9 +685,18 @@ def run_raster_errors():
     run.luma[start:start + model.WIDTH_MAX + 1] = 500
     cycle = status_reads(start + 4200) + 200
 
+    # TIMING, a frame start in mid-line; the later lines of that frame give code 6
+    start = cycle
+    run.frame(start, *banded_frame(20, 360, 613))
+    error = start + 16 * 680 + 200
+    run.cut(error, start + 20 * 680)
+    run.frame(error, *banded_frame(3, 360, 614))
+    cycle = status_reads(error + 3 * 680) + 400
+
     # MISSING and FLAG while idle
-    run.ls[cycle] = run.de[cycle] = True
-    cycle = status_reads(cycle + 100) + 100
+    run.ls[cycle] = True
+    run.de[cycle:cycle + width] = True
+    cycle = status_reads(cycle + 400) + 100
     run.de[cycle] = True
     cycle = status_reads(cycle + 100) + 100
     run.fs[cycle] = True

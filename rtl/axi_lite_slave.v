@@ -23,21 +23,23 @@ module axi_lite_slave (
     output wire [ 1:0] s_axi_rresp,
     output wire        s_axi_rvalid,
     input  wire        s_axi_rready,
-    output wire        write_enable,
-    output wire [11:0] write_address,
-    output wire [31:0] write_data,
-    output wire [ 3:0] write_strobe,
-    output wire [11:0] read_address,
+    output reg         write_enable,
+    output reg  [11:0] write_address,
+    output reg  [31:0] write_data,
+    output reg  [ 3:0] write_strobe,
+    output reg  [11:0] read_address,
     input  wire [31:0] read_data
 );
 
   // Every handshake below uses the masked outputs, so the slave never counts
-  // a transfer that the master could not see.  A transfer completes on its
-  // handshake edge: the register is written, or the read data taken, from
-  // the port values on that edge.
+  // a transfer that the master could not see.  The address and data are
+  // captured on the handshake edge, and the register is written, or the read
+  // data taken, on the next reg_clk edge: the ports have only 632 ps of the
+  // period, which leaves no room for the address decode.
   reg        write_ready;
   reg        write_response;
   reg        read_ready;
+  reg        read_pending;
   reg        read_response;
   reg [31:0] read_word;
 
@@ -55,12 +57,6 @@ module axi_lite_slave (
   wire read_accept  = s_axi_arready & s_axi_arvalid;
   wire read_done    = s_axi_rvalid & s_axi_rready;
 
-  assign write_enable  = write_accept;
-  assign write_address = s_axi_awaddr;
-  assign write_data    = s_axi_wdata;
-  assign write_strobe  = s_axi_wstrb;
-  assign read_address  = s_axi_araddr;
-
   // ---------------------------------------------------------------------------
   // Write channels
   // ---------------------------------------------------------------------------
@@ -70,14 +66,26 @@ module axi_lite_slave (
   always @(posedge reg_clock) begin
     if (reset) begin
       write_ready    <= 1'b0;
+      write_enable   <= 1'b0;
       write_response <= 1'b0;
     end else begin
-      write_ready <= !write_ready && s_axi_awvalid && s_axi_wvalid && !write_response;
-      if (write_accept) begin
+      write_ready  <= !write_ready && s_axi_awvalid && s_axi_wvalid && !write_enable && !write_response;
+      write_enable <= write_accept;
+      if (write_enable) begin
         write_response <= 1'b1;
       end else if (write_done) begin
         write_response <= 1'b0;
       end
+    end
+  end
+
+  // Captured in every ready cycle, so that no valid input reaches the enable
+  // of these flops.  Only a cycle with a handshake sets write_enable.
+  always @(posedge reg_clock) begin
+    if (write_ready) begin
+      write_address <= s_axi_awaddr;
+      write_data    <= s_axi_wdata;
+      write_strobe  <= s_axi_wstrb;
     end
   end
 
@@ -88,10 +96,12 @@ module axi_lite_slave (
   always @(posedge reg_clock) begin
     if (reset) begin
       read_ready    <= 1'b0;
+      read_pending  <= 1'b0;
       read_response <= 1'b0;
     end else begin
-      read_ready <= !read_ready && s_axi_arvalid && !read_response;
-      if (read_accept) begin
+      read_ready   <= !read_ready && s_axi_arvalid && !read_pending && !read_response;
+      read_pending <= read_accept;
+      if (read_pending) begin
         read_response <= 1'b1;
       end else if (read_done) begin
         read_response <= 1'b0;
@@ -100,7 +110,10 @@ module axi_lite_slave (
   end
 
   always @(posedge reg_clock) begin
-    if (read_accept) begin
+    if (read_ready) begin
+      read_address <= s_axi_araddr;
+    end
+    if (read_pending) begin
       read_word <= read_data;
     end
   end

@@ -41,68 +41,29 @@ module config_shadow (
     output reg  [31:0] level2_curve
 );
 
-  // The staging copy holds the registers as they were before the edge that
-  // sampled the accepted frame start, and the shadow takes it one clock later
-  // on frame_start_accepted.  A write landing on the sampling edge is thus
-  // left for the next frame, without a wide fan-out from the input pins.
-  // Neither copy is reset, so that a core reset leaves the shadow alone.
-  reg        staged_control_enable;
-  reg  [2:0] staged_level_enable;
-  reg  [4:0] staged_level0_strength_y;
-  reg  [4:0] staged_level0_strength_c;
-  reg [11:0] staged_level0_step_threshold;
-  reg [15:0] staged_level0_edge_threshold;
-  reg [31:0] staged_level0_curve;
-  reg  [4:0] staged_level1_strength_y;
-  reg  [4:0] staged_level1_strength_c;
-  reg [11:0] staged_level1_step_threshold;
-  reg [15:0] staged_level1_edge_threshold;
-  reg [31:0] staged_level1_curve;
-  reg  [4:0] staged_level2_strength_y;
-  reg  [4:0] staged_level2_strength_c;
-  reg [11:0] staged_level2_step_threshold;
-  reg [15:0] staged_level2_edge_threshold;
-  reg [31:0] staged_level2_curve;
-
-  always @(posedge clock) begin
-    staged_control_enable        <= register_control_enable;
-    staged_level_enable          <= register_level_enable;
-    staged_level0_strength_y     <= register_level0_strength_y;
-    staged_level0_strength_c     <= register_level0_strength_c;
-    staged_level0_step_threshold <= register_level0_step_threshold;
-    staged_level0_edge_threshold <= register_level0_edge_threshold;
-    staged_level0_curve          <= register_level0_curve;
-    staged_level1_strength_y     <= register_level1_strength_y;
-    staged_level1_strength_c     <= register_level1_strength_c;
-    staged_level1_step_threshold <= register_level1_step_threshold;
-    staged_level1_edge_threshold <= register_level1_edge_threshold;
-    staged_level1_curve          <= register_level1_curve;
-    staged_level2_strength_y     <= register_level2_strength_y;
-    staged_level2_strength_c     <= register_level2_strength_c;
-    staged_level2_step_threshold <= register_level2_step_threshold;
-    staged_level2_edge_threshold <= register_level2_edge_threshold;
-    staged_level2_curve          <= register_level2_curve;
-  end
-
+  // The copy is taken on the clk edge that ends the frame_start_accepted
+  // pulse, the second edge after the one that sampled the frame start.  The
+  // register file's outputs then still hold the contents from before that
+  // sampling edge.  No reset, so that a core reset leaves the copy alone.
   always @(posedge clock) begin
     if (frame_start_accepted) begin
-      control_enable        <= staged_control_enable;
-      level_enable          <= staged_level_enable;
-      level0_strength_y     <= staged_level0_strength_y;
-      level0_strength_c     <= staged_level0_strength_c;
-      level0_step_threshold <= staged_level0_step_threshold;
-      level0_edge_threshold <= staged_level0_edge_threshold;
-      level0_curve          <= staged_level0_curve;
-      level1_strength_y     <= staged_level1_strength_y;
-      level1_strength_c     <= staged_level1_strength_c;
-      level1_step_threshold <= staged_level1_step_threshold;
-      level1_edge_threshold <= staged_level1_edge_threshold;
-      level1_curve          <= staged_level1_curve;
-      level2_strength_y     <= staged_level2_strength_y;
-      level2_strength_c     <= staged_level2_strength_c;
-      level2_step_threshold <= staged_level2_step_threshold;
-      level2_edge_threshold <= staged_level2_edge_threshold;
-      level2_curve          <= staged_level2_curve;
+      control_enable        <= register_control_enable;
+      level_enable          <= register_level_enable;
+      level0_strength_y     <= register_level0_strength_y;
+      level0_strength_c     <= register_level0_strength_c;
+      level0_step_threshold <= register_level0_step_threshold;
+      level0_edge_threshold <= register_level0_edge_threshold;
+      level0_curve          <= register_level0_curve;
+      level1_strength_y     <= register_level1_strength_y;
+      level1_strength_c     <= register_level1_strength_c;
+      level1_step_threshold <= register_level1_step_threshold;
+      level1_edge_threshold <= register_level1_edge_threshold;
+      level1_curve          <= register_level1_curve;
+      level2_strength_y     <= register_level2_strength_y;
+      level2_strength_c     <= register_level2_strength_c;
+      level2_step_threshold <= register_level2_step_threshold;
+      level2_edge_threshold <= register_level2_edge_threshold;
+      level2_curve          <= register_level2_curve;
     end
   end
 

@@ -50,12 +50,24 @@ module pixel_input (
   localparam [ 3:0] FLUSH_LINES     = 4'd13;
 
   // ---------------------------------------------------------------------------
-  // Pixel register
+  // Input and live registers
   // ---------------------------------------------------------------------------
 
+  // The pins go straight into flops, and the raster is checked from these.
+  reg [9:0] input_y;
+  reg [9:0] input_c;
+  reg       frame_pin;
+  reg       line_pin;
+  reg       de_pin;
+
   always @(posedge clock) begin
-    live_y <= pix_in_y;
-    live_c <= pix_in_c;
+    input_y   <= pix_in_y;
+    input_c   <= pix_in_c;
+    frame_pin <= pix_in_frame_start;
+    line_pin  <= pix_in_line_start;
+    de_pin    <= pix_in_de;
+    live_y    <= input_y;
+    live_c    <= input_c;
   end
 
   // ---------------------------------------------------------------------------
@@ -63,21 +75,26 @@ module pixel_input (
   // ---------------------------------------------------------------------------
 
   // column counts the cycles of the current line time, 0 with line_tick.  The
-  // flags at the pins in the cycle with column = k belong to column k + 1, so
-  // the next line is due at the pins when column = L - 1.
+  // flags in the input register in the cycle with column = k belong to column
+  // k + 1, so the next line is due there when column = L - 1.
   reg [ 1:0] mode;
   reg        line_due;
   reg [12:0] due_column;
   reg [12:0] window_column;
   reg        window_open;
+  reg        line1_late;
   reg [11:0] row_count;
+  reg        lines_full;
   reg [ 3:0] flush_count;
 
   // Run of the current line: run_active while de must stay high (line 0 until
-  // it falls), run_tail for the one cycle after pixel W - 1.
+  // it falls), run_tail for the one cycle after pixel W - 1.  run_last marks
+  // pixel W - 1 and run_full pixel 3840 of line 0.
   reg        run_active;
   reg        run_tail;
   reg        run_line_zero;
+  reg        run_last;
+  reg        run_full;
   reg [11:0] run_count;
   reg [ 6:0] run_modulo;
   reg [ 5:0] run_blocks;
@@ -85,29 +102,22 @@ module pixel_input (
   reg [11:0] last_count;
 
   // ---------------------------------------------------------------------------
-  // Pin decode
+  // Flag decode
   // ---------------------------------------------------------------------------
 
-  // Every term below is a register compare gated by a pin, to keep the paths
-  // from the pins short.  A flush that ends in this cycle counts as idle, so a
-  // frame_start with exactly 13 blank lines is taken.
-  wire frame_pin = pix_in_frame_start;
-  wire line_pin  = pix_in_line_start;
-  wire de_pin    = pix_in_de;
-
+  // Every compare is a register of its own, so that the decode below is a few
+  // gates deep.  A flush that ends in this cycle counts as idle, so that a
+  // frame_start after exactly 13 blank lines is taken.
   wire flush_over = mode == FLUSH && line_due && flush_count == FLUSH_LINES;
   wire waiting    = mode == IDLE || flush_over;
   wire busy       = !waiting;
   wire ignore     = waiting && axi_reset_hold;
   wire start_pair = line_pin && de_pin;
-
-  wire line0_open   = mode == LINE0 && window_open;
-  wire frame_due    = mode == FRAME && line_due;
-  wire expected     = line0_open || frame_due;
-  wire width_full   = run_count == MAX_WIDTH;
-  wire run_last     = run_count == last_count;
-  wire line1_late   = mode == LINE0 && column == LINE1_TIMEOUT;
-  wire lines_full   = row_count == MAX_LINES;
+  wire line0_open = mode == LINE0 && window_open;
+  wire frame_due  = mode == FRAME && line_due;
+  wire flush_due  = mode == FLUSH && line_due;
+  wire expected   = line0_open || frame_due;
+  wire line0_run  = run_active && run_line_zero;
 
   // A frame_start while busy, or a line_start off the expected clock, is a
   // timing fault even without de or line_start, because code 2 takes
@@ -115,9 +125,10 @@ module pixel_input (
   wire timing_fault = busy && (frame_pin || (line_pin && !expected));
   wire flag_fault   = (frame_pin && !line_pin) || (line_pin && !de_pin) || (de_pin && !line_pin && !run_active && !run_tail);
   wire gap_fault    = busy && run_active && !run_line_zero && !de_pin;
-  wire long_fault   = busy && ((run_tail && de_pin) || (run_active && run_line_zero && de_pin && width_full) || (frame_due && start_pair && lines_full));
-  wire size_fault   = busy && ((run_active && run_line_zero && !de_pin && !run_legal) || (line1_late && !line_pin));
+  wire long_fault   = busy && ((run_tail && de_pin) || (line0_run && de_pin && run_full) || (frame_due && start_pair && lines_full));
+  wire size_fault   = busy && ((line0_run && !de_pin && !run_legal) || (mode == LINE0 && line1_late && !line_pin));
   wire missing      = waiting && start_pair && !frame_pin;
+  wire any_fault    = timing_fault || flag_fault || gap_fault || long_fault || size_fault || missing;
 
   always @(*) begin
     raster_error_code = NO_ERROR;
@@ -136,28 +147,30 @@ module pixel_input (
     end
   end
 
-  assign raster_error = raster_error_code != NO_ERROR && !ignore && !reset;
-  assign raster_abort = raster_error && busy;
+  assign raster_error = any_fault && !ignore && !reset;
+  assign raster_abort = any_fault && busy && !reset;
 
   // ---------------------------------------------------------------------------
   // Events of the next cycle
   // ---------------------------------------------------------------------------
 
-  wire line_taken  = busy && !raster_error && start_pair && expected;
-  wire row_absent  = !raster_error && ((frame_due && !line_pin) || (mode == FLUSH && line_due && !flush_over));
-  wire run_pixel   = run_active && de_pin && !raster_error;
-  wire line0_ended = run_active && run_line_zero && !de_pin && !raster_error;
+  // Each event names the flags under which no fault of the same cycle can
+  // hold, instead of waiting for the fault decode.
+  wire line_taken  = expected && start_pair && !frame_pin && !(frame_due && lines_full);
+  wire frame_end   = frame_due && !line_pin && !frame_pin && !de_pin;
+  wire flush_tick  = flush_due && !flush_over && !line_pin && !frame_pin && !de_pin;
+  wire run_pixel   = run_active && de_pin && !line_pin && !frame_pin && !(run_line_zero && run_full);
+  wire line0_ended = line0_run && !de_pin && !line_pin && !frame_pin && run_legal;
 
   assign next_frame_start = waiting && !ignore && !reset && frame_pin && start_pair;
   assign next_row_present = next_frame_start || line_taken;
-  assign next_line_tick   = next_row_present || row_absent;
+  assign next_line_tick   = next_row_present || frame_end || flush_tick;
   assign next_frame_end   = frame_due && !line_pin && !frame_pin;
   assign next_frame_idle  = flush_over;
 
   // ---------------------------------------------------------------------------
   // Frame sequence
   // ---------------------------------------------------------------------------
-
 
   always @(posedge clock) begin
     if (reset || raster_abort) begin
@@ -167,6 +180,7 @@ module pixel_input (
       mode        <= LINE0;
       window_open <= 1'b0;
       row_count   <= 12'd1;
+      lines_full  <= 1'b0;
     end else begin
       case (mode)
         LINE0: begin
@@ -181,7 +195,8 @@ module pixel_input (
         end
         FRAME: begin
           if (line_taken) begin
-            row_count <= row_count + 12'd1;
+            row_count  <= row_count + 12'd1;
+            lines_full <= row_count == MAX_LINES - 12'd1;
           end
           if (next_frame_end) begin
             mode        <= FLUSH;
@@ -201,11 +216,13 @@ module pixel_input (
     end
   end
 
-  // line_due is high in the cycle with column = L - 1, once L is known.
+  // line_due is high in the cycle with column = L - 1, once L is known, and
+  // line1_late in the cycle with column = 8190 of line 0.
   always @(posedge clock) begin
     if (reset) begin
-      column   <= 13'd0;
-      line_due <= 1'b0;
+      column     <= 13'd0;
+      line_due   <= 1'b0;
+      line1_late <= 1'b0;
     end else begin
       if (next_line_tick) begin
         column <= 13'd0;
@@ -214,7 +231,8 @@ module pixel_input (
       end else begin
         column <= column + 13'd1;
       end
-      line_due <= (mode == FRAME || mode == FLUSH) && !next_line_tick && !raster_abort && column == due_column;
+      line_due   <= (mode == FRAME || mode == FLUSH) && !next_line_tick && !raster_abort && column == due_column;
+      line1_late <= mode == LINE0 && !next_line_tick && column == LINE1_TIMEOUT - 13'd1;
     end
   end
 
@@ -230,6 +248,8 @@ module pixel_input (
       run_active    <= 1'b1;
       run_tail      <= 1'b0;
       run_line_zero <= next_frame_start;
+      run_last      <= 1'b0;
+      run_full      <= 1'b0;
       run_count     <= 12'd1;
       run_modulo    <= 7'd1;
       run_blocks    <= 6'd0;
@@ -241,6 +261,8 @@ module pixel_input (
         run_modulo <= run_modulo == 7'd119 ? 7'd0 : run_modulo + 7'd1;
         run_blocks <= run_modulo == 7'd119 ? run_blocks + 6'd1 : run_blocks;
         run_legal  <= run_modulo == 7'd119 && run_count >= 12'd239;
+        run_last   <= run_count == last_count;
+        run_full   <= run_count == MAX_WIDTH - 12'd1;
         if (!run_line_zero && run_last) begin
           run_active <= 1'b0;
           run_tail   <= 1'b1;
@@ -251,15 +273,16 @@ module pixel_input (
     end
   end
 
-  // W is taken when line 0 ends, W / 12 = 10 * (W / 120).
+  // W is taken when line 0 ends, W / 12 = 10 * (W / 120).  last_count is the
+  // count one pixel before the last, W - 2.
   always @(posedge clock) begin
     if (reset) begin
       measured_width <= 12'd0;
       measured_words <= 9'd0;
-    end else if (line0_ended && run_legal) begin
+    end else if (line0_ended) begin
       measured_width <= run_count;
       measured_words <= {run_blocks, 3'd0} + {2'd0, run_blocks, 1'b0};
-      last_count     <= run_count - 12'd1;
+      last_count     <= run_count - 12'd2;
       window_column  <= {1'b0, run_count} + BLANKING_MARGIN;
     end
   end

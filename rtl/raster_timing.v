@@ -23,7 +23,7 @@ module raster_timing #(
     output reg  [11:0] frame_width,
     output reg  [ 8:0] frame_words,
     output reg         l0_write_enable,
-    output reg  [11:0] l0_write_row,
+    output wire [11:0] l0_write_row,
     output reg         l0_reduce_enable,
     output reg  [11:0] l0_reduce_row0,
     output reg  [11:0] l0_reduce_row1,
@@ -109,18 +109,31 @@ module raster_timing #(
   // line tick, with column = L - 2 (the same timer as in pixel_input).
   wire line1_tick = next_line_tick && !next_frame_start && line_time == 12'd0;
 
+  // L - 2 is taken in the line_tick cycle of line time 1 from the column of
+  // the cycle before.  An abort acts here one clock late, through abort_seen.
+  reg        abort_seen;
   reg        timed;
+  reg [12:0] previous_column;
   reg [12:0] due_column;
   reg        plan_due;
 
   always @(posedge clock) begin
-    if (reset || next_frame_start || raster_abort || next_frame_idle) begin
+    previous_column <= column - 13'd1;
+    if (reset) begin
+      abort_seen <= 1'b0;
+    end else begin
+      abort_seen <= raster_abort;
+    end
+  end
+
+  always @(posedge clock) begin
+    if (reset || next_frame_start || abort_seen || next_frame_idle) begin
       timed    <= 1'b0;
       plan_due <= 1'b0;
     end else begin
-      if (line1_tick) begin
+      if (line_tick && line_time == 12'd1) begin
         timed      <= 1'b1;
-        due_column <= column - 13'd1;
+        due_column <= previous_column;
       end
       plan_due <= timed && !next_line_tick && column == due_column;
     end
@@ -128,13 +141,17 @@ module raster_timing #(
 
   // W is known from line time 1 on.
 
+  reg [11:0] last_pixel;
+
   always @(posedge clock) begin
     if (reset) begin
       frame_width <= 12'd0;
       frame_words <= 9'd0;
+      last_pixel  <= 12'd0;
     end else if (line1_tick) begin
       frame_width <= measured_width;
       frame_words <= measured_words;
+      last_pixel  <= measured_width - 12'd1;
     end
   end
 
@@ -143,55 +160,75 @@ module raster_timing #(
   // ---------------------------------------------------------------------------
 
   // Two register stages compute the plan of line time t + 1 from the current
-  // t and height.  Both hold for a whole line time, so the plan has settled
-  // long before plan_due loads it.
-  reg        [11:0] plan_line;
-  reg        [11:0] rows1;
-  reg        [11:0] last0;
+  // t and height: first the line time and the level heights, then the first
+  // row of every window and the existence of every row.  Both hold for a
+  // whole line time, so the plan has settled long before plan_due loads it.
+  // With n = t + 1: y = n - 13, k = (n - 6) / 4, j = (n - 12) / 2 and
+  // k2 = (n - 10) / 4, as the line schedule defines them.
+  reg [11:0] plan_line;
+  reg [11:0] last0;
+  reg [11:0] rows1;
+  reg [11:0] rows2;
 
   always @(posedge clock) begin
     plan_line <= line_time + 12'd1;
     last0     <= height - 12'd1;
     rows1     <= {1'b0, height[11:1]} + {11'd0, height[0]};
+    rows2     <= {2'b00, height[11:2]} + {11'd0, height[1:0] != 2'd0};
   end
 
+  wire signed [13:0] plan_signed = $signed({2'b00, plan_line});
+  wire signed [13:0] minus10     = plan_signed - 14'sd10;
+  wire signed [13:0] minus14     = plan_signed - 14'sd14;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire        [11:0] minus2      = plan_line - 12'd2;
+  wire        [11:0] minus6      = plan_line - 12'd6;
+  wire        [11:0] minus12     = plan_line - 12'd12;
+  wire        [11:0] minus10_row = plan_line - 12'd10;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   reg signed [13:0] reduce0_base;
-  reg signed [13:0] output_row;
-  reg               reduce0_due;
+  reg signed [13:0] output_base;
+  reg signed [13:0] g1_base;
+  reg signed [13:0] o1_base;
+  reg signed [13:0] o2_base;
   reg        [10:0] g1_row;
-  reg               reduce1_due;
   reg        [ 9:0] g2_row;
-  reg               o1_due;
-  reg signed [13:0] o1_row;
-  reg               o2_due;
-  reg        [ 9:0] o2_row;
-  reg        [11:0] rows2;
   reg        [11:0] last1;
   reg        [11:0] last2;
-
-  // Low bits of the shifted differences and the top bits of the clamped
-  // coarse rows are zero by construction and are dropped.
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire       [11:0] plan_minus6  = plan_line - 12'd6;
-  wire       [11:0] plan_minus10 = plan_line - 12'd10;
-  wire       [11:0] plan_minus12 = plan_line - 12'd12;
-  /* verilator lint_on UNUSEDSIGNAL */
-  wire       [11:0] rows2_value  = {1'b0, rows1[11:1]} + {11'd0, rows1[0]};
+  reg               plan_reduce0;
+  reg               plan_output;
+  reg               plan_reduce1;
+  reg               plan_o1;
+  reg               plan_o2;
+  reg               plan_output_odd;
+  reg               plan_o1_odd;
+  reg               plan_g1_absent;
+  reg               plan_o2_absent;
+  reg               plan_s1_absent;
+  reg               plan_g2_absent;
 
   always @(posedge clock) begin
-    reduce0_base <= $signed({2'b00, plan_line}) - 14'sd4;
-    output_row   <= $signed({2'b00, plan_line}) - 14'sd13;
-    reduce0_due  <= !plan_line[0] && plan_line >= 12'd2;
-    g1_row       <= plan_line[11:1] - 11'd1;
-    reduce1_due  <= plan_line[1:0] == 2'd2 && plan_line >= 12'd6;
-    g2_row       <= plan_minus6[11:2];
-    o1_due       <= !plan_line[0] && plan_line >= 12'd12;
-    o1_row       <= {3'b000, plan_minus12[11:1]};
-    o2_due       <= plan_line[1:0] == 2'd2 && plan_line >= 12'd10;
-    o2_row       <= plan_minus10[11:2];
-    rows2        <= rows2_value;
-    last1        <= rows1 - 12'd1;
-    last2        <= rows2_value - 12'd1;
+    reduce0_base    <= plan_signed - 14'sd4;
+    output_base     <= minus14;
+    g1_base         <= minus10 >>> 1;
+    o1_base         <= minus14 >>> 1;
+    o2_base         <= minus14 >>> 2;
+    g1_row          <= minus2[11:1];
+    g2_row          <= minus6[11:2];
+    last1           <= rows1 - 12'd1;
+    last2           <= rows2 - 12'd1;
+    plan_reduce0    <= !plan_line[0] && plan_line >= 12'd2 && {1'b0, minus2[11:1]} < rows1;
+    plan_output     <= plan_line >= 12'd13 && plan_line - 12'd13 <= last0;
+    plan_reduce1    <= plan_line[1:0] == 2'd2 && plan_line >= 12'd6 && {2'b00, minus6[11:2]} < rows2;
+    plan_o1         <= !plan_line[0] && plan_line >= 12'd12 && {1'b0, minus12[11:1]} < rows1;
+    plan_o2         <= plan_line[1:0] == 2'd2 && plan_line >= 12'd10 && {2'b00, minus10_row[11:2]} < rows2;
+    plan_output_odd <= !plan_line[0];
+    plan_o1_odd     <= minus12[1];
+    plan_g1_absent  <= {1'b0, minus2[11:1]} >= rows1;
+    plan_o2_absent  <= minus12[1] && {2'b00, minus10_row[11:2]} >= rows2;
+    plan_s1_absent  <= !plan_line[0] && {1'b0, minus12[11:1]} >= rows1;
+    plan_g2_absent  <= {2'b00, minus10_row[11:2]} + 12'd1 >= rows2;
   end
 
   // Rows are clamped to the plane, which replicates the first and last row.
@@ -209,55 +246,35 @@ module raster_timing #(
     end
   endfunction
 
-  wire signed [13:0] g1_base      = $signed({3'b000, g2_row, 1'b0}) - 14'sd2;
-  wire signed [13:0] o2_base      = $signed({4'b0000, o2_row});
-  wire        [11:0] output_last  = last0;
-  wire               output_exists = output_row >= 0 && output_row <= $signed({2'b00, output_last});
-
   wire [11:0] plan_reduce_row0 = clamp_row(reduce0_base, last0);
   wire [11:0] plan_reduce_row1 = clamp_row(reduce0_base + 14'sd1, last0);
   wire [11:0] plan_reduce_row2 = clamp_row(reduce0_base + 14'sd2, last0);
   wire [11:0] plan_reduce_row3 = clamp_row(reduce0_base + 14'sd3, last0);
-  wire [11:0] plan_output_row0 = clamp_row(output_row - 14'sd1, last0);
-  wire [11:0] plan_output_row1 = clamp_row(output_row, last0);
-  wire [11:0] plan_output_row2 = clamp_row(output_row + 14'sd1, last0);
+  wire [11:0] plan_output_row0 = clamp_row(output_base, last0);
+  wire [11:0] plan_output_row1 = clamp_row(output_base + 14'sd1, last0);
+  wire [11:0] plan_output_row2 = clamp_row(output_base + 14'sd2, last0);
+  // The clamped coarse rows fit their narrower fields.
   /* verilator lint_off UNUSEDSIGNAL */
   wire [11:0] plan_g1_row0     = clamp_row(g1_base, last1);
   wire [11:0] plan_g1_row1     = clamp_row(g1_base + 14'sd1, last1);
   wire [11:0] plan_g1_row2     = clamp_row(g1_base + 14'sd2, last1);
   wire [11:0] plan_g1_row3     = clamp_row(g1_base + 14'sd3, last1);
-  wire [11:0] plan_o1_row0     = clamp_row(o1_row - 14'sd1, last1);
-  wire [11:0] plan_o1_row1     = clamp_row(o1_row, last1);
-  wire [11:0] plan_o1_row2     = clamp_row(o1_row + 14'sd1, last1);
-  wire [11:0] plan_o2_row0     = clamp_row(o2_base - 14'sd1, last2);
-  wire [11:0] plan_o2_row1     = clamp_row(o2_base, last2);
+  wire [11:0] plan_o1_row0     = clamp_row(o1_base, last1);
+  wire [11:0] plan_o1_row1     = clamp_row(o1_base + 14'sd1, last1);
+  wire [11:0] plan_o1_row2     = clamp_row(o1_base + 14'sd2, last1);
+  wire [11:0] plan_o2_row0     = clamp_row(o2_base, last2);
+  wire [11:0] plan_o2_row1     = clamp_row(o2_base + 14'sd1, last2);
   /* verilator lint_on UNUSEDSIGNAL */
-
-  wire plan_reduce0 = reduce0_due && {1'b0, g1_row} < rows1;
-  wire plan_output  = output_exists;
-  wire plan_reduce1 = reduce1_due && {2'b00, g2_row} < rows2;
-  wire plan_o1      = o1_due && o1_row[11:0] < rows1;
-  wire plan_o2      = o2_due && {2'b00, o2_row} < rows2;
-
-  // A live row that does not exist is replaced by the last stored row.
-  wire [11:0] g1_live     = {1'b0, g2_row, 1'b0} + 12'd2;
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [11:0] o1_next     = o1_row[11:0] + 12'd1;
-  wire [11:0] output_next = output_row[11:0] + 12'd1;
-  /* verilator lint_on UNUSEDSIGNAL */
-  wire [11:0] o2_next     = {2'b00, o2_row} + 12'd1;
-
-  wire plan_g1_absent = g1_live >= rows1;
-  wire plan_o2_absent = o1_row[0] && {1'b0, o1_next[11:1]} >= rows2;
-  wire plan_s1_absent = output_row[0] && {1'b0, output_next[11:1]} >= rows1;
-  wire plan_g2_absent = o2_next >= rows2;
 
   // ---------------------------------------------------------------------------
   // Plan fields
   // ---------------------------------------------------------------------------
 
-  // Lines 0 and 1 start from the pins, every later line on plan_due.  Only the
-  // write enable and the live tap of level 0 depend on the pins then.
+  // Lines 0 and 1 start from the input flags, every later line on plan_due.
+  // Rows are loaded on plan_due alone, and only the enables and the live tap
+  // of level 0 follow the flags of the line start.
+  assign l0_write_row = line_time;
+
   always @(posedge clock) begin
     if (reset) begin
       l0_write_enable    <= 1'b0;
@@ -272,7 +289,6 @@ module raster_timing #(
       l2_o2_read_enable  <= 1'b0;
     end else if (next_frame_start) begin
       l0_write_enable       <= 1'b1;
-      l0_write_row          <= 12'd0;
       l0_reduce_live_absent <= 1'b0;
       l0_reduce_enable      <= 1'b0;
       l0_output_enable      <= 1'b0;
@@ -283,7 +299,7 @@ module raster_timing #(
       l2_g2_write_enable    <= 1'b0;
       l2_o2_enable          <= 1'b0;
       l2_o2_read_enable     <= 1'b0;
-    end else if (raster_abort || next_frame_idle) begin
+    end else if (abort_seen || next_frame_idle) begin
       l0_write_enable    <= 1'b0;
       l0_reduce_enable   <= 1'b0;
       l0_output_enable   <= 1'b0;
@@ -294,45 +310,47 @@ module raster_timing #(
       l2_g2_write_enable <= 1'b0;
       l2_o2_enable       <= 1'b0;
       l2_o2_read_enable  <= 1'b0;
-    end else if (line1_tick) begin
-      l0_write_row <= 12'd1;
     end else if (plan_due) begin
       l0_write_enable       <= next_row_present;
-      l0_write_row          <= plan_line;
+      l0_reduce_live_absent <= !next_row_present;
       l0_reduce_enable      <= plan_reduce0;
+      l0_output_enable      <= plan_output;
+      l1_g1_write_enable    <= plan_reduce0;
+      l1_reduce_enable      <= plan_reduce1;
+      l1_o1_enable          <= plan_o1;
+      l1_s1_read_enable     <= plan_output;
+      l2_g2_write_enable    <= plan_reduce1;
+      l2_o2_enable          <= plan_o2;
+      l2_o2_read_enable     <= plan_o1;
+    end
+  end
+
+  always @(posedge clock) begin
+    if (plan_due) begin
       l0_reduce_row0        <= plan_reduce_row0;
       l0_reduce_row1        <= plan_reduce_row1;
       l0_reduce_row2        <= plan_reduce_row2;
       l0_reduce_row3        <= plan_reduce_row3;
-      l0_reduce_live_absent <= !next_row_present;
-      l0_output_enable      <= plan_output;
       l0_output_row0        <= plan_output_row0;
       l0_output_row1        <= plan_output_row1;
       l0_output_row2        <= plan_output_row2;
-      l0_output_row_odd     <= output_row[0];
-      l1_g1_write_enable    <= plan_reduce0;
+      l0_output_row_odd     <= plan_output_odd;
       l1_g1_write_row       <= g1_row;
-      l1_reduce_enable      <= plan_reduce1;
       l1_reduce_row0        <= plan_g1_row0[10:0];
       l1_reduce_row1        <= plan_g1_row1[10:0];
       l1_reduce_row2        <= plan_g1_row2[10:0];
       l1_reduce_row3        <= plan_g1_row3[10:0];
       l1_reduce_live_absent <= plan_g1_absent;
-      l1_o1_enable          <= plan_o1;
       l1_o1_row0            <= plan_o1_row0[10:0];
       l1_o1_row1            <= plan_o1_row1[10:0];
       l1_o1_row2            <= plan_o1_row2[10:0];
-      l1_o1_row_odd         <= o1_row[0];
+      l1_o1_row_odd         <= plan_o1_odd;
       l1_o2_live_absent     <= plan_o2_absent;
-      l1_s1_read_enable     <= plan_output;
       l1_s1_live_absent     <= plan_s1_absent;
-      l2_g2_write_enable    <= plan_reduce1;
       l2_g2_write_row       <= g2_row;
-      l2_o2_enable          <= plan_o2;
       l2_o2_row0            <= plan_o2_row0[9:0];
       l2_o2_row1            <= plan_o2_row1[9:0];
       l2_o2_live_absent     <= plan_g2_absent;
-      l2_o2_read_enable     <= plan_o1;
     end
   end
 
@@ -341,40 +359,43 @@ module raster_timing #(
   // ---------------------------------------------------------------------------
 
   // out_de is high in column x + P - 2 for output pixel x, and pixel_output
-  // loads the pixel on the edge that ends that column.  The flags are cleared
-  // one edge after the edge that samples an offending input, so the ports
-  // are 0 from the second edge after it.
+  // loads the pixel on the edge that ends that column.  Input pixel x is
+  // sampled at the pins on the edge that ends column x - 2 of its line time,
+  // so D = 13 L + P clock edges.  An abort clears the flags one edge after
+  // the edge that samples the offending input, and the ports are 0 from the
+  // second edge after it.
   reg [11:0] out_left;
-  reg        abort_seen;
-
-  wire out_begin = l0_output_enable && column == OUTPUT_COLUMN;
+  reg        output_column;
 
   always @(posedge clock) begin
-    if (reset) begin
-      abort_seen <= 1'b0;
+    output_column <= column == OUTPUT_COLUMN - 13'd1;
+  end
+
+  wire out_begin = l0_output_enable && output_column;
+
+  always @(posedge clock) begin
+    if (reset || raster_abort || abort_seen) begin
+      out_de          <= 1'b0;
+      out_line_start  <= 1'b0;
+      out_frame_start <= 1'b0;
+    end else if (out_begin) begin
+      out_de          <= 1'b1;
+      out_line_start  <= 1'b1;
+      out_frame_start <= line_time == FIRST_OUTPUT;
     end else begin
-      abort_seen <= raster_abort;
+      out_de          <= out_left != 12'd0;
+      out_line_start  <= 1'b0;
+      out_frame_start <= 1'b0;
     end
   end
 
   always @(posedge clock) begin
     if (reset || abort_seen) begin
-      out_de          <= 1'b0;
-      out_line_start  <= 1'b0;
-      out_frame_start <= 1'b0;
-      out_left        <= 12'd0;
+      out_left <= 12'd0;
     end else if (out_begin) begin
-      out_de          <= 1'b1;
-      out_line_start  <= 1'b1;
-      out_frame_start <= line_time == FIRST_OUTPUT;
-      out_left        <= frame_width - 12'd1;
-    end else begin
-      out_de          <= out_left != 12'd0;
-      out_line_start  <= 1'b0;
-      out_frame_start <= 1'b0;
-      if (out_left != 12'd0) begin
-        out_left <= out_left - 12'd1;
-      end
+      out_left <= last_pixel;
+    end else if (out_left != 12'd0) begin
+      out_left <= out_left - 12'd1;
     end
   end
 
@@ -406,7 +427,7 @@ module raster_timing #(
       end
       if (next_frame_start) begin
         status_frame_active <= 1'b1;
-      end else if (raster_abort || next_frame_idle) begin
+      end else if (abort_seen || next_frame_idle) begin
         status_frame_active <= 1'b0;
       end
       if (next_frame_end) begin

@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------------
+# capture.sdc  Constraints of the capture mode
+# ----------------------------------------------------------------------------
+
+set sdc_mode capture
+source constraints/debander.sdc

@@ -1,0 +1,201 @@
+# ----------------------------------------------------------------------------
+# debander.sdc  Clocks, port budgets and exceptions of every mode
+# ----------------------------------------------------------------------------
+#
+# Units are ps and fF.  The mode file sets sdc_mode to func, shift, capture
+# or flow before it reads this file.
+
+if {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+if {$sdc_mode ni {func shift capture flow}} {
+  error "debander.sdc: unknown mode $sdc_mode"
+}
+set test_mode [expr {$sdc_mode in {shift capture}}]
+
+# ----------------------------------------------------------------------------
+# clk
+# ----------------------------------------------------------------------------
+
+if {$test_mode} {
+  set clk_period 5000
+} else {
+  set clk_period 701
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# ----------------------------------------------------------------------------
+# reg_clk
+# ----------------------------------------------------------------------------
+
+set divider_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_clock_divider*]
+if {[llength $divider_gate] != 1} {
+  error "debander.sdc: expected one clock gate in the divider, found [llength $divider_gate]"
+}
+
+if {$test_mode} {
+  set reg_clk_edges {1 2 3}
+} else {
+  set reg_clk_edges {1 2 5}
+}
+# reg_clk is the divider's gated clock.  It rises on every other clk edge in
+# the functional mode and equals clk in the test modes, where scan_mode holds
+# the gate open.
+create_generated_clock -name reg_clk -source [get_ports clk] -edges $reg_clk_edges \
+  [get_pins -of_objects $divider_gate -filter "direction == output"]
+
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# The sign-off modes fix the test inputs.  The flow leaves them free, so that
+# clocks pass every gate and the shift paths get hold repair.
+if {$sdc_mode ne "flow"} {
+  set test_inputs [dict get {func {0 0} shift {1 1} capture {1 0}} $sdc_mode]
+  # scan_mode opens the divider's clock gate in the test modes.
+  set_case_analysis [lindex $test_inputs 0] [get_ports scan_mode]
+  # scan_en selects the shift path of every scan flop.
+  set_case_analysis [lindex $test_inputs 1] [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macro has only a typical view, so its delays get twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+
+# ----------------------------------------------------------------------------
+# Port electrical
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port groups
+# ----------------------------------------------------------------------------
+
+set pixel_inputs   [get_ports pix_in_*]
+set pixel_outputs  [get_ports {pix_out_* reg_clk_phase}]
+set axi_inputs     [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid
+                               s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+set axi_outputs    [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid
+                               s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+set axi_handshakes [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
+set scan_inputs    [get_ports {scan_in* scan_en scan_mode}]
+set scan_outputs   [get_ports scan_out*]
+set reset_inputs   [get_ports {rst_n s_axi_aresetn}]
+
+source /opt/signoff/sdc.tcl
+set clk_ref [at_mean_arrival clk]
+set reg_clk_ref [at_mean_arrival reg_clk]
+
+# ----------------------------------------------------------------------------
+# Pixel interface (clk)
+# ----------------------------------------------------------------------------
+
+if {$test_mode} {
+  set pixel_in_delay  1500
+  set pixel_out_delay 1500
+} else {
+  set pixel_in_delay  280
+  set pixel_out_delay 315
+}
+set_input_delay  {*}$clk_ref -max $pixel_in_delay $pixel_inputs
+set_input_delay  {*}$clk_ref -min 0 $pixel_inputs
+set_output_delay {*}$clk_ref -max $pixel_out_delay $pixel_outputs
+set_output_delay {*}$clk_ref -min 0 $pixel_outputs
+
+# ----------------------------------------------------------------------------
+# AXI4-Lite interface (reg_clk)
+# ----------------------------------------------------------------------------
+
+if {$test_mode} {
+  set axi_delay 1500
+} else {
+  set axi_delay 770
+}
+set_input_delay  {*}$reg_clk_ref -max $axi_delay $axi_inputs
+set_input_delay  {*}$reg_clk_ref -min 0 $axi_inputs
+set_output_delay {*}$reg_clk_ref -max $axi_delay $axi_outputs
+set_output_delay {*}$reg_clk_ref -min 0 $axi_outputs
+
+set axi_mask [get_cells -hierarchical *axi_enable*]
+if {[llength $axi_mask] != 1} {
+  error "debander.sdc: expected one AXI output mask flop, found [llength $axi_mask]"
+}
+
+# The test modes run both clocks alike at 5 ns and need no exception here.
+if {!$test_mode} {
+  # The output mask is a clk flop that changes only on clk edges on which
+  # reg_clk also rises (an RTL assertion checks it), so its paths to the
+  # VALID and READY outputs have a whole reg_clk period, two clk cycles.
+  set_multicycle_path 2 -setup -start -from $axi_mask -to $axi_handshakes
+  # Hold stays on the launching edge for the same paths.
+  set_multicycle_path 1 -hold -start -from $axi_mask -to $axi_handshakes
+}
+
+# ----------------------------------------------------------------------------
+# Scan interface (clk)
+# ----------------------------------------------------------------------------
+
+if {$test_mode} {
+  set scan_in_delay  1500
+  set scan_out_delay 1500
+} else {
+  set scan_in_delay  280
+  set scan_out_delay 315
+}
+set_input_delay  {*}$clk_ref -max $scan_in_delay $scan_inputs
+set_input_delay  {*}$clk_ref -min 0 $scan_inputs
+set_output_delay {*}$clk_ref -max $scan_out_delay $scan_outputs
+set_output_delay {*}$clk_ref -min 0 $scan_outputs
+
+if {$sdc_mode eq "func"} {
+  # scan_en holds every SE pin low here, so no flop reads scan_in, which
+  # reaches only SI pins.
+  set_false_path -from [get_ports scan_in*]
+  # scan_out only shows a chain tail, which nothing samples outside shift.
+  set_false_path -to $scan_outputs
+}
+
+if {$sdc_mode eq "flow"} {
+  # The flow leaves the test inputs free, but they change only at the shift
+  # rate of 200 MHz, seven clk periods, which their setup paths get.
+  set_multicycle_path 7 -setup -start -from $scan_inputs
+  # Hold of the same paths stays at the launching edge.
+  set_multicycle_path 6 -hold -start -from $scan_inputs
+  # The chain tails reach scan_out at the shift rate as well.
+  set_multicycle_path 7 -setup -start -to $scan_outputs
+  # Hold of the same paths stays at the launching edge.
+  set_multicycle_path 6 -hold -start -to $scan_outputs
+}
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+if {$test_mode} {
+  set reset_delay 1500
+} else {
+  set reset_delay 280
+}
+set_input_delay  {*}$clk_ref -max $reset_delay $reset_inputs
+set_input_delay  {*}$clk_ref -min 0 $reset_inputs
+
+# rst_n and s_axi_aresetn are asynchronous and enter two-flop synchronizers,
+# so only the port buffer and wire to the first stage, 220 ps beyond the
+# input delay, are bounded.
+set_max_delay -ignore_clock_latency [expr {$reset_delay + 220}] -from $reset_inputs
+# The synchronizers' first stages need no hold check on these inputs.
+set_false_path -hold -from $reset_inputs

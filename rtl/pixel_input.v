@@ -56,18 +56,18 @@ module pixel_input (
   // The pins go straight into flops, and the raster is checked from these.
   reg [9:0] input_y;
   reg [9:0] input_c;
-  reg       frame_pin;
-  reg       line_pin;
-  reg       de_pin;
+  reg       frame_flag;
+  reg       line_flag;
+  reg       de_flag;
 
   always @(posedge clock) begin
-    input_y   <= pix_in_y;
-    input_c   <= pix_in_c;
-    frame_pin <= pix_in_frame_start;
-    line_pin  <= pix_in_line_start;
-    de_pin    <= pix_in_de;
-    live_y    <= input_y;
-    live_c    <= input_c;
+    input_y    <= pix_in_y;
+    input_c    <= pix_in_c;
+    frame_flag <= pix_in_frame_start;
+    line_flag  <= pix_in_line_start;
+    de_flag    <= pix_in_de;
+    live_y     <= input_y;
+    live_c     <= input_c;
   end
 
   // ---------------------------------------------------------------------------
@@ -105,14 +105,14 @@ module pixel_input (
   // Flag decode
   // ---------------------------------------------------------------------------
 
-  // Every compare is a register of its own, so that the decode below is a few
-  // gates deep.  A flush that ends in this cycle counts as idle, so that a
-  // frame_start after exactly 13 blank lines is taken.
+  // The counter compares that the decode needs are registers of their own,
+  // so that it is a few gates deep.  A flush that ends in this cycle counts
+  // as idle, so that a frame_start after exactly 13 blank lines is taken.
   wire flush_over = mode == FLUSH && line_due && flush_count == FLUSH_LINES;
   wire waiting    = mode == IDLE || flush_over;
   wire busy       = !waiting;
   wire ignore     = waiting && axi_reset_hold;
-  wire start_pair = line_pin && de_pin;
+  wire start_pair = line_flag && de_flag;
   wire line0_open = mode == LINE0 && window_open;
   wire frame_due  = mode == FRAME && line_due;
   wire flush_due  = mode == FLUSH && line_due;
@@ -122,12 +122,12 @@ module pixel_input (
   // A frame_start while busy, or a line_start off the expected clock, is a
   // timing fault even without de or line_start, because code 2 takes
   // precedence over the others of the same clock.
-  wire timing_fault = busy && (frame_pin || (line_pin && !expected));
-  wire flag_fault   = (frame_pin && !line_pin) || (line_pin && !de_pin) || (de_pin && !line_pin && !run_active && !run_tail);
-  wire gap_fault    = busy && run_active && !run_line_zero && !de_pin;
-  wire long_fault   = busy && ((run_tail && de_pin) || (line0_run && de_pin && run_full) || (frame_due && start_pair && lines_full));
-  wire size_fault   = busy && ((line0_run && !de_pin && !run_legal) || (mode == LINE0 && line1_late && !line_pin));
-  wire missing      = waiting && start_pair && !frame_pin;
+  wire timing_fault = busy && (frame_flag || (line_flag && !expected));
+  wire flag_fault   = (frame_flag && !line_flag) || (line_flag && !de_flag) || (de_flag && !line_flag && !run_active && !run_tail);
+  wire gap_fault    = busy && run_active && !run_line_zero && !de_flag;
+  wire long_fault   = busy && ((run_tail && de_flag) || (line0_run && de_flag && run_full) || (frame_due && start_pair && lines_full));
+  wire size_fault   = busy && ((line0_run && !de_flag && !run_legal) || (mode == LINE0 && line1_late && !line_flag));
+  wire missing      = waiting && start_pair && !frame_flag;
   wire any_fault    = timing_fault || flag_fault || gap_fault || long_fault || size_fault || missing;
 
   always @(*) begin
@@ -156,16 +156,16 @@ module pixel_input (
 
   // Each event names the flags under which no fault of the same cycle can
   // hold, instead of waiting for the fault decode.
-  wire line_taken  = expected && start_pair && !frame_pin && !(frame_due && lines_full);
-  wire frame_end   = frame_due && !line_pin && !frame_pin && !de_pin;
-  wire flush_tick  = flush_due && !flush_over && !line_pin && !frame_pin && !de_pin;
-  wire run_pixel   = run_active && de_pin && !line_pin && !frame_pin && !(run_line_zero && run_full);
-  wire line0_ended = line0_run && !de_pin && !line_pin && !frame_pin && run_legal;
+  wire line_taken  = expected && start_pair && !frame_flag && !(frame_due && lines_full);
+  wire frame_end   = frame_due && !line_flag && !frame_flag && !de_flag;
+  wire flush_tick  = flush_due && !flush_over && !line_flag && !frame_flag && !de_flag;
+  wire run_pixel   = run_active && de_flag && !line_flag && !frame_flag && !(run_line_zero && run_full);
+  wire line0_ended = line0_run && !de_flag && !line_flag && !frame_flag && run_legal;
 
-  assign next_frame_start = waiting && !ignore && !reset && frame_pin && start_pair;
+  assign next_frame_start = waiting && !ignore && !reset && frame_flag && start_pair;
   assign next_row_present = next_frame_start || line_taken;
   assign next_line_tick   = next_row_present || frame_end || flush_tick;
-  assign next_frame_end   = frame_due && !line_pin && !frame_pin;
+  assign next_frame_end   = frame_due && !line_flag && !frame_flag;
   assign next_frame_idle  = flush_over;
 
   // ---------------------------------------------------------------------------

@@ -104,13 +104,13 @@ module raster_timing #(
     end
   end
 
-  // Line 1 starts from the pins, and every later line time starts L clocks
-  // after the previous one.  plan_due is high in the cycle before such a
-  // line tick, with column = L - 2 (the same timer as in pixel_input).
+  // Line 1 starts from the input flags, and every later line time starts L
+  // clocks after the previous one.  plan_due is high in the cycle before such
+  // a line tick, with column = L - 2, as line_due in pixel_input.  L - 2 is
+  // taken in the line_tick cycle of line time 1 from the column of the cycle
+  // before.  An abort acts here one clock late, through abort_seen.
   wire line1_tick = next_line_tick && !next_frame_start && line_time == 12'd0;
 
-  // L - 2 is taken in the line_tick cycle of line time 1 from the column of
-  // the cycle before.  An abort acts here one clock late, through abort_seen.
   reg        abort_seen;
   reg        timed;
   reg [12:0] previous_column;
@@ -140,7 +140,6 @@ module raster_timing #(
   end
 
   // W is known from line time 1 on.
-
   reg [11:0] last_pixel;
 
   always @(posedge clock) begin

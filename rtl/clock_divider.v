@@ -74,8 +74,9 @@ module clock_divider (
 
   // The mask changes only on a clock edge that is also a reg_clock edge, or in
   // core reset while reg_clock is stopped, so that a master running on clk
-  // with reg_clk_phase never samples a partial change.  The constraints give
-  // its paths to the ports two clock cycles on this ground.
+  // with reg_clk_phase never sees it change between the edges it samples.
+  // Its paths to the ports are given two clock cycles in the constraints for
+  // this reason.
   reg enable_next;
 
   always @(*) begin

@@ -146,7 +146,7 @@ module register_file #(
 
   always @(posedge reg_clock) begin
     if (reset) begin
-      status_clear          <= 1'b0;
+      status_clear                <= 1'b0;
       control_enable_value        <= 1'b1;
       level_enable_value          <= 3'b111;
       level0_strength_y_value     <= STRENGTH_RESET[4:0];

@@ -8,7 +8,7 @@ import numpy as np
 # Constants
 # ----------------------------------------------------------------------------
 
-HORIZONTAL_LATENCY = 143
+HORIZONTAL_LATENCY = 144
 
 LINE_DELAY      = 13
 FLUSH_LINES     = 13

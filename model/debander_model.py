@@ -10,6 +10,10 @@ import numpy as np
 
 HORIZONTAL_LATENCY = 144
 
+# Outputs from the edge that first samples rst_n low up to RESET_KILL clocks
+# later are not judged, and must be 0 from then on.
+RESET_KILL      = 8
+ABORT_KILL      = 2
 LINE_DELAY      = 13
 FLUSH_LINES     = 13
 HB_MIN          = 320
@@ -471,7 +475,7 @@ def expected_outputs(model, luma, chroma, length, dont_care_spans=()):
     for frame in model.frames:
         kill = None
         if frame.abort is not None:
-            kill = frame.abort + (8 if frame.reset_abort else 2)
+            kill = frame.abort + (RESET_KILL if frame.reset_abort else ABORT_KILL)
             kills.append(kill)
         if frame.width is None or frame.period is None:
             continue

@@ -168,7 +168,7 @@ class Run:
     def core_reset(self, fall, rise):
         self.core_resets.append((fall, rise))
         self.not_ready[fall:rise + CORE_RELEASE_SETTLE] = True
-        self.dont_care.append((fall + 1, fall + 8))
+        self.dont_care.append((fall + 1, fall + model.RESET_KILL))
         self.quiet.append((rise - 2, rise + CORE_RELEASE_SETTLE))
 
     def axi_reset(self, fall, rise):

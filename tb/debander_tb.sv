@@ -295,7 +295,7 @@ module debander_tb;
     mismatches++;
     if (mismatches <= report_limit)
       $display("AXI ERROR cycle %0d: %s", cycle, message);
-    if (mismatches >= STOP_LIMIT)
+    if (mismatches >= STOP_LIMIT && report_limit < STOP_LIMIT)
       finish_run(cycle);
   endtask
 

@@ -766,6 +766,43 @@ def run_levels():
     return run
 
 
+def random_config(generator, index):
+    values = {model.CONTROL: 0x71 if index % 4 else int(generator.integers(0, 8)) << 4 | 1}
+    for level in range(model.LEVELS):
+        steps = [4, 8, 12, 16, 40, 4095] if level == 0 else [0, 1, 2, 4, 8, 12, 16, 40, 4095]
+        edges = [256, 600, 1500, 4000, 0xFFFF] if level == 0 else [0, 30, 100, 256, 600, 1500, 4000, 0xFFFF]
+        strengths = generator.integers(2, 32, 2) if level == 0 else generator.integers(0, 32, 2)
+        values[model.strength_address(level)] = int(strengths[0]) | int(strengths[1]) << 8
+        values[model.threshold_address(level)] = int(generator.choice(steps)) | int(generator.choice(edges)) << 16
+        values[model.curve_address(level)] = int(generator.integers(0, 1 << 32))
+    return values
+
+
+def run_configs():
+    """Random register values, each kept only if it visibly changes Y and C."""
+    run = Run("configs", 200000, 21)
+    generator = np.random.default_rng(1001)
+    cycle = 100
+    for index in range(8):
+        width = 360 if index % 3 == 0 else 240
+        luma, chroma = random_frame(6, width, 1100 + index)
+        if index % 2:
+            spikes = generator.integers(-40, 41, luma.shape) * (generator.random(luma.shape) < 0.1)
+            luma = np.clip(luma + spikes, 0, 1023)
+        while True:
+            values = random_config(generator, index)
+            registers = model.RegisterFile()
+            for address, data in values.items():
+                registers.write(address, data)
+            out_luma, out_chroma = model.process_frame(luma, chroma, registers.config())
+            if np.mean(out_luma != 4 * luma) > 0.15 and np.mean(out_chroma != 4 * chroma) > 0.15:
+                break
+        cycle = run.write_config(cycle, values)
+        cycle = run.frame(cycle + 200, luma, chroma) + 10
+    run.finish(cycle + 64)
+    return run
+
+
 def check_coarse_terms(luma, chroma):
     """Every output row must depend on its stored and live coarse rows."""
     config = model.Config()
@@ -803,6 +840,7 @@ RUNS = {
     "tall_frame": run_tall_frame,
     "coarse_rows": run_coarse_rows,
     "levels": run_levels,
+    "configs": run_configs,
 }
 
 

@@ -113,6 +113,7 @@ module debander_tb;
       period_ns = requested;
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     low_ns  = period_ns - high_ns;
+    drive_delay_ns = $floor(period_ns * 125.0) / 1000.0;
     forever begin
       #(low_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
@@ -394,12 +395,24 @@ module debander_tb;
   logic [8:0]  last_slave_outputs;
   logic [35:0] last_slave_data;
   bit          mask_measure;
+  bit          drive_pending;
+  realtime     drive_delay_ns;
   logic        previous_phase_output;
   int          mask_measure_edges;
 
   function automatic bit reset_window();
-    return core_low_edges > 0 || axi_low_edges > 0 || core_since_release < 8 || axi_since_release < 24;
+    return rst_n !== 1'b1 || s_axi_aresetn !== 1'b1 || core_low_edges > 0 || axi_low_edges > 0
+           || core_since_release < 8 || axi_since_release < 24;
   endfunction
+
+  // the master changes its outputs just after the reg_clk edge it acted on
+  always @(posedge clk) begin
+    if (drive_pending) begin
+      drive_pending = 1'b0;
+      #(drive_delay_ns);
+      drive_master();
+    end
+  end
 
   task automatic drive_master();
     s_axi_awaddr = master_awaddr;
@@ -433,7 +446,7 @@ module debander_tb;
     drive_master();
   endtask
 
-  // one reg_clk edge, seen from the snapshot taken before it
+  // one reg_clk edge, judged from the snapshot taken in the cycle before it
   task automatic axi_edge(input logic [31:0] cycle);
     bit aw_handshake, w_handshake, b_handshake, ar_handshake, r_handshake;
     bit checks;
@@ -481,7 +494,7 @@ module debander_tb;
       axi_progress(cycle, aw_handshake, w_handshake, b_handshake, ar_handshake, r_handshake);
     if (!op_busy)
       axi_issue(cycle);
-    drive_master();
+    drive_pending = 1'b1;
   endtask
 
   task automatic axi_progress(input logic [31:0] cycle, input bit aw_handshake, input bit w_handshake,
@@ -771,6 +784,7 @@ module debander_tb;
     mask_measure          = 1'b0;
     held_bvalid           = 1'b0;
     held_rvalid           = 1'b0;
+    drive_pending         = 1'b0;
 
     // inputs idle, both resets asserted
     rst_n              = 1'b0;
@@ -812,13 +826,14 @@ module debander_tb;
     end
 
     // cycle -1: the next rising edge is the first reg_clk edge
-    take_snapshot();
-    edge_pending = 1'b1;
     last_slave_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid,
                           s_axi_bresp, s_axi_rresp};
     last_slave_data = {s_axi_rdata, s_axi_bresp, s_axi_rresp};
     previous_phase_output = reg_clk_phase;
     apply_resets(0);
+    take_snapshot();
+    edge_pending = 1'b1;
+    axi_edge(0);
     drive_pixels(0);
 
     cycle = 0;
@@ -831,16 +846,16 @@ module debander_tb;
       check_outputs(cycle);
       measure_output(cycle);
       axi_monitor(cycle, previous_phase);
-      if (previous_phase)
-        axi_edge(cycle);
+      if (cycle == end_cycle)
+        finish_run(cycle);
+
+      // resets first, so that the master acts on the levels the coming edge samples
+      apply_resets(cycle + 1);
       if (reg_clk_phase === 1'b1) begin
         take_snapshot();
         edge_pending = 1'b1;
+        axi_edge(cycle + 1);
       end
-
-      if (cycle == end_cycle)
-        finish_run(cycle);
-      apply_resets(cycle + 1);
       drive_pixels(cycle + 1);
       cycle++;
     end

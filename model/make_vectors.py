@@ -55,7 +55,8 @@ def banded_frame(height, width, seed):
     noise = generator.integers(-25, 26, (height, width))
     patch = (x >= width // 3) & (x < width // 2)
     luma = luma + np.where(patch, noise, 0)
-    block = (x >= 2 * width // 3) & (x < 2 * width // 3 + width // 12) & (y >= height // 3) & (y < 2 * height // 3 + 1)
+    block = ((x >= 2 * width // 3) & (x < 2 * width // 3 + width // 12)
+             & (y >= height // 3) & (y < 2 * height // 3 + 1))
     luma = luma + np.where(block, 250, 0)
     luma = luma + ((x + 2 * y) // 11) % 2 * (x > 5 * width // 6)
 
@@ -490,7 +491,6 @@ def run_axi_reset():
     third = axi_fall + 400
     end = run.frame(third, *banded_frame(3, width, 303)) + 64
     run.finish(end)
-    run.length = end + 1
     return run
 
 
@@ -593,7 +593,6 @@ def run_registers():
     after = run.frame(fourth, *banded_frame(height, width, 504))
     run.read(after - 200, model.strength_address(0))
     run.finish(after + 64)
-    run.length = after + 65
     return run
 
 
@@ -720,7 +719,6 @@ def run_frame_edges():
         run.read(after - 200, model.FRAME_SIZE)
         cycle = after + (0 if index % 2 else 37)
     run.finish(cycle + 64)
-    run.length = cycle + 65
     return run
 
 
@@ -750,7 +748,6 @@ def run_coarse_rows():
         check_coarse_terms(luma, chroma)
         cycle = run.frame(cycle, luma, chroma) + 1
     run.finish(cycle + 64)
-    run.length = cycle + 65
     return run
 
 
@@ -762,7 +759,6 @@ def run_levels():
         run.read(cycle + 32, model.CONTROL)
         cycle = run.frame(cycle + 200, *banded_frame(6, 240, 900 + index)) + 10
     run.finish(cycle + 64)
-    run.length = cycle + 65
     return run
 
 

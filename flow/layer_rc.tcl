@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# layer_rc.tcl  Resistance of the supply layers M8 and M9
+# ----------------------------------------------------------------------------
+
+# The platform leaves M8 and M9 without resistance, which stops the drop
+# analysis of the final report.  The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-03
+set_layer_rc -layer M9 -resistance 8.9e-03

@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------------------
+# Makefile  Synthesis, layout, checks and hand-off of the debander
+# ----------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+include tools/tools.mk
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+FLOW_SDC   = constraints/flow.sdc
+SDC_FILES  = $(wildcard constraints/*.sdc)
+
+BUILD_DIR   = build/flow
+SYNTH_DIR   = $(BUILD_DIR)/synth
+STAMP_DIR   = $(BUILD_DIR)/stamps
+DEF_DIR     = $(BUILD_DIR)/def
+FLOW_WORK   = $(CURDIR)/$(BUILD_DIR)/orfs
+RESULTS_DIR = $(FLOW_WORK)/results/asap7/debander/base
+NETLIST     = $(SYNTH_DIR)/debander.v
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+            $(FLOW_TOOL_VARS)
+
+FLOOR_HOOKS = flow/config.mk flow/geometry.tcl flow/floorplan_size.tcl flow/pins.tcl \
+              flow/scan_cells.tcl flow/scan_replace.tcl flow/macro_placement.tcl \
+              flow/tapcell.tcl flow/pdn.tcl
+PLACE_HOOKS = flow/config.mk flow/scan_stitch.tcl flow/resize_timing.tcl
+CTS_HOOKS   = flow/config.mk flow/post_cts.tcl
+ROUTE_HOOKS = flow/config.mk
+FINISH_HOOKS = flow/config.mk flow/layer_rc.tcl
+
+.PHONY: all synth floorplan place cts route finish image timing check equivalence ci clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs changes: each stamp
+# holds their hashes and keeps its date while they stay the same.
+define content_stamp
+$(STAMP_DIR)/$(1).sha: FORCE $(2)
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call content_stamp,synth,,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl))
+$(eval $(call content_stamp,floorplan,$(NETLIST),$(SDC_FILES) $(FLOOR_HOOKS)))
+$(eval $(call content_stamp,place,$(RESULTS_DIR)/2_floorplan.odb,$(PLACE_HOOKS)))
+$(eval $(call content_stamp,cts,$(RESULTS_DIR)/3_place.odb,$(CTS_HOOKS) $(SDC_FILES)))
+$(eval $(call content_stamp,route,$(RESULTS_DIR)/4_cts.odb,$(ROUTE_HOOKS)))
+$(eval $(call content_stamp,finish,$(RESULTS_DIR)/5_route.odb,$(FINISH_HOOKS)))
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMP_DIR)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# stage_def ODB DEF: the stage's database as DEF, for the open tools
+define stage_def
+	@mkdir -p $(DEF_DIR)
+	STAGE_ODB=$(1) STAGE_DEF=$(2) $(PNR_RUN) flow/write_def.tcl > $(2).log 2>&1
+endef
+
+floorplan: $(DEF_DIR)/2_floorplan.def
+
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
+	$(FLOW_MAKE) do-yosys do-1_synth do-floorplan
+
+$(DEF_DIR)/2_floorplan.def: $(RESULTS_DIR)/2_floorplan.odb
+	$(call stage_def,$<,$@)
+
+place: $(DEF_DIR)/3_place.def
+
+$(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place.sha
+	$(FLOW_MAKE) do-place
+
+$(DEF_DIR)/3_place.def: $(RESULTS_DIR)/3_place.odb
+	$(call stage_def,$<,$@)
+
+cts: $(DEF_DIR)/4_cts.def
+
+$(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
+	$(FLOW_MAKE) do-cts
+
+$(DEF_DIR)/4_cts.def: $(RESULTS_DIR)/4_cts.odb
+	$(call stage_def,$<,$@)
+
+route: $(DEF_DIR)/5_route.def
+
+$(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
+	$(FLOW_MAKE) do-route
+
+$(DEF_DIR)/5_route.def: $(RESULTS_DIR)/5_route.odb
+	$(call stage_def,$<,$@)
+
+finish: $(DEF_DIR)/6_final.def
+
+$(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha
+	$(FLOW_MAKE) do-finish
+
+$(DEF_DIR)/6_final.def: $(RESULTS_DIR)/6_final.odb
+	$(call stage_def,$<,$@)
+
+# ----------------------------------------------------------------------------
+# Picture and checks
+# ----------------------------------------------------------------------------
+
+IMAGE_STAGE ?= 3_place
+
+image: runs/debander.png
+
+runs/debander.png: $(DEF_DIR)/$(IMAGE_STAGE).def flow/image.tcl
+	@mkdir -p runs
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ $(VIEW_RUN) flow/image.tcl > $(BUILD_DIR)/image.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/image.log; exit 1; }
+
+timing: $(DEF_DIR)/3_place.def
+	@mkdir -p $(BUILD_DIR)/reports
+	STAGE_ODB=$(RESULTS_DIR)/3_place.odb STAGE_SDC=$(RESULTS_DIR)/3_place.sdc \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PNR_RUN) flow/report_timing.tcl > $(BUILD_DIR)/reports/3_place_timing.rpt 2>&1
+	@grep '^timing:' $(BUILD_DIR)/reports/3_place_timing.rpt
+
+check: $(DEF_DIR)/3_place.def
+	CHECK_STAGE=floorplan CHECK_ODB=$(RESULTS_DIR)/2_floorplan.odb FLOW_CONFIG=flow/config.mk \
+	  $(PNR_RUN) scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_ODB=$(RESULTS_DIR)/3_place.odb FLOW_CONFIG=flow/config.mk \
+	  $(PNR_RUN) scripts/check_floorplan.tcl
+
+EQUIV_STAGE ?= 3_place
+
+equivalence: $(DEF_DIR)/$(EQUIV_STAGE).def
+	STAGE_ODB=$(RESULTS_DIR)/$(EQUIV_STAGE).odb STAGE_NETLIST=$(BUILD_DIR)/$(EQUIV_STAGE).v \
+	  $(PNR_RUN) flow/write_netlist.tcl > $(BUILD_DIR)/$(EQUIV_STAGE).v.log 2>&1
+	$(call equivalence_job,$(BUILD_DIR)/$(EQUIV_STAGE).v)
+
+ci: route check
+	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=5_route
+
+clean:
+	rm -rf $(BUILD_DIR)

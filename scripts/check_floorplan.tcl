@@ -1,0 +1,418 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl  Floorplan and scan targets of a stage database
+# ----------------------------------------------------------------------------
+#
+# Run in the layout tool with CHECK_ODB (the database), CHECK_STAGE
+# (floorplan or placed) and FLOW_CONFIG (the flow settings).  Any miss, or a
+# check that cannot run, exits with 1.
+
+set failures 0
+proc fail {text} {
+  global failures
+  puts "FAIL  $text"
+  incr failures
+}
+proc pass {text} {
+  puts "PASS  $text"
+}
+
+foreach name {CHECK_ODB FLOW_CONFIG} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "FAIL  $name is not set or names no file"
+    exit 1
+  }
+}
+set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan placed}} {
+  puts "FAIL  CHECK_STAGE is '$stage', not floorplan or placed"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------------
+
+set settings {}
+set config [open $::env(FLOW_CONFIG)]
+foreach line [split [read $config] \n] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+    dict set settings $key $value
+  }
+}
+close $config
+foreach key {FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+             MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y SCAN_CHAINS} {
+  if {![dict exists $settings $key]} {
+    puts "FAIL  $key is missing from $::env(FLOW_CONFIG)"
+    exit 1
+  }
+}
+
+if {[dict get $settings MIN_ROUTING_LAYER] eq "M2" && [dict get $settings MAX_ROUTING_LAYER] eq "M7"} {
+  pass "signal routing layers M2 to M7"
+} else {
+  fail "signal routing layers [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], not M2 to M7"
+}
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+proc box_um {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
+lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+
+# ----------------------------------------------------------------------------
+# Utilization and aspect
+# ----------------------------------------------------------------------------
+
+set aspect [expr {$core_width / $core_height}]
+set target [dict get $settings FLOORPLAN_ASPECT]
+if {abs($aspect - $target) > 0.01 * $target} {
+  fail [format "core aspect %.3f, target %s within 1%%" $aspect $target]
+} else {
+  pass [format "core %.2f x %.2f um, aspect %.3f (target %s), long side east-west" \
+    $core_width $core_height $aspect $target]
+}
+
+# Taps are left out, as the core was sized before them.
+if {$stage eq "floorplan"} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} continue
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
+  set target [dict get $settings FLOORPLAN_UTILIZATION]
+  if {abs($utilization - $target) > 0.5} {
+    fail [format "utilization %.2f%%, target %s%% within 0.5" $utilization $target]
+  } else {
+    pass [format "utilization %.2f%% (target %s%%)" $utilization $target]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Rows are told by the core edge that a macro stands on, sides by the order
+# within the row: even places are the west macro of a pair.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list $inst [microns [lindex [$inst getLocation] 0]]]
+  }
+}
+set expected_orient {south,west MY south,east R0 north,west R180 north,east MX}
+set rows {south {} north {}}
+set bad_macros 0
+foreach entry $macros {
+  set inst [lindex $entry 0]
+  lassign [box_um [$inst getBBox]] lx ly ux uy
+  if {abs($ly - $core_ly) < 0.05} {
+    dict lappend rows south $entry
+  } elseif {abs($uy - $core_uy) < 0.05} {
+    dict lappend rows north $entry
+  } else {
+    fail "[$inst getName] stands on neither core edge (y $ly to $uy)"
+    incr bad_macros
+  }
+}
+dict for {row entries} $rows {
+  set index 0
+  foreach entry [lsort -real -index 1 $entries] {
+    set inst [lindex $entry 0]
+    set side [expr {$index % 2 ? "east" : "west"}]
+    set want [dict get $expected_orient $row,$side]
+    if {[$inst getOrient] ne $want} {
+      fail "[$inst getName] ($row row, $side of its pair) is [$inst getOrient], not $want"
+      incr bad_macros
+    }
+    incr index
+  }
+  if {[llength $entries] != 14} {
+    fail "$row row holds [llength $entries] macros, not 14"
+    incr bad_macros
+  }
+}
+if {!$bad_macros} {
+  pass "[llength $macros] macros in two rows of seven pairs, flush with the core edges, orientations MY R0 / R180 MX"
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+set soft 0
+set hard 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { incr soft } else { incr hard }
+}
+if {$soft < 14 || $hard < 12} {
+  fail "$soft soft and $hard hard placement blockages, expected 14 channel mouths and 12 pair gaps"
+} else {
+  pass "$soft soft blockages at the channel mouths and $hard hard ones in the pair gaps"
+}
+
+# No cell may stand in a macro's halo or in a gap between pairs.
+set halo_x [dict get $settings MACRO_ROWS_HALO_X]
+set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
+set zones {}
+foreach entry $macros {
+  lassign [box_um [[lindex $entry 0] getBBox]] lx ly ux uy
+  lappend zones [list [expr {$lx - $halo_x}] [expr {$ly - $halo_y}] [expr {$ux + $halo_x}] [expr {$uy + $halo_y}]]
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend zones [box_um [$blockage getBBox]]
+  }
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  lassign [box_um [$inst getBBox]] lx ly ux uy
+  foreach zone $zones {
+    lassign $zone zx0 zy0 zx1 zy1
+    if {$lx < $zx1 - 0.001 && $ux > $zx0 + 0.001 && $ly < $zy1 - 0.001 && $uy > $zy0 + 0.001} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+if {[llength $intruders]} {
+  fail "[llength $intruders] cells in macro halos or pair gaps, such as [lrange $intruders 0 4]"
+} else {
+  pass "no cell in a macro halo ($halo_x x $halo_y um) or a pair gap"
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  if {[$box xMin] == 0 && [$box xMax] == 0} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  lassign [box_um $box] lx ly ux uy
+  set edge {}
+  if {abs($lx - $die_lx) < 0.01} { set edge west }
+  if {abs($ux - $die_ux) < 0.01} { set edge east }
+  if {abs($ly - $die_ly) < 0.01} { set edge south }
+  if {abs($uy - $die_uy) < 0.01} { set edge north }
+  if {[string match pix_in_* $name]} {
+    set want west
+  } elseif {[string match pix_out_* $name]} {
+    set want east
+  } else {
+    set want south
+  }
+  if {$edge ne $want} {
+    lappend misplaced "$name on [expr {$edge eq {} ? {no edge} : $edge}], not $want"
+  }
+  incr counted
+}
+if {[llength $misplaced]} {
+  fail "[llength $misplaced] pins off their edge: [lrange $misplaced 0 5]"
+} else {
+  pass "$counted pins: pix_in_* west, pix_out_* east, all others south, none north"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+proc is_scan_flop {inst} {
+  return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
+}
+
+# The driver of a net, followed back through buffers and inverters
+proc scan_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[is_scan_flop $inst]} {
+      return [list flop $inst]
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return {}
+    }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return {}
+}
+
+if {$stage eq "placed"} {
+  set chains [dict get $settings SCAN_CHAINS]
+  set next {}
+  set heads {}
+  set flops 0
+  set loose {}
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} continue
+    incr flops
+    set source [scan_source [[$inst findITerm SI] getNet]]
+    lassign $source kind from
+    if {$kind eq "flop"} {
+      dict set next [$from getName] $inst
+    } elseif {$kind eq "port" && [regexp {^scan_in\[(\d+)\]$} $from -> chain]} {
+      dict set heads $chain $inst
+    } else {
+      lappend loose [$inst getName]
+    }
+  }
+
+  # Tails drive scan_out, through buffers at most
+  set tails {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL"} {
+      fail "no port scan_out\[$chain\]"
+      continue
+    }
+    lassign [scan_source [$port getNet]] kind from
+    if {$kind eq "flop"} {
+      dict set tails $chain $from
+    }
+  }
+
+  # Synchronizer first stages: D reached from a reset port through buffers
+  set first_stages {}
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} continue
+    lassign [scan_source [[$inst findITerm D] getNet]] kind from
+    if {$kind eq "port" && $from in {rst_n s_axi_aresetn}} {
+      lappend first_stages $inst
+    }
+  }
+
+  set lengths {}
+  set visited 0
+  set chain_faults {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    if {![dict exists $heads $chain]} {
+      lappend chain_faults "chain $chain has no head at scan_in\[$chain\]"
+      continue
+    }
+    set inst [dict get $heads $chain]
+    set length 0
+    set seen_rising 0
+    while 1 {
+      incr length
+      set rising [string match SDFH* [[$inst getMaster] getName]]
+      if {!$rising && $seen_rising} {
+        lappend chain_faults "chain $chain: falling-edge [$inst getName] after a rising-edge flop"
+      }
+      set seen_rising [expr {$seen_rising || $rising}]
+      if {![dict exists $next [$inst getName]]} break
+      set inst [dict get $next [$inst getName]]
+      if {$length > $flops} {
+        lappend chain_faults "chain $chain loops"
+        break
+      }
+    }
+    if {![dict exists $tails $chain] || [dict get $tails $chain] ne $inst} {
+      lappend chain_faults "chain $chain ends on [$inst getName], which does not drive scan_out\[$chain\]"
+    }
+    if {$inst in $first_stages} {
+      lappend chain_faults "chain $chain ends on the synchronizer first stage [$inst getName]"
+    }
+    lappend lengths $length
+    incr visited $length
+  }
+
+  if {[llength $loose]} {
+    lappend chain_faults "[llength $loose] scan flops with SI on no chain, such as [lrange $loose 0 2]"
+  }
+  if {$visited != $flops} {
+    lappend chain_faults "$visited of $flops scan flops are on a chain"
+  }
+  set plain 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+      incr plain
+    }
+  }
+  if {$plain} {
+    lappend chain_faults "$plain flops are not scan flops"
+  }
+  if {[llength $lengths] == $chains} {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {$longest - $shortest > 1} {
+      lappend chain_faults "chains from $shortest to $longest flops, not balanced"
+    }
+  }
+  if {[llength $chain_faults]} {
+    foreach fault $chain_faults {
+      fail $fault
+    }
+  } else {
+    pass "$chains chains of $shortest to $longest flops, $flops scan flops, falling-edge flops first, no synchronizer first stage at a tail"
+  }
+
+  # scan_en reaches every SE pin through a buffer tree
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} continue
+    set net [[$inst findITerm SE] getNet]
+    lassign [scan_source $net] kind from
+    if {$kind ne "port" || $from ne "scan_en"} {
+      fail "SE of [$inst getName] is not reached from scan_en"
+      break
+    }
+  }
+  set fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+  if {$fanout > 64} {
+    fail "scan_en drives $fanout pins directly, with no buffer tree"
+  } else {
+    pass "scan_en reaches every SE pin through a buffer tree ($fanout pins on the port's net)"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed at the $stage stage"
+  exit 1
+}
+puts "check_floorplan: all checks passed at the $stage stage"

@@ -377,25 +377,34 @@ module line_store_level0 #(
 
     // The write slot is fixed, so the packed words must follow their timing.
     always @(posedge clk) begin
-        if (!reset && packed_valid && write_pending && !request_write_enable)
-            $error("%m: word %0d arrived before word %0d was written", packed_index, write_index);
+        if (!reset) begin
+            assert (!(packed_valid && write_pending && !request_write_enable))
+            else $error("%m: word %0d arrived before word %0d was written", packed_index, write_index);
+        end
 
-        if (!reset && line_tick && write_pending)
-            $error("%m: word %0d was not written in its line time", write_index);
+        if (!reset) begin
+            assert (!(line_tick && write_pending))
+            else $error("%m: word %0d was not written in its line time", write_index);
+        end
 
-        if (!reset && request_write_enable && (request_word != write_index))
-            $error("%m: word %0d written in the slot of word %0d", write_index, request_word);
+        if (!reset) begin
+            assert (!(request_write_enable && (request_word != write_index)))
+            else $error("%m: word %0d written in the slot of word %0d", write_index, request_word);
+        end
     end
 
     // No row slot is read in the line time in which it is written.
     always @(posedge clk) begin
         if (!reset && line_tick && l0_write_enable) begin
-            if (l0_reduce_enable && (l0_reduce_row0[3:0] == l0_write_row[3:0] || l0_reduce_row1[3:0] == l0_write_row[3:0]
-                                  || l0_reduce_row2[3:0] == l0_write_row[3:0] || l0_reduce_row3[3:0] == l0_write_row[3:0]))
-                $error("%m: reduce reads slot %0d while row %0d is written to it", l0_write_row[3:0], l0_write_row);
-            if (l0_output_enable && (l0_output_row0[3:0] == l0_write_row[3:0] || l0_output_row1[3:0] == l0_write_row[3:0]
-                                  || l0_output_row2[3:0] == l0_write_row[3:0]))
-                $error("%m: output reads slot %0d while row %0d is written to it", l0_write_row[3:0], l0_write_row);
+            assert (!(l0_reduce_enable && (l0_reduce_row0[3:0] == l0_write_row[3:0]
+                    || l0_reduce_row1[3:0] == l0_write_row[3:0]
+                    || l0_reduce_row2[3:0] == l0_write_row[3:0]
+                    || l0_reduce_row3[3:0] == l0_write_row[3:0])))
+            else $error("%m: reduce reads slot %0d while row %0d is written to it", l0_write_row[3:0], l0_write_row);
+            assert (!(l0_output_enable && (l0_output_row0[3:0] == l0_write_row[3:0]
+                    || l0_output_row1[3:0] == l0_write_row[3:0]
+                    || l0_output_row2[3:0] == l0_write_row[3:0])))
+            else $error("%m: output reads slot %0d while row %0d is written to it", l0_write_row[3:0], l0_write_row);
         end
     end
 

@@ -413,19 +413,24 @@ module line_store_level1 #(
     end
 
     always @(posedge clk) begin
-        if (!reset && select_valid && select_access[9] && ({1'b0, select_word[7:0]} < {1'b0, s1_written}))
-            $error("%m: S1 word %0d read after it was overwritten", select_word);
+        if (!reset) begin
+            assert (!(select_valid && select_access[9] && ({1'b0, select_word[7:0]} < {1'b0, s1_written})))
+            else $error("%m: S1 word %0d read after it was overwritten", select_word);
+        end
     end
 
     // No G1 slot is read in the line time in which it is written.
     always @(posedge clk) begin
         if (!reset && line_tick && l1_g1_write_enable) begin
-            if (l1_reduce_enable && (reduce_slot0_next == g1_write_slot_next || reduce_slot1_next == g1_write_slot_next
-                                  || reduce_slot2_next == g1_write_slot_next || reduce_slot3_next == g1_write_slot_next))
-                $error("%m: reduce reads slot %0d while G1 row %0d is written to it", g1_write_slot_next, l1_g1_write_row);
-            if (l1_o1_enable && (o1_slot0_next == g1_write_slot_next || o1_slot1_next == g1_write_slot_next
-                              || o1_slot2_next == g1_write_slot_next))
-                $error("%m: O1 stage reads slot %0d while G1 row %0d is written to it", g1_write_slot_next, l1_g1_write_row);
+            assert (!(l1_reduce_enable && (reduce_slot0_next == g1_write_slot_next
+                    || reduce_slot1_next == g1_write_slot_next
+                    || reduce_slot2_next == g1_write_slot_next
+                    || reduce_slot3_next == g1_write_slot_next)))
+            else $error("%m: reduce reads slot %0d while G1 row %0d is written to it", g1_write_slot_next, l1_g1_write_row);
+            assert (!(l1_o1_enable && (o1_slot0_next == g1_write_slot_next
+                    || o1_slot1_next == g1_write_slot_next
+                    || o1_slot2_next == g1_write_slot_next)))
+            else $error("%m: O1 stage reads slot %0d while G1 row %0d is written to it", g1_write_slot_next, l1_g1_write_row);
         end
     end
 

@@ -304,15 +304,18 @@ module line_store_level2 #(
     end
 
     always @(posedge clk) begin
-        if (!reset && select_valid && select_access[4] && ({2'b00, select_word[6:0]} < {2'b00, o2_written}))
-            $error("%m: O2 word %0d read after it was overwritten", select_word);
+        if (!reset) begin
+            assert (!(select_valid && select_access[4] && ({2'b00, select_word[6:0]} < {2'b00, o2_written})))
+            else $error("%m: O2 word %0d read after it was overwritten", select_word);
+        end
     end
 
     // No G2 slot is read in the line time in which it is written.
     always @(posedge clk) begin
-        if (!reset && line_tick && l2_g2_write_enable && l2_o2_enable
-            && (o2_slot0_next == g2_write_slot_next || o2_slot1_next == g2_write_slot_next))
-            $error("%m: O2 stage reads slot %0d while G2 row %0d is written to it", g2_write_slot_next, l2_g2_write_row);
+        if (!reset) begin
+            assert (!(line_tick && l2_g2_write_enable && l2_o2_enable && (o2_slot0_next == g2_write_slot_next || o2_slot1_next == g2_write_slot_next)))
+            else $error("%m: O2 stage reads slot %0d while G2 row %0d is written to it", g2_write_slot_next, l2_g2_write_row);
+        end
     end
 
 endmodule

@@ -82,8 +82,8 @@ module sram_group #(
 
     // One writer or reader per staging set and cycle.
     always @(negedge clock) begin
-        if ((chip_enable & (chip_enable - 1'b1)) != 0)
-            $error("%m: %b enables more than one macro in one cycle", chip_enable);
+        assert ((chip_enable & (chip_enable - 1'b1)) == 0)
+        else $error("%m: %b enables more than one macro in one cycle", chip_enable);
     end
 
 endmodule

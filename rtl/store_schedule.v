@@ -171,8 +171,10 @@ module store_schedule #(
 
     // Two accesses in one slot mean an illegal set of phases.
     always @(posedge clock) begin
-        if (!reset && ((wanted & (wanted - 1'b1)) != 0))
-            $error("%m: accesses %b fall in one cycle", wanted);
+        if (!reset) begin
+            assert ((wanted & (wanted - 1'b1)) == 0)
+            else $error("%m: accesses %b fall in one cycle", wanted);
+        end
     end
 
 endmodule

@@ -69,8 +69,10 @@
       "+test=registers",
       "+test=raster_errors",
       "+test=frame_edges",
+      "+test=tall_frame",
       "+test=coarse_rows",
-      "+test=levels"
+      "+test=levels",
+      "+test=configs"
     ]
   },
   "spec": "doc/specification.rst",

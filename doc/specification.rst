@@ -208,7 +208,27 @@ the next line tick. Output pixel x of row y appears P clocks after input pixel
 x of the line time, where P is the horizontal latency of the datapath. The
 horizontal latency is fixed by the pipeline:
 
-   P = 256 clocks
+   P = 144 clocks
+
+P is the sum of the stage latencies along the chain of the line time 4k+10.
+The following table gives, for each stream, the column c of the line time in
+which its column 0 is first present (c = 0 is the line tick, one clock after
+the pins' register has taken the first pixel). The output register adds the
+last clock.
+
+==============================================  =====  ======================
+Stream                                          c      Latency of the step
+==============================================  =====  ======================
+Live G0 and stored rows aligned at the reduce   10     store read, alignment
+G1                                              19     reduce, 9 samples
+G2                                              36     reduce, 9 samples
+O2                                              105    detector 14, blend 4
+Level-1 target (expanded O2)                    117    expansion, 6 samples
+O1                                              125    blend, 4 samples
+S1                                              132    smoothing, 4 samples
+Level-0 target (expanded S1)                    138    expansion, 6 samples
+O0                                              142    blend, 4 samples
+==============================================  =====  ======================
 
 An input pixel (x, y) on the input ports in clock cycle n gives output pixel
 (x, y) on the output ports in cycle n + D, with::
@@ -398,22 +418,22 @@ word of each stream, and 8 of the 12 slots are used.
 ====================  ==================================  ========
 Access                Enabled                             Slot
 ====================  ==================================  ========
-Write live row t      row t present                       (RTL)
-Reduce read 0 to 3    t even, G1 row (t-2)/2 exists       (RTL)
-Output read 0 to 2    t >= 13, row t-13 exists            (RTL)
+Write live row t      row t present                       1
+Reduce read 0 to 3    t even, G1 row (t-2)/2 exists       3, 4, 5, 6
+Output read 0 to 2    t >= 13, row t-13 exists            10, 11, 0
 ====================  ==================================  ========
 
 The following table gives the level-1 schedule. The period is 20 clocks, and at
-most 11 of the 20 slots are used in one line time.
+most 10 of the 20 slots are used in one line time.
 
 ====================  ==================================  ========
 Access                Enabled                             Slot
 ====================  ==================================  ========
-G1 write              t even, G1 row (t-2)/2 exists       (RTL)
-S1 write              t even, t >= 12, G1 row j exists    (RTL)
-Reduce read 0 to 3    t = 4k+6, G2 row k exists           (RTL)
-O1 read 0 to 2        t even, t >= 12, G1 row j exists    (RTL)
-S1 read               t >= 13, row t-13 exists            (RTL)
+G1 write              t even, G1 row (t-2)/2 exists       18
+S1 write              t even, t >= 12, G1 row j exists    11
+Reduce read 0 to 3    t = 4k+6, G2 row k exists           12, 13, 14, 15
+O1 read 0 to 2        t even, t >= 12, G1 row j exists    3, 4, 5
+S1 read               t >= 13, row t-13 exists            7
 ====================  ==================================  ========
 
 The following table gives the level-2 schedule. The period is 40 clocks, and
@@ -422,15 +442,16 @@ at most 5 of the 40 slots are used in one line time.
 ====================  ==================================  ========
 Access                Enabled                             Slot
 ====================  ==================================  ========
-G2 write              t = 4k+6, G2 row k exists           (RTL)
-O2 write              t = 4k+10, G2 row k exists          (RTL)
-O2-stage read 0, 1    t = 4k+10, G2 row k exists          (RTL)
-O2 read               t even, t >= 12, G1 row j exists    (RTL)
+G2 write              t = 4k+6, G2 row k exists           33
+O2 write              t = 4k+10, G2 row k exists          22
+O2-stage read 0, 1    t = 4k+10, G2 row k exists          31, 32
+O2 read               t even, t >= 12, G1 row j exists    20
 ====================  ==================================  ========
 
-The entries marked (RTL) are the slot numbers of the RTL and are entered here
-from it. A testbench assertion checks that no store is accessed twice in a
-cycle and that no word is read after it has been overwritten.
+The read latency of every store is 4 clocks from the slot to the tap output.
+Assertions in the RTL check that no store is accessed twice in a cycle and
+that no word is read after it has been overwritten. Each in-place word is read
+24 clocks (S1) or 42 clocks (O2) before it is overwritten.
 
 SRAM Model
 ----------

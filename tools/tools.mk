@@ -43,17 +43,23 @@ EQUIV_LIBS    = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/, \
                   asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                   asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
 
+# The SRAM is compared at its pins, as a box with the ports of the kit's model.
+EQUIV_MACRO_PORTS = $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v
+
 # equivalence_job NETLIST: the reference from the RTL without scan_out, a
 # copy of the netlist without it, the synthesis stages as hints, the job.
+# The stages name the SRAM as a library cell, so each gets the box's ports
+# too, or the checker cannot read them as hints.
 define equivalence_job
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/golden $(EQUIV_DIR)/candidate
 	$(SYNTH_EXE) ref --top debander $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --blackbox fakeram7_256x256 --remove-port scan_out \
-	  -o $(EQUIV_DIR)/golden/reference.v $(RTL_FILES)
-	sed -e 's/^\( *\)output \(\[15:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
-	    -e '/^module debander/,/);/s/\bscan_out\b,\{0,1\}//' \
+	  -o $(EQUIV_DIR)/golden/reference.v $(RTL_FILES) $(EQUIV_MACRO_PORTS)
+	perl -0pe 's/^(module debander\s*\()(.*?)\);/$$1 . join(",\n    ", grep { $$_ ne "scan_out" } map { s#^\s+|\s+$$##gr } split(m#,#, $$2)) . ");"/mse; \
+	           s/^(\s*)output (\[15:0\] )?scan_out;/$$1wire $$2scan_out;/m' \
 	  $(1) > $(EQUIV_DIR)/candidate/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/hints
+	for stage in $(EQUIV_DIR)/hints/*.v; do cat $(EQUIV_DIR)/golden/reference.v.boxes >> $$stage; done
 	{ echo "input_paths:"; \
 	  echo "  - ['golden/reference.v', 'golden/reference.v.boxes']"; \
 	  echo "  - ['candidate/netlist.v', 'golden/reference.v.boxes']"; \

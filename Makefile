@@ -13,6 +13,7 @@ BUILD_DIR   = build/flow
 SYNTH_DIR   = $(BUILD_DIR)/synth
 STAMP_DIR   = $(BUILD_DIR)/stamps
 DEF_DIR     = $(BUILD_DIR)/def
+FINAL_DIR   = $(BUILD_DIR)/final
 FLOW_WORK   = $(CURDIR)/$(BUILD_DIR)/orfs
 RESULTS_DIR = $(FLOW_WORK)/results/asap7/debander/base
 NETLIST     = $(SYNTH_DIR)/debander.v
@@ -29,7 +30,7 @@ CTS_HOOKS   = flow/config.mk flow/post_cts.tcl
 ROUTE_HOOKS = flow/config.mk
 FINISH_HOOKS = flow/config.mk flow/layer_rc.tcl
 
-.PHONY: all synth floorplan place cts route finish image timing check equivalence ci clean FORCE
+.PHONY: all synth floorplan place cts route finish image timing check early equivalence ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -108,13 +109,21 @@ $(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
 $(DEF_DIR)/5_route.def: $(RESULTS_DIR)/5_route.odb
 	$(call stage_def,$<,$@)
 
-finish: $(DEF_DIR)/6_final.def
+finish: $(FINAL_DIR)/debander.def $(FINAL_DIR)/debander.gds
 
 $(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha
 	$(FLOW_MAKE) do-finish
 
 $(DEF_DIR)/6_final.def: $(RESULTS_DIR)/6_final.odb
 	$(call stage_def,$<,$@)
+
+$(FINAL_DIR)/debander.def: $(DEF_DIR)/6_final.def
+	@mkdir -p $(FINAL_DIR)
+	cp $< $@
+
+$(FINAL_DIR)/debander.gds: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(FINAL_DIR)
+	cp $(RESULTS_DIR)/6_final.gds $@
 
 # ----------------------------------------------------------------------------
 # Picture and checks
@@ -149,7 +158,10 @@ equivalence: $(DEF_DIR)/$(EQUIV_STAGE).def
 	  $(PNR_RUN) flow/write_netlist.tcl > $(BUILD_DIR)/$(EQUIV_STAGE).v.log 2>&1
 	$(call equivalence_job,$(BUILD_DIR)/$(EQUIV_STAGE).v)
 
-ci: route check
+early: $(DEF_DIR)/3_place.def
+	signoff run signoff/debander.toml --early $<
+
+ci: route check early
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=5_route
 
 clean:

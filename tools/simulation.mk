@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# simulation.mk  Scan shift and four-state runs on netlists
+# ----------------------------------------------------------------------------
+
+NETCHECK_DIR   = build/netcheck
+SIM_THREADS   ?= 3
+
+# Zero-delay runs: the kit's models carry timing checks that are not wanted
+# here, so paths and checks are switched off.
+NETLIST_SIM    = $(SIM_EXE) sim -nospecify --threads $(SIM_THREADS)
+
+CELL_MODELS    = $(addprefix $(NETCHECK_DIR)/cells/cells_,R.v L.v SL.v)
+NETLIST_MODELS = $(CELL_MODELS) tb/fakeram7_256x256.v
+
+.PHONY: scan-shift four-state
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+$(CELL_MODELS) &: scripts/cell_models.sh
+	@scripts/cell_models.sh $(NETCHECK_DIR)/cells > /dev/null
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_NETLIST    ?= $(BUILD_DIR)/3_place.v
+SCAN_STITCH_LOG ?= $(FLOW_WORK)/logs/asap7/debander/base/3_3_place_gp.log
+SCAN_DIR         = $(NETCHECK_DIR)/scan_shift
+
+# The netlist and the stitch report are copied first, because the flow may
+# rewrite them during the run.
+scan-shift: $(CELL_MODELS)
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@test -n "$(SIM_EXE)" || { echo "SCAN SHIFT FAIL: no simulator"; exit 1; }
+	@test -f $(SCAN_NETLIST) || { echo "SCAN SHIFT FAIL: missing netlist $(SCAN_NETLIST)"; exit 1; }
+	@test -f $(SCAN_STITCH_LOG) || { echo "SCAN SHIFT FAIL: missing stitch log $(SCAN_STITCH_LOG)"; exit 1; }
+	@cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
+	@grep 'scan_stitch: chain' $(SCAN_STITCH_LOG) > $(SCAN_DIR)/stitch.rpt \
+	  || { echo "SCAN SHIFT FAIL: no stitch report in $(SCAN_STITCH_LOG)"; exit 1; }
+	@tclsh scripts/scan_chains.tcl $(SCAN_DIR)/stitch.rpt $(SCAN_DIR)/netlist.v \
+	  > $(SCAN_DIR)/chains.f 2> $(SCAN_DIR)/chains.log \
+	  || { cat $(SCAN_DIR)/chains.log; echo "SCAN SHIFT FAIL: netlist chains differ from the stitch report"; exit 1; }
+	@$(NETLIST_SIM) --top scan_shift_tb -f $(SCAN_DIR)/chains.f \
+	  tb/scan_shift_tb.sv $(SCAN_DIR)/netlist.v $(NETLIST_MODELS) > $(SCAN_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	grep '^chain ' $(SCAN_DIR)/sim.log; \
+	if [ $$status -eq 0 ] && grep '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log; then exit 0; fi; \
+	grep '^SCAN SHIFT FAIL' $(SCAN_DIR)/sim.log \
+	  || echo "SCAN SHIFT FAIL: simulator exit $$status, see $(SCAN_DIR)/sim.log"; \
+	exit 1
+
+# ----------------------------------------------------------------------------
+# Four-state reset run
+# ----------------------------------------------------------------------------
+
+# Each entry is LABEL=NETLIST
+FOUR_STATE_NETLISTS ?= synth=$(SYNTH_DIR)/debander.v 3_place=$(BUILD_DIR)/3_place.v
+FOUR_STATE_DIR       = $(NETCHECK_DIR)/four_state
+
+four-state: $(CELL_MODELS)
+	@rm -rf $(FOUR_STATE_DIR) && mkdir -p $(FOUR_STATE_DIR)
+	@test -n "$(SIM_EXE)" || { echo "FOUR STATE FAIL: no simulator"; exit 1; }
+	@failed=0; \
+	for entry in $(FOUR_STATE_NETLISTS); do \
+	  label=$${entry%%=*}; \
+	  netlist=$${entry#*=}; \
+	  log=$(FOUR_STATE_DIR)/$$label.log; \
+	  if [ ! -f $$netlist ]; then \
+	    echo "FOUR STATE FAIL: $$label, missing netlist $$netlist"; failed=1; continue; \
+	  fi; \
+	  cp $$netlist $(FOUR_STATE_DIR)/$$label.v; \
+	  $(NETLIST_SIM) --top four_state_tb +netlist=$$label \
+	    tb/four_state_tb.sv $(FOUR_STATE_DIR)/$$label.v $(NETLIST_MODELS) > $$log 2>&1; \
+	  status=$$?; \
+	  grep "^$$label: " $$log; \
+	  if [ $$status -eq 0 ] && grep "^FOUR STATE PASS: $$label," $$log; then continue; fi; \
+	  grep '^FOUR STATE FAIL' $$log || echo "FOUR STATE FAIL: $$label, simulator exit $$status, see $$log"; \
+	  failed=1; \
+	done; \
+	exit $$failed

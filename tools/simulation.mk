@@ -2,6 +2,9 @@
 # simulation.mk  Scan shift and four-state runs on netlists
 # ----------------------------------------------------------------------------
 
+# The rules below must not take the default goal of the including Makefile
+SIMULATION_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
 NETCHECK_DIR   = build/netcheck
 SIM_THREADS   ?= 3
 
@@ -80,3 +83,5 @@ four-state: $(CELL_MODELS)
 	  failed=1; \
 	done; \
 	exit $$failed
+
+.DEFAULT_GOAL := $(SIMULATION_DEFAULT_GOAL)

@@ -8,8 +8,8 @@ SIMULATION_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 NETCHECK_DIR   = build/netcheck
 SIM_THREADS   ?= 3
 
-# Zero-delay runs: the kit's models carry timing checks that are not wanted
-# here, so paths and checks are switched off.
+# The runs are functional, so the models' delay paths and timing checks
+# are switched off.
 NETLIST_SIM    = $(SIM_EXE) sim -nospecify --threads $(SIM_THREADS)
 
 CELL_MODELS    = $(addprefix $(NETCHECK_DIR)/cells/cells_,R.v L.v SL.v)

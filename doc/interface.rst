@@ -120,8 +120,9 @@ AXI4-Lite Port
 
 The port is an AXI4-Lite slave with 12-bit byte addresses and 32-bit data. It
 takes one write and one read at a time, and the two channels work
-independently. All statements below count reg_clk rising edges, and a
-transfer completes on the edge on which its address handshake takes place.
+independently. All statements below count reg_clk rising edges. A transfer
+completes on the edge after its address handshake: a write is applied to the
+register on that edge, and a read takes its data on it.
 
 Write Channel
 -------------
@@ -129,17 +130,17 @@ Write Channel
 AWREADY and WREADY rise together in the cycle after an edge at which AWVALID
 and WVALID are both high and the slave holds no write. They are high for that
 one cycle, so AW and W complete on the same edge, and the order in which the
-master raises AWVALID and WVALID is free. The register is written on that
-edge. BVALID is high from the cycle after it until an edge at which BREADY is
-high. The slave holds a write from its handshake edge to the edge at which
+master raises AWVALID and WVALID is free. The register is written on the next
+edge, and BVALID is high from the cycle after that until an edge at which
+BREADY is high. The slave holds a write from its handshake edge to the edge at which
 BVALID and BREADY are both high.
 
 Read Channel
 ------------
 
 ARREADY rises for one cycle in the cycle after an edge at which ARVALID is
-high and the slave holds no read. The read data are taken on the handshake
-edge. RVALID and RDATA are valid from the cycle after it until an edge at
+high and the slave holds no read. The read data are taken on the edge after
+the handshake. RVALID and RDATA are valid from the cycle after it until an edge at
 which RREADY is high, and RDATA has no meaning while RVALID is low. The slave
 holds a read from its handshake edge to the edge at which RVALID and RREADY
 are both high.
@@ -228,7 +229,7 @@ The following table gives the outcomes of the resets.
    * - Access in the first cycle after a reset ends
      - The master waits for READY, which rises after the mask opens. The transfer then completes normally, and a write after an AXI reset lands on the reset values.
    * - Frame start in the first cycles after a reset ends
-     - Ignored without error while the core is in reset or the hold is set. The later line starts of that frame then give code 6, and the next accepted frame start is processed.
+     - Ignored without error while the core is in reset or the hold is set. Each later line start of that frame then gives code 6 and the rest of its de run code 1, so ERROR_CODE reads 1 after such a frame. The next accepted frame start is processed.
    * - First frame after a combined reset
      - Uses the reset values of the registers, because no frame start is accepted while the hold is set.
    * - Error flags after each reset
@@ -256,7 +257,7 @@ The following table gives the outcomes of register accesses that meet.
    * - Read of STATUS or FRAME_SIZE completing on the clk edge on which the field changes
      - The read returns the value before that edge.
    * - Write 1 to RASTER_ERROR
-     - The clear acts on the two clk edges that follow the completing edge. A set on the same clk edge as the clear wins, and an error set on the first of the two edges is cleared on the second. ERROR_CODE keeps its value.
+     - The clear acts on the one clk edge that follows the completing edge. An error sampled at the pins on the completing edge or later is kept, and ERROR_CODE keeps its value.
    * - Write to STATUS with WSTRB[0] low, or with bit 0 at 0
      - Nothing is cleared.
    * - Write to FRAME_SIZE or CAPABILITY
@@ -278,14 +279,14 @@ from cycle e + 2 until the output of the next accepted frame.
    * - Case
      - Outcome at the ports
    * - frame_start with line_start in mid-line
-     - Code 2, abort. The frame start is not accepted, so the later lines of that frame give code 6 each.
+     - Code 2, abort. The frame start is not accepted, so each later line start of that frame gives code 6 and the rest of its de run code 1.
    * - frame_start without line_start
      - Code 1 while idle, with no abort. Code 2 and abort while a frame is
        active or flushing.
    * - frame_start before the previous frame has flushed (vertical blanking below 13 lines)
      - Code 2, abort of the flushing frame, whose remaining output rows are lost. The frame start is not accepted.
    * - Missing frame_start while idle
-     - Code 6 at every line start, no abort. The outputs stay 0.
+     - Code 6 at every line start and code 1 for the rest of each de run, with no abort. The outputs stay 0.
    * - Missing frame_start with the line at the expected line start
      - Taken as the next line of the frame in progress.
    * - Line 1 earlier than W + 320 after line 0 (horizontal blanking below 320)

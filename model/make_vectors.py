@@ -82,6 +82,20 @@ def vertical_bands(height, width, seed, phase):
     return np.clip(luma, 0, 1023), np.clip(chroma, 0, 1023)
 
 
+def soft_rows(height, width, seed):
+    """Near-flat rows that fall by three quarters of a code per row.
+
+    Every vertical step of G1 is then small and negative, and the detector
+    and blend of level 1 are at full weight.
+    """
+    generator = np.random.default_rng(seed)
+    y = np.arange(height)[:, None]
+    x = np.arange(width)[None, :]
+    luma = 480 + (x * 6) // width - (3 * y) // 4 + generator.integers(0, 2, (height, width))
+    chroma = 540 + (x * 4) // width - (3 * y) // 4 + generator.integers(0, 2, (height, width))
+    return np.clip(luma, 0, 1023), np.clip(chroma, 0, 1023)
+
+
 def random_frame(height, width, seed):
     generator = np.random.default_rng(seed)
     smooth = banded_frame(height, width, seed)
@@ -713,7 +727,7 @@ def run_frame_edges():
     run = Run("frame_edges", 600000, 17)
     cycle = 200
     shapes = [(2, 240, 560), (3, 360, 680), (5, 240, 600), (17, 360, 680), (2, 360, 700), (4, 240, 561),
-              (3, 3840, 4160), (2, 3480, 3800), (2, 240, model.LINE_PERIOD_MAX)]
+              (16, 3840, 4160), (2, 3480, 3800), (2, 240, model.LINE_PERIOD_MAX)]
     for index, (height, width, period) in enumerate(shapes):
         after = run.frame(cycle, *random_frame(height, width, 700 + index), period=period, junk=True)
         run.read(after - 200, model.FRAME_SIZE)
@@ -747,6 +761,7 @@ def run_coarse_rows():
         luma, chroma = vertical_bands(20, 240, 800 + index, phase)
         check_coarse_terms(luma, chroma)
         cycle = run.frame(cycle, luma, chroma) + 1
+    cycle = run.frame(cycle, *soft_rows(20, 240, 802)) + 1
     run.finish(cycle + 64)
     return run
 

@@ -10,9 +10,9 @@ import numpy as np
 
 HORIZONTAL_LATENCY = 144
 
-# Outputs from the edge that first samples rst_n low up to RESET_KILL clocks
-# later are not judged, and must be 0 from then on.
-RESET_KILL      = 8
+# Every output is 0 from the RESET_KILL-th clock edge after the one that
+# first samples rst_n low, and continues the frame before it.
+RESET_KILL      = 3
 ABORT_KILL      = 2
 LINE_DELAY      = 13
 FLUSH_LINES     = 13

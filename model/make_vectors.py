@@ -20,6 +20,7 @@ EVENT_AXI_RESET  = 2
 EVENT_WRITE      = 3
 EVENT_READ       = 4
 EVENT_WRITE_READ = 5
+EVENT_OFFER      = 6
 EVENT_END        = 7
 
 FLAG_EXACT        = 0x01
@@ -28,9 +29,16 @@ FLAG_RREADY_DELAY = 0x04
 
 SENTINEL = 0xFFFFFFFF
 
-# Cycles around a reset release in which the block may or may not be ready.
+# Cycles around a reset release that are kept free of pixels and writes.
 CORE_RELEASE_SETTLE = 8
 AXI_RELEASE_SETTLE  = 16
+
+# First edge, counted from the edge that samples the later reset pin high,
+# whose frame start is accepted. After an AXI reset alone it is AXI_READY or
+# the edge after it, as the reg_clk phase falls, so a frame start there is
+# optional.
+CORE_READY = 5
+AXI_READY  = 4
 
 # Write and read windows: an op issued at cycle c completes well inside
 # [c, c + OP_WINDOW] unless a reset stalls it.
@@ -121,6 +129,7 @@ class Run:
         self.chroma = np.zeros(length, dtype=np.int64)
         self.not_ready = np.zeros(length, dtype=bool)
         self.optional = np.zeros(length, dtype=bool)
+        self.offers = set()
         self.ops = []
         self.core_resets = []
         self.axi_resets = []
@@ -182,12 +191,20 @@ class Run:
     # resets
     def core_reset(self, fall, rise):
         self.core_resets.append((fall, rise))
-        self.not_ready[fall:rise + CORE_RELEASE_SETTLE] = True
-        self.dont_care.append((fall + 1, fall + model.RESET_KILL))
+        self.not_ready[fall:rise + CORE_READY] = True
         self.quiet.append((rise - 2, rise + CORE_RELEASE_SETTLE))
 
     def axi_reset(self, fall, rise):
         self.axi_resets.append((fall, rise))
+        self.not_ready[fall:rise + AXI_READY] = True
+
+    def offer(self, cycle, luma, chroma):
+        """A frame start near a reset release, accepted or not by the rules above."""
+        self.offers.add(cycle)
+        for fall, rise in self.axi_resets:
+            if cycle == rise + AXI_READY and not self.not_ready[cycle]:
+                self.optional[cycle] = True
+        return self.frame(cycle, luma, chroma)
 
     def finish(self, cycle):
         self.end = cycle
@@ -264,7 +281,7 @@ class Run:
                 raise ValueError(f"{self.name}: pixel activity at {begin + busy[0]} near a reset release")
         for fall, rise in self.axi_resets:
             for start in starts:
-                if fall - 4 <= start <= rise + AXI_RELEASE_SETTLE and not self.optional[start]:
+                if fall - 4 <= start <= rise + AXI_READY and start not in self.offers:
                     raise ValueError(f"{self.name}: frame start {start} inside the AXI reset hold")
 
     def status_events(self, flow):
@@ -331,8 +348,6 @@ class Run:
         for field in ("fs", "ls", "de", "luma", "chroma", "not_ready", "optional"):
             setattr(self, field, getattr(self, field)[:size].copy())
         core_marks = [fall for fall, _ in self.core_resets]
-        for fall, rise in self.axi_resets:
-            self.not_ready[fall:rise + AXI_RELEASE_SETTLE] |= ~self.optional[fall:rise + AXI_RELEASE_SETTLE]
         flow = model.RasterModel(self.fs, self.ls, self.de, self.not_ready, self.optional,
                                  self.config_at, core_marks).run()
         self.flow = flow
@@ -364,6 +379,8 @@ class Run:
             strobe |= op["delay"] << 8
             operations.append((op["cycle"], op["kind"], op["flags"], op["address"], data, strobe,
                                expected, mask))
+        for start in np.flatnonzero(self.optional & self.fs):
+            lines.append((int(start), EVENT_OFFER, 0, 0, 0, 0, 0, 0))
         lines.sort(key=lambda entry: entry[0])
         lines = lines + operations + [(self.end, EVENT_END, 0, 0, 0, 0, 0, 0)]
 
@@ -511,19 +528,32 @@ def run_axi_reset():
 def run_reset_release():
     width, height = 240, 2
     period = period_for(width)
-    run = Run("reset_release", 160000, 14)
+    run = Run("reset_release", 300000, 14)
     cycle = 100
+
+    # AXI reset alone, released on either reg_clk phase, with a write response
+    # held over the fall and a read waiting at the release
+    for index, offset in enumerate((0, 3, AXI_READY, 5) * 2):
+        fall = cycle + 40
+        fall += (fall + index // 4) % 2
+        release = fall + 40
+        run.write(fall - 24, model.strength_address(1), 0x0C0C, bready_delay=40)
+        run.axi_reset(fall, release)
+        run.read(release, model.CONTROL)
+        cycle = run.offer(release + offset, *banded_frame(height, width, 420 + index)) + 40
+
+    # both resets, released together, then frame starts in each of the first
+    # eight clocks
     for offset in range(8):
         cycle = run.write_config(cycle, {model.CONTROL: 0x70, model.strength_address(0): 0x0404})
         fall = cycle + 40
         release = fall + 40
         run.core_reset(fall, release)
         run.axi_reset(fall, release)
+        run.read(release, model.CONTROL)
         start = release + offset
         run.quiet = [span for span in run.quiet if span[0] != release - 2]
-        run.optional[start] = True
-        run.not_ready[start:release + AXI_RELEASE_SETTLE] = False
-        run.frame(start, *banded_frame(height, width, 400 + offset))
+        run.offer(start, *banded_frame(height, width, 400 + offset))
         second = start + (height + model.FLUSH_LINES) * period + 40
         cycle = run.frame(second, *banded_frame(height, width, 410 + offset)) + 60
     run.finish(cycle)

@@ -19,11 +19,28 @@ module debander_tb;
   localparam logic [7:0] EVENT_WRITE      = 8'd3;
   localparam logic [7:0] EVENT_READ       = 8'd4;
   localparam logic [7:0] EVENT_WRITE_READ = 8'd5;
+  localparam logic [7:0] EVENT_OFFER      = 8'd6;
   localparam logic [7:0] EVENT_END        = 8'd7;
 
   localparam logic [7:0] FLAG_EXACT        = 8'h01;
   localparam logic [7:0] FLAG_BREADY_DELAY = 8'h02;
   localparam logic [7:0] FLAG_RREADY_DELAY = 8'h04;
+
+  // Reset timing at the ports, in clk edges from edge 0, the first clk edge
+  // that samples a reset pin at its new level. A reg edge is a clk edge on
+  // which reg_clk also rises.
+  localparam int PHASE_RESET_EDGE = 2;
+  localparam int AXI_MASK_EDGE    = 2;
+  localparam int HOLD_REG_EDGES   = 2;
+  localparam int SLAVE_REG_EDGES  = 2;
+  localparam int CORE_ACCESS_EDGE = 9;
+  localparam int SETTLED_CLOCKS   = 16;
+  localparam int RELEASE_DEPTH    = 256;
+
+  localparam int RELEASE_CORE     = 0;
+  localparam int RELEASE_COMBINED = 1;
+  localparam int RELEASE_AXI      = 2;
+  localparam int RELEASE_UNTIMED  = 3;
 
   // --------------------------------------------------------------------------
   // Clock and ports
@@ -136,6 +153,8 @@ module debander_tb;
   logic [191:0] op_memory  [0:EVENT_DEPTH-1];
   int          reset_count;
   int          op_count;
+  longint      offer_cycle [0:EVENT_DEPTH-1];
+  int          offer_count;
   logic [31:0] end_cycle;
   bit          end_found;
 
@@ -178,6 +197,7 @@ module debander_tb;
 
     reset_count = 0;
     op_count = 0;
+    offer_count = 0;
     end_found = 1'b0;
     for (int index = 0; index < EVENT_DEPTH; index++) begin
       logic [31:0] cycle;
@@ -196,6 +216,10 @@ module debander_tb;
         EVENT_WRITE, EVENT_READ, EVENT_WRITE_READ: begin
           op_memory[op_count] = event_memory[index];
           op_count++;
+        end
+        EVENT_OFFER: begin
+          offer_cycle[offer_count] = longint'(cycle);
+          offer_count++;
         end
         EVENT_END: begin
           end_cycle = cycle;
@@ -220,7 +244,6 @@ module debander_tb;
   int          expected_row;
   logic [31:0] expected_line_cycle;
   int          optional_state;
-  bit          optional_present_seen;
   int          optional_frames;
 
   localparam int OPTIONAL_UNDECIDED = 0;
@@ -254,20 +277,24 @@ module debander_tb;
       expected_line_cycle = cycle;
     end
 
-    // frames that may or may not be accepted after a reset release
+    // frame starts whose acceptance follows the reg_clk phase at a reset release
     if (optional) begin
       if (optional_state == OPTIONAL_UNDECIDED && expected[24]) begin
+        int verdict;
+        longint offer;
+        if (optional_frames >= offer_count)
+          fail_run($sformatf("optional frame at cycle %0d has no frame start offer", cycle));
+        offer = offer_cycle[optional_frames];
+        verdict = offer_verdict(offer);
         optional_frames++;
-        if (got[24] === 1'b1) begin
-          optional_state = OPTIONAL_PRESENT;
-          optional_present_seen = 1'b1;
-          $display("note: optional frame %0d at cycle %0d accepted", optional_frames, cycle);
-        end else begin
-          optional_state = OPTIONAL_ABSENT;
-          $display("note: optional frame %0d at cycle %0d not accepted", optional_frames, cycle);
-          if (optional_present_seen)
-            report_mismatch(cycle, expected, got, "frame start ignored although an earlier one was accepted");
-        end
+        optional_state = got[24] === 1'b1 ? OPTIONAL_PRESENT : OPTIONAL_ABSENT;
+        $display("note: frame start at cycle %0d, edge %0d of its reset release, %s", offer,
+                 offer - offer_release(offer), got[24] === 1'b1 ? "accepted" : "ignored");
+        if (verdict < 0)
+          report_mismatch(cycle, expected, got, "frame start offer without a timed reset release");
+        else if ((got[24] === 1'b1) != (verdict == 1))
+          report_mismatch(cycle, expected, got, $sformatf("frame start at cycle %0d %s, expected %s", offer,
+                          got[24] === 1'b1 ? "accepted" : "ignored", verdict == 1 ? "accepted" : "ignored"));
       end
       if (optional_state == OPTIONAL_ABSENT)
         expected = '0;
@@ -394,11 +421,29 @@ module debander_tb;
   int          axi_since_release;
   logic [8:0]  last_slave_outputs;
   logic [35:0] last_slave_data;
-  bit          mask_measure;
   bit          drive_pending;
   realtime     drive_delay_ns;
   logic        previous_phase_output;
-  int          mask_measure_edges;
+
+  longint      core_fall_cycle;
+  longint      core_rise_cycle;
+  longint      axi_fall_cycle;
+  longint      axi_rise_cycle;
+  bit          core_settled;
+
+  bit          mask_timed;
+  longint      mask_cycle;
+  logic [1:0]  mask_valid;
+  bit          axi_quiet;
+
+  int          release_count;
+  int          release_type  [0:RELEASE_DEPTH-1];
+  longint      release_cycle [0:RELEASE_DEPTH-1];
+  longint      ready_cycle   [0:RELEASE_DEPTH-1];
+  longint      access_cycle  [0:RELEASE_DEPTH-1];
+  int          hold_edges;
+  bit          access_pending;
+  bit          access_valid;
 
   function automatic bit reset_window();
     return rst_n !== 1'b1 || s_axi_aresetn !== 1'b1 || core_low_edges > 0 || axi_low_edges > 0
@@ -462,6 +507,7 @@ module debander_tb;
     b_handshake  = snap_bvalid && snap_bready;
     ar_handshake = snap_arvalid && snap_arready;
     r_handshake  = snap_rvalid && snap_rready;
+    access_timing(cycle, aw_handshake, ar_handshake);
 
     // protocol rules
     if (checks) begin
@@ -624,22 +670,14 @@ module debander_tb;
         && (slave_outputs !== last_slave_outputs || slave_data !== last_slave_data))
       axi_error(cycle, "AXI output changed on a clk edge without a reg_clk edge");
 
-    // no port accepts a transfer while the logic behind it is in reset
-    if ((core_low_edges >= MASK_EDGES || axi_low_edges >= MASK_EDGES)
-        && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
-      axi_error(cycle, "AXI VALID or READY high in reset");
-
-    // reg_clk_phase alternates out of reset and is low in core reset
-    if (core_low_edges >= MASK_EDGES && reg_clk_phase !== 1'b0)
-      axi_error(cycle, "reg_clk_phase high in core reset");
-    if (core_low_edges == 0 && core_since_release >= 8 && reg_clk_phase === previous_phase_output)
+    // reg_clk_phase alternates out of reset and is low from edge 2 of rst_n
+    if (core_low_edges > PHASE_RESET_EDGE && reg_clk_phase !== 1'b0)
+      axi_error(cycle, $sformatf("reg_clk_phase high on edge %0d of rst_n", core_low_edges - 1));
+    if (((core_low_edges == 0 && core_since_release >= 8)
+         || (core_low_edges > 0 && core_low_edges <= PHASE_RESET_EDGE && core_settled))
+        && reg_clk_phase === previous_phase_output)
       axi_error(cycle, "reg_clk_phase did not toggle");
     previous_phase_output = reg_clk_phase;
-
-    if (mask_measure && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} === 5'b0) begin
-      $display("note: AXI VALID and READY low %0d clk edges after s_axi_aresetn fell", mask_measure_edges);
-      mask_measure = 1'b0;
-    end
 
     last_slave_outputs = slave_outputs;
     last_slave_data    = slave_data;
@@ -674,6 +712,8 @@ module debander_tb;
 
   task automatic count_reset_edges();
     if (rst_n === 1'b0) begin
+      if (core_low_edges == 0)
+        core_settled = core_since_release >= SETTLED_CLOCKS;
       core_low_edges++;
       core_since_release = 0;
     end else begin
@@ -683,7 +723,6 @@ module debander_tb;
     if (s_axi_aresetn === 1'b0) begin
       axi_low_edges++;
       axi_since_release = 0;
-      if (mask_measure) mask_measure_edges++;
     end else begin
       axi_low_edges = 0;
       if (axi_since_release < 1000) axi_since_release++;
@@ -691,18 +730,164 @@ module debander_tb;
   endtask
 
   task automatic apply_resets(input logic [31:0] next_cycle);
+    bit core_rose;
+    bit axi_rose;
+    core_rose = 1'b0;
+    axi_rose  = 1'b0;
     while (reset_index < reset_count && reset_cycle[reset_index] <= next_cycle) begin
       if (reset_kind[reset_index] == EVENT_CORE_RESET) begin
+        if (reset_level[reset_index] == 1'b0 && rst_n === 1'b1)
+          core_fall_cycle = longint'(next_cycle);
+        if (reset_level[reset_index] == 1'b1 && rst_n === 1'b0) begin
+          core_rise_cycle = longint'(next_cycle);
+          core_rose = 1'b1;
+        end
         rst_n = reset_level[reset_index];
       end else begin
-        s_axi_aresetn = reset_level[reset_index];
-        if (reset_level[reset_index] == 1'b0) begin
-          mask_measure = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} != 5'b0;
-          mask_measure_edges = 0;
+        if (reset_level[reset_index] == 1'b0 && s_axi_aresetn === 1'b1) begin
+          axi_fall_cycle = longint'(next_cycle);
+          mask_timed = rst_n === 1'b1 && core_since_release >= SETTLED_CLOCKS;
+          mask_cycle = -1;
+          mask_valid = {s_axi_bvalid === 1'b1, s_axi_rvalid === 1'b1};
           master_reset();
         end
+        if (reset_level[reset_index] == 1'b1 && s_axi_aresetn === 1'b0) begin
+          axi_rise_cycle = longint'(next_cycle);
+          axi_rose = 1'b1;
+        end
+        s_axi_aresetn = reset_level[reset_index];
       end
       reset_index++;
+    end
+    if ((core_rose || axi_rose) && rst_n === 1'b1 && s_axi_aresetn === 1'b1)
+      add_release(longint'(next_cycle), core_rose);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset timing
+  // --------------------------------------------------------------------------
+
+  // The outcome depends on the later release. After both resets, or rst_n
+  // last, the first handshake is on a fixed edge, and the vectors hold the
+  // frame starts. After s_axi_aresetn alone the hold clears on the second reg
+  // edge at or after edge 2, and the slave takes two reg edges more.
+  task automatic add_release(input longint cycle, input bit core_rose);
+    int kind;
+    if (release_count >= RELEASE_DEPTH)
+      fail_run("too many reset releases");
+    if (core_rose)
+      kind = axi_rise_cycle >= core_fall_cycle && axi_rise_cycle >= 0 ? RELEASE_COMBINED : RELEASE_CORE;
+    else if (core_rise_cycle < 0 || cycle - core_rise_cycle >= SETTLED_CLOCKS)
+      kind = RELEASE_AXI;
+    else
+      kind = RELEASE_UNTIMED;
+    release_type[release_count]  = kind;
+    release_cycle[release_count] = cycle;
+    ready_cycle[release_count]   = -1;
+    access_cycle[release_count]  = kind == RELEASE_COMBINED ? cycle + CORE_ACCESS_EDGE : -1;
+    release_count++;
+    hold_edges     = 0;
+    access_pending = kind != RELEASE_UNTIMED;
+  endtask
+
+  function automatic longint offer_release(input longint offer);
+    for (int index = release_count - 1; index >= 0; index--)
+      if (release_cycle[index] <= offer)
+        return release_cycle[index];
+    return -1;
+  endfunction
+
+  // 1 accepted, 0 ignored, -1 not timed
+  function automatic int offer_verdict(input longint offer);
+    for (int index = release_count - 1; index >= 0; index--)
+      if (release_cycle[index] <= offer)
+        return ready_cycle[index] < 0 ? -1 : int'(offer >= ready_cycle[index]);
+    return -1;
+  endfunction
+
+  task automatic reset_timing(input logic [31:0] cycle, input bit reg_edge);
+    int current;
+    current = release_count - 1;
+
+    // s_axi_aresetn alone: VALID held until the first reg edge at or after edge 2
+    if (mask_timed && mask_cycle < 0) begin
+      if (rst_n !== 1'b1) begin
+        mask_timed = 1'b0;
+      end else if (longint'(cycle) >= axi_fall_cycle + AXI_MASK_EDGE && reg_edge) begin
+        mask_cycle = longint'(cycle);
+        axi_quiet  = 1'b1;
+        $display("note: AXI VALID and READY masked from edge %0d of s_axi_aresetn at cycle %0d",
+                 mask_cycle - axi_fall_cycle, axi_fall_cycle);
+      end else if ((mask_valid[1] && s_axi_bvalid !== 1'b1) || (mask_valid[0] && s_axi_rvalid !== 1'b1)) begin
+        axi_error(cycle, $sformatf("AXI VALID fell on edge %0d of s_axi_aresetn, before the first reg edge at or after edge %0d",
+                                   longint'(cycle) - axi_fall_cycle, AXI_MASK_EDGE));
+        mask_timed = 1'b0;
+      end
+    end
+    if (core_low_edges >= MASK_EDGES || axi_low_edges >= MASK_EDGES)
+      axi_quiet = 1'b1;
+
+    // hold of s_axi_aresetn alone
+    if (current >= 0 && release_type[current] == RELEASE_AXI && ready_cycle[current] < 0 && reg_edge
+        && longint'(cycle) >= release_cycle[current] + AXI_MASK_EDGE) begin
+      hold_edges++;
+      if (hold_edges == HOLD_REG_EDGES) begin
+        ready_cycle[current]  = longint'(cycle);
+        access_cycle[current] = longint'(cycle) + 2 * SLAVE_REG_EDGES;
+      end
+    end
+
+    // every VALID and READY low until READY may rise for the first handshake
+    if (axi_quiet && rst_n === 1'b1 && s_axi_aresetn === 1'b1 && current >= 0
+        && longint'(cycle) >= release_cycle[current]) begin
+      if (release_type[current] == RELEASE_CORE || release_type[current] == RELEASE_UNTIMED)
+        axi_quiet = 1'b0;
+      else if (access_cycle[current] >= 0 && longint'(cycle) >= access_cycle[current] - 2)
+        axi_quiet = 1'b0;
+    end
+    if (axi_quiet && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+      axi_error(cycle, "AXI VALID or READY high in reset or in the AXI reset hold");
+  endtask
+
+  // first address handshake after a timed release, judged at each reg edge
+  task automatic access_timing(input logic [31:0] cycle, input bit aw_handshake, input bit ar_handshake);
+    longint expected;
+    longint release_at;
+    bit     handshake;
+    bit     presented;
+    handshake = aw_handshake || ar_handshake;
+    presented = access_valid;
+    access_valid = (snap_awvalid && snap_wvalid) || snap_arvalid;
+    if (!access_pending)
+      return;
+    expected   = access_cycle[release_count - 1];
+    release_at = release_cycle[release_count - 1];
+
+    // rst_n alone keeps the slave state, so its first handshake is only reported
+    if (release_type[release_count - 1] == RELEASE_CORE) begin
+      if (handshake) begin
+        $display("note: first address handshake on edge %0d of the rst_n release at cycle %0d",
+                 longint'(cycle) - release_at, release_at);
+        access_pending = 1'b0;
+      end
+      return;
+    end
+
+    if (handshake && (expected < 0 || longint'(cycle) < expected)) begin
+      axi_error(cycle, $sformatf("address handshake on edge %0d of the reset release at cycle %0d, expected edge %0d",
+                                 longint'(cycle) - release_at, release_at, expected < 0 ? -1 : expected - release_at));
+      access_pending = 1'b0;
+    end else if (expected >= 0 && longint'(cycle) >= expected) begin
+      if (longint'(cycle) != expected)
+        axi_error(cycle, $sformatf("edge %0d of the reset release at cycle %0d is no reg edge",
+                                   expected - release_at, release_at));
+      else if (presented && !handshake)
+        axi_error(cycle, $sformatf("no address handshake on edge %0d of the reset release at cycle %0d",
+                                   expected - release_at, release_at));
+      else if (handshake)
+        $display("note: first address handshake on edge %0d of the reset release at cycle %0d",
+                 longint'(cycle) - release_at, release_at);
+      access_pending = 1'b0;
     end
   endtask
 
@@ -761,7 +946,6 @@ module debander_tb;
     expected_row          = 0;
     expected_line_cycle   = 0;
     optional_state        = OPTIONAL_UNDECIDED;
-    optional_present_seen = 1'b0;
     optional_frames       = 0;
     first_input_cycle     = -1;
     first_output_cycle    = -1;
@@ -781,7 +965,17 @@ module debander_tb;
     axi_low_edges         = 0;
     core_since_release    = 0;
     axi_since_release     = 0;
-    mask_measure          = 1'b0;
+    core_fall_cycle       = -1;
+    core_rise_cycle       = -1;
+    axi_fall_cycle        = -1;
+    axi_rise_cycle        = -1;
+    core_settled          = 1'b0;
+    mask_timed            = 1'b0;
+    mask_cycle            = -1;
+    axi_quiet             = 1'b0;
+    release_count         = 0;
+    access_pending        = 1'b0;
+    access_valid          = 1'b0;
     held_bvalid           = 1'b0;
     held_rvalid           = 1'b0;
     drive_pending         = 1'b0;
@@ -846,6 +1040,7 @@ module debander_tb;
       check_outputs(cycle);
       measure_output(cycle);
       axi_monitor(cycle, previous_phase);
+      reset_timing(cycle, previous_phase === 1'b1);
       if (cycle == end_cycle)
         finish_run(cycle);
 

@@ -190,8 +190,10 @@ if {$test_mode} {
 } else {
   set reset_delay 280
 }
-set_input_delay  {*}$clk_ref -max $reset_delay $reset_inputs
-set_input_delay  {*}$clk_ref -min 0 $reset_inputs
+# The resets count from the clock edge itself, without the tree, as does
+# their bound below.
+set_input_delay  -clock clk -max $reset_delay $reset_inputs
+set_input_delay  -clock clk -min 0 $reset_inputs
 
 # rst_n and s_axi_aresetn are asynchronous and enter two-flop synchronizers,
 # so only the port buffer and wire to the first stage, 220 ps beyond the

@@ -48,10 +48,10 @@ endef
 
 $(eval $(call content_stamp,synth,,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl))
 $(eval $(call content_stamp,floorplan,$(NETLIST),$(SDC_FILES) $(FLOOR_HOOKS)))
-$(eval $(call content_stamp,place,$(RESULTS_DIR)/2_floorplan.odb,$(PLACE_HOOKS)))
-$(eval $(call content_stamp,cts,$(RESULTS_DIR)/3_place.odb,$(CTS_HOOKS) $(SDC_FILES)))
-$(eval $(call content_stamp,route,$(RESULTS_DIR)/4_cts.odb,$(ROUTE_HOOKS)))
-$(eval $(call content_stamp,finish,$(RESULTS_DIR)/5_route.odb,$(FINISH_HOOKS)))
+$(eval $(call content_stamp,place,$(RESULTS_DIR)/2_floorplan.odb,$(RESULTS_DIR)/2_floorplan.sdc $(PLACE_HOOKS)))
+$(eval $(call content_stamp,cts,$(RESULTS_DIR)/3_place.odb,$(RESULTS_DIR)/3_place.sdc $(CTS_HOOKS) $(SDC_FILES)))
+$(eval $(call content_stamp,route,$(RESULTS_DIR)/4_cts.odb,$(RESULTS_DIR)/4_cts.sdc $(ROUTE_HOOKS)))
+$(eval $(call content_stamp,finish,$(RESULTS_DIR)/5_route.odb,$(RESULTS_DIR)/5_route.sdc $(FINISH_HOOKS)))
 
 FORCE:
 

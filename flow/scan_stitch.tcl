@@ -70,6 +70,9 @@ proc serpentine {items column} {
   return [lmap entry $ordered { lindex $entry 2 }]
 }
 
+# The chain order goes to the reports for the shift simulation.
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set end [expr {($chain + 1) * $total / $chains}]
@@ -131,4 +134,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   puts [format "scan_stitch: chain %2d  %5d flops  %4d falling  head %s  tail %s" \
     $chain [llength $order] [llength $falling] [[lindex $order 0] getName] [[lindex $order end] getName]]
+  puts $report "chain $chain [llength $order]"
+  foreach inst $order {
+    puts $report "  [$inst getName]"
+  }
 }
+close $report

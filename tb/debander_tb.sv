@@ -49,6 +49,7 @@ module debander_tb;
   realtime period_ns = 0.701;
   realtime high_ns;
   realtime low_ns;
+  realtime drive_delay_ns;
   logic    clk = 1'b0;
 
   logic        rst_n;
@@ -422,7 +423,6 @@ module debander_tb;
   logic [8:0]  last_slave_outputs;
   logic [35:0] last_slave_data;
   bit          drive_pending;
-  realtime     drive_delay_ns;
   logic        previous_phase_output;
 
   longint      core_fall_cycle;

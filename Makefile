@@ -114,6 +114,9 @@ finish: $(FINAL_DIR)/debander.def $(FINAL_DIR)/debander.gds
 $(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/finish.sha
 	$(FLOW_MAKE) do-finish
 
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb
+	$(FLOW_MAKE) gds
+
 $(DEF_DIR)/6_final.def: $(RESULTS_DIR)/6_final.odb
 	$(call stage_def,$<,$@)
 
@@ -121,9 +124,9 @@ $(FINAL_DIR)/debander.def: $(DEF_DIR)/6_final.def
 	@mkdir -p $(FINAL_DIR)
 	cp $< $@
 
-$(FINAL_DIR)/debander.gds: $(RESULTS_DIR)/6_final.odb
+$(FINAL_DIR)/debander.gds: $(RESULTS_DIR)/6_final.gds
 	@mkdir -p $(FINAL_DIR)
-	cp $(RESULTS_DIR)/6_final.gds $@
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # Picture and checks

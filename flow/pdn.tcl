@@ -36,9 +36,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # M5 straps land on the macro's M4 supply pins, and M6 straps across the
-# macro tie them to the M7 straps above every few microns.
+# macro tie them to the M7 straps above every few microns.  The grid's halo
+# is half that of the rows, so that the core straps still reach the last
+# rail beside each macro, which had no via up with equal halos.
 define_pdn_grid -name sram -macro -cells fakeram7_256x256 -voltage_domains CORE \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -halo [list [expr {$::env(MACRO_ROWS_HALO_X) / 2}] [expr {$::env(MACRO_ROWS_HALO_Y) / 2}]]
 
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -pitch 2.88 -offset 1.44
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -pitch 4.32 -offset 2.16

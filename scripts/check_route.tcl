@@ -1,0 +1,154 @@
+# ----------------------------------------------------------------------------
+# check_route.tcl  Gate of the routed design for continuous integration
+# ----------------------------------------------------------------------------
+#
+# Run in the layout tool from the project root with CHECK_ODB (the routed
+# database), DRC_REPORT (the router's violations), PLATFORM_DIR and
+# CHECK_CORNER.  The slow corner checks the structure and setup, the fast
+# one hold.  Any miss, or a check that cannot run, exits with 1.
+
+set failures 0
+proc fail {text} {
+  global failures
+  puts "FAIL  $text"
+  incr failures
+}
+proc pass {text} {
+  puts "PASS  $text"
+}
+
+foreach name {CHECK_ODB DRC_REPORT PLATFORM_DIR} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "FAIL  $name is not set or names no file"
+    exit 1
+  }
+}
+set corner $::env(CHECK_CORNER)
+if {$corner ni {slow fast}} {
+  puts "FAIL  CHECK_CORNER is '$corner', not slow or fast"
+  exit 1
+}
+
+# Rows of signoff/pending that let a miss stand
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)} $line -> key] && ![string match #* $key]} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
+# A row stands for the check it names, or for an item of it that begins
+# with the given kind.
+proc is_pending {check {kind ""}} {
+  global pending
+  foreach row $pending {
+    if {$row eq "debander:$check" || [string match "debander:$check:$kind*" $row]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# One corner a session, as a generated clock's latency would mix them.
+set platform $::env(PLATFORM_DIR)
+set vt_corner [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
+  foreach {kind date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${vt_corner}_nldm_${date}.lib*]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+if {$corner eq "slow"} {
+  # Macros and cells
+  if {[catch {check_placement -verbose} message]} {
+    fail "placement is not legal: $message"
+  } else {
+    pass "placement of cells and macros is legal"
+  }
+
+  # Supplies
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      fail "$net is not connected throughout: $message"
+    } else {
+      pass "$net reaches every supply pin"
+    }
+  }
+
+  # Routing
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    fail "[llength $unrouted] nets without wires, such as [lrange $unrouted 0 4]"
+  } else {
+    pass "every signal net with two pins or more is routed"
+  }
+
+  set file [open $::env(DRC_REPORT)]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  if {$markers} {
+    fail "$markers router violations in $::env(DRC_REPORT)"
+  } else {
+    pass "no router violation"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source constraints/flow.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+if {[string trim $unconstrained] ne "" && ![is_pending constrained]} {
+  fail "unconstrained endpoints, and signoff/pending lists none: [string trim $unconstrained]"
+} else {
+  pass "no unconstrained endpoint[expr {[string trim $unconstrained] ne "" ? " beyond those listed in signoff/pending" : ""}]"
+}
+
+foreach check [dict get {slow max fast min} $corner] {
+  set kind [dict get {max setup min hold} $check]
+  set worst [worst_slack -$check]
+  set worst_ps [format %.1f $worst]
+  if {$worst < 0 && ![is_pending slack $kind]} {
+    fail "$kind slack at the $corner corner is $worst_ps ps, and signoff/pending lists no such miss"
+  } else {
+    pass "$kind slack at the $corner corner is $worst_ps ps[expr {$worst < 0 ? ", listed in signoff/pending" : ""}]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures} {
+  puts "check_route: $failures checks failed at the $corner corner"
+  exit 1
+}
+puts "check_route: all checks passed at the $corner corner"

@@ -30,7 +30,7 @@ CTS_HOOKS   = flow/config.mk flow/post_cts.tcl
 ROUTE_HOOKS = flow/config.mk
 FINISH_HOOKS = flow/config.mk flow/layer_rc.tcl
 
-.PHONY: all synth floorplan place cts route finish image timing check early equivalence ci clean FORCE
+.PHONY: all synth floorplan place cts route finish image timing check check-route early equivalence ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -154,6 +154,14 @@ check: $(DEF_DIR)/3_place.def
 	CHECK_STAGE=placed CHECK_ODB=$(RESULTS_DIR)/3_place.odb FLOW_CONFIG=flow/config.mk \
 	  $(PNR_RUN) scripts/check_floorplan.tcl
 
+check-route: $(DEF_DIR)/5_route.def
+	status=0; for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CHECK_ODB=$(RESULTS_DIR)/5_route.odb \
+	  DRC_REPORT=$(FLOW_WORK)/reports/asap7/debander/base/5_route_drc.rpt \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PNR_RUN) scripts/check_route.tcl || status=1; \
+	done; exit $$status
+
 EQUIV_STAGE ?= 3_place
 
 equivalence: $(DEF_DIR)/$(EQUIV_STAGE).def
@@ -164,7 +172,7 @@ equivalence: $(DEF_DIR)/$(EQUIV_STAGE).def
 early: $(DEF_DIR)/3_place.def
 	signoff run signoff/debander.toml --early $<
 
-ci: route check early
+ci: route check check-route early
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=5_route
 
 clean:

@@ -7,8 +7,8 @@ define_corners slow fast
 foreach corner {slow fast} {
   set vt_corner [dict get {slow SS fast FF} $corner]
   foreach vt {LVT RVT SLVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${vt_corner}_nldm_2*.lib*] {
-      read_liberty -corner $corner $lib
+    foreach {kind date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${vt_corner}_nldm_${date}.lib*]
     }
   }
   read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x256.lib

@@ -2,10 +2,14 @@ include = "signoff/debander.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "reg_clk"]]
 
+[vars]
+synthesis = "build/flow/synth"
+layout    = "build/flow/final"
+
 [files]
-synth = "build/flow/synth/debander.v"
-def   = "build/flow/final/debander.def"
-gds   = "build/flow/final/debander.gds"
+synth = "$synthesis/debander.v"
+def   = "$layout/debander.def"
+gds   = "$layout/debander.gds"
 
 [[mode]]
 name = "func"

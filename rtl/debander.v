@@ -674,6 +674,7 @@ module debander #(
       .clk             (clk),
       .reset           (core_reset),
       .line_tick       (line_tick),
+      .frame_start     (frame_start_accepted),
       .frame_width     (frame_width),
       .l0_write_enable (l0_write_enable),
       .l0_write_row    (l0_write_row),

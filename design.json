@@ -72,7 +72,8 @@
       "+test=tall_frame",
       "+test=coarse_rows",
       "+test=levels",
-      "+test=configs"
+      "+test=configs",
+      "+test=abort_restart"
     ]
   },
   "spec": "doc/specification.rst",

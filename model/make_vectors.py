@@ -870,6 +870,25 @@ def check_coarse_terms(luma, chroma):
             raise ValueError("content leaves an output row without a coarse term")
 
 
+def run_abort_restart():
+    run = Run("abort_restart", 200000, 22)
+    cycle = 200
+    for pixel in (12, 13, 24, 36):
+        start = cycle
+        run.frame(start, *banded_frame(20, 240, 50 + pixel))
+
+        # de gap at a word edge of line 16, frame start in the next clock
+        error = start + 16 * 560 + pixel
+        run.cut(error, start + 20 * 560)
+        restart = error + 1
+        run.fs[restart] = run.ls[restart] = True
+        run.de[restart:restart + 5] = True
+
+        cycle = run.frame(restart + 600, *banded_frame(20, 240, 90 + pixel)) + 40
+    run.finish(cycle)
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "core_reset": run_core_reset,
@@ -882,6 +901,7 @@ RUNS = {
     "coarse_rows": run_coarse_rows,
     "levels": run_levels,
     "configs": run_configs,
+    "abort_restart": run_abort_restart,
 }
 
 

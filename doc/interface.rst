@@ -105,12 +105,24 @@ cycle that depends on where the pin falls against reg_clk. The hold that
 masks them clears two reg_clk rising edges after both synchronized resets are
 released, and the mask opens on a later reg_clk edge.
 
-**To be completed from the RTL:** counting from the first clk rising edge that
-samples s_axi_aresetn low, the AXI VALID and READY outputs are low from clk
-edge [A] or [A+1], whichever is a reg_clk rising edge, and counting from the
-first clk edge that samples both reset pins high, the first handshake can
-complete on clk edge [B] or [B+1], and a frame start is accepted from clk edge
-[C]; after rst_n falls every pix_out port is 0 from clk edge [D].
+The following table gives the exact latencies. Edge 0 is the first clk
+rising edge that samples the reset pin at its new level, and a reg edge is a
+clk rising edge on which reg_clk also rises.
+
+==========================================  ===========================================
+Event                                       Outcome at the ports
+==========================================  ===========================================
+rst_n falls                                 reg_clk_phase low from edge 2. Every pix_out
+                                            port 0 from edge 3.
+s_axi_aresetn falls, core running           Every AXI VALID and READY low from the first
+                                            reg edge at or after edge 2 (edge 2 or 3).
+s_axi_aresetn rises, core running           First handshake on edge 8 or 9. Frame starts
+                                            accepted from edge 4 or 5 (the second reg
+                                            edge at or after edge 2).
+Both released on one edge, or rst_n last    First handshake on edge 9. Frame starts
+                                            accepted from edge 5.
+rst_n rises alone                           A frame start sampled on edge 1 is accepted.
+==========================================  ===========================================
 
 Modes are selected by scan_mode and scan_en as the specification gives. Both
 pins must be held at 0 in the func mode.

@@ -172,8 +172,14 @@ equivalence: $(DEF_DIR)/$(EQUIV_STAGE).def
 early: $(DEF_DIR)/3_place.def
 	signoff run signoff/debander.toml --early $<
 
-ci: route check check-route early
-	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=5_route
+# Every check runs, so that one failure hides no other.
+ci: route
+	status=0; \
+	$(MAKE) --no-print-directory check || status=1; \
+	$(MAKE) --no-print-directory check-route || status=1; \
+	$(MAKE) --no-print-directory early || status=1; \
+	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=5_route || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -34,6 +34,8 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQ
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# 2.16 um is a multiple of the row, the site and the M4 pitch, so that the
+# south macro row, flush with the core, sits on all three grids.
 export FLOORPLAN_UTILIZATION = 62
 export FLOORPLAN_ASPECT      = 3
 export DIE_MARGIN            = 2.16

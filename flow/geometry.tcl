@@ -25,7 +25,6 @@ proc floorplan_geometry {core} {
   variable ::floorplan::pair_gap
 
   lassign $core core_lx core_ly core_ux core_uy
-  set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
 

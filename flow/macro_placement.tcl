@@ -82,6 +82,7 @@ foreach slot $macro_slots {
     -orientation [dict get $orientations $row,$side]
   $inst setPlacementStatus FIRM
   lappend placed $inst
+  puts [format "macro_placement: bank %-5s channel %d  %s %s  %s" $bank $channel $row $side $name]
 }
 
 foreach inst [$block getInsts] {

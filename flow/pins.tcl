@@ -13,7 +13,6 @@ set geometry [floorplan_geometry [list \
   [expr {double([$core xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]]
 set pairs [dict get $geometry pairs]
 set die_ux [expr {double([$die xMax]) / $dbu}]
-set die_uy [expr {double([$die yMax]) / $dbu}]
 
 # Port names of a bus, lowest bit first
 proc bus_bits {name width} {

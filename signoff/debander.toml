@@ -38,3 +38,19 @@ scheme = "reset"
 from   = ["rst_n", "s_axi_aresetn"]
 modes  = ["func"]
 reason = "asynchronous resets from the chip, each taken through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["capture"]
+reason = "capture mode keeps the functional reset path: each reset pin still enters only its two-flop synchronizer on clk"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every write and read is answered with OKAY, as the interface description states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are whole 32-bit words, so address bits 1 and 0 are ignored, as the interface description states"

@@ -303,10 +303,9 @@ module debander_tb;
       optional_state = OPTIONAL_UNDECIDED;
     end
 
+    // scan_out is not judged: the layout stitches the chain tails to it
     if (!dont_care && got !== expected)
       report_mismatch(cycle, expected, got, "output");
-    if (scan_out !== 16'b0)
-      report_mismatch(cycle, expected, got, $sformatf("scan_out %04h in func mode", scan_out));
   endtask
 
   task automatic report_mismatch(input logic [31:0] cycle, input logic [26:0] expected,

@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# handoff.mk  Clock report and hand-off views of the routed block
+# ----------------------------------------------------------------------------
+
+HANDOFF_ODB     ?= $(RESULTS_DIR)/6_final.odb
+HANDOFF_DIR      = $(BUILD_DIR)/handoff
+HANDOFF_WORK     = $(BUILD_DIR)/handoff_work
+HANDOFF_CORNERS  = slow fast
+HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+HANDOFF_VIEWS = $(HANDOFF_DIR)/debander.lef $(HANDOFF_DIR)/debander.v \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/debander_$(corner).lib) \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/debander_$(corner).spef) \
+                $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES)))
+
+HANDOFF_RUN = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
+              PLATFORM_DIR=$(HANDOFF_PLATFORM) $(PNR_RUN) flow/handoff.tcl
+
+.PHONY: handoff clock-report
+
+# The views are written first, so that a missed clock target still leaves
+# them in place.
+handoff: $(HANDOFF_VIEWS)
+	$(clock_report)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+$(HANDOFF_DIR)/debander.lef $(HANDOFF_DIR)/debander.v &: $(HANDOFF_ODB) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	HANDOFF_CORNER= $(HANDOFF_RUN) > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/debander_%.lib $(HANDOFF_DIR)/debander_%.spef: $(HANDOFF_ODB) $(HANDOFF_WORK)/func.sdc flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/func.sdc $(HANDOFF_RUN) > $(HANDOFF_WORK)/model_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+
+# The model is written from the func constraints without the ports' driving
+# cell, whose delay would otherwise enter every arc.  The checks stop the
+# recipe if the copy still names the cell or the original file.
+$(HANDOFF_WORK)/func.sdc: $(SDC_FILES)
+	@mkdir -p $(HANDOFF_WORK)
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/debander.sdc > $(HANDOFF_WORK)/debander.sdc
+	sed 's|constraints/debander.sdc|$(HANDOFF_WORK)/debander.sdc|' constraints/func.sdc > $@
+	! grep -q set_driving_cell $(HANDOFF_WORK)/debander.sdc
+	! grep -q 'constraints/debander.sdc' $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+define clock_report
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	status=0; for corner in $(HANDOFF_CORNERS); do \
+	  REPORT_ODB=$(HANDOFF_ODB) REPORT_CORNER=$$corner REPORT_SDC=constraints/func.sdc \
+	    REPORT_SPEF=$(HANDOFF_WORK)/clock_$$corner.spef PLATFORM_DIR=$(HANDOFF_PLATFORM) \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(HANDOFF_WORK)/clock_report_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^Clock report/,$$p' $(HANDOFF_WORK)/clock_report_$$corner.log > $(HANDOFF_DIR)/clock_report_$$corner.txt; \
+	  grep -E '^(FAIL|clock_report)' $(HANDOFF_WORK)/clock_report_$$corner.log; \
+	done; exit $$status
+endef
+
+clock-report:
+	$(clock_report)

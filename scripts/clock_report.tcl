@@ -109,7 +109,10 @@ foreach line [lrange [split $annotation \n] 1 end] {
   set name [string trim $line]
   if {$name eq "" || [regexp {^Found } $name]} continue
   set pin [get_pins -quiet $name]
-  if {$pin ne "" && [get_property $pin is_clock]} {
+  if {$pin eq ""} {
+    stop "the unannotated driver $name is not found in the design"
+  }
+  if {[get_property $pin is_clock]} {
     stop "clock pin $name drives a net without parasitics"
   }
 }
@@ -138,15 +141,20 @@ foreach clock [all_clocks] {
   }
 }
 
-# latency PIN: the late latency of the active edge, or "" if none arrives
+# latency PIN: the late and early latency of the active edge, or "" if no
+# clock arrives
 proc latency {pin} {
   global edge_time falling
   set edge [expr {[dict exists $falling [get_full_name $pin]] ? "fall" : "rise"}]
-  set arrival [get_property $pin arrival_max_$edge]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    return ""
+  set times {}
+  foreach side {max min} {
+    set arrival [get_property $pin arrival_${side}_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      return ""
+    }
+    lappend times [expr {$arrival - [dict get $edge_time $edge]}]
   }
-  expr {$arrival - [dict get $edge_time $edge]}
+  return $times
 }
 
 proc clock_names {pin} {
@@ -162,7 +170,7 @@ foreach pin [get_pins -quiet -of_objects $macro_cells -filter "name == $macro_cl
   if {$time eq "" || "clk" ni [clock_names $pin]} {
     lappend unclocked [get_full_name $pin]
   } else {
-    dict lappend groups macros [list [get_full_name $pin] $time]
+    dict lappend groups macros [list [get_full_name $pin] {*}$time]
   }
 }
 set macro_count [llength $macro_cells]
@@ -173,7 +181,7 @@ foreach pin [get_pins -quiet -of_objects $gate_cells -filter "name == $gate_cloc
   if {$time eq ""} {
     lappend unclocked [get_full_name $pin]
   } else {
-    dict lappend groups gates [list [get_full_name $pin] $time]
+    dict lappend groups gates [list [get_full_name $pin] {*}$time]
   }
 }
 
@@ -184,9 +192,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {$time eq ""} {
     lappend unclocked [get_full_name $pin]
   } elseif {"reg_clk" in $clocks} {
-    dict lappend groups reg_clk_flops [list [get_full_name $pin] $time]
+    dict lappend groups reg_clk_flops [list [get_full_name $pin] {*}$time]
   } elseif {"clk" in $clocks} {
-    dict lappend groups clk_flops [list [get_full_name $pin] $time]
+    dict lappend groups clk_flops [list [get_full_name $pin] {*}$time]
   } else {
     lappend unclocked [get_full_name $pin]
   }
@@ -227,7 +235,7 @@ proc verdict {value limit} {
 set reg_clk_source [get_full_name [get_property [get_clocks reg_clk] sources]]
 puts ""
 puts "Clock report, $corner corner ($vt_corner)"
-puts [format "  %-22s %s" database [file normalize $database]]
+puts [format "  %-22s %s" database $database]
 puts [format "  %-22s %s" constraints $sdc]
 puts [format "  %-22s %s" parasitics "$spef, $unannotated unannotated drivers"]
 puts [format "  %-22s %s" "reg_clk source" $reg_clk_source]
@@ -300,6 +308,16 @@ foreach {label members judged} {
     set result info
   }
   puts [format "  %-28s %6d %8.1f %8.1f %8.1f %7s  %s" $label $count $low $high $skew $limit $result]
+  set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 2}]]
+  dict set spreads $label [expr {$high - $earliest}]
+}
+
+# The spread from the earliest early arrival to the latest late one carries
+# both derates and no common path credit, so it is shown only as a bound.
+puts ""
+puts "Early to late spread by domain, without common path credit (ps)"
+dict for {label spread} $spreads {
+  puts [format "  %-28s %8.1f" $label $spread]
 }
 
 # ----------------------------------------------------------------------------
@@ -316,11 +334,17 @@ set hold_area  0.0
 set slvt_count 0
 set slvt_area  0.0
 set hold_masters {}
+set tap_count 0
+set tap_area  0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {BLOCK CORE_SPACER CORE_WELLTAP}} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    incr tap_count
+    set tap_area [expr {$tap_area + $area}]
+  }
+  if {[$master getType] in {BLOCK CORE_SPACER CORE_WELLTAP}} continue
   incr cell_count
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
@@ -344,6 +368,7 @@ puts ""
 puts "Cells (logic cells without macros, fillers and well taps)"
 puts [format "  %-34s %7s %10s %8s %7s  %s" item cells "area um2" share limit result]
 puts [format "  %-34s %7d %10.1f %8s %7s  %s" "logic cells" $cell_count $cell_area -- -- info]
+puts [format "  %-34s %7d %10.1f %8s %7s  %s" "well taps, not counted" $tap_count $tap_area -- -- info]
 
 set limit [dict get $limits hold_area]
 set result [expr {$hold_share < $limit ? "PASS" : "FAIL"}]

@@ -375,7 +375,7 @@ set result [expr {$hold_share < $limit ? "PASS" : "FAIL"}]
 if {$result eq "FAIL"} {
   fail "hold buffers take [format %.2f $hold_share]% of the cell area, not under $limit%"
 }
-puts [format "  %-34s %7d %10.1f %7.2f%% %6s%%  %s" "hold buffers, share of area" \
+puts [format "  %-34s %7d %10.1f %7.2f%% %6s%%  %s" "hold buffers (named hold<N>), area" \
   $hold_count $hold_area $hold_share "<$limit" $result]
 
 set limit [dict get $limits slvt_cells]
@@ -383,9 +383,9 @@ set result [verdict $slvt_cell_share $limit]
 if {$result eq "FAIL"} {
   fail "SLVT cells are [format %.2f $slvt_cell_share]% of the cells, above $limit%"
 }
-puts [format "  %-34s %7d %10.1f %7.2f%% %6s%%  %s" "SLVT cells, share of cells" \
+puts [format "  %-34s %7d %10.1f %7.2f%% %6s%%  %s" "SLVT cells (masters *_SL), cells" \
   $slvt_count $slvt_area $slvt_cell_share $limit $result]
-puts [format "  %-34s %7s %10s %7.2f%% %7s  %s" "SLVT cells, share of area" \
+puts [format "  %-34s %7s %10s %7.2f%% %7s  %s" "SLVT cells (masters *_SL), area" \
   "" "" $slvt_area_share -- info]
 
 puts ""

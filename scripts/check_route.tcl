@@ -125,6 +125,31 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
+# The extraction reaches the timer only through a SPEF, and a net left
+# without parasitics would time as a wire of no delay.
+set spef [file rootname $::env(CHECK_ODB)]_$corner.spef
+write_spef $spef
+read_spef $spef
+# Drivers whose net reaches no load, such as the carry outputs of full
+# adders that nothing reads, carry no wire and need none.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set bare {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net eq ""} continue
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] || [llength [get_ports -quiet -of_objects $net]]} {
+    lappend bare $name
+  }
+}
+if {[llength $bare]} {
+  fail "[llength $bare] drivers of loaded nets have no parasitics, such as [lrange $bare 0 4]"
+} else {
+  pass "every loaded net is annotated with extracted parasitics"
+}
+
 with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
 if {[string trim $unconstrained] ne "" && ![is_pending constrained]} {
   fail "unconstrained endpoints, and signoff/pending lists none: [string trim $unconstrained]"

@@ -70,6 +70,20 @@ proc serpentine {items column} {
   return [lmap entry $ordered { lindex $entry 2 }]
 }
 
+# Every scan port gets a buffer of its own, as the flow buffered the ports
+# before the chains reached them.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc buffer_port {block master port_name net_name} {
+  set port [$block findBTerm $port_name]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set buffer [odb::dbInst_create $block $master "${net_name}_buffer"]
+  $buffer setLocation $x [$core yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # The chain order goes to the reports for the shift simulation.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 
@@ -99,12 +113,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-  # scan_in feeds the head, each QN the next SI, the tail drives scan_out
-  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  if {$source eq "NULL"} {
-    set source [odb::dbNet_create $block "scan_in_$chain"]
-    [$block findBTerm "scan_in\[$chain\]"] connect $source
+  # scan_in feeds the head through its buffer, each QN the next SI
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $port connect $port_net
   }
+  set buffer [buffer_port $block $port_buffer "scan_in\[$chain\]" "scan_in_$chain"]
+  [$buffer findITerm A] connect $port_net
+  set source [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$buffer findITerm Y] connect $source
   foreach inst $order {
     [$inst findITerm SI] connect $source
     set output [$inst findITerm QN]
@@ -115,7 +134,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # The tied scan_out of the RTL gives way to the chain
+  # The tied scan_out of the RTL gives way to the tail's buffer
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
   if {$tied ne "NULL"} {
@@ -130,7 +149,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  $port connect $source
+  set buffer [buffer_port $block $port_buffer "scan_out\[$chain\]" "scan_out_$chain"]
+  [$buffer findITerm A] connect $source
+  set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
 
   puts [format "scan_stitch: chain %2d  %5d flops  %4d falling  head %s  tail %s" \
     $chain [llength $order] [llength $falling] [[lindex $order 0] getName] [[lindex $order end] getName]]

@@ -65,7 +65,7 @@ export SCAN_CHAINS            = 16
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------

@@ -150,11 +150,24 @@ if {[llength $bare]} {
   pass "every loaded net is annotated with extracted parasitics"
 }
 
-with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
-if {[string trim $unconstrained] ne "" && ![is_pending constrained]} {
-  fail "unconstrained endpoints, and signoff/pending lists none: [string trim $unconstrained]"
+# An input that reads nothing is listed too, but it has no path to time.
+# The structure check of sign-off judges such inputs.
+with_output_to_variable report {check_setup -verbose -unconstrained_endpoints}
+set unconstrained {}
+foreach line [split $report \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Warning* $name]} continue
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [get_property $port direction] eq "input"} {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+    if {![llength $loads]} continue
+  }
+  lappend unconstrained $name
+}
+if {[llength $unconstrained] && ![is_pending constrained]} {
+  fail "[llength $unconstrained] unconstrained endpoints, and signoff/pending lists none: [lrange $unconstrained 0 9]"
 } else {
-  pass "no unconstrained endpoint[expr {[string trim $unconstrained] ne "" ? " beyond those listed in signoff/pending" : ""}]"
+  pass "no unconstrained endpoint[expr {[llength $unconstrained] ? " beyond those listed in signoff/pending" : ""}]"
 }
 
 foreach check [dict get {slow max fast min} $corner] {

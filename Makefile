@@ -132,7 +132,7 @@ $(FINAL_DIR)/debander.gds: $(RESULTS_DIR)/6_final.gds
 # Picture and checks
 # ----------------------------------------------------------------------------
 
-IMAGE_STAGE ?= 3_place
+IMAGE_STAGE ?= 6_final
 
 image: runs/debander.png
 

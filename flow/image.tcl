@@ -10,12 +10,9 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram7_256x256.lef
 read_def $::env(LAYOUT_DEF)
 
-# Macros and the density of the placed cells, without the supply grid and wires
+# Macros and signal wires, without the supply grid
 save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
   -display_option {Misc/Instances/Names false} \
-  -display_option [list "Heat Maps/Placement Density" true] \
   $::env(LAYOUT_IMAGE)

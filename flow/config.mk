@@ -63,6 +63,11 @@ export SCAN_CHAINS            = 16
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
+# LVT clock buffers: with the RVT ones the tool took by itself, the tree's
+# latency at SS was 398 to 420 ps against a limit of 380.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                      BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15

@@ -30,7 +30,8 @@ CTS_HOOKS   = flow/config.mk flow/post_cts.tcl
 ROUTE_HOOKS = flow/config.mk
 FINISH_HOOKS = flow/config.mk flow/layer_rc.tcl
 
-.PHONY: all synth floorplan place cts route finish image timing check check-route early equivalence ci clean FORCE
+.PHONY: all synth floorplan place cts route finish image timing check check-route early \
+        equivalence scan-shift four-state clock-report signoff ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -162,6 +163,55 @@ check-route: $(DEF_DIR)/5_route.def
 	  $(PNR_RUN) scripts/check_route.tcl || status=1; \
 	done; exit $$status
 
+# ----------------------------------------------------------------------------
+# Own sign-off checks
+# ----------------------------------------------------------------------------
+
+SIM_DIR    = $(BUILD_DIR)/sim
+CELL_MODELS = $(SIM_DIR)/cells/cells_L.v $(SIM_DIR)/cells/cells_R.v $(SIM_DIR)/cells/cells_SL.v
+FINAL_NETLIST = $(RESULTS_DIR)/6_final.v
+
+$(CELL_MODELS):
+	sh scripts/cell_models.sh $(SIM_DIR)/cells
+
+scan-shift: $(DEF_DIR)/6_final.def $(CELL_MODELS)
+	tclsh scripts/scan_chains.tcl $(FLOW_WORK)/logs/asap7/debander/base/3_3_place_gp.log \
+	  $(FINAL_NETLIST) > $(SIM_DIR)/scan_plusargs.txt
+	$(SIM_GATE_RUN) --timescale 1ns/1ps $(CELL_MODELS) tb/fakeram7_256x256.v $(FINAL_NETLIST) \
+	  tb/scan_shift_tb.sv --top scan_shift_tb $$(cat $(SIM_DIR)/scan_plusargs.txt) \
+	  > $(SIM_DIR)/scan_shift.log 2>&1 || { tail -20 $(SIM_DIR)/scan_shift.log; exit 1; }
+	@tail -1 $(SIM_DIR)/scan_shift.log
+
+# The RTL needs the kit's model of its clock gate cell.
+four-state: $(DEF_DIR)/6_final.def $(CELL_MODELS)
+	status=0; \
+	$(SIM_RUN) $(SIM_DIR)/cells/cells_L.v $(RTL_FILES) tb/fakeram7_256x256.v tb/four_state_tb.sv \
+	  --top four_state_tb +netlist=rtl > $(SIM_DIR)/four_state_rtl.log 2>&1 || status=1; \
+	$(SIM_GATE_RUN) $(CELL_MODELS) tb/fakeram7_256x256.v $(NETLIST) tb/four_state_tb.sv \
+	  --top four_state_tb +netlist=synth > $(SIM_DIR)/four_state_synth.log 2>&1 || status=1; \
+	$(SIM_GATE_RUN) $(CELL_MODELS) tb/fakeram7_256x256.v $(FINAL_NETLIST) tb/four_state_tb.sv \
+	  --top four_state_tb +netlist=final > $(SIM_DIR)/four_state_final.log 2>&1 || status=1; \
+	for run in rtl synth final; do tail -1 $(SIM_DIR)/four_state_$$run.log; done; \
+	exit $$status
+
+clock-report: $(DEF_DIR)/6_final.def
+	@mkdir -p $(BUILD_DIR)/reports
+	status=0; for corner in slow fast; do \
+	  REPORT_ODB=$(RESULTS_DIR)/6_final.odb REPORT_CORNER=$$corner \
+	  REPORT_SPEF=$(BUILD_DIR)/reports/6_final_$$corner.spef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PNR_RUN) scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+
+# The sign-off command and the project's own checks, all run before a verdict
+signoff: finish
+	status=0; \
+	signoff run signoff/debander.toml || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	exit $$status
+
 EQUIV_STAGE ?= 3_place
 
 equivalence: $(DEF_DIR)/$(EQUIV_STAGE).def
@@ -175,6 +225,7 @@ early: $(DEF_DIR)/3_place.def
 # Every check runs, so that one failure hides no other.
 ci: route
 	status=0; \
+	signoff run signoff/debander.toml --only lock,design,bench,mutants || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory check-route || status=1; \
 	$(MAKE) --no-print-directory early || status=1; \

@@ -31,7 +31,7 @@ ROUTE_HOOKS = flow/config.mk
 FINISH_HOOKS = flow/config.mk flow/layer_rc.tcl
 
 .PHONY: all synth floorplan place cts route finish image timing check check-route early \
-        equivalence scan-shift four-state clock-report signoff ci clean FORCE
+        equivalence scan-shift four-state clock-report signoff handoff ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -211,6 +211,34 @@ signoff: finish
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+
+# view_session KIND CORNER SDC: one session of flow/write_views.tcl
+define view_session
+	VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(3) VIEW_DIR=$(HANDOFF_DIR) \
+	  VIEW_ODB=$(RESULTS_DIR)/6_final.odb VIEW_SPEF=$(RESULTS_DIR)/6_final.spef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PNR_RUN) flow/write_views.tcl > $(HANDOFF_DIR)/$(1)_$(2)_$(notdir $(3)).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$(1)_$(2)_$(notdir $(3)).log; exit 1; }
+endef
+
+handoff: finish
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/debander.gds $(FINAL_NETLIST) $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/
+	mv $(HANDOFF_DIR)/6_final.v $(HANDOFF_DIR)/debander.v
+	mv $(HANDOFF_DIR)/6_final.spef $(HANDOFF_DIR)/debander.spef
+	$(call view_session,abstract,slow,constraints/model.sdc)
+	$(call view_session,model,slow,constraints/model.sdc)
+	$(call view_session,model,fast,constraints/model.sdc)
+	$(call view_session,sdc,slow,constraints/func.sdc)
+	$(call view_session,sdc,slow,constraints/shift.sdc)
+	$(call view_session,sdc,slow,constraints/capture.sdc)
+	@ls $(HANDOFF_DIR)
 
 EQUIV_STAGE ?= 3_place
 

@@ -124,27 +124,33 @@ word.
 Tests and Runs
 ==============
 
-The runs named in the table are the following.
+The runs named in the table are the following. The testbench runs are
+selected by ``+test=NAME``. Every testbench run passes on the RTL and, in the
+sign-off command's gate simulation, on the synthesized and the routed netlist
+(run r01 and its rerun).
 
-=============================  ==============================================
-Run                            What it does
-=============================  ==============================================
-Workload run                   Two frames of 960 x 30 at minimum blanking,
-                               checked bit for bit against the reference
-                               model, with throughput and delay measured
-Banded run                     Banded content on even and odd lines at every
-                               level
-Reset runs                     Each reset alone in mid-traffic, an AXI reset
-                               inside a core reset, and an access and a frame
-                               start in the first cycles after each release
-Frame edge run                 Frames at the smallest legal width and height,
-                               exercising every plane edge
-Store assertions               No bank accessed twice in a cycle, one writer
-                               per flop set, no word read after it is
-                               overwritten
-Floorplan check in CI          Utilization, aspect, keep-outs, pin sides and
-                               macro orientations of the placed design
-Sign-off ir                    Static IR drop of the routed block
-Placed timing                  Setup and hold of the placed and routed staging
-                               paths at the slow corner
-=============================  ==============================================
+=============================  ============================  ==============================================
+Run                            Testbench run or check        What it does
+=============================  ============================  ==============================================
+Workload run                   workload                      Two frames of 960 x 30 at minimum blanking,
+                                                             checked bit for bit against the reference
+                                                             model, with throughput and delay measured
+Banded run                     coarse_rows                   Banded content on even and odd lines, so that
+                                                             every output row has its stored and live
+                                                             coarse terms
+Reset runs                     core_reset, axi_reset,        Each reset alone in mid-traffic, an AXI reset
+                               reset_release                 inside a core reset, and an access and a frame
+                                                             start in the first cycles after each release
+Frame edge run                 frame_edges, tall_frame       Frames from 2 to 2160 lines and 240 to 3840
+                                                             pixels, exercising every plane edge
+Store assertions               RTL assertions, every run     No bank accessed twice in a cycle, one writer
+                                                             per flop set, no word read after it is
+                                                             overwritten
+RTL assertion                  clock_divider, every run      The AXI output mask changes only on reg_clk
+                                                             edges or in core reset
+Floorplan check in CI          floorplan and scan check      Utilization, aspect, keep-outs, pin sides and
+                                                             macro orientations of the placed design
+Sign-off ir                    sign-off command, ir          Static IR drop of the routed block
+Placed timing                  sign-off command, slack       Setup and hold of the placed and routed
+                                                             staging paths at the slow corner
+=============================  ============================  ==============================================

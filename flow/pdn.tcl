@@ -15,8 +15,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 # layer                                      width   pitch   offset
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch  5.40 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch  5.40 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch  2.70 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch  2.70 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.80 -offset 2.16
 add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 21.60 -offset 5.40
 add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 21.60 -offset 5.40

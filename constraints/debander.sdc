@@ -78,11 +78,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 # Port electrical
 # ----------------------------------------------------------------------------
 
-# A timing model for the chip leaves the drivers to the chip, or their delay
-# would count in every arc of the model.
-if {![info exists port_drivers] || $port_drivers} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

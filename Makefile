@@ -31,7 +31,7 @@ ROUTE_HOOKS = flow/config.mk
 FINISH_HOOKS = flow/config.mk flow/layer_rc.tcl
 
 .PHONY: all synth floorplan place cts route finish image timing check check-route early \
-        equivalence scan-shift four-state clock-report signoff handoff ci clean FORCE
+        equivalence signoff ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -164,44 +164,16 @@ check-route: $(DEF_DIR)/5_route.def
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
-# Own sign-off checks
+# Own sign-off checks and hand-off views
 # ----------------------------------------------------------------------------
 
-SIM_DIR    = $(BUILD_DIR)/sim
-CELL_MODELS = $(SIM_DIR)/cells/cells_L.v $(SIM_DIR)/cells/cells_R.v $(SIM_DIR)/cells/cells_SL.v
-FINAL_NETLIST = $(RESULTS_DIR)/6_final.v
+include tools/simulation.mk
+include flow/handoff.mk
 
-$(CELL_MODELS):
-	sh scripts/cell_models.sh $(SIM_DIR)/cells
-
-scan-shift: $(DEF_DIR)/6_final.def $(CELL_MODELS)
-	tclsh scripts/scan_chains.tcl $(FLOW_WORK)/logs/asap7/debander/base/3_3_place_gp.log \
-	  $(FINAL_NETLIST) > $(SIM_DIR)/scan_plusargs.txt
-	$(SIM_GATE_RUN) --timescale 1ns/1ps $(CELL_MODELS) tb/fakeram7_256x256.v $(FINAL_NETLIST) \
-	  tb/scan_shift_tb.sv --top scan_shift_tb $$(cat $(SIM_DIR)/scan_plusargs.txt) \
-	  > $(SIM_DIR)/scan_shift.log 2>&1 || { tail -20 $(SIM_DIR)/scan_shift.log; exit 1; }
-	@tail -1 $(SIM_DIR)/scan_shift.log
-
-# The RTL needs the kit's model of its clock gate cell.
-four-state: $(DEF_DIR)/6_final.def $(CELL_MODELS)
-	status=0; \
-	$(SIM_RUN) $(SIM_DIR)/cells/cells_L.v $(RTL_FILES) tb/fakeram7_256x256.v tb/four_state_tb.sv \
-	  --top four_state_tb +netlist=rtl > $(SIM_DIR)/four_state_rtl.log 2>&1 || status=1; \
-	$(SIM_GATE_RUN) $(CELL_MODELS) tb/fakeram7_256x256.v $(NETLIST) tb/four_state_tb.sv \
-	  --top four_state_tb +netlist=synth > $(SIM_DIR)/four_state_synth.log 2>&1 || status=1; \
-	$(SIM_GATE_RUN) $(CELL_MODELS) tb/fakeram7_256x256.v $(FINAL_NETLIST) tb/four_state_tb.sv \
-	  --top four_state_tb +netlist=final > $(SIM_DIR)/four_state_final.log 2>&1 || status=1; \
-	for run in rtl synth final; do tail -1 $(SIM_DIR)/four_state_$$run.log; done; \
-	exit $$status
-
-clock-report: $(DEF_DIR)/6_final.def
-	@mkdir -p $(BUILD_DIR)/reports
-	status=0; for corner in slow fast; do \
-	  REPORT_ODB=$(RESULTS_DIR)/6_final.odb REPORT_CORNER=$$corner \
-	  REPORT_SPEF=$(BUILD_DIR)/reports/6_final_$$corner.spef \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(PNR_RUN) scripts/clock_report.tcl || status=1; \
-	done; exit $$status
+# The netlist runs read the placed netlist, and the clock report the final
+# database, each rebuilt first when the layout changed.
+scan-shift four-state: $(BUILD_DIR)/3_place.v
+clock-report: $(RESULTS_DIR)/6_final.odb
 
 # The sign-off command and the project's own checks, all run before a verdict
 signoff: finish
@@ -212,40 +184,15 @@ signoff: finish
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	exit $$status
 
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-HANDOFF_DIR = $(BUILD_DIR)/handoff
-
-# view_session KIND CORNER SDC: one session of flow/write_views.tcl
-define view_session
-	VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(3) VIEW_DIR=$(HANDOFF_DIR) \
-	  VIEW_ODB=$(RESULTS_DIR)/6_final.odb VIEW_SPEF=$(RESULTS_DIR)/6_final.spef \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(PNR_RUN) flow/write_views.tcl > $(HANDOFF_DIR)/$(1)_$(2)_$(notdir $(3)).log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/$(1)_$(2)_$(notdir $(3)).log; exit 1; }
-endef
-
-handoff: finish
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_DIR)/debander.gds $(FINAL_NETLIST) $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/
-	mv $(HANDOFF_DIR)/6_final.v $(HANDOFF_DIR)/debander.v
-	mv $(HANDOFF_DIR)/6_final.spef $(HANDOFF_DIR)/debander.spef
-	$(call view_session,abstract,slow,constraints/model.sdc)
-	$(call view_session,model,slow,constraints/model.sdc)
-	$(call view_session,model,fast,constraints/model.sdc)
-	$(call view_session,sdc,slow,constraints/func.sdc)
-	$(call view_session,sdc,slow,constraints/shift.sdc)
-	$(call view_session,sdc,slow,constraints/capture.sdc)
-	@ls $(HANDOFF_DIR)
+# A stage's netlist without taps and fill
+$(BUILD_DIR)/%.v: $(RESULTS_DIR)/%.odb
+	STAGE_ODB=$< STAGE_NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
 
 EQUIV_STAGE ?= 3_place
 
-equivalence: $(DEF_DIR)/$(EQUIV_STAGE).def
-	STAGE_ODB=$(RESULTS_DIR)/$(EQUIV_STAGE).odb STAGE_NETLIST=$(BUILD_DIR)/$(EQUIV_STAGE).v \
-	  $(PNR_RUN) flow/write_netlist.tcl > $(BUILD_DIR)/$(EQUIV_STAGE).v.log 2>&1
-	$(call equivalence_job,$(BUILD_DIR)/$(EQUIV_STAGE).v)
+equivalence: $(BUILD_DIR)/$(EQUIV_STAGE).v
+	$(call equivalence_job,$<)
 
 early: $(DEF_DIR)/3_place.def
 	signoff run signoff/debander.toml --early $<

@@ -24,10 +24,6 @@ PNR_RUN    = $(PNR_EXE) -no_splash -threads $(NUM_CORES) -exit
 # Pictures come from OpenROAD itself, which reads DEF only
 VIEW_RUN   = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) $(VIEW_EXE) -no_splash -exit
 
-# Simulation in four states; netlists run without delays
-SIM_RUN       = $(SIM_EXE) sim
-SIM_GATE_RUN  = $(SIM_EXE) sim -nospecify
-
 # The stock flow with the layout tool in place of OpenROAD
 FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
 

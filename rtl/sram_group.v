@@ -80,10 +80,16 @@ module sram_group #(
     // Assertions
     // ------------------------------------------------------------------------
 
-    // One writer or reader per staging set and cycle.
+    // One writer or reader per staging set and cycle. The enables are unknown
+    // until the store's reset has reached them, so the check waits for a known
+    // value rather than fail at power-up.
+    wire several_enables = (chip_enable & (chip_enable - 1'b1)) != 0;
+
     always @(negedge clock) begin
-        assert ((chip_enable & (chip_enable - 1'b1)) == 0)
-        else $error("%m: %b enables more than one macro in one cycle", chip_enable);
+        if (several_enables) begin
+            assert (!several_enables)
+            else $error("%m: %b enables more than one macro in one cycle", chip_enable);
+        end
     end
 
 endmodule

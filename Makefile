@@ -200,8 +200,10 @@ early: $(DEF_DIR)/3_place.def
 # Every check runs, so that one failure hides no other.
 ci: route
 	status=0; \
-	signoff run signoff/debander.toml --only lock,design,bench,mutants || status=1; \
+	signoff run signoff/debander.toml -j 8 --only lock,design,bench,coverage,mutants || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory check-route || status=1; \
 	$(MAKE) --no-print-directory early || status=1; \
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=5_route || status=1; \

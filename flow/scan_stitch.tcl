@@ -163,3 +163,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 close $report
+
+# Timing repair may otherwise take a port buffer out, which left scan_in[0]
+# and scan_in[11] driving a flop's SI straight from the pin.
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_(in|out)_[0-9]+_buffer$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}

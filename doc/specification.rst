@@ -753,7 +753,12 @@ Sizing Parameter
 ================
 
 PYRAMID_LEVELS sets the number of pyramid levels. The block is built and
-hardened with 3. A value of 2 is described here for sizing. It removes level 2,
+hardened with 3. The first synthesis of the full RTL at the slow corner gave
+54,430 cells (18,005 registers), and the frozen RTL gives 56,160 cells
+(18,475 registers, 7,949 um2 of logic) before scan, against an estimate of
+about 80,000. Two levels would remove roughly a third of the cells, so 3 is
+the setting nearest the estimate. A value of 2 is described here for sizing,
+and the RTL of that setting has been linted but not simulated. It removes level 2,
 and level 1 then takes the place of the top level, as follows::
 
    level 1   t  = (sum of [1 2 1] x [1 2 1] over the 3 x 3 of G1 + 8) >> 4

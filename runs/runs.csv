@@ -1,3 +1,5 @@
 # runs.csv  Table of layout runs; one row per run that decided something
-run,commit,stage,wns_ps,tns_ps,worst_hold_ps,gr_overflow,drc,cell_area_um2,record
+run,commit,stage,wns_ps,tns_ps,worst_hold_ps,gr_edges_short_of_tracks,router_drc,cell_area_um2,record
+p01,2b691d2,placement,9.8,0.0,10.3,,,10447,p01_trial_placement.rst
 r01,277af92,sign-off,16.1,0.0,-0.45,0,0,11898,r01_first_signoff.rst
+r02,efd2c12,sign-off (stopped before DRC),20.1,0.0,13.1,0,0,11917,r02_clock_tree_and_grid.rst

@@ -176,11 +176,12 @@ scan-shift four-state: $(BUILD_DIR)/3_place.v
 clock-report: $(RESULTS_DIR)/6_final.odb
 
 # The sign-off command and the project's own checks, all run before a verdict
-signoff: finish
+signoff: finish $(BUILD_DIR)/6_final.v
 	status=0; \
 	signoff run signoff/debander.toml || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory four-state \
+	  FOUR_STATE_NETLISTS="synth=$(SYNTH_DIR)/debander.v final=$(BUILD_DIR)/6_final.v" || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	exit $$status
 

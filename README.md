@@ -6,48 +6,73 @@ takes one 4:2:2 pixel per clock at 1.4256 GHz (701 ps), builds a three-level
 Gaussian pyramid, detects banding at every level and blends smoothed coarse
 levels back under an edge mask. The output is 12-bit Y and C with the input
 flags, 13 line periods plus 144 clocks later. The block is hardened flat in
-ASAP7 as a 3:1 strip with 28 fakeram7_256x256 macros and about 71,000 placed
-cells.
+ASAP7 as a 655 x 218 um strip with 28 fakeram7_256x256 macros and 72,000
+placed cells (56,160 synthesized).
 
 ![Routed debander](runs/debander.png)
 
-**Status: not signed off.** The last whole sign-off run (r01) ended SIGNOFF
-FAIL. Its open items and the targets that the sign-off command does not
-measure are listed below and in `signoff/pending`.
+**Status: signed off.** The whole sign-off run of run r03 ended SIGNOFF PASS,
+and the project's own checks (scan shift simulation, four-state reset run,
+clock report) passed on the same layout. No item is pending.
 
 ## Targets and Results
 
 The following table gives the requirements' targets against the measured
-results. Figures come from run r01 (layout of commit 277af92, whole sign-off
-run and clock report of that layout) unless the table names another run.
+results. Every figure comes from run r03: the layout built from commit
+5786438, its whole sign-off run (`signoff run signoff/debander.toml`) and
+the project's clock report of the same layout (`runs/clock_report.txt`).
+Bench figures come from the workload run of the testbench on the RTL.
 
-| Target | Limit | Measured | Source | State |
-|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 701 ps | +16.1 ps worst slack | r01 sign-off | met |
-| Register clock, setup | 1,403 ps | met within the clk figure | r01 sign-off | met |
-| Hold at SS and FF, every mode | 0 ps | -0.45 ps (shift mode, FF) | r01 sign-off | open |
-| Port budgets (280 / 315 / 770 ps) | as limits | sdc and clocks checks pass | r01 sign-off | met |
-| Insertion delay, clk | 380 ps | 403.4 ps at SS | r01 clock report | open |
-| Insertion delay, reg_clk | 450 ps | 385.0 ps at SS | r01 clock report | met |
-| Skew per domain, SRAM pins included | 60 ps | 49.0 ps clk, 16.7 ps reg_clk | r01 clock report | met |
-| Hold buffers | under 7% of cell area | 2.56% | r01 clock report | met |
-| SLVT share of cells | 35% | 10.7% | r01 clock report | met |
-| Starting utilization | 62% | 62% at the floorplan, 63.3% routed | floorplan check, r01 | met |
-| Static IR drop per rail | 3% | 1.05% (estimate) | r01 sign-off | met |
-| Throughput | 1 pixel per clock | 1.000 | bench workload | met |
-| Output delay | at most 17 lines | 13.11 lines | bench workload | met |
-| DRC, LVS, routing | clean | 0 violations | r01 sign-off | met |
+| Target | Limit | Measured (r03) | State |
+|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, 21 ps uncertainty | 701 ps | +16.7 ps worst slack (func) | met |
+| Register clock, setup | 1,403 ps | met in every mode and corner | met |
+| Hold at SS and FF, every mode, 8 ps uncertainty | 0 ps | +11.9 ps worst slack (FF) | met |
+| Port budgets (pixel 280 / 315 ps, AXI 770 ps) | as limits | sdc and clocks checks pass | met |
+| Insertion delay, clk (SRAM clock pins included) | 380 ps | 363.6 ps max at SS | met |
+| Insertion delay through the divider (reg_clk) | 450 ps | 347.7 ps max at SS | met |
+| Skew per domain, SRAM clock pins included | 60 ps | 41.9 ps clk, 16.7 ps reg_clk (SS) | met |
+| Hold buffers | under 7% of cell area | 2.75% | met |
+| SLVT share of cells | at most 35% | 14.7% | met |
+| Starting utilization | 62% | 62.0% at the floorplan | met |
+| Aspect | 3:1, long side east-west | 3.000:1 | met |
+| Static IR drop per rail | 3% | 0.76% (estimate) | met |
+| Throughput | 1 pixel per clock | 1.000 | met |
+| Output delay | at most 17 line times | 13.11 line times | met |
+| DRC, LVS, routing | clean | 0 violations | met |
 
-Power (195 mW) and IR drop rest on the abstract SRAM model of 2 mW a macro and
-are estimates.
+Power and IR drop rest on the abstract SRAM model of 2 mW a macro and on the
+macro's typical-only timing view, so they are estimates. Paths through the
+macros are timed from that typical view with a 10% derate.
 
-## Open Items
+## Open Items and Known Weaknesses
 
-- Hold at FF in the shift mode missed by 0.45 ps (pix_in_c[7]); the hold
-  margin of the flow has been raised.
-- Four scan inputs had no port buffer; the flow now buffers every scan port.
-- Insertion delay of the core clock is 403.4 ps at SS against 380 ps.
-- `runs/signoff.csv` is not yet recorded.
+No target is open, and `signoff/pending` has no row. The following
+weaknesses are known and stay listed.
+
+- Four mutants of the sign-off command's draw survive, within its bars
+  (29 of 30 and 17 of 20 caught). Two (raster_timing.v:138 and
+  datapath_schedule.v:126) were shown by k-induction runs, kept outside the
+  repository, to change no output. Two (a bit of the O2 read tap's word,
+  and the level-0 write-pending clear on a line tick) were argued, not
+  proved, to leave every port unchanged.
+- The equivalence check covers the func mode only (scan_en held at 0).
+  The shift mode is covered by the scan shift simulation, the capture mode
+  by nothing beyond sign-off timing.
+- The exact reset latencies after rst_n is released alone are stated in the
+  interface description but only partly checked by the testbench.
+- The clock report reads 606 drivers without parasitics (unloaded or tie
+  drivers of the extraction), which it reports and does not time.
+- PYRAMID_LEVELS = 2 is described in the specification and linted, never
+  simulated or laid out.
+- The hand-off views are built by `make handoff` but not committed, and the
+  sign-off configuration has no `[[rebuilt]]` entry for them yet.
+
+## RTL Freeze
+
+The RTL is frozen at commit 1f6ce5f. Coverage (100% of lines and branches)
+joined CI from then on. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Using the Repository
 
@@ -55,17 +80,20 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-flow at full size through detailed routing, the floorplan and scan check, the
-routed design gate, the early sign-off on the placed DEF and the equivalence
-check of the routed netlist against the RTL. `make signoff` rebuilds the
-layout to GDS and runs the whole sign-off with the project's own checks (scan
-shift simulation, four-state reset run, clock report). `make handoff` writes
-the hand-off views.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the flow at full size through detailed routing (about 6 minutes on 8
+threads), the floorplan and scan check, the scan shift simulation, the
+four-state reset run, the routed design gate, the early sign-off on the
+placed DEF and the equivalence check of the routed netlist against the RTL.
+`make signoff` rebuilds the layout to GDS and runs the whole sign-off with
+the project's own checks (scan shift simulation, four-state reset run, clock
+report). `make handoff` writes the hand-off views (GDS, abstract LEF,
+Liberty timing model per corner, netlist, SPEF, SDC, clock report).
 
-The project needs the installed tools named in `tools/README.rst` and the
-sign-off command `signoff`. Only SIGNOFF PASS from that command counts as
-signed off.
+The project needs the installed tools named in `tools/README.rst`, which also
+says which tool runs each step, and the sign-off command `signoff`. Only
+SIGNOFF PASS from that command counts as signed off. The design has one
+level, so flat timing across a hierarchy does not apply.
 
 | Folder | Contents |
 |---|---|
@@ -73,7 +101,7 @@ signed off.
 | `tb/`, `tests/cases/` | Top-level testbench, netlist benches, vectors |
 | `model/` | Bit-exact reference model and the vector generator |
 | `constraints/` | SDC of the func, shift and capture modes and of the flow |
-| `flow/` | Flow settings and layout scripts |
+| `flow/` | Flow settings, layout scripts and hand-off rules |
 | `scripts/` | Floorplan, scan, route and clock checks |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configuration, locked limits and open items |

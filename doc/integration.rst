@@ -132,8 +132,9 @@ them.
 View                        Content
 ==========================  ==================================================
 GDS                         Full layout with the 28 SRAM macros merged
-Abstract LEF                Outline, pins with layers, obstructions M1 to M7,
-                            supply pins on M9
+Abstract LEF                Outline, pins with layers, obstructions on M1 to
+                            M9 over the whole die (the block's grid fills
+                            M8 and M9), supply pins on M9
 Liberty timing model        Port budgets as timing arcs against clk, and the
                             clock latency at each port, for the slow and fast
                             corners

@@ -85,3 +85,10 @@ min    = 1.0
 [[goal]]
 figure = "bench_delay_lines"
 max    = 17
+
+# Outline of the frozen floorplan: 62% starting utilization at 3:1, with
+# the die margin (659.3 x 222.8 um)
+[[goal]]
+figure = "die_area_um2"
+min    = 146100
+max    = 147600

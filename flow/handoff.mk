@@ -55,16 +55,24 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 # Clock report
 # ----------------------------------------------------------------------------
 
+# CLOCK_SPEF_IN makes the report read those parasitics in place of its own
+# extraction.
+CLOCK_SPEF_IN ?=
+
 define clock_report
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	status=0; for corner in $(HANDOFF_CORNERS); do \
 	  REPORT_ODB=$(HANDOFF_ODB) REPORT_CORNER=$$corner REPORT_SDC=constraints/func.sdc \
-	    REPORT_SPEF=$(HANDOFF_WORK)/clock_$$corner.spef PLATFORM_DIR=$(HANDOFF_PLATFORM) \
+	    REPORT_SPEF=$(HANDOFF_WORK)/clock_$$corner.spef REPORT_SPEF_IN=$(CLOCK_SPEF_IN) \
+	    PLATFORM_DIR=$(HANDOFF_PLATFORM) \
 	    $(PNR_RUN) scripts/clock_report.tcl > $(HANDOFF_WORK)/clock_report_$$corner.log 2>&1 || status=1; \
 	  sed -n '/^Clock report/,$$p' $(HANDOFF_WORK)/clock_report_$$corner.log > $(HANDOFF_DIR)/clock_report_$$corner.txt; \
 	  grep -E '^(FAIL|clock_report)' $(HANDOFF_WORK)/clock_report_$$corner.log; \
 	done; exit $$status
 endef
 
-clock-report:
+# check-clock-report runs the same report on the files as they are, and
+# never rebuilds the database.
+.PHONY: check-clock-report
+clock-report check-clock-report:
 	$(clock_report)

@@ -80,41 +80,79 @@ read_liberty $platform/lib/NLDM/$macro_master.lib
 read_db $database
 set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
+# REPORT_SPEF_IN reads given parasitics in place of a new extraction.
+if {[info exists ::env(REPORT_SPEF_IN)] && $::env(REPORT_SPEF_IN) ne ""} {
+  if {![file isfile $::env(REPORT_SPEF_IN)]} {
+    stop "no file $::env(REPORT_SPEF_IN)"
+  }
+  set spef $::env(REPORT_SPEF_IN)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
 read_spef $spef
 
 set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
 
-# Unannotated drivers are expected only on pins that drive nothing, such as
-# the unused carry of an adder.  A clock driver among them, or many of them,
-# means the extraction did not reach the timer.
+# ----------------------------------------------------------------------------
+# Unannotated drivers
+# ----------------------------------------------------------------------------
+
+# A driver without parasitics is allowed only on a net that has no load,
+# such as the unused carry of an adder or an unused SRAM output bit.  Each
+# is counted by master, pin and load count, and one that drives a load or a
+# clock fails the report.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   stop "the parasitic annotation report has no count of unannotated drivers"
 }
-set signal_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    incr signal_nets
-  }
-}
-if {$unannotated > 0.02 * $signal_nets} {
-  stop "$unannotated drivers have no parasitics, in a design of $signal_nets signal nets"
-}
+set unannotated_kinds [dict create]
+set listed 0
 foreach line [lrange [split $annotation \n] 1 end] {
   set name [string trim $line]
   if {$name eq "" || [regexp {^Found } $name]} continue
+  incr listed
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
-    stop "the unannotated driver $name is not found in the design"
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      stop "the unannotated driver $name is not found in the design"
+    }
+    set kind "port $name"
+    set net [get_nets -quiet -of_objects $port]
+    set is_clock [get_property $port is_clock]
+  } else {
+    set kind "[get_property [get_property $pin instance] ref_name]/[get_property $pin lib_pin_name]"
+    set net [get_nets -quiet -of_objects $pin]
+    set is_clock [get_property $pin is_clock]
   }
-  if {[get_property $pin is_clock]} {
-    stop "clock pin $name drives a net without parasitics"
+  set loads {}
+  if {$net ne ""} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_property $port direction] eq "output"} {
+        lappend loads $port
+      }
+    }
   }
+  foreach load $loads {
+    if {[get_property $load is_clock]} {
+      set is_clock 1
+    }
+  }
+  set load_count [llength $loads]
+  dict incr unannotated_kinds [list $kind $load_count $is_clock]
+  if {$is_clock} {
+    fail "the unannotated driver $name drives a clock net"
+  } elseif {$load_count > 0} {
+    fail "the unannotated driver $name drives $load_count loads"
+  }
+}
+if {$listed != $unannotated} {
+  stop "the annotation report counts $unannotated unannotated drivers and lists $listed"
 }
 
 # ----------------------------------------------------------------------------
@@ -240,6 +278,15 @@ puts [format "  %-22s %s" constraints $sdc]
 puts [format "  %-22s %s" parasitics "$spef, $unannotated unannotated drivers"]
 puts [format "  %-22s %s" "reg_clk source" $reg_clk_source]
 puts [format "  %-22s %s" arrivals "late, from the clk port edge, active edge of each sink"]
+
+puts ""
+puts "Unannotated drivers by kind"
+puts [format "  %-34s %6s %6s %6s" "master/pin" loads clock count]
+foreach key [lsort [dict keys $unannotated_kinds]] {
+  lassign $key kind load_count is_clock
+  puts [format "  %-34s %6d %6s %6d" $kind $load_count [expr {$is_clock ? "yes" : "no"}] \
+    [dict get $unannotated_kinds $key]]
+}
 
 # ----------------------------------------------------------------------------
 # Insertion delay

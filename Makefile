@@ -31,7 +31,7 @@ ROUTE_HOOKS = flow/config.mk
 FINISH_HOOKS = flow/config.mk flow/layer_rc.tcl
 
 .PHONY: all synth floorplan place cts route finish image timing check check-route early \
-        equivalence signoff ci clean FORCE
+        equivalence paths signoff ci clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -189,6 +189,24 @@ signoff: finish $(BUILD_DIR)/6_final.v
 $(BUILD_DIR)/%.v: $(RESULTS_DIR)/%.odb
 	STAGE_ODB=$< STAGE_NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
+
+# Worst func paths of the final layout, timed with the parasitics of a
+# sign-off run at one corner a session
+PATHS_SIGNOFF ?= build/signoff/debander
+PATHS_RUNS     = slow:func fast:func
+
+paths:
+	@mkdir -p $(BUILD_DIR)/reports
+	status=0; for run in $(PATHS_RUNS); do \
+	  corner=$${run%%:*}; mode=$${run##*:}; spef=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+	  PATHS_DEF=$(FINAL_DIR)/debander.def PATHS_CORNER=$$corner PATHS_MODE=$$mode \
+	    PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$$spef.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(VIEW_RUN) scripts/worst_paths.tcl > $(BUILD_DIR)/reports/paths_$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep -v '^\[WARNING STA-1212\]' $(BUILD_DIR)/reports/paths_$${corner}_$$mode.log \
+	    > $(BUILD_DIR)/reports/paths_$${corner}_$$mode.rpt; \
+	  grep -q '^worst_paths: done' $(BUILD_DIR)/reports/paths_$${corner}_$$mode.rpt \
+	    || { echo "paths: $$corner $$mode incomplete"; status=1; }; \
+	done; exit $$status
 
 EQUIV_STAGE ?= 3_place
 

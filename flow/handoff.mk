@@ -7,6 +7,8 @@ HANDOFF_DIR      = $(BUILD_DIR)/handoff
 HANDOFF_WORK     = $(BUILD_DIR)/handoff_work
 HANDOFF_CORNERS  = slow fast
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
+HANDOFF_COMMIT   ?= $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl)
+HANDOFF_RUN_NAME ?= r04
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/debander.lef $(HANDOFF_DIR)/debander.v \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/debander_$(corner).lib) \
@@ -27,10 +29,16 @@ handoff: $(HANDOFF_VIEWS)
 # Views
 # ----------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/debander.lef $(HANDOFF_DIR)/debander.v &: $(HANDOFF_ODB) flow/handoff.tcl
+$(HANDOFF_DIR)/debander.lef: $(HANDOFF_ODB) flow/abstract.tcl
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	HANDOFF_CORNER= $(HANDOFF_RUN) > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	HANDOFF_ODB=$(HANDOFF_ODB) ABSTRACT_LEF=$@ HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
+	  HANDOFF_RUN_NAME=$(HANDOFF_RUN_NAME) $(PNR_RUN) flow/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/debander.v: $(HANDOFF_ODB) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	HANDOFF_CORNER= $(HANDOFF_RUN) > $(HANDOFF_WORK)/netlist.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
 
 $(HANDOFF_DIR)/debander_%.lib $(HANDOFF_DIR)/debander_%.spef: $(HANDOFF_ODB) $(HANDOFF_WORK)/func.sdc flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# handoff.tcl  Abstract, netlist, parasitics and timing model
+# handoff.tcl  Netlist, parasitics and timing model
 # ----------------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -10,11 +10,10 @@ set design   debander
 if {$corner eq ""} {
 
   # ----------------------------------------------------------------------------
-  # Abstract and netlist
+  # Netlist
   # ----------------------------------------------------------------------------
 
   read_db $::env(HANDOFF_ODB)
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog $views/$design.v
 
 } else {

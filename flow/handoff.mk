@@ -18,12 +18,13 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/debander.lef $(HANDOFF_DIR)/debander.v \
 HANDOFF_RUN = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
               PLATFORM_DIR=$(HANDOFF_PLATFORM) $(PNR_RUN) flow/handoff.tcl
 
-.PHONY: handoff clock-report
+.PHONY: handoff clock-report check-abstract
 
 # The views are written first, so that a missed clock target still leaves
 # them in place.
 handoff: $(HANDOFF_VIEWS)
 	$(clock_report)
+	$(MAKE) --no-print-directory check-abstract
 
 # ----------------------------------------------------------------------------
 # Views
@@ -76,3 +77,14 @@ endef
 
 clock-report:
 	$(clock_report)
+
+# ----------------------------------------------------------------------------
+# Abstract check
+# ----------------------------------------------------------------------------
+
+ABSTRACT_DEF ?= $(FINAL_DIR)/debander.def
+
+# The check has no prerequisites, so it never rebuilds a view: it judges the
+# files as they stand and fails when one is missing.
+check-abstract:
+	python3 scripts/check_abstract.py $(HANDOFF_DIR)/debander.lef $(ABSTRACT_DEF)

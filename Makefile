@@ -175,8 +175,9 @@ include flow/handoff.mk
 scan-shift four-state: $(BUILD_DIR)/3_place.v
 clock-report: $(RESULTS_DIR)/6_final.odb
 
-# The sign-off command and the project's own checks, all run before a verdict
-signoff: finish $(BUILD_DIR)/6_final.v
+# The sign-off command and the project's own checks, all run before a verdict.
+# The abstract is built first, because the sign-off run plants a fault in it.
+signoff: finish $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/debander.lef
 	status=0; \
 	signoff run signoff/debander.toml || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \

@@ -54,3 +54,10 @@ reason = "every write and read is answered with OKAY, as the interface descripti
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are whole 32-bit words, so address bits 1 and 0 are ignored, as the interface description states"
+
+[[fault]]
+name    = "moved_clock_pin"
+build   = "python3 tests/faults/move_clk_pin.py"
+command = "make check-abstract"
+says    = "pin clk: shape differs from the DEF"
+needs   = ["build/flow/final/debander.def"]

@@ -114,12 +114,14 @@ North   none
 ======  =====================================================================
 
 Signal routing inside the block stays within M1 to M7, and the block is
-blocked for chip routing up to M7. M8 and M9 carry the block's power grid. The supply pins
-VDD and VSS are the M9 straps, at a pitch of 43.2 um per rail across the whole
-block. The static IR drop inside the block is at most 3% per rail, measured
-from these pins. The chip grid drop to the pins adds to it and must be
-budgeted by the chip. The die is about 665 x 224 um, an estimate that the
-first synthesis fixes.
+closed to chip routing on M1 to M7 and the cut layers V1 to V6 over the whole
+die. M8 and M9 carry the block's power grid in straps of 1.6 um at a pitch of
+21.6 um per rail, with VDD and VSS 10.8 um apart. The supply pins VDD and VSS
+are the vertical M9 straps. The horizontal M8 straps are obstructions, and the
+chip's M8 and M9 grid can join the pins and run between the straps. The static
+IR drop inside the block is at most 3% per rail, measured from these pins. The
+chip grid drop to the pins adds to it and must be budgeted by the chip. The
+die is 659.286 x 222.750 um.
 
 Hand-off Views
 ==============
@@ -132,9 +134,9 @@ them.
 View                        Content
 ==========================  ==================================================
 GDS                         Full layout with the 28 SRAM macros merged
-Abstract LEF                Outline, pins with layers, obstructions on M1 to
-                            M9 over the whole die (the block's grid fills
-                            M8 and M9), supply pins on M9
+Abstract LEF                Outline, pins with layers, M1 to M7 and V1 to V6
+                            obstructed over the whole die, the M8 straps as
+                            obstructions, supply pins on M9
 Liberty timing model        Port budgets as timing arcs against clk, and the
                             clock latency at each port, for the slow and fast
                             corners
@@ -146,3 +148,8 @@ Clock report                Insertion delay per sink group and skew per
                             domain with the SRAM clock pins, and the hold
                             buffer area share
 ==========================  ==================================================
+
+The first line of the abstract names the run and the commit of its database.
+``make check-abstract`` compares the abstract with the routed DEF (outline,
+pin names, layers, rectangles, directions and uses, and the obstructions), and
+``make handoff`` ends with that check.

@@ -88,7 +88,8 @@ placed DEF and the equivalence check of the routed netlist against the RTL.
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off with
 the project's own checks (scan shift simulation, four-state reset run, clock
 report). `make handoff` writes the hand-off views (GDS, abstract LEF,
-Liberty timing model per corner, netlist, SPEF, SDC, clock report).
+Liberty timing model per corner, netlist, SPEF, SDC, clock report) and ends
+with `make check-abstract`, which compares the abstract with the routed DEF.
 
 The project needs the installed tools named in `tools/README.rst`, which also
 says which tool runs each step, and the sign-off command `signoff`. Only

@@ -175,15 +175,20 @@ include flow/handoff.mk
 scan-shift four-state: $(BUILD_DIR)/3_place.v
 clock-report: $(RESULTS_DIR)/6_final.odb
 
-# The sign-off command and the project's own checks, all run before a verdict.
-# The abstract is built first, because the sign-off run plants a fault in it.
-signoff: finish $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/debander.lef
+# The hand-off views and their checks come first, since the sign-off
+# command compares the committed views with them.  Every check runs, so that
+# one failure hides no other.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+
+signoff: finish $(BUILD_DIR)/6_final.v
 	status=0; \
-	signoff run signoff/debander.toml || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	signoff run signoff/debander.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory four-state \
 	  FOUR_STATE_NETLISTS="synth=$(SYNTH_DIR)/debander.v final=$(BUILD_DIR)/6_final.v" || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory paths || status=1; \
 	exit $$status
 
 # A stage's netlist without taps and fill

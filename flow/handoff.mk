@@ -7,8 +7,13 @@ HANDOFF_DIR      = $(BUILD_DIR)/handoff
 HANDOFF_WORK     = $(BUILD_DIR)/handoff_work
 HANDOFF_CORNERS  = slow fast
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
-HANDOFF_COMMIT   ?= $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl)
 HANDOFF_RUN_NAME ?= r04
+
+# The database's commit is the last one that changed an input of the flow,
+# so that later commits of documents or checks leave the views alone.
+LAYOUT_INPUTS    = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/write_def.tcl \
+                   $(sort $(FLOOR_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINISH_HOOKS))
+HANDOFF_COMMIT  ?= $(shell git log -1 --format=%H -- $(LAYOUT_INPUTS) | cut -c1-10)
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/debander.lef $(HANDOFF_DIR)/debander.v \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/debander_$(corner).lib) \
@@ -20,6 +25,14 @@ HANDOFF_RUN = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
 
 .PHONY: handoff clock-report check-abstract
 
+# The views name the run and commit in their first line, and are written
+# again when either changes.
+$(HANDOFF_WORK)/header.txt: FORCE
+	@mkdir -p $(HANDOFF_WORK)
+	@test -n "$(HANDOFF_COMMIT)" || { echo "handoff: no commit of the database"; exit 1; }
+	@echo "$(HANDOFF_RUN_NAME) $(HANDOFF_COMMIT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # The views are written first, so that a missed clock target still leaves
 # them in place.
 handoff: $(HANDOFF_VIEWS)
@@ -30,7 +43,7 @@ handoff: $(HANDOFF_VIEWS)
 # Views
 # ----------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/debander.lef: $(HANDOFF_ODB) flow/abstract.tcl
+$(HANDOFF_DIR)/debander.lef: $(HANDOFF_ODB) $(HANDOFF_WORK)/header.txt flow/abstract.tcl
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_ODB=$(HANDOFF_ODB) ABSTRACT_LEF=$@ HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
 	  HANDOFF_RUN_NAME=$(HANDOFF_RUN_NAME) $(PNR_RUN) flow/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \

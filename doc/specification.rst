@@ -655,22 +655,24 @@ pitch between straps of one rail.
 Layer  Direction   Width     Pitch     Use
 =====  ==========  ========  ========  ========================================
 M1,M2  horizontal  0.018 um  0.27 um   Cell rails
-M5     vertical    0.12 um   10.8 um   Over logic, onto the rails
-M5     vertical    0.24 um   8.1 um    Over each macro onto its M4 supply pins,
-                                       four per rail
-M6     horizontal  0.288 um  10.8 um   Whole core, across the macros
-M7     vertical    0.448 um  21.6 um   Whole core
-M8     horizontal  1.0 um    21.6 um   Whole core
-M9     vertical    1.6 um    43.2 um   Whole core, supply pins
+M5     vertical    0.12 um   2.70 um   Over logic, onto the rails
+M5     vertical    0.12 um   2.88 um   Over each macro onto its M4 supply pins
+M6     horizontal  0.288 um  2.70 um   Over logic
+M6     horizontal  0.288 um  4.32 um   Across each macro
+M7     vertical    0.544 um  10.8 um   Whole core
+M8     horizontal  1.6 um    21.6 um   Whole core
+M9     vertical    1.6 um    21.6 um   Whole core, supply pins
 =====  ==========  ========  ========  ========================================
 
 The obstruction of the macros ends at M4, so the M6 straps cross every macro
-and join its M5 straps to M7 every 10.8 um. A macro strap fed only from the
+and join its M5 straps to M7. A macro strap fed only from the
 central channel would drop about 63 mV along its 84 um, against a budget of
 18.9 mV. The following table derives the worst static drop of one rail at
 0.63 V. It assumes 2 mW per macro (3.17 mA, 1.14 uA/um2 over the macro), 40 mW
 of logic with hot spots of 2 uA/um2, M8 at the sheet resistance of M7, and
-supply at every M9 strap. All its figures are estimates. The sign-off IR
+supply at every M9 strap. It was made for the sparser grid of the plan (M5
+and M6 at 10.8 um, M7 at 21.6 um, M9 at 43.2 um), so it bounds the drop of
+the built grid above. All its figures are estimates. The sign-off IR
 analysis gives the measured drop.
 
 ==========================================  ==========

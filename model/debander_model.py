@@ -24,9 +24,18 @@ LINE_PERIOD_MAX = 8191
 HEIGHT_MAX      = 2160
 LEVELS          = 3
 
+# Line delay by the value of PYRAMID_LEVELS. The 2-level flush is taken to
+# end with the last output row, as the 3-level one does, so it equals the
+# line delay.
+LINE_DELAYS = {3: LINE_DELAY, 2: 5}
 
-def output_delay(line_period):
-    return LINE_DELAY * line_period + HORIZONTAL_LATENCY
+
+def output_delay(line_period, levels=LEVELS):
+    return LINE_DELAYS[levels] * line_period + HORIZONTAL_LATENCY
+
+
+def flush_lines(levels=LEVELS):
+    return LINE_DELAYS[levels]
 
 
 # ----------------------------------------------------------------------------
@@ -51,15 +60,21 @@ def curve_address(level):
     return 0x108 + 0x10 * level
 
 
-RESET_VALUES = {CONTROL: 0x00000071}
-WRITE_MASKS  = {CONTROL: 0x00000071}
-for _level in range(LEVELS):
-    RESET_VALUES[strength_address(_level)]  = 0x00001010
-    RESET_VALUES[threshold_address(_level)] = 0x01000008
-    RESET_VALUES[curve_address(_level)]     = 0xFFEC8420
-    WRITE_MASKS[strength_address(_level)]   = 0x00001F1F
-    WRITE_MASKS[threshold_address(_level)]  = 0xFFFF0FFF
-    WRITE_MASKS[curve_address(_level)]      = 0xFFFFFFFF
+def register_map(levels=LEVELS):
+    """Reset values and write masks of the read-write registers."""
+    reset_values = {CONTROL: 0x00000071}
+    write_masks = {CONTROL: 0x00000071}
+    for level in range(levels):
+        reset_values[strength_address(level)]  = 0x00001010
+        reset_values[threshold_address(level)] = 0x01000008
+        reset_values[curve_address(level)]     = 0xFFEC8420
+        write_masks[strength_address(level)]   = 0x00001F1F
+        write_masks[threshold_address(level)]  = 0xFFFF0FFF
+        write_masks[curve_address(level)]      = 0xFFFFFFFF
+    return reset_values, write_masks
+
+
+RESET_VALUES, WRITE_MASKS = register_map()
 
 STATUS_RASTER_ERROR = 0x01
 STATUS_FRAME_ACTIVE = 0x02
@@ -86,17 +101,19 @@ def merge_bytes(old, data, strobe):
 class RegisterFile:
     """Read-write registers of the reg_clk domain."""
 
-    def __init__(self):
-        self.values = dict(RESET_VALUES)
+    def __init__(self, levels=LEVELS):
+        self.levels = levels
+        self.reset_values, self.write_masks = register_map(levels)
+        self.values = dict(self.reset_values)
 
     def reset(self):
-        self.values = dict(RESET_VALUES)
+        self.values = dict(self.reset_values)
 
     def write(self, address, data, strobe=0xF):
         address &= 0xFFC
         if address in self.values:
             merged = merge_bytes(self.values[address], data, strobe)
-            self.values[address] = merged & WRITE_MASKS[address]
+            self.values[address] = merged & self.write_masks[address]
 
     def read(self, address, status=0, frame_size=0):
         address &= 0xFFC
@@ -107,31 +124,32 @@ class RegisterFile:
         if address == FRAME_SIZE:
             return frame_size
         if address == CAPABILITY:
-            return LEVELS
+            return self.levels
         return 0
 
     def config(self):
-        return Config.from_registers(self.values)
+        return Config.from_registers(self.values, self.levels)
 
 
 class Config:
     """Per-frame settings as the configuration shadow holds them."""
 
-    def __init__(self):
+    def __init__(self, levels=LEVELS):
+        self.levels = levels
         self.enable = True
-        self.level_enable = [True] * LEVELS
-        self.strength_y = [16] * LEVELS
-        self.strength_c = [16] * LEVELS
-        self.step = [8] * LEVELS
-        self.edge = [256] * LEVELS
-        self.curve = [[0, 2, 4, 8, 12, 14, 15, 15] for _ in range(LEVELS)]
+        self.level_enable = [True] * levels
+        self.strength_y = [16] * levels
+        self.strength_c = [16] * levels
+        self.step = [8] * levels
+        self.edge = [256] * levels
+        self.curve = [[0, 2, 4, 8, 12, 14, 15, 15] for _ in range(levels)]
 
     @classmethod
-    def from_registers(cls, values):
-        config = cls()
+    def from_registers(cls, values, levels=LEVELS):
+        config = cls(levels)
         control = values[CONTROL]
         config.enable = bool(control & 1)
-        for level in range(LEVELS):
+        for level in range(levels):
             strength = values[strength_address(level)]
             threshold = values[threshold_address(level)]
             curve = values[curve_address(level)]
@@ -249,18 +267,25 @@ def process_plane(input_plane, config, strengths):
     """One plane (Y, Cb or Cr) of 10-bit samples to 12-bit output."""
     g0 = np.asarray(input_plane, dtype=np.int64)
     g1 = reduce_plane(g0, 6)
-    g2 = reduce_plane(g1, 8)
     level0 = 4 * g0
+    planes = {"g1": g1}
 
-    o2 = blend(g2, smooth_3x3(g2), blend_weights(g2, config, 2, strengths[2]))
+    # With 2 levels, level 1 is the top and blends towards its own smoothing
+    if config.levels == 3:
+        g2 = reduce_plane(g1, 8)
+        o2 = blend(g2, smooth_3x3(g2), blend_weights(g2, config, 2, strengths[2]))
+        t1 = expand(o2, *g1.shape)
+        planes.update(g2=g2, o2=o2)
+    else:
+        t1 = smooth_3x3(g1)
 
-    t1 = expand(o2, *g1.shape)
     o1 = blend(g1, t1, blend_weights(g1, config, 1, strengths[1]))
     s1 = smooth_horizontal(o1)
 
     t0 = expand(s1, *g0.shape)
     o0 = blend(level0, t0, blend_weights(level0, config, 0, strengths[0]))
-    return {"g1": g1, "g2": g2, "o2": o2, "o1": o1, "s1": s1, "out": o0}
+    planes.update(o1=o1, s1=s1, out=o0)
+    return planes
 
 
 def process_frame(luma, chroma, config):
@@ -306,7 +331,7 @@ class RasterModel:
     """
 
     def __init__(self, frame_start, line_start, data_enable, not_ready, optional=None,
-                 config_at=None, core_resets=()):
+                 config_at=None, core_resets=(), levels=LEVELS):
         self.fs = np.asarray(frame_start, dtype=bool)
         self.ls = np.asarray(line_start, dtype=bool)
         self.de = np.asarray(data_enable, dtype=bool)
@@ -315,6 +340,8 @@ class RasterModel:
                          else np.asarray(optional, dtype=bool))
         self.config_at = config_at
         self.core_resets = sorted(core_resets)
+        self.levels = levels
+        self.flush = flush_lines(levels)
         self.frames = []
         self.errors = []
         self.sizes = []
@@ -329,7 +356,7 @@ class RasterModel:
         if not (fs or ls or de):
             return None
         if fs and ls and de:
-            frame = Frame(n, self.config_at(n) if self.config_at else Config(), bool(self.optional[n]))
+            frame = Frame(n, self.config_at(n) if self.config_at else Config(self.levels), bool(self.optional[n]))
             self.frames.append(frame)
             return frame
         self.errors.append((n, ERROR_MISSING if ls and de else ERROR_FLAG))
@@ -421,7 +448,7 @@ class RasterModel:
                 elif de:
                     code = ERROR_LONG if position == frame.width else ERROR_FLAG
             else:
-                if n >= frame.start + (frame.height + FLUSH_LINES) * frame.period:
+                if n >= frame.start + (frame.height + self.flush) * frame.period:
                     state = IDLE
                     self.active_spans.append((frame.start, n))
                     frame = None
@@ -479,7 +506,7 @@ def expected_outputs(model, luma, chroma, length, dont_care_spans=()):
             kills.append(kill)
         if frame.width is None or frame.period is None:
             continue
-        delay = output_delay(frame.period)
+        delay = output_delay(frame.period, frame.config.levels)
         first = frame.start + delay
         if kill is not None and kill <= first:
             continue

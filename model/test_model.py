@@ -345,6 +345,67 @@ class RegisterTest(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------------
+# Two levels
+# ----------------------------------------------------------------------------
+
+class TwoLevelTest(unittest.TestCase):
+
+    def frame(self):
+        rows = np.arange(9)[:, None]
+        columns = np.arange(240)[None, :]
+        luma = 300 + columns // 5 + (rows * columns) % 3
+        chroma = 520 - columns // 7 + rows
+        return luma, chroma
+
+    def test_level1_blends_towards_own_smoothing(self):
+        luma, _ = self.frame()
+        config = model.Config(2)
+        planes = model.process_plane(luma, config, [16, 16])
+        self.assertNotIn("g2", planes)
+        g1 = planes["g1"]
+        weights = model.blend_weights(g1, config, 1, 16)
+        self.assertTrue(np.any(weights > 0))
+        self.assertTrue(np.array_equal(planes["o1"], model.blend(g1, model.smooth_3x3(g1), weights)))
+        flat = model.process_plane(np.full((5, 120), 700), config, [16, 16])
+        self.assertTrue(np.all(flat["out"] == 2800))
+
+    def test_level1_disabled_matches_three_levels(self):
+        luma, chroma = self.frame()
+        three = model.Config()
+        two = model.Config(2)
+        three.level_enable[1] = False
+        two.level_enable[1] = False
+        self.assertTrue(np.array_equal(model.process_frame(luma, chroma, three)[0],
+                                       model.process_frame(luma, chroma, two)[0]))
+        two.level_enable[1] = True
+        self.assertFalse(np.array_equal(model.process_frame(luma, chroma, model.Config())[0],
+                                        model.process_frame(luma, chroma, two)[0]))
+
+    def test_delay_and_flush(self):
+        self.assertEqual(model.output_delay(1280, 2), 5 * 1280 + 144)
+        self.assertEqual(model.output_delay(1280), 13 * 1280 + 144)
+        period, height = 560, 2
+        length = 20 * period
+        early = 100 + (height + 5) * period - 1
+        for start, frames in ((early, 1), (early + 1, 2)):
+            fs, ls, de = raster(length, [(100, 240, period, height), (start, 240, period, height)])
+            flow = model.RasterModel(fs, ls, de, np.zeros(length, dtype=bool), levels=2).run()
+            self.assertEqual(len(flow.frames), frames)
+
+    def test_registers(self):
+        registers = model.RegisterFile(2)
+        self.assertEqual(registers.read(model.CAPABILITY), 2)
+        self.assertEqual(registers.read(model.CONTROL), 0x71)
+        self.assertEqual(registers.read(model.strength_address(1)), 0x1010)
+        for address in (model.strength_address(2), model.threshold_address(2), model.curve_address(2)):
+            registers.write(address, 0xFFFFFFFF)
+            self.assertEqual(registers.read(address), 0)
+        config = registers.config()
+        self.assertEqual(config.levels, 2)
+        self.assertEqual(len(config.curve), 2)
+
+
+# ----------------------------------------------------------------------------
 # Runner
 # ----------------------------------------------------------------------------
 

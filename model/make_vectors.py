@@ -118,9 +118,11 @@ def random_frame(height, width, seed):
 
 class Run:
 
-    def __init__(self, name, length, seed):
+    def __init__(self, name, length, seed, levels=model.LEVELS):
         self.name = name
         self.length = length
+        self.levels = levels
+        self.flush = model.flush_lines(levels)
         self.generator = np.random.default_rng(seed)
         self.fs = np.zeros(length, dtype=bool)
         self.ls = np.zeros(length, dtype=bool)
@@ -152,7 +154,7 @@ class Run:
                 stop = min(begin + period, self.length)
                 self.luma[begin + width:stop] = self.generator.integers(0, 1024, stop - begin - width)
                 self.chroma[begin + width:stop] = self.generator.integers(0, 1024, stop - begin - width)
-        return start + (height + model.FLUSH_LINES) * period
+        return start + (height + self.flush) * period
 
     def cut(self, cycle, stop):
         """Stop driving the pixel port from cycle up to stop."""
@@ -238,7 +240,7 @@ class Run:
 
     def registers_at(self, cycle):
         """Register file as the shadow copies it at the edge of cycle."""
-        registers = model.RegisterFile()
+        registers = model.RegisterFile(self.levels)
         for time, index in self.register_timeline():
             if time >= cycle:
                 break
@@ -252,7 +254,7 @@ class Run:
     def registers_for_read(self, read_index):
         """Register file as an op sees it: earlier ops and earlier resets."""
         cycle = self.op_time(self.ops[read_index])
-        registers = model.RegisterFile()
+        registers = model.RegisterFile(self.levels)
         for time, index in self.register_timeline():
             if index < 0 and time <= cycle:
                 registers.reset()
@@ -295,7 +297,7 @@ class Run:
             if frame.abort is not None:
                 events.append((frame.abort + 1, "active", 0))
             elif frame.end is not None:
-                events.append((frame.start + (frame.height + model.FLUSH_LINES) * frame.period,
+                events.append((frame.start + (frame.height + self.flush) * frame.period,
                                "active", 0))
         for op in self.ops:
             if op["kind"] in (EVENT_WRITE, EVENT_WRITE_READ) and op["address"] == model.STATUS:
@@ -349,7 +351,7 @@ class Run:
             setattr(self, field, getattr(self, field)[:size].copy())
         core_marks = [fall for fall, _ in self.core_resets]
         flow = model.RasterModel(self.fs, self.ls, self.de, self.not_ready, self.optional,
-                                 self.config_at, core_marks).run()
+                                 self.config_at, core_marks, self.levels).run()
         self.flow = flow
         self.check_windows(flow)
         out = model.expected_outputs(flow, self.luma, self.chroma, self.end,
@@ -870,6 +872,41 @@ def check_coarse_terms(luma, chroma):
             raise ValueError("content leaves an output row without a coarse term")
 
 
+def run_levels2():
+    """Workload frames and the register map of the block built with 2 levels."""
+    width, height = 960, 30
+    period = period_for(width)
+    spacing = (height + model.FLUSH_LINES) * period
+    first = 1200
+    second = first + spacing
+    third = second + spacing
+    end = third + (6 + model.FLUSH_LINES) * period + 64
+    run = Run("levels2", end + 1, 23, levels=2)
+
+    # level-2 words are unmapped, so writes vanish and reads give 0
+    cycle = run.read_all(20, ALL_REGISTERS)
+    for address in (model.strength_address(2), model.threshold_address(2), model.curve_address(2)):
+        run.write(cycle, address, 0x12345678)
+        run.read(cycle + 32, address)
+        cycle += 64
+    run.read(cycle, model.CAPABILITY)
+
+    run.frame(first, *banded_frame(height, width, 1201))
+    run.write_config(first + 5000, {**level_values(0, 0x0A0C, 0x00C0000A, 0xFFC96310),
+                                    **level_values(1, 0x0E09, 0x01800006, 0xEEDCA875)})
+    run.read(second - 400, model.FRAME_SIZE)
+    run.read(second - 350, model.STATUS)
+
+    run.frame(second, *random_frame(height, width, 1202))
+    run.write(second + 5000, model.CONTROL, 0x51)
+    run.read(second + 5032, model.CONTROL)
+
+    run.frame(third, *soft_rows(6, width, 1203))
+    run.read(end - 32, model.CAPABILITY)
+    run.finish(end)
+    return run
+
+
 def run_abort_restart():
     run = Run("abort_restart", 200000, 22)
     cycle = 200
@@ -902,6 +939,7 @@ RUNS = {
     "levels": run_levels,
     "configs": run_configs,
     "abort_restart": run_abort_restart,
+    "levels2": run_levels2,
 }
 
 

@@ -909,7 +909,7 @@ module debander_tb;
 
   task automatic finish_run(input logic [31:0] cycle);
     close_output_line();
-    if (test_name == "workload") begin
+    if (test_name == "workload" || test_name == "levels2") begin
       if (figure_clocks > 0)
         $display("FIGURE pixels_per_clock %0.6f", real'(figure_pixels) / real'(figure_clocks));
       if (first_output_cycle >= 0 && first_input_cycle >= 0 && input_lines_seen == 2)

@@ -15,7 +15,7 @@ NETLIST_SIM    = $(SIM_EXE) sim -nospecify --threads $(SIM_THREADS)
 CELL_MODELS    = $(addprefix $(NETCHECK_DIR)/cells/cells_,R.v L.v SL.v)
 NETLIST_MODELS = $(CELL_MODELS) tb/fakeram7_256x256.v
 
-.PHONY: scan-shift four-state
+.PHONY: scan-shift four-state levels2
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -83,5 +83,40 @@ four-state: $(CELL_MODELS)
 	  failed=1; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Testbench at 2 levels
+# ----------------------------------------------------------------------------
+
+LEVELS2_DIR   = build/levels2/bench
+LEVELS2_CASE  = tests/cases/levels2
+LEVELS2_FILES = tb/levels2_tb.sv tb/debander_tb.sv tb/fakeram7_256x256.v $(RTL_FILES)
+
+# 5 L + P over L, at the run's line period of 1280 clocks
+LEVELS2_DELAY_LINES = 5.112500
+
+# The RTL's clock gates are cells of the kit, so their models are read as a
+# library.
+levels2: $(CELL_MODELS)
+	@rm -rf $(LEVELS2_DIR) && mkdir -p $(LEVELS2_DIR)
+	@test -n "$(SIM_EXE)" || { echo "LEVELS2 FAIL: no simulator"; exit 1; }
+	@for file in stimulus expected events; do \
+	  test -f $(LEVELS2_CASE)/$$file.mem || { echo "LEVELS2 FAIL: missing $(LEVELS2_CASE)/$$file.mem"; exit 1; }; \
+	done
+	@$(SIM_EXE) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top levels2_tb \
+	  -v $(NETCHECK_DIR)/cells/cells_L.v $(LEVELS2_FILES) +test=levels2 > $(LEVELS2_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	grep -E '^(run |note: |FIGURE |MISMATCH |AXI ERROR )' $(LEVELS2_DIR)/sim.log | head -40; \
+	throughput=$$(awk '$$1 == "FIGURE" && $$2 == "pixels_per_clock" { print $$3 }' $(LEVELS2_DIR)/sim.log); \
+	delay=$$(awk '$$1 == "FIGURE" && $$2 == "delay_lines" { print $$3 }' $(LEVELS2_DIR)/sim.log); \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(LEVELS2_DIR)/sim.log; then \
+	  grep -E '^BENCH FAIL|^ERROR|: error' $(LEVELS2_DIR)/sim.log | head -5; \
+	  echo "LEVELS2 FAIL: simulator exit $$status, see $(LEVELS2_DIR)/sim.log"; exit 1; \
+	fi; \
+	if [ "$$throughput" != "1.000000" ]; then echo "LEVELS2 FAIL: $${throughput:-no} pixels per clock"; exit 1; fi; \
+	if [ "$$delay" != "$(LEVELS2_DELAY_LINES)" ]; then \
+	  echo "LEVELS2 FAIL: delay $${delay:-not measured} lines, expected $(LEVELS2_DELAY_LINES)"; exit 1; \
+	fi; \
+	echo "LEVELS2 PASS: every pixel as the model, $$throughput pixels per clock, delay $$delay lines"
 
 .DEFAULT_GOAL := $(SIMULATION_DEFAULT_GOAL)

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 #
 # Run as: gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
-# PLATFORM_DIR and NUM_CORES come from the environment.
+# PLATFORM_DIR and NUM_CORES come from the environment, and SYNTH_PARAMETERS
+# too where it is set.
 
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
@@ -52,7 +53,15 @@ set_port_buffer BUFx2_ASAP7_75t_L
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top debander -blackbox fakeram7_256x256 {*}$rtl_files
+# Top parameters as NAME=VALUE words, for the sizing runs only
+set parameter_options {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach setting $::env(SYNTH_PARAMETERS) {
+    lappend parameter_options -parameter $setting
+  }
+}
+
+read_rtl -top debander -blackbox fakeram7_256x256 {*}$parameter_options {*}$rtl_files
 
 # Every register of the source keeps its name and polarity, so that the
 # sign-off RTL check and the scan swap see them one to one.

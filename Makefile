@@ -30,7 +30,7 @@ CTS_HOOKS   = flow/config.mk flow/post_cts.tcl
 ROUTE_HOOKS = flow/config.mk
 FINISH_HOOKS = flow/config.mk flow/layer_rc.tcl
 
-.PHONY: all synth floorplan place cts route finish image timing check check-route early \
+.PHONY: all synth synth-levels2 floorplan place cts route finish image timing check check-route early \
         equivalence signoff ci clean FORCE
 all: place
 
@@ -67,6 +67,25 @@ $(NETLIST): $(STAMP_DIR)/synth.sha
 	$(SYNTH_RUN) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack) ' $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Synthesis at 2 levels
+# ----------------------------------------------------------------------------
+
+# Sizing figures only, with the script and settings of synth. The logic area
+# is the total less the macros at their 33.25 x 84 um outline.
+LEVELS2_SYNTH_DIR = build/levels2/synth
+MACRO_OUTLINE_AREA = 2793.0
+
+synth-levels2:
+	@mkdir -p $(LEVELS2_SYNTH_DIR)
+	SYNTH_PARAMETERS=PYRAMID_LEVELS=2 $(SYNTH_RUN) $(LEVELS2_SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) \
+	  > $(LEVELS2_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(LEVELS2_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack) ' $(LEVELS2_SYNTH_DIR)/synth.log
+	@macros=$$(grep -c '^ *fakeram7_256x256 ' $(LEVELS2_SYNTH_DIR)/debander.v); \
+	area=$$(awk '$$1 == "area" { print $$2; exit }' $(LEVELS2_SYNTH_DIR)/synth.log); \
+	echo "macros $$macros"; \
+	awk -v area=$$area -v macros=$$macros 'BEGIN { printf "logic area %.1f um2\n", area - macros * $(MACRO_OUTLINE_AREA) }'
 
 # ----------------------------------------------------------------------------
 # Layout stages

@@ -88,9 +88,10 @@ four-state: $(CELL_MODELS)
 # Testbench at 2 levels
 # ----------------------------------------------------------------------------
 
-LEVELS2_DIR   = build/levels2/bench
-LEVELS2_CASE  = tests/cases/levels2
-LEVELS2_FILES = tb/levels2_tb.sv tb/debander_tb.sv tb/fakeram7_256x256.v $(RTL_FILES)
+LEVELS2_DIR       = build/levels2/bench
+LEVELS2_CASE      = tests/cases/levels2
+LEVELS2_FILES     = tb/levels2_tb.sv tb/debander_tb.sv tb/fakeram7_256x256.v $(RTL_FILES)
+LEVELS2_PLUSARGS ?=
 
 # 5 L + P over L, at the run's line period of 1280 clocks
 LEVELS2_DELAY_LINES = 5.112500
@@ -104,9 +105,10 @@ levels2: $(CELL_MODELS)
 	  test -f $(LEVELS2_CASE)/$$file.mem || { echo "LEVELS2 FAIL: missing $(LEVELS2_CASE)/$$file.mem"; exit 1; }; \
 	done
 	@$(SIM_EXE) sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top levels2_tb \
-	  -v $(NETCHECK_DIR)/cells/cells_L.v $(LEVELS2_FILES) +test=levels2 > $(LEVELS2_DIR)/sim.log 2>&1; \
+	  -v $(NETCHECK_DIR)/cells/cells_L.v $(LEVELS2_FILES) +test=levels2 $(LEVELS2_PLUSARGS) > $(LEVELS2_DIR)/sim.log 2>&1; \
 	status=$$?; \
-	grep -E '^(run |note: |FIGURE |MISMATCH |AXI ERROR )' $(LEVELS2_DIR)/sim.log | head -40; \
+	grep -E '^(run |note: |MISMATCH |AXI ERROR )' $(LEVELS2_DIR)/sim.log | head -20; \
+	grep '^FIGURE ' $(LEVELS2_DIR)/sim.log; \
 	throughput=$$(awk '$$1 == "FIGURE" && $$2 == "pixels_per_clock" { print $$3 }' $(LEVELS2_DIR)/sim.log); \
 	delay=$$(awk '$$1 == "FIGURE" && $$2 == "delay_lines" { print $$3 }' $(LEVELS2_DIR)/sim.log); \
 	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(LEVELS2_DIR)/sim.log; then \

@@ -757,9 +757,9 @@ hardened with 3. The first synthesis of the full RTL at the slow corner gave
 54,430 cells (18,005 registers), and the frozen RTL gives 56,160 cells
 (18,475 registers, 7,949 um2 of logic) before scan, against an estimate of
 about 80,000. Two levels would remove roughly a third of the cells, so 3 is
-the setting nearest the estimate. A value of 2 is described here for sizing,
-and the RTL of that setting has been linted but not simulated. It removes level 2,
-and level 1 then takes the place of the top level, as follows::
+the setting nearest the estimate. A value of 2 is described here for sizing.
+It removes level 2, and level 1 then takes the place of the top level, as
+follows::
 
    level 1   t  = (sum of [1 2 1] x [1 2 1] over the 3 x 3 of G1 + 8) >> 4
              O1 = blend(G1, t)
@@ -780,3 +780,49 @@ The delay falls to 5 L + P. Seven G0 rows are live, so the level-0 store has 7
 slots in 9 macros, and the level-1 store holds 3 G1 rows and 1 S1 row in 3
 macros. The 2-level block thus uses 12 macros, 16 fewer than the 3-level one,
 and keeps one pixel per clock. CAPABILITY reports the built value.
+
+After the last line the 2-level block runs line times until line time H+4 has
+ended, so its minimum vertical blanking is 5 line periods. The level-2
+registers are unmapped, so they read 0 and ignore writes.
+
+Results at 2 Levels
+-------------------
+
+The setting of 2 was simulated and synthesized on the frozen RTL, and it is
+not met. ``make levels2`` runs the top-level testbench with the block built
+for 2 levels against the run levels2 of the reference model. The run holds
+three frames of 960 x 30 at L = 1280, a change of the level-0 and level-1
+registers, and reads of CAPABILITY and of the level-2 registers.
+``make synth-levels2`` runs the synthesis of the 3-level block with only the
+parameter changed. The following table compares the results with the frozen
+3-level synthesis and with the figures that 2 levels call for.
+
+====================  =================  ==============  ==================
+Item                  3 levels, frozen   2 levels        Called for
+====================  =================  ==============  ==================
+Cells before scan     56,160             55,954          about 37,400
+Registers             18,475             18,475          --
+Logic area            7,949 um2          7,942 um2       --
+Macros                28                 28              12
+Delay at L = 1280     13.1125 L          13.1125 L       5.1125 L
+Pixels per clock      1.000              1.000           1
+Testbench             passes             fails           passes
+====================  =================  ==============  ==================
+
+The logic area is the synthesized area less the macros at their outline of
+33.25 x 84 um. The testbench stops after 200 mismatches, so the 2-level delay
+and throughput come from the same run with ``+report_limit=100000``, which
+runs it to its end.
+
+The testbench fails on 84,478 output cycles, because the first pixel is
+expected at 5 L + P and appears at 13 L + P, and on one STATUS read, because
+FRAME_ACTIVE stays set through a flush of 13 line periods. The register map
+passes: CAPABILITY reads 2, and the level-2 registers read 0 and ignore
+writes. With the level-2 writes left out, the output of the same frames
+matches the 3-level model bit for bit. The cause is that PYRAMID_LEVELS
+reaches only the register file. The level-2 units, the level-2 store with
+channel 7 and the 13-line plan of the raster timing are built at either
+value, and the level-2 datapath then runs on the reset values of its
+registers. The synthesis shows the same, with 206 fewer cells, every register
+kept and all 28 macros. The lint found nothing because no datapath unit
+depends on the parameter.

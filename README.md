@@ -63,8 +63,11 @@ weaknesses are known and stay listed.
   interface description but only partly checked by the testbench.
 - The clock report reads 606 drivers without parasitics (unloaded or tie
   drivers of the extraction), which it reports and does not time.
-- PYRAMID_LEVELS = 2 is described in the specification and linted, never
-  simulated or laid out.
+- PYRAMID_LEVELS = 2 is not met by the frozen RTL. The parameter reaches
+  only the register file, so `make levels2` (the testbench at 2 levels) fails
+  with the output at 13 L + P instead of 5 L + P, and `make synth-levels2`
+  gives 55,954 cells and 28 macros. The specification's sizing section has
+  the figures. Neither target is in `make ci`.
 - The hand-off views are built by `make handoff` but not committed, and the
   sign-off configuration has no `[[rebuilt]]` entry for them yet.
 

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module line_store_level0 #(
+    parameter integer PYRAMID_LEVELS = 3,
     parameter integer WRITE_PHASE    = 15,
     parameter integer REDUCE_PHASE_0 = 8,
     parameter integer REDUCE_PHASE_1 = 9,
@@ -18,7 +19,7 @@ module line_store_level0 #(
     input  wire         frame_start,
     input  wire [11:0]  frame_width,
 
-    // Rows map to slots by their low four bits.
+    // Rows map to slots by their low four bits, or modulo 7 at 2 levels.
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire         l0_write_enable,
     input  wire [11:0]  l0_write_row,
@@ -137,27 +138,121 @@ module line_store_level0 #(
     end
 
     // ------------------------------------------------------------------------
+    // Row slots
+    // ------------------------------------------------------------------------
+
+    // 15 rows are live at 3 levels and 7 at 2 levels.
+    localparam integer SLOTS = PYRAMID_LEVELS > 2 ? 16 : 7;
+
+    // Digit sum in base 8, because 8 is 1 modulo 7.
+    function [2:0] modulo7;
+        input [11:0] row;
+        reg   [4:0]  first;
+        reg   [3:0]  second;
+        reg   [2:0]  third;
+        begin
+            first   = {2'b00, row[2:0]} + {2'b00, row[5:3]} + {2'b00, row[8:6]} + {2'b00, row[11:9]};
+            second  = {1'b0, first[2:0]} + {2'b00, first[4:3]};
+            third   = second[2:0] + {2'b00, second[3]};
+            modulo7 = (third == 3'd7) ? 3'd0 : third;
+        end
+    endfunction
+
+    function [3:0] row_slot;
+        input [11:0] row;
+        begin
+            row_slot = (SLOTS == 16) ? row[3:0] : {1'b0, modulo7(row)};
+        end
+    endfunction
+
+    wire [3:0] write_slot;
+    wire [3:0] reduce_slot0;
+    wire [3:0] reduce_slot1;
+    wire [3:0] reduce_slot2;
+    wire [3:0] reduce_slot3;
+    wire [3:0] output_slot0;
+    wire [3:0] output_slot1;
+    wire [3:0] output_slot2;
+
+    // The rows hold for the whole line time, so a slot modulo 7 is taken
+    // once at the line tick and kept off the request path.
+    generate
+        if (SLOTS == 16) begin : g_slot_bits
+            assign write_slot   = l0_write_row[3:0];
+            assign reduce_slot0 = l0_reduce_row0[3:0];
+            assign reduce_slot1 = l0_reduce_row1[3:0];
+            assign reduce_slot2 = l0_reduce_row2[3:0];
+            assign reduce_slot3 = l0_reduce_row3[3:0];
+            assign output_slot0 = l0_output_row0[3:0];
+            assign output_slot1 = l0_output_row1[3:0];
+            assign output_slot2 = l0_output_row2[3:0];
+        end else begin : g_slot_modulo
+            reg [3:0] write_held;
+            reg [3:0] reduce_held0;
+            reg [3:0] reduce_held1;
+            reg [3:0] reduce_held2;
+            reg [3:0] reduce_held3;
+            reg [3:0] output_held0;
+            reg [3:0] output_held1;
+            reg [3:0] output_held2;
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    write_held   <= 4'd0;
+                    reduce_held0 <= 4'd0;
+                    reduce_held1 <= 4'd0;
+                    reduce_held2 <= 4'd0;
+                    reduce_held3 <= 4'd0;
+                    output_held0 <= 4'd0;
+                    output_held1 <= 4'd0;
+                    output_held2 <= 4'd0;
+                end else if (line_tick) begin
+                    write_held   <= row_slot(l0_write_row);
+                    reduce_held0 <= row_slot(l0_reduce_row0);
+                    reduce_held1 <= row_slot(l0_reduce_row1);
+                    reduce_held2 <= row_slot(l0_reduce_row2);
+                    reduce_held3 <= row_slot(l0_reduce_row3);
+                    output_held0 <= row_slot(l0_output_row0);
+                    output_held1 <= row_slot(l0_output_row1);
+                    output_held2 <= row_slot(l0_output_row2);
+                end
+            end
+
+            assign write_slot   = write_held;
+            assign reduce_slot0 = reduce_held0;
+            assign reduce_slot1 = reduce_held1;
+            assign reduce_slot2 = reduce_held2;
+            assign reduce_slot3 = reduce_held3;
+            assign output_slot0 = output_held0;
+            assign output_slot1 = output_held1;
+            assign output_slot2 = output_held2;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Request
     // ------------------------------------------------------------------------
 
     // Slot s keeps words 0 to 255 in bank s and words 256 to 319 in bank
-    // 16 + s/4 at address 64 (s mod 4) + w - 256.
+    // SLOTS + s/4 at address 64 (s mod 4) + w - 256.
+    localparam [4:0] UPPER_BANK = SLOTS[4:0];
+
     reg [3:0] chosen_slot;
 
     always @(*) begin
         chosen_slot = 4'd0;
-        chosen_slot = chosen_slot | (l0_write_row[3:0]   & {4{select_access[0]}});
-        chosen_slot = chosen_slot | (l0_reduce_row0[3:0] & {4{select_access[1]}});
-        chosen_slot = chosen_slot | (l0_reduce_row1[3:0] & {4{select_access[2]}});
-        chosen_slot = chosen_slot | (l0_reduce_row2[3:0] & {4{select_access[3]}});
-        chosen_slot = chosen_slot | (l0_reduce_row3[3:0] & {4{select_access[4]}});
-        chosen_slot = chosen_slot | (l0_output_row0[3:0] & {4{select_access[5]}});
-        chosen_slot = chosen_slot | (l0_output_row1[3:0] & {4{select_access[6]}});
-        chosen_slot = chosen_slot | (l0_output_row2[3:0] & {4{select_access[7]}});
+        chosen_slot = chosen_slot | (write_slot   & {4{select_access[0]}});
+        chosen_slot = chosen_slot | (reduce_slot0 & {4{select_access[1]}});
+        chosen_slot = chosen_slot | (reduce_slot1 & {4{select_access[2]}});
+        chosen_slot = chosen_slot | (reduce_slot2 & {4{select_access[3]}});
+        chosen_slot = chosen_slot | (reduce_slot3 & {4{select_access[4]}});
+        chosen_slot = chosen_slot | (output_slot0 & {4{select_access[5]}});
+        chosen_slot = chosen_slot | (output_slot1 & {4{select_access[6]}});
+        chosen_slot = chosen_slot | (output_slot2 & {4{select_access[7]}});
     end
 
     wire       upper_word = select_word[8];
-    wire [4:0] bank       = upper_word ? {3'b100, chosen_slot[3:2]} : {1'b0, chosen_slot};
+    wire [4:0] bank       = upper_word ? UPPER_BANK + {3'b000, chosen_slot[3:2]} : {1'b0, chosen_slot};
     wire [7:0] address    = upper_word ? {chosen_slot[1:0], select_word[5:0]} : select_word[7:0];
 
     reg [19:0] request_chip_enable;
@@ -200,6 +295,11 @@ module line_store_level0 #(
     // Channels 1 to 5
     // ------------------------------------------------------------------------
 
+    // The 9 banks of 2 levels fill channels 1 and 2 and one macro of channel 3.
+    localparam integer CHANNEL3_MACROS = PYRAMID_LEVELS > 2 ? 4 : 1;
+    localparam integer CHANNEL4_MACROS = PYRAMID_LEVELS > 2 ? 4 : 0;
+    localparam integer CHANNEL5_MACROS = PYRAMID_LEVELS > 2 ? 4 : 0;
+
     // An unsplit channel reads through its south port.
     /* verilator lint_off PINCONNECTEMPTY */
     wire [239:0] channel1_read_data;
@@ -238,7 +338,7 @@ module line_store_level0 #(
         .north_read_data    ()
     );
 
-    sram_channel u_channel3 (
+    sram_channel #(.MACROS(CHANNEL3_MACROS)) u_channel3 (
         .south_clock        (clk),
         .south_chip_enable  (request_chip_enable[9:8]),
         .south_write_enable (request_write_enable),
@@ -253,7 +353,7 @@ module line_store_level0 #(
         .north_read_data    ()
     );
 
-    sram_channel u_channel4 (
+    sram_channel #(.MACROS(CHANNEL4_MACROS)) u_channel4 (
         .south_clock        (clk),
         .south_chip_enable  (request_chip_enable[13:12]),
         .south_write_enable (request_write_enable),
@@ -268,7 +368,7 @@ module line_store_level0 #(
         .north_read_data    ()
     );
 
-    sram_channel u_channel5 (
+    sram_channel #(.MACROS(CHANNEL5_MACROS)) u_channel5 (
         .south_clock        (clk),
         .south_chip_enable  (request_chip_enable[17:16]),
         .south_write_enable (request_write_enable),
@@ -398,15 +498,15 @@ module line_store_level0 #(
     // No row slot is read in the line time in which it is written.
     always @(posedge clk) begin
         if (!reset && line_tick && l0_write_enable) begin
-            assert (!(l0_reduce_enable && (l0_reduce_row0[3:0] == l0_write_row[3:0]
-                    || l0_reduce_row1[3:0] == l0_write_row[3:0]
-                    || l0_reduce_row2[3:0] == l0_write_row[3:0]
-                    || l0_reduce_row3[3:0] == l0_write_row[3:0])))
-            else $error("%m: reduce reads slot %0d while row %0d is written to it", l0_write_row[3:0], l0_write_row);
-            assert (!(l0_output_enable && (l0_output_row0[3:0] == l0_write_row[3:0]
-                    || l0_output_row1[3:0] == l0_write_row[3:0]
-                    || l0_output_row2[3:0] == l0_write_row[3:0])))
-            else $error("%m: output reads slot %0d while row %0d is written to it", l0_write_row[3:0], l0_write_row);
+            assert (!(l0_reduce_enable && (row_slot(l0_reduce_row0) == row_slot(l0_write_row)
+                    || row_slot(l0_reduce_row1) == row_slot(l0_write_row)
+                    || row_slot(l0_reduce_row2) == row_slot(l0_write_row)
+                    || row_slot(l0_reduce_row3) == row_slot(l0_write_row))))
+            else $error("%m: reduce reads slot %0d while row %0d is written to it", row_slot(l0_write_row), l0_write_row);
+            assert (!(l0_output_enable && (row_slot(l0_output_row0) == row_slot(l0_write_row)
+                    || row_slot(l0_output_row1) == row_slot(l0_write_row)
+                    || row_slot(l0_output_row2) == row_slot(l0_write_row))))
+            else $error("%m: output reads slot %0d while row %0d is written to it", row_slot(l0_write_row), l0_write_row);
         end
     end
 

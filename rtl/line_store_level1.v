@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module line_store_level1 #(
+    parameter integer PYRAMID_LEVELS = 3,
     parameter integer G1_WRITE_PHASE = 13,
     parameter integer S1_WRITE_PHASE = 14,
     parameter integer REDUCE_PHASE_0 = 8,
@@ -64,6 +65,32 @@ module line_store_level1 #(
             second  = {1'b0, first[2:0]} + {2'b00, first[4:3]};
             third   = second[2:0] + {2'b00, second[3]};
             modulo7 = (third == 3'd7) ? 3'd0 : third;
+        end
+    endfunction
+
+    // Digit sum in base 4, because 4 is 1 modulo 3.
+    function [1:0] modulo3;
+        input [10:0] row;
+        reg   [4:0]  first;
+        reg   [3:0]  second;
+        reg   [2:0]  third;
+        begin
+            first   = {3'b000, row[1:0]} + {3'b000, row[3:2]} + {3'b000, row[5:4]} + {3'b000, row[7:6]}
+                    + {3'b000, row[9:8]} + {4'b0000, row[10]};
+            second  = {2'b00, first[1:0]} + {2'b00, first[3:2]} + {3'b000, first[4]};
+            third   = {1'b0, second[1:0]} + {1'b0, second[3:2]};
+            modulo3 = (third >= 3'd3) ? third[1:0] - 2'd3 : third[1:0];
+        end
+    endfunction
+
+    // 7 G1 rows are held at 3 levels and 3 at 2 levels, where the O1 stage
+    // also reads the G1 row that is written in the same line time.
+    localparam integer G1_SLOTS = PYRAMID_LEVELS > 2 ? 7 : 3;
+
+    function [2:0] row_slot;
+        input [10:0] row;
+        begin
+            row_slot = (G1_SLOTS == 7) ? modulo7(row) : {1'b0, modulo3(row)};
         end
     endfunction
 
@@ -162,16 +189,16 @@ module line_store_level1 #(
     // Row slots
     // ------------------------------------------------------------------------
 
-    localparam [2:0] S1_SLOT = 3'd7;
+    localparam [2:0] S1_SLOT = G1_SLOTS[2:0];
 
-    wire [2:0] g1_write_slot_next = modulo7(l1_g1_write_row);
-    wire [2:0] reduce_slot0_next  = modulo7(l1_reduce_row0);
-    wire [2:0] reduce_slot1_next  = modulo7(l1_reduce_row1);
-    wire [2:0] reduce_slot2_next  = modulo7(l1_reduce_row2);
-    wire [2:0] reduce_slot3_next  = modulo7(l1_reduce_row3);
-    wire [2:0] o1_slot0_next      = modulo7(l1_o1_row0);
-    wire [2:0] o1_slot1_next      = modulo7(l1_o1_row1);
-    wire [2:0] o1_slot2_next      = modulo7(l1_o1_row2);
+    wire [2:0] g1_write_slot_next = row_slot(l1_g1_write_row);
+    wire [2:0] reduce_slot0_next  = row_slot(l1_reduce_row0);
+    wire [2:0] reduce_slot1_next  = row_slot(l1_reduce_row1);
+    wire [2:0] reduce_slot2_next  = row_slot(l1_reduce_row2);
+    wire [2:0] reduce_slot3_next  = row_slot(l1_reduce_row3);
+    wire [2:0] o1_slot0_next      = row_slot(l1_o1_row0);
+    wire [2:0] o1_slot1_next      = row_slot(l1_o1_row1);
+    wire [2:0] o1_slot2_next      = row_slot(l1_o1_row2);
 
     reg [2:0] g1_write_slot;
     reg [2:0] reduce_slot0;
@@ -224,7 +251,8 @@ module line_store_level1 #(
         chosen_slot = chosen_slot | (S1_SLOT       & {3{select_access[9]}});
     end
 
-    // Linear address 192 slot + word, bank = address / 256.
+    // Linear address 192 slot + word, bank = address / 256. The 4 slots of
+    // 2 levels fill 3 banks.
     wire [10:0] linear = {1'b0, chosen_slot, 7'd0} + {2'b00, chosen_slot, 6'd0} + {2'b00, select_word};
 
     reg [5:0] request_chip_enable;
@@ -281,11 +309,13 @@ module line_store_level1 #(
     // Channels 6 and 7
     // ------------------------------------------------------------------------
 
+    localparam integer CHANNEL6_MACROS = PYRAMID_LEVELS > 2 ? 4 : 3;
+
     wire [239:0] channel6_read_data;
 
     // An unsplit channel reads through its south port.
     /* verilator lint_off PINCONNECTEMPTY */
-    sram_channel u_channel6 (
+    sram_channel #(.MACROS(CHANNEL6_MACROS)) u_channel6 (
         .south_clock        (store_clock),
         .south_chip_enable  (request_chip_enable[1:0]),
         .south_write_enable (request_write_enable),
@@ -429,9 +459,16 @@ module line_store_level1 #(
             else $error("%m: reduce reads slot %0d while G1 row %0d is written to it", g1_write_slot_next, l1_g1_write_row);
             assert (!(l1_o1_enable && (o1_slot0_next == g1_write_slot_next
                     || o1_slot1_next == g1_write_slot_next
-                    || o1_slot2_next == g1_write_slot_next)))
+                    || (G1_SLOTS == 7 && o1_slot2_next == g1_write_slot_next))))
             else $error("%m: O1 stage reads slot %0d while G1 row %0d is written to it", g1_write_slot_next, l1_g1_write_row);
         end
     end
+
+    // At 2 levels O1 tap 2 reads each word of the new G1 row after its write.
+    generate
+        if (G1_SLOTS != 7 && OFFSET_O1_2 <= OFFSET_G1_WRITE) begin : g_early_o1
+            $error("line_store_level1: O1 tap 2 at offset %0d reads before the G1 write at %0d", OFFSET_O1_2, OFFSET_G1_WRITE);
+        end
+    endgenerate
 
 endmodule

@@ -2,7 +2,9 @@
 // pixel_input.v  Input register, raster check and word packer
 // ---------------------------------------------------------------------------
 
-module pixel_input (
+module pixel_input #(
+    parameter integer PYRAMID_LEVELS = 3
+) (
     input  wire         clock,
     input  wire         reset,
     input  wire         axi_reset_hold,
@@ -47,7 +49,7 @@ module pixel_input (
   localparam [11:0] MAX_LINES       = 12'd2160;
   localparam [12:0] LINE1_TIMEOUT   = 13'd8190;
   localparam [12:0] BLANKING_MARGIN = 13'd318;
-  localparam [ 3:0] FLUSH_LINES     = 4'd13;
+  localparam [ 3:0] FLUSH_LINES     = PYRAMID_LEVELS > 2 ? 4'd13 : 4'd5;
 
   // ---------------------------------------------------------------------------
   // Input and live registers
@@ -107,7 +109,8 @@ module pixel_input (
 
   // The counter compares that the decode needs are registers of their own,
   // so that it is a few gates deep.  A flush that ends in this cycle counts
-  // as idle, so that a frame_start after exactly 13 blank lines is taken.
+  // as idle, so that a frame_start after exactly 13 blank lines (5 at 2
+  // levels) is taken.
   wire flush_over = mode == FLUSH && line_due && flush_count == FLUSH_LINES;
   wire waiting    = mode == IDLE || flush_over;
   wire busy       = !waiting;

@@ -3,7 +3,8 @@
 // ---------------------------------------------------------------------------
 
 module raster_timing #(
-    parameter integer HORIZONTAL_LATENCY = 200
+    parameter integer HORIZONTAL_LATENCY = 200,
+    parameter integer PYRAMID_LEVELS     = 3
 ) (
     input  wire        clock,
     input  wire        reset,
@@ -72,7 +73,11 @@ module raster_timing #(
   localparam [11:0]  UNKNOWN_HEIGHT = 12'hFFF;
   localparam integer OUTPUT_OFFSET  = HORIZONTAL_LATENCY - 3;
   localparam [12:0]  OUTPUT_COLUMN  = OUTPUT_OFFSET[12:0];
-  localparam [11:0]  FIRST_OUTPUT   = 12'd13;
+  localparam integer LINE_DELAY     = PYRAMID_LEVELS > 2 ? 13 : 5;
+  localparam [11:0]  FIRST_OUTPUT   = LINE_DELAY[11:0];
+  localparam [11:0]  FIRST_O1       = FIRST_OUTPUT - 12'd1;
+  localparam [13:0]  ABOVE_LAG      = LINE_DELAY[13:0] + 14'd1;
+  localparam         LEVEL2_BUILT   = PYRAMID_LEVELS > 2;
 
   // ---------------------------------------------------------------------------
   // Line time and frame height
@@ -163,7 +168,8 @@ module raster_timing #(
   // row of every window and the existence of every row.  Both hold for a
   // whole line time, so the plan has settled long before plan_due loads it.
   // With n = t + 1: y = n - 13, k = (n - 6) / 4, j = (n - 12) / 2 and
-  // k2 = (n - 10) / 4, as the line schedule defines them.
+  // k2 = (n - 10) / 4, as the line schedule defines them. At 2 levels
+  // y = n - 5, j = (n - 4) / 2, and nothing of level 2 is planned.
   reg [11:0] plan_line;
   reg [11:0] last0;
   reg [11:0] rows1;
@@ -176,14 +182,14 @@ module raster_timing #(
     rows2     <= {2'b00, height[11:2]} + {11'd0, height[1:0] != 2'd0};
   end
 
-  wire signed [13:0] plan_signed = $signed({2'b00, plan_line});
-  wire signed [13:0] minus10     = plan_signed - 14'sd10;
-  wire signed [13:0] minus14     = plan_signed - 14'sd14;
+  wire signed [13:0] plan_signed  = $signed({2'b00, plan_line});
+  wire signed [13:0] minus10      = plan_signed - 14'sd10;
+  wire signed [13:0] above_row    = plan_signed - $signed(ABOVE_LAG);
   /* verilator lint_off UNUSEDSIGNAL */
-  wire        [11:0] minus2      = plan_line - 12'd2;
-  wire        [11:0] minus6      = plan_line - 12'd6;
-  wire        [11:0] minus12     = plan_line - 12'd12;
-  wire        [11:0] minus10_row = plan_line - 12'd10;
+  wire        [11:0] minus2       = plan_line - 12'd2;
+  wire        [11:0] minus6       = plan_line - 12'd6;
+  wire        [11:0] twice_o1_row = plan_line - FIRST_O1;
+  wire        [11:0] minus10_row  = plan_line - 12'd10;
   /* verilator lint_on UNUSEDSIGNAL */
 
   reg signed [13:0] reduce0_base;
@@ -209,24 +215,24 @@ module raster_timing #(
 
   always @(posedge clock) begin
     reduce0_base    <= plan_signed - 14'sd4;
-    output_base     <= minus14;
+    output_base     <= above_row;
     g1_base         <= minus10 >>> 1;
-    o1_base         <= minus14 >>> 1;
-    o2_base         <= minus14 >>> 2;
+    o1_base         <= above_row >>> 1;
+    o2_base         <= above_row >>> 2;
     g1_row          <= minus2[11:1];
     g2_row          <= minus6[11:2];
     last1           <= rows1 - 12'd1;
     last2           <= rows2 - 12'd1;
     plan_reduce0    <= !plan_line[0] && plan_line >= 12'd2 && {1'b0, minus2[11:1]} < rows1;
-    plan_output     <= plan_line >= 12'd13 && plan_line - 12'd13 <= last0;
-    plan_reduce1    <= plan_line[1:0] == 2'd2 && plan_line >= 12'd6 && {2'b00, minus6[11:2]} < rows2;
-    plan_o1         <= !plan_line[0] && plan_line >= 12'd12 && {1'b0, minus12[11:1]} < rows1;
-    plan_o2         <= plan_line[1:0] == 2'd2 && plan_line >= 12'd10 && {2'b00, minus10_row[11:2]} < rows2;
+    plan_output     <= plan_line >= FIRST_OUTPUT && plan_line - FIRST_OUTPUT <= last0;
+    plan_reduce1    <= LEVEL2_BUILT && plan_line[1:0] == 2'd2 && plan_line >= 12'd6 && {2'b00, minus6[11:2]} < rows2;
+    plan_o1         <= !plan_line[0] && plan_line >= FIRST_O1 && {1'b0, twice_o1_row[11:1]} < rows1;
+    plan_o2         <= LEVEL2_BUILT && plan_line[1:0] == 2'd2 && plan_line >= 12'd10 && {2'b00, minus10_row[11:2]} < rows2;
     plan_output_odd <= !plan_line[0];
-    plan_o1_odd     <= minus12[1];
+    plan_o1_odd     <= twice_o1_row[1];
     plan_g1_absent  <= {1'b0, minus2[11:1]} >= rows1;
-    plan_o2_absent  <= minus12[1] && {2'b00, minus10_row[11:2]} >= rows2;
-    plan_s1_absent  <= !plan_line[0] && {1'b0, minus12[11:1]} >= rows1;
+    plan_o2_absent  <= twice_o1_row[1] && {2'b00, minus10_row[11:2]} >= rows2;
+    plan_s1_absent  <= !plan_line[0] && {1'b0, twice_o1_row[11:1]} >= rows1;
     plan_g2_absent  <= {2'b00, minus10_row[11:2]} + 12'd1 >= rows2;
   end
 
@@ -320,7 +326,7 @@ module raster_timing #(
       l1_s1_read_enable     <= plan_output;
       l2_g2_write_enable    <= plan_reduce1;
       l2_o2_enable          <= plan_o2;
-      l2_o2_read_enable     <= plan_o1;
+      l2_o2_read_enable     <= plan_o1 && LEVEL2_BUILT;
     end
   end
 
@@ -360,9 +366,9 @@ module raster_timing #(
   // out_de is high in column x + P - 2 for output pixel x, and pixel_output
   // loads the pixel on the edge that ends that column.  Input pixel x is
   // sampled at the pins on the edge that ends column x - 2 of its line time,
-  // so D = 13 L + P clock edges.  An abort clears the flags one edge after
-  // the edge that samples the offending input, and the ports are 0 from the
-  // second edge after it.
+  // so D = 13 L + P clock edges, or 5 L + P at 2 levels.  An abort clears
+  // the flags one edge after the edge that samples the offending input, and
+  // the ports are 0 from the second edge after it.
   reg [11:0] out_left;
   reg        output_column;
 

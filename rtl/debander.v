@@ -349,7 +349,9 @@ module debander #(
   wire [ 11:0] measured_width;
   wire [  8:0] measured_words;
 
-  pixel_input u_pixel_input (
+  pixel_input #(
+      .PYRAMID_LEVELS(PYRAMID_LEVELS)
+  ) u_pixel_input (
       .clock             (clk),
       .reset             (core_reset),
       .axi_reset_hold    (axi_reset_hold),
@@ -427,7 +429,8 @@ module debander #(
   wire unused_frame_words = ^frame_words;
 
   raster_timing #(
-      .HORIZONTAL_LATENCY(HORIZONTAL_LATENCY)
+      .HORIZONTAL_LATENCY(HORIZONTAL_LATENCY),
+      .PYRAMID_LEVELS    (PYRAMID_LEVELS)
   ) u_raster_timing (
       .clock                (clk),
       .reset                (core_reset),
@@ -662,6 +665,7 @@ module debander #(
   wire [19:0] l0_output_sample_2;
 
   line_store_level0 #(
+      .PYRAMID_LEVELS(PYRAMID_LEVELS),
       .WRITE_PHASE   (L0_WRITE_PHASE),
       .REDUCE_PHASE_0(L0_REDUCE_PHASE_0),
       .REDUCE_PHASE_1(L0_REDUCE_PHASE_1),
@@ -717,6 +721,7 @@ module debander #(
   wire [239:0] level1_channel7_read_data;
 
   line_store_level1 #(
+      .PYRAMID_LEVELS(PYRAMID_LEVELS),
       .G1_WRITE_PHASE(G1_PHASE),
       .S1_WRITE_PHASE(S1_PHASE),
       .REDUCE_PHASE_0(L1_REDUCE_PHASE_0),
@@ -806,9 +811,13 @@ module debander #(
       .channel7_read_data   (level2_channel7_read_data)
   );
 
-  // Channel 7 is split: level 1 in the south half, level 2 in the north half
+  // Channel 7 is split: level 1 in the south half, level 2 in the north half.
+  // The 2-level stores leave it empty.
+  localparam integer CHANNEL7_MACROS = PYRAMID_LEVELS > 2 ? 4 : 0;
+
   sram_channel #(
-      .SPLIT(1)
+      .SPLIT (1),
+      .MACROS(CHANNEL7_MACROS)
   ) u_channel7 (
       .south_clock       (level1_channel7_clock),
       .south_chip_enable (level1_channel7_chip_enable),
@@ -1020,6 +1029,7 @@ module debander #(
   // ===========================================================================
 
   wire [23:0] level1_target;
+  wire [23:0] o2_expanded;
 
   pyramid_expand u_expand2 (
       .clock         (expand2_clock),
@@ -1028,7 +1038,7 @@ module debander #(
       .in_row0       (l2_o2_read_sample),
       .in_row1       (o2_sample),
       .in_row1_select(expand2_pair),
-      .out_sample    (level1_target)
+      .out_sample    (o2_expanded)
   );
 
   wire [23:0] level1_above;
@@ -1092,6 +1102,47 @@ module debander #(
       .in_data ({edge1_c, edge1_y}),
       .out_data(level1_edge)
   );
+
+  // At 2 levels level 1 is the top and blends towards the 3 x 3 smoothing of
+  // its own rows, as level 2 does at 3 levels. The expansion of O2 and every
+  // level-2 unit are then left without loads.
+  generate
+    if (PYRAMID_LEVELS > 2) begin : g_target_o2
+      assign level1_target = o2_expanded;
+    end else begin : g_target_g1
+      wire        smooth1_target_clock;
+      wire [23:0] smooth1_target;
+      wire        unused_o2_expanded = ^o2_expanded;
+
+      clock_gate u_smooth1_target_gate (
+          .clock      (clk),
+          .enable     (level1_gate_enable),
+          .test_enable(scan_en),
+          .gated_clock(smooth1_target_clock)
+      );
+
+      coarse_smooth #(
+          .VERTICAL(1)
+      ) u_smooth1_target (
+          .clock     (smooth1_target_clock),
+          .in_first  (level1_first),
+          .in_width  (level1_width),
+          .in_above  (level1_above),
+          .in_center (l1_o1_sample_1),
+          .in_below  (l1_o1_sample_2),
+          .out_sample(smooth1_target)
+      );
+
+      stream_delay #(
+          .WIDTH(24),
+          .DEPTH(DETECT_LATENCY - SMOOTH3_LATENCY)
+      ) u_level1_target_delay (
+          .clock   (blend1_clock),
+          .in_data (smooth1_target),
+          .out_data(level1_target)
+      );
+    end
+  endgenerate
 
   wire [23:0] o1_sample;
 

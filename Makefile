@@ -224,6 +224,7 @@ ci: route
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory levels2 || status=1; \
 	$(MAKE) --no-print-directory check-route || status=1; \
 	$(MAKE) --no-print-directory early || status=1; \
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=5_route || status=1; \

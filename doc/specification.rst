@@ -776,53 +776,88 @@ O0 row y           y + 5           G0 rows y-1 to y+1, S1 row y/2 stored, and fo
                                    odd y live S1 row (y+1)/2
 =================  ==============  ===================================================
 
-The delay falls to 5 L + P. Seven G0 rows are live, so the level-0 store has 7
-slots in 9 macros, and the level-1 store holds 3 G1 rows and 1 S1 row in 3
-macros. The 2-level block thus uses 12 macros, 16 fewer than the 3-level one,
-and keeps one pixel per clock. CAPABILITY reports the built value.
+The delay falls to 5 L + P, with the same P of 144 clocks. The O1 stage
+reads the live G1 row j+1 back from the level-1 store and not from the
+reduce. Word w of that row is written at c = 20 w + 38 and read at
+c = 20 w + 85, so level 1 and level 0 keep the phases of the 3-level block.
+Seven G0 rows are live, so the level-0 store has 7 slots in 9 macros, and the
+level-1 store holds 3 G1 rows and 1 S1 row in 3 macros. The 2-level block thus
+uses 12 macros, 16 fewer than the 3-level one, and keeps one pixel per clock.
+CAPABILITY reports the built value.
+
+The slots of the 2-level stores map to banks as the following table gives.
+Channel 7 holds no macro.
+
+=======  ===========================  ==========================================
+Store    Slot                         Bank and address
+=======  ===========================  ==========================================
+Level 0  s = row mod 7                w < 256: bank s, address w.
+                                      w >= 256: bank 7 + s/4,
+                                      address 64 (s mod 4) + w - 256.
+                                      Banks 0 to 7 in channels 1 and 2, bank 8
+                                      in channel 3
+Level 1  G1 row mod 3, S1 in slot 3   a = 192 slot + w: bank a/256,
+                                      address a mod 256. Banks 0 to 2 in
+                                      channel 6
+=======  ===========================  ==========================================
+
+Every access keeps the slot of its 3-level schedule. The following table gives
+the enables that differ at 2 levels, with j = (t-4)/2. The level-0 write and
+reduce reads and the G1 write are enabled as at 3 levels.
+
+==================================  ==========================================
+Access                              Enabled at 2 levels
+==================================  ==========================================
+Level 0, output read 0 to 2         t >= 5, row t-5 exists
+Level 1, O1 read 0 to 2, S1 write   t even, t >= 4, G1 row j exists
+Level 1, S1 read                    t >= 5, row t-5 exists
+Level 1, reduce read 0 to 3         never
+==================================  ==========================================
 
 After the last line the 2-level block runs line times until line time H+4 has
 ended, so its minimum vertical blanking is 5 line periods. The level-2
 registers are unmapped, so they read 0 and ignore writes.
 
+PYRAMID_LEVELS reaches the raster timing, the pixel input, both stores and the
+level-1 target. Generate blocks select the parts that only 2 levels need (the
+3 x 3 smoothing of G1, the slot registers modulo 7 and the channels of fewer
+than four macros). The level-2 units, the level-2 store, the G1 to G2 reduce,
+the expansion of O2 and the reduce taps of the level-1 store stay
+instantiated at both values, so that every instance of the 3-level netlist
+keeps its name. At 2 levels they have no loads, and synthesis removes them.
+
 Results at 2 Levels
 -------------------
 
-The setting of 2 was simulated and synthesized on the frozen RTL, and it is
-not met. ``make levels2`` runs the top-level testbench with the block built
-for 2 levels against the run levels2 of the reference model. The run holds
-three frames of 960 x 30 at L = 1280, a change of the level-0 and level-1
-registers, and reads of CAPABILITY and of the level-2 registers.
-``make synth-levels2`` runs the synthesis of the 3-level block with only the
-parameter changed. The following table compares the results with the frozen
-3-level synthesis and with the figures that 2 levels call for.
+``make levels2`` runs the top-level testbench with the block built for 2
+levels against the run levels2 of the reference model. The run holds three
+frames of 960 x 30 at L = 1280, a change of the level-0 and level-1 registers,
+and reads of CAPABILITY and of the level-2 registers. It passes, with every
+output pixel as the model, 1.000000 pixels per clock and a delay of 5.112500
+line periods, and it is part of ``make ci``. ``make synth-levels2`` runs the
+synthesis with the 3-level script and settings and only the parameter
+changed. The following table compares the results with the frozen 3-level
+synthesis and with the figures that 2 levels call for.
 
 ====================  =================  ==============  ==================
 Item                  3 levels, frozen   2 levels        Called for
 ====================  =================  ==============  ==================
-Cells before scan     56,160             55,954          about 37,400
-Registers             18,475             18,475          --
-Logic area            7,949 um2          7,942 um2       --
-Macros                28                 28              12
-Delay at L = 1280     13.1125 L          13.1125 L       5.1125 L
+Cells before scan     56,160             35,433          about 37,400
+Registers             18,475             11,687          --
+Logic area            7,949 um2          5,234 um2       --
+Macros                28                 12              12
+Delay at L = 1280     13.1125 L          5.1125 L        5.1125 L
 Pixels per clock      1.000              1.000           1
-Testbench             passes             fails           passes
+Testbench             passes             passes          passes
 ====================  =================  ==============  ==================
 
 The logic area is the synthesized area less the macros at their outline of
-33.25 x 84 um. The testbench stops after 200 mismatches, so the 2-level delay
-and throughput come from the same run with ``+report_limit=100000``, which
-runs it to its end.
+33.25 x 84 um. Two levels remove 20,727 cells, which is 36.9% of the 3-level
+count and 2,007 cells more than a third. More than a third goes because the
+2-level block loses, besides the level-2 datapath, the staging and capture
+registers of channels 4, 5 and 7 (about 1,980) and the four reduce taps of
+the level-1 store (960 registers). Exactly 16 macros go, as called for.
 
-The testbench fails on 84,478 output cycles, because the first pixel is
-expected at 5 L + P and appears at 13 L + P, and on one STATUS read, because
-FRAME_ACTIVE stays set through a flush of 13 line periods. The register map
-passes: CAPABILITY reads 2, and the level-2 registers read 0 and ignore
-writes. With the level-2 writes left out, the output of the same frames
-matches the 3-level model bit for bit. The cause is that PYRAMID_LEVELS
-reaches only the register file. The level-2 units, the level-2 store with
-channel 7 and the 13-line plan of the raster timing are built at either
-value, and the level-2 datapath then runs on the reset values of its
-registers. The synthesis shows the same, with 206 fewer cells, every register
-kept and all 28 macros. The lint found nothing because no datapath unit
-depends on the parameter.
+The 3-level netlist of ``make synth`` is byte for byte the frozen one, so the
+signed-off layout is unchanged. The 2-level block has no layout, and it was
+neither placed, timed nor checked for equivalence.

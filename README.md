@@ -51,11 +51,11 @@ No target is open, and `signoff/pending` has no row. The following
 weaknesses are known and stay listed.
 
 - Four mutants of the sign-off command's draw survive, within its bars
-  (29 of 30 and 17 of 20 caught). Two (raster_timing.v:138 and
-  datapath_schedule.v:126) were shown by k-induction runs, kept outside the
-  repository, to change no output. Two (a bit of the O2 read tap's word,
-  and the level-0 write-pending clear on a line tick) were argued, not
-  proved, to leave every port unchanged.
+  (29 of 30 and 17 of 20 caught). Two (raster_timing.v:143, the plan_due
+  compare, and datapath_schedule.v:126) were shown by k-induction runs, kept
+  outside the repository, to change no output. Two (a bit of the O2 read
+  tap's word, and the level-0 write-pending clear on a line tick) were
+  argued, not proved, to leave every port unchanged.
 - The equivalence check covers the func mode only (scan_en held at 0).
   The shift mode is covered by the scan shift simulation, the capture mode
   by nothing beyond sign-off timing.
@@ -63,11 +63,12 @@ weaknesses are known and stay listed.
   interface description but only partly checked by the testbench.
 - The clock report reads 606 drivers without parasitics (unloaded or tie
   drivers of the extraction), which it reports and does not time.
-- PYRAMID_LEVELS = 2 is not met by the frozen RTL. The parameter reaches
-  only the register file, so `make levels2` (the testbench at 2 levels) fails
-  with the output at 13 L + P instead of 5 L + P, and `make synth-levels2`
-  gives 55,954 cells and 28 macros. The specification's sizing section has
-  the figures. Neither target is in `make ci`.
+- PYRAMID_LEVELS = 2 is checked in simulation and synthesis only.
+  `make levels2` (the testbench at 2 levels, in `make ci`) passes at 5 L + P,
+  and `make synth-levels2` gives 35,433 cells and 12 macros, but the 2-level
+  block has no layout and no sign-off run. Its level-2 units stay in the
+  source without loads and are removed by synthesis. The specification's
+  sizing section has the figures.
 - The hand-off views are built by `make handoff` but not committed, and the
   sign-off configuration has no `[[rebuilt]]` entry for them yet.
 
@@ -75,7 +76,9 @@ weaknesses are known and stay listed.
 
 The RTL is frozen at commit 1f6ce5f. Coverage (100% of lines and branches)
 joined CI from then on. Later RTL changes need a reason from a report, a
-review or a failing test.
+review or a failing test. The one change since then makes PYRAMID_LEVELS = 2
+build the 2-level block, for the failing `make levels2`, and leaves the
+3-level netlist byte for byte as it was, so the layout needs no rebuild.
 
 ## Using the Repository
 
@@ -86,8 +89,9 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow at full size through detailed routing (about 6 minutes on 8
 threads), the floorplan and scan check, the scan shift simulation, the
-four-state reset run, the routed design gate, the early sign-off on the
-placed DEF and the equivalence check of the routed netlist against the RTL.
+four-state reset run, the testbench at 2 levels, the routed design gate, the
+early sign-off on the placed DEF and the equivalence check of the routed
+netlist against the RTL.
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off with
 the project's own checks (scan shift simulation, four-state reset run, clock
 report). `make handoff` writes the hand-off views (GDS, abstract LEF,

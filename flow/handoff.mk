@@ -88,7 +88,8 @@ define clock_report
 	    REPORT_SPEF=$(HANDOFF_WORK)/clock_$$corner.spef REPORT_SPEF_IN=$(CLOCK_SPEF_IN) \
 	    PLATFORM_DIR=$(HANDOFF_PLATFORM) \
 	    $(PNR_RUN) scripts/clock_report.tcl > $(HANDOFF_WORK)/clock_report_$$corner.log 2>&1 || status=1; \
-	  sed -n '/^Clock report/,$$p' $(HANDOFF_WORK)/clock_report_$$corner.log > $(HANDOFF_DIR)/clock_report_$$corner.txt; \
+	  { echo "Clock report written by scripts/clock_report.tcl from run $(HANDOFF_RUN_NAME), commit $(HANDOFF_COMMIT)"; \
+	    sed -n '/^Clock report/,$$p' $(HANDOFF_WORK)/clock_report_$$corner.log; } > $(HANDOFF_DIR)/clock_report_$$corner.txt; \
 	  grep -E '^(FAIL|clock_report)' $(HANDOFF_WORK)/clock_report_$$corner.log; \
 	done; exit $$status
 endef

@@ -107,13 +107,17 @@ released, and the mask opens on a later reg_clk edge.
 
 The following table gives the exact latencies. Edge 0 is the first clk
 rising edge that samples the reset pin at its new level, and a reg edge is a
-clk rising edge on which reg_clk also rises.
+clk rising edge on which reg_clk also rises. A first handshake is that of an
+access whose VALID inputs rise on the first reg edge at or after edge 0,
+which is edge 3 after rst_n alone.
 
 ==========================================  ===========================================
 Event                                       Outcome at the ports
 ==========================================  ===========================================
-rst_n falls                                 reg_clk_phase low from edge 2. Every pix_out
-                                            port 0 from edge 3.
+rst_n falls                                 reg_clk_phase low from edge 2, and the last
+                                            reg edge is edge 1 or 2. Every AXI VALID and
+                                            READY low from edge 2. Every pix_out port 0
+                                            from edge 3.
 s_axi_aresetn falls, core running           Every AXI VALID and READY low from the first
                                             reg edge at or after edge 2 (edge 2 or 3).
 s_axi_aresetn rises, core running           First handshake on edge 8 or 9. Frame starts
@@ -121,8 +125,18 @@ s_axi_aresetn rises, core running           First handshake on edge 8 or 9. Fram
                                             edge at or after edge 2).
 Both released on one edge, or rst_n last    First handshake on edge 9. Frame starts
                                             accepted from edge 5.
-rst_n rises alone                           A frame start sampled on edge 1 is accepted.
+rst_n rises alone                           reg_clk_phase high from edge 2, and the first
+                                            reg edge is edge 3. Every AXI VALID and READY
+                                            low until edge 3, and from edge 3 as the
+                                            slave left them. First handshake on edge 7.
+                                            A frame start sampled on edge 1 or later is
+                                            accepted, one sampled on edge 0 is ignored.
 ==========================================  ===========================================
+
+An access presented later than the first reg edge completes two reg edges
+after it is presented, as in normal operation. An access presented while
+s_axi_aresetn is low or the hold is set is held with READY low. It is not
+refused, and completes on the first handshake edge.
 
 Modes are selected by scan_mode and scan_en as the specification gives. Both
 pins must be held at 0 in the func mode.
@@ -229,9 +243,9 @@ The following table gives the outcomes of the resets.
    * - rst_n alone in mid-frame
      - Outputs become 0 as in section 3 and stay 0 until the output of the next accepted frame. No error is recorded. Registers keep their values.
    * - rst_n alone during an AXI transfer
-     - The transfer stops with its VALID and READY outputs low. It resumes after the release, because reg_clk stopped and the slave state was kept. A master that saw a VALID output fall must be reset too.
+     - The transfer stops with its VALID and READY outputs low. It resumes after the release, because reg_clk stopped and the slave state was kept. A BVALID or RVALID that was high is high again from edge 3 of the release, and no handshake completes on that edge. A master that saw a VALID output fall must be reset too.
    * - s_axi_aresetn alone in mid-frame
-     - The frame completes with its copied registers. The next frame start is accepted only after the hold clears.
+     - The frame completes with its copied registers, and its output is unchanged. STATUS and FRAME_SIZE keep their values. The next frame start is accepted only after the hold clears, and it copies the reset values together with every write completed after the hold cleared.
    * - s_axi_aresetn alone during a transfer
      - The transfer is discarded. A write that completed before the reset is lost with the other register values.
    * - s_axi_aresetn inside rst_n

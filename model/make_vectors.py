@@ -26,6 +26,8 @@ EVENT_END        = 7
 FLAG_EXACT        = 0x01
 FLAG_BREADY_DELAY = 0x02
 FLAG_RREADY_DELAY = 0x04
+FLAG_FIRST        = 0x08
+FLAG_IN_RESET     = 0x10
 
 SENTINEL = 0xFFFFFFFF
 
@@ -36,9 +38,11 @@ AXI_RELEASE_SETTLE  = 16
 # First edge, counted from the edge that samples the later reset pin high,
 # whose frame start is accepted. After an AXI reset alone it is AXI_READY or
 # the edge after it, as the reg_clk phase falls, so a frame start there is
-# optional.
-CORE_READY = 5
-AXI_READY  = 4
+# optional. CORE_READY holds when the AXI reset hold is also set, and
+# CORE_ALONE_READY after rst_n alone.
+CORE_READY       = 5
+CORE_ALONE_READY = 1
+AXI_READY        = 4
 
 # Write and read windows: an op issued at cycle c completes well inside
 # [c, c + OP_WINDOW] unless a reset stalls it.
@@ -171,10 +175,12 @@ class Run:
         self.ops.append(dict(cycle=cycle, kind=EVENT_READ, flags=flags, address=address,
                              mask=mask, delay=rready_delay, exact=exact))
 
-    def write_read(self, cycle, address, data, strobe=0xF, exact=False):
-        flags = FLAG_EXACT if exact else 0
+    def write_read(self, cycle, address, data, strobe=0xF, exact=False, ready_delay=0, first=False,
+                   in_reset=False):
+        flags = ((FLAG_EXACT if exact else 0) | (FLAG_FIRST if first else 0) | (FLAG_IN_RESET if in_reset else 0)
+                 | (FLAG_BREADY_DELAY | FLAG_RREADY_DELAY if ready_delay else 0))
         self.ops.append(dict(cycle=cycle, kind=EVENT_WRITE_READ, flags=flags, address=address,
-                             data=data, strobe=strobe, mask=0xFFFFFFFF, delay=0, exact=exact))
+                             data=data, strobe=strobe, mask=0xFFFFFFFF, delay=ready_delay, exact=exact))
 
     def write_config(self, cycle, values, spacing=32):
         for address, data in values.items():
@@ -189,14 +195,24 @@ class Run:
         return cycle
 
     # resets
-    def core_reset(self, fall, rise):
+    def core_reset(self, fall, rise, quiet=True):
         self.core_resets.append((fall, rise))
-        self.not_ready[fall:rise + CORE_READY] = True
-        self.quiet.append((rise - 2, rise + CORE_RELEASE_SETTLE))
+        self.mark_not_ready()
+        if quiet:
+            self.quiet.append((rise - 2, rise + CORE_RELEASE_SETTLE))
 
     def axi_reset(self, fall, rise):
         self.axi_resets.append((fall, rise))
-        self.not_ready[fall:rise + AXI_READY] = True
+        self.mark_not_ready()
+
+    def mark_not_ready(self):
+        """Cycles whose frame start is ignored. An AXI reset that overlaps a
+        core reset keeps the hold set past the core release."""
+        for fall, rise in self.axi_resets:
+            self.not_ready[fall:rise + AXI_READY] = True
+        for fall, rise in self.core_resets:
+            combined = any(axi_fall <= rise and axi_rise >= fall for axi_fall, axi_rise in self.axi_resets)
+            self.not_ready[fall:rise + (CORE_READY if combined else CORE_ALONE_READY)] = True
 
     def offer(self, cycle, luma, chroma):
         """A frame start near a reset release, accepted or not by the rules above."""
@@ -270,7 +286,9 @@ class Run:
             if op["kind"] == EVENT_READ:
                 continue
             time = self.op_time(op)
-            if op["exact"]:
+
+            # only a configuration write can race a frame start
+            if op["exact"] or op["address"] & 0xFFC not in model.WRITE_MASKS:
                 continue
             for start in starts:
                 if op["cycle"] - 2 <= start <= time + OP_WINDOW:
@@ -457,7 +475,8 @@ def run_core_reset():
     fall = first + 16 * period + 300
     rise = fall + 40
     second = first + 24 * period
-    end = second + (height + model.FLUSH_LINES) * period + 64
+    third = second + 24 * period
+    end = third + (height + model.FLUSH_LINES) * period + 64
     run = Run("core_reset", end + 1, 12)
     cycle = run.write_config(100, {**CUSTOM, model.CONTROL: 0x51})
     run.read(cycle, model.CONTROL)
@@ -467,6 +486,9 @@ def run_core_reset():
     run.read(fall - 200, model.FRAME_SIZE)
     for offset in (-120, -80, -40, -1, 10):
         run.read(fall + offset, model.strength_address(offset % 3))
+
+    # write response and read data held over the reset
+    run.write_read(fall - 30, model.curve_address(1), 0x0F1E2D3C, ready_delay=40)
     run.core_reset(fall, rise)
     run.read(rise, model.curve_address(2))
     cycle = run.read_all(rise + 40, RW_REGISTERS)
@@ -475,7 +497,20 @@ def run_core_reset():
     run.write(cycle + 64, model.STATUS, 1)
     run.read(cycle + 96, model.STATUS)
     run.frame(second, *banded_frame(height, width, 202))
+
+    # mid-line in the second frame, on the other reg_clk phase, with a write
+    # and a read waiting for READY and the pixels still flowing
+    fall = second + 10 * period + 200
+    rise = fall + 30
+    run.write_read(fall - 2, model.curve_address(0), 0x76543210)
+    run.core_reset(fall, rise, quiet=False)
+    cycle = run.read_all(rise + 40, RW_REGISTERS)
+    run.read(cycle, model.FRAME_SIZE)
+    run.read(cycle + 32, model.STATUS)
     run.read(second + (height + 12) * period, model.FRAME_SIZE)
+
+    run.frame(third, *banded_frame(height, width, 203))
+    run.read(third + (height + 12) * period, model.FRAME_SIZE)
     run.finish(end)
     return run
 
@@ -483,9 +518,14 @@ def run_core_reset():
 def run_axi_reset():
     width, height = 240, 20
     period = period_for(width)
-    first = 1000
+    warm = 1000
     run = Run("axi_reset", 200000, 13)
     cycle = run.write_config(100, {**CUSTOM, model.CONTROL: 0x61})
+
+    # FRAME_SIZE and a sticky error that the AXI reset must keep
+    stray = run.frame(warm, *banded_frame(2, width, 300)) + 100
+    run.de[stray] = True
+    first = stray + 200
     run.frame(first, *banded_frame(height, width, 301))
 
     fall = first + 15 * period + 100
@@ -493,7 +533,12 @@ def run_axi_reset():
     run.write(fall - 60, model.threshold_address(1), 0x02000004, bready_delay=40)
     run.axi_reset(fall, rise)
     run.read(rise, model.strength_address(0))
-    run.read_all(rise + 40, RW_REGISTERS)
+    cycle = run.read_all(rise + 40, RW_REGISTERS)
+    run.read(cycle, model.STATUS)
+    run.read(cycle + 32, model.FRAME_SIZE)
+
+    # written during the flush, so it joins the reset values at the next frame
+    run.write(first + (height + 4) * period, model.strength_address(1), 0x0608)
 
     second = first + (height + model.FLUSH_LINES) * period + 200
     after = run.frame(second, *banded_frame(height, width, 302))
@@ -556,7 +601,31 @@ def run_reset_release():
         run.offer(start, *banded_frame(height, width, 400 + offset))
         second = start + (height + model.FLUSH_LINES) * period + 40
         cycle = run.frame(second, *banded_frame(height, width, 410 + offset)) + 60
-    run.finish(cycle)
+
+    # rst_n alone, then a frame start and a write and read in each of the
+    # first eight clocks
+    for offset in range(8):
+        fall = cycle + 40
+        release = fall + 40
+        run.core_reset(fall, release, quiet=False)
+        run.write_read(release + offset, model.CAPABILITY, 0xFFFFFFFF, first=True)
+        after = run.frame(release + offset, *banded_frame(height, width, 430 + offset))
+        run.read(after - 100, model.STATUS)
+        cycle = after + 40
+
+    # AXI reset alone, released on either reg_clk phase, with a write and a
+    # read offered on the last reg_clk edge before the release or on the
+    # first one after it
+    for index, offset in enumerate((-2, 0) * 2):
+        cycle = run.write_config(cycle, {model.strength_address(0): 0x0C0C})
+        fall = cycle + 40
+        fall += (fall + index // 2) % 2
+        release = fall + 40
+        run.axi_reset(fall, release)
+        run.write_read(release + offset, model.strength_address(0), 0x0A05, strobe=0x1, first=True,
+                       in_reset=offset < 0)
+        cycle = run.read_all(release + 40, [model.strength_address(0)])
+    run.finish(cycle + 64)
     return run
 
 

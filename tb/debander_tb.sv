@@ -25,11 +25,16 @@ module debander_tb;
   localparam logic [7:0] FLAG_EXACT        = 8'h01;
   localparam logic [7:0] FLAG_BREADY_DELAY = 8'h02;
   localparam logic [7:0] FLAG_RREADY_DELAY = 8'h04;
+  localparam logic [7:0] FLAG_FIRST        = 8'h08;
+  localparam logic [7:0] FLAG_IN_RESET     = 8'h10;
 
   // Reset timing at the ports, in clk edges from edge 0, the first clk edge
   // that samples a reset pin at its new level. A reg edge is a clk edge on
   // which reg_clk also rises.
   localparam int PHASE_RESET_EDGE = 2;
+  localparam int CORE_MASK_EDGE   = 2;
+  localparam int PHASE_START_EDGE = 2;
+  localparam int CORE_REG_EDGE    = 3;
   localparam int AXI_MASK_EDGE    = 2;
   localparam int HOLD_REG_EDGES   = 2;
   localparam int SLAVE_REG_EDGES  = 2;
@@ -429,6 +434,8 @@ module debander_tb;
   longint      axi_fall_cycle;
   longint      axi_rise_cycle;
   bit          core_settled;
+  bit          core_long;
+  int          core_last_reg_edge;
 
   bit          mask_timed;
   longint      mask_cycle;
@@ -581,6 +588,8 @@ module debander_tb;
     end
     if (kind == EVENT_WRITE_READ && op_aw_done && op_ar_done && op_aw_edge != op_ar_edge)
       axi_error(cycle, "write and read of one address did not complete on one edge");
+    if ((flags & FLAG_FIRST) != 0 && ((op_write && aw_handshake) || (op_read && ar_handshake)))
+      first_access_check(cycle, op_word[191:160]);
 
     if (op_write && b_handshake && !op_b_done) begin
       op_b_done = 1'b1;
@@ -618,13 +627,13 @@ module debander_tb;
     logic [7:0]  kind;
     logic [7:0]  flags;
     logic [31:0] start;
-    if (op_index >= op_count || s_axi_aresetn !== 1'b1)
+    if (op_index >= op_count)
       return;
     op_word = op_memory[op_index];
     start   = op_word[191:160];
     kind    = op_word[159:152];
     flags   = op_word[151:144];
-    if (cycle < start)
+    if (cycle < start || (s_axi_aresetn !== 1'b1 && (flags & FLAG_IN_RESET) == 0))
       return;
     if ((flags & FLAG_EXACT) != 0 && cycle != start)
       axi_error(cycle, $sformatf("op %0d meant for cycle %0d issued at cycle %0d", op_index, start, cycle));
@@ -665,14 +674,21 @@ module debander_tb;
     slave_data = {s_axi_rdata, s_axi_bresp, s_axi_rresp};
 
     // reg_clk domain outputs move only on reg_clk edges, or in core reset
-    if (previous_phase !== 1'b1 && core_low_edges == 0 && core_since_release >= 8
+    if (previous_phase !== 1'b1
+        && ((core_low_edges == 0 && core_since_release > CORE_REG_EDGE)
+            || (core_low_edges > 0 && core_low_edges <= CORE_MASK_EDGE && core_settled))
         && (slave_outputs !== last_slave_outputs || slave_data !== last_slave_data))
       axi_error(cycle, "AXI output changed on a clk edge without a reg_clk edge");
 
-    // reg_clk_phase alternates out of reset and is low from edge 2 of rst_n
+    // reg_clk_phase alternates out of reset, is low from edge 2 of rst_n and
+    // high again from edge 2 of its release
     if (core_low_edges > PHASE_RESET_EDGE && reg_clk_phase !== 1'b0)
       axi_error(cycle, $sformatf("reg_clk_phase high on edge %0d of rst_n", core_low_edges - 1));
-    if (((core_low_edges == 0 && core_since_release >= 8)
+    if (core_low_edges == 0 && core_long && core_since_release <= PHASE_START_EDGE && reg_clk_phase !== 1'b0)
+      axi_error(cycle, $sformatf("reg_clk_phase high on edge %0d of the rst_n release", core_since_release - 1));
+    if (core_low_edges == 0 && core_long && core_since_release == PHASE_START_EDGE + 1 && reg_clk_phase !== 1'b1)
+      axi_error(cycle, $sformatf("reg_clk_phase low on edge %0d of the rst_n release", PHASE_START_EDGE));
+    if (((core_low_edges == 0 && core_since_release > PHASE_START_EDGE + 1)
          || (core_low_edges > 0 && core_low_edges <= PHASE_RESET_EDGE && core_settled))
         && reg_clk_phase === previous_phase_output)
       axi_error(cycle, "reg_clk_phase did not toggle");
@@ -716,6 +732,8 @@ module debander_tb;
       core_low_edges++;
       core_since_release = 0;
     end else begin
+      if (core_low_edges > 0)
+        core_long = core_low_edges > CORE_REG_EDGE;
       core_low_edges = 0;
       if (core_since_release < 1000) core_since_release++;
     end
@@ -806,6 +824,8 @@ module debander_tb;
 
   task automatic reset_timing(input logic [31:0] cycle, input bit reg_edge);
     int current;
+    bit response_pending;
+    bit data_pending;
     current = release_count - 1;
 
     // s_axi_aresetn alone: VALID held until the first reg edge at or after edge 2
@@ -825,6 +845,29 @@ module debander_tb;
     end
     if (core_low_edges >= MASK_EDGES || axi_low_edges >= MASK_EDGES)
       axi_quiet = 1'b1;
+
+    // rst_n: masked from edge 2 to the first reg edge of the release, which
+    // shows the slave state kept over the reset
+    if (core_low_edges > 0 && core_low_edges <= CORE_MASK_EDGE + 1 && reg_edge)
+      core_last_reg_edge = core_low_edges - 1;
+    if (core_low_edges == CORE_MASK_EDGE + 1 && core_settled)
+      $display("note: rst_n at cycle %0d, last reg_clk edge on edge %0d", core_fall_cycle, core_last_reg_edge);
+    if ((core_low_edges > CORE_MASK_EDGE || (core_low_edges == 0 && core_long && core_since_release <= CORE_REG_EDGE))
+        && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+      axi_error(cycle, $sformatf("AXI VALID or READY high on edge %0d of rst_n%s",
+                                 core_low_edges > 0 ? core_low_edges - 1 : core_since_release - 1,
+                                 core_low_edges > 0 ? "" : " release"));
+    if (core_low_edges == 0 && core_long && core_since_release == CORE_REG_EDGE + 1
+        && current >= 0 && release_type[current] == RELEASE_CORE && release_cycle[current] == core_rise_cycle) begin
+      response_pending = op_busy && op_write && op_aw_done && !op_b_done;
+      data_pending     = op_busy && op_read && op_ar_done && !op_r_done;
+      if (s_axi_bvalid !== response_pending)
+        axi_error(cycle, $sformatf("BVALID %b on edge %0d of the rst_n release, write response pending %b",
+                                   s_axi_bvalid, CORE_REG_EDGE, response_pending));
+      if (s_axi_rvalid !== data_pending)
+        axi_error(cycle, $sformatf("RVALID %b on edge %0d of the rst_n release, read data pending %b",
+                                   s_axi_rvalid, CORE_REG_EDGE, data_pending));
+    end
 
     // hold of s_axi_aresetn alone
     if (current >= 0 && release_type[current] == RELEASE_AXI && ready_cycle[current] < 0 && reg_edge
@@ -846,6 +889,34 @@ module debander_tb;
     end
     if (axi_quiet && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
       axi_error(cycle, "AXI VALID or READY high in reset or in the AXI reset hold");
+  endtask
+
+  // An access offered after rst_n alone waits for the first reg edge (edge 3)
+  // and then takes the slave's two reg edges. After the AXI reset hold it
+  // completes on the release's first handshake edge.
+  task automatic first_access_check(input logic [31:0] cycle, input logic [31:0] start);
+    longint expected;
+    longint release_at;
+    int     current;
+    current = release_count - 1;
+    if (current < 0 || release_type[current] == RELEASE_UNTIMED)
+      fail_run($sformatf("first access offered at cycle %0d has no timed reset release", start));
+    release_at = release_cycle[current];
+    if (release_type[current] == RELEASE_CORE) begin
+      expected = release_at + CORE_REG_EDGE;
+      if (longint'(start) > expected)
+        expected += ((longint'(start) - expected + 1) / 2) * 2;
+      expected += 2 * SLAVE_REG_EDGES;
+    end else begin
+      expected = access_cycle[current];
+    end
+    if (longint'(cycle) != expected)
+      axi_error(cycle, $sformatf("access offered at cycle %0d, edge %0d of the reset release at cycle %0d, has its handshake on edge %0d, expected edge %0d",
+                                 start, longint'(start) - release_at, release_at, longint'(cycle) - release_at,
+                                 expected - release_at));
+    else
+      $display("note: access offered on edge %0d of the reset release at cycle %0d, handshake on edge %0d",
+               longint'(start) - release_at, release_at, longint'(cycle) - release_at);
   endtask
 
   // first address handshake after a timed release, judged at each reg edge
@@ -969,6 +1040,8 @@ module debander_tb;
     axi_fall_cycle        = -1;
     axi_rise_cycle        = -1;
     core_settled          = 1'b0;
+    core_long             = 1'b0;
+    core_last_reg_edge    = -1;
     mask_timed            = 1'b0;
     mask_cycle            = -1;
     axi_quiet             = 1'b0;

@@ -59,8 +59,6 @@ weaknesses are known and stay listed.
 - The equivalence check covers the func mode only (scan_en held at 0).
   The shift mode is covered by the scan shift simulation, the capture mode
   by nothing beyond sign-off timing.
-- The exact reset latencies after rst_n is released alone are stated in the
-  interface description but only partly checked by the testbench.
 - The clock report reads 606 drivers without parasitics (unloaded or tie
   drivers of the extraction), which it reports and does not time.
 - PYRAMID_LEVELS = 2 is described in the specification and linted, never

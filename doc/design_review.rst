@@ -121,6 +121,61 @@ final cell area, not a fixed area, and the simulations use the project's own
 model of the SRAM macro, because the model of the kit ORs a write into the old
 word.
 
+Faults Found After the Freeze
+=============================
+
+The following faults were found by later checks and runs of the frozen
+design, each with its failing case. None changed the 3-level netlist or its
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - PYRAMID_LEVELS reached only the register file. At 2 levels the block
+       still built the level-2 units, the level-2 store, the 20-macro level-0
+       store and the 13-line plan, so the output came 13 L + P after the input
+       instead of 5 L + P (first mismatch at output cycle 7744) and synthesis
+       kept 28 macros and 55,954 cells.
+     - High
+     - The stores, the raster plan and the level-1 target follow the
+       parameter. At 2 levels the level-0 store holds 7 rows in 9 macros and
+       the level-1 store 3 G1 rows and the S1 row in 3 macros. The 3-level
+       synthesized netlist is byte for byte the frozen one.
+     - 2-level run (make levels2) and 2-level synthesis
+   * - F2
+     - The power grid table of the specification gave the plan's pitches
+       (M9 at 43.2 um, M8 1.0 um wide, M5 and M6 at 10.8 um), not those that
+       the grid script builds.
+     - Low
+     - The table gives the built grid, and the drop derivation is marked as
+       made for the sparser grid of the plan.
+     - Sign-off ir on the routed block
+   * - F3
+     - The clock report called its 606 drivers without parasitics unloaded or
+       tie drivers, and checked only that none was a clock pin. All 606 are
+       unloaded (158 adder carry outputs and 16 unused read bits of each
+       SRAM), but a loaded net without parasitics would have passed.
+     - Low
+     - The report lists them by master, pin and load count, and fails on one
+       that drives a load or a clock net.
+     - Clock report, and the fault that drops two loaded nets from its
+       parasitics
+   * - F4
+     - The abstract LEF obstructed M1 to M9 over the whole die, which covered
+       the block's own M9 supply pins and left the chip's M8 and M9 grid no
+       way to join or cross the block.
+     - Medium
+     - The abstract obstructs M1 to M7 and V1 to V6, gives the M8 straps as
+       obstructions and VDD and VSS as M9 pins.
+     - Abstract check (make check-abstract), and the fault that moves a pin
+
 Tests and Runs
 ==============
 

@@ -169,6 +169,7 @@ check-route: $(DEF_DIR)/5_route.def
 
 include tools/simulation.mk
 include flow/handoff.mk
+include formal/proofs.mk
 
 # The netlist runs read the placed netlist, and the clock report the final
 # database, each rebuilt first when the layout changed.

@@ -1,0 +1,3 @@
+# changes 4
+s/^module raster_timing /module raster_timing_mutant /
+s/plan_due <= timed && !next_line_tick && column == due_column;/plan_due <= timed \&\& 1'b1 \&\& column == due_column;/

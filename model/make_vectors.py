@@ -885,6 +885,13 @@ def run_abort_restart():
         run.de[restart:restart + 5] = True
 
         cycle = run.frame(restart + 600, *banded_frame(20, 240, 90 + pixel)) + 40
+
+    # the same gap after a whole word, then a whole frame from the next clock
+    start = cycle
+    run.frame(start, *banded_frame(20, 240, 70))
+    error = start + 16 * 560 + 12
+    run.cut(error, start + 20 * 560)
+    cycle = run.frame(error + 1, *banded_frame(20, 240, 71)) + 40
     run.finish(cycle)
     return run
 

@@ -149,13 +149,10 @@ module o2_read_tap_miter (
       .frame_size_width     (),
       .frame_size_height    ()
   );
-  /* verilator lint_on PINCONNECTEMPTY */
-
 
   wire level1_gate_enable;
 
   // Parameters of the top
-  /* verilator lint_off PINCONNECTEMPTY */
   datapath_schedule #(
       .REDUCE0_FIRST(10), .REDUCE1_FIRST(19), .LEVEL2_FIRST(36), .LEVEL1_FIRST(89),
       .EXPAND2_FIRST(105), .SMOOTH1_FIRST(125), .EXPAND1_FIRST(132), .LEVEL0_FIRST(124),

@@ -51,11 +51,12 @@ No target is open, and `signoff/pending` has no row. The following
 weaknesses are known and stay listed.
 
 - Four mutants of the sign-off command's draw survive, within its bars
-  (29 of 30 and 17 of 20 caught). Two (raster_timing.v:138 and
-  datapath_schedule.v:126) were shown by k-induction runs, kept outside the
-  repository, to change no output. Two (a bit of the O2 read tap's word,
-  and the level-0 write-pending clear on a line tick) were argued, not
-  proved, to leave every port unchanged.
+  (29 of 30 and 17 of 20 caught), because its own proofs do not finish on
+  the whole block. `make proofs` proves each of them equivalent by
+  k-induction on its module (run record `runs/v01_mutant_survivors.rst`).
+  For the O2 read tap bit and the expand2_pair load, the proof covers the
+  cycles in which the level-1 gate is open, and that the expansion reads
+  its inputs only then rests on the RTL structure.
 - The equivalence check covers the func mode only (scan_en held at 0).
   The shift mode is covered by the scan shift simulation, the capture mode
   by nothing beyond sign-off timing.
@@ -89,6 +90,10 @@ placed DEF and the equivalence check of the routed netlist against the RTL.
 the project's own checks (scan shift simulation, four-state reset run, clock
 report). `make handoff` writes the hand-off views (GDS, abstract LEF,
 Liberty timing model per corner, netlist, SPEF, SDC, clock report).
+`make proofs` runs the equivalence proofs of the surviving mutants with
+sby (about 2.5 minutes with `-j4`, not part of CI), and `make -k proofs
+PROOF_EDIT=broken` runs each against a mutant that changes the outputs,
+which must fail.
 
 The project needs the installed tools named in `tools/README.rst`, which also
 says which tool runs each step, and the sign-off command `signoff`. Only
@@ -103,6 +108,7 @@ level, so flat timing across a hierarchy does not apply.
 | `constraints/` | SDC of the func, shift and capture modes and of the flow |
 | `flow/` | Flow settings, layout scripts and hand-off rules |
 | `scripts/` | Floorplan, scan, route and clock checks |
+| `formal/` | Equivalence proofs of surviving mutants (`make proofs`) |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review |

@@ -35,7 +35,7 @@ status inputs, so every input sequence of the block is covered, legal or
 not. The mutant copy is made from the RTL by a sed edit, and
 ``formal/mutate.sh`` stops the proof if the edit no longer changes exactly
 the expected lines. Both copies start from a core reset with every flop at
-zero, and scan_en is 0, as the sign-off configuration holds it. Helper
+zero, and scan_en is 0, as the sign-off configuration holds it. Supporting
 assertions on the line, column and width registers of pixel_input and
 raster_timing make the goal inductive. The level-2 proof runs clk as a
 toggling signal and models the store's clock gate with a latch, because the
@@ -141,5 +141,5 @@ The sign-off command keeps the four mutants as survivors, because its own
 proofs do not finish on the whole block. The proofs here cover the func
 mode with scan_en at 0. The macros are cut out of the level-0 proof, which
 compares the requests they receive, and the level-2 proof takes the read
-data of channel 7 as a free input shared by both copies. The harnesses copy
+data of channel 7 as a free input common to both copies. The harnesses copy
 the phases and latencies of the top, so a change there needs them updated.

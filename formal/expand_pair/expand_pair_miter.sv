@@ -15,7 +15,7 @@ module expand_pair_miter (
 );
 
   // ==========================================================================
-  // Pixel input and raster timing shared by both copies
+  // Pixel input and raster timing common to both copies
   // ==========================================================================
 
   wire [12:0] column;

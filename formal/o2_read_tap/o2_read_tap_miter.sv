@@ -21,7 +21,7 @@ module o2_read_tap_miter (
   clock_source u_clock (.clock(clock));
 
   // ==========================================================================
-  // Pixel input, raster timing and schedule shared by both copies
+  // Pixel input, raster timing and schedule common to both copies
   // ==========================================================================
 
   wire [12:0] column;

@@ -15,7 +15,7 @@ module plan_due_miter (
 );
 
   // ==========================================================================
-  // Pixel input shared by both copies
+  // Pixel input common to both copies
   // ==========================================================================
 
   wire [ 12:0] column;

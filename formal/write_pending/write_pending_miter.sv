@@ -15,7 +15,7 @@ module write_pending_miter (
 );
 
   // ==========================================================================
-  // Pixel input and raster timing shared by both copies
+  // Pixel input and raster timing common to both copies
   // ==========================================================================
 
   wire [239:0] packed_word;

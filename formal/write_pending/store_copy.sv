@@ -5,7 +5,8 @@
 // The SRAM channels are cut out, so the requests stand for the store's
 // effect on its macros.
 module sram_channel #(
-    parameter SPLIT = 0
+    parameter SPLIT  = 0,
+    parameter MACROS = 4
 ) (
     input  wire         south_clock,
     input  wire [1:0]   south_chip_enable,

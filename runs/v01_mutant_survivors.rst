@@ -16,9 +16,9 @@ Mutant  Draw     Place                       Change                           Pr
 24      all      store_read_tap.v:19         bit 98 of the O2 read tap's      O2 read sample equal whenever the
                                              word inverted at the flop        level-1 gate is open, all other store
                                              output                           outputs equal (proof-o2_read_tap)
-94      control  raster_timing.v:138         ``!next_line_tick`` stuck at 1   every output of raster_timing equal
+94      control  raster_timing.v:143         ``!next_line_tick`` stuck at 1   every output of raster_timing equal
                                              in plan_due                      (proof-plan_due)
-98      control  line_store_level0.v:189     line_tick stuck at 0 in the      write_pending, every macro request
+98      control  line_store_level0.v:284     line_tick stuck at 0 in the      write_pending, every macro request
                                              clear of write_pending           and all other registers equal
                                                                               (proof-write_pending)
 102     control  datapath_schedule.v:126     line_start inverted as the       expand2_pair equal whenever the
@@ -69,6 +69,10 @@ Results
 =======
 
 ``make -j4 proofs`` passed in 2 min 18 s, most of it in the level-2 proof.
+The lines of mutants 94 and 98 are those of the RTL after the 2-level
+change, which moved them without changing them. On that RTL the level-0
+proof's channel stub needed the new MACROS parameter, and all four proofs
+passed again in 2 min 32 s, and all four failed again on the broken edits.
 The following lines are taken from its log.
 
 .. code-block:: text

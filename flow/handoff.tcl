@@ -53,5 +53,59 @@ if {$corner eq ""} {
   set ::clock_tree_built 1
   source $::env(HANDOFF_SDC)
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+  write_timing_model -library_name ${design}_$corner $::env(HANDOFF_MODEL)
+
+  # ----------------------------------------------------------------------------
+  # Clock latency at the port registers
+  # ----------------------------------------------------------------------------
+
+  # Latencies count from the clk pin with no driver, as in the model, and
+  # carry the early and late derates.
+  proc register_clock_pins {pins} {
+    set found {}
+    foreach pin $pins {
+      if {[get_property $pin is_port]} continue
+      if {[get_property $pin is_register_clock]} {
+        lappend found $pin
+        continue
+      }
+      foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $other is_register_clock]} {
+          lappend found $other
+        }
+      }
+    }
+    return $found
+  }
+
+  set latency_file [open $::env(HANDOFF_LATENCY) w]
+  foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
+    if {$port eq "clk"} continue
+    if {[get_property [get_ports $port] direction] eq "input"} {
+      set registers [register_clock_pins [get_fanout -from [get_ports $port] -endpoints_only]]
+    } else {
+      set registers [register_clock_pins [get_fanin -to [get_ports $port] -startpoints_only]]
+    }
+    set early {}
+    set late {}
+    foreach pin $registers {
+      set time [get_property $pin arrival_min_rise]
+      if {[string is double -strict $time] && abs($time) < 1e6} {
+        lappend early $time
+        lappend late [get_property $pin arrival_max_rise]
+      }
+    }
+    if {![llength $early]} {
+      puts $latency_file [format "%-22s %5d %8s %8s" $port 0 - -]
+      continue
+    }
+    puts $latency_file [format "%-22s %5d %8.2f %8.2f" $port [llength $early] \
+      [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+  }
+  close $latency_file
+
+  # The extraction keeps only the clk registers' arcs of an output that
+  # both clocks launch, so the reg_clk arcs come from a second model.
+  set_false_path -from [get_clocks clk]
+  write_timing_model -library_name ${design}_$corner $::env(HANDOFF_MODEL_REG_CLK)
 }

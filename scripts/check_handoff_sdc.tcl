@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# check_handoff_sdc.tcl  Hand-off constraints against the project's own
+# ----------------------------------------------------------------------------
+
+set mode     $::env(CHECK_MODE)
+set corner   $::env(CHECK_CORNER)
+set platform $::env(PLATFORM_DIR)
+set work     $::env(CHECK_WORK)
+set sdc      $::env(CHECK_SDC)
+set label    "handoff_sdc $mode $corner"
+
+foreach path [list $sdc $::env(CHECK_NETLIST) $::env(CHECK_SPEF) \
+                $work/flat_${mode}_$corner.txt $work/written_${mode}_$corner.sdc] {
+  if {![file isfile $path]} {
+    puts "$label: FAIL, no file $path"
+    exit 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Design of the corner and the hand-off file alone
+# ----------------------------------------------------------------------------
+
+set vt_corner [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
+  foreach {kind date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${vt_corner}_nldm_${date}.lib*]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
+read_verilog $::env(CHECK_NETLIST)
+link_design debander
+read_spef $::env(CHECK_SPEF)
+
+# The recipe looks for warnings between these two lines.
+puts "$label: reading $sdc"
+read_sdc $sdc
+puts "$label: read"
+
+# ----------------------------------------------------------------------------
+# Worst slacks
+# ----------------------------------------------------------------------------
+
+set failed 0
+set channel [open $work/flat_${mode}_$corner.txt]
+set project [dict create]
+while {[gets $channel line] >= 0} {
+  if {[lindex $line 0] eq "worst"} {
+    dict set project [lindex $line 1] [lindex $line 2]
+  }
+}
+close $channel
+
+foreach {check path_delay} {setup max hold min} {
+  set own [format %.3f [expr {[sta::worst_slack_cmd $path_delay] * 1e12}]]
+  if {![dict exists $project $check]} {
+    puts "$label: FAIL, no worst $check slack of the project constraints"
+    set failed 1
+    continue
+  }
+  set theirs [dict get $project $check]
+  set verdict [expr {abs($own - $theirs) < 0.0015 ? "same" : "DIFFERENT"}]
+  if {$verdict ne "same"} {
+    set failed 1
+  }
+  puts [format "%s: worst %-5s %9.3f ps, project constraints %9.3f ps, %s" \
+    $label $check $own $theirs $verdict]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints as the timer holds them
+# ----------------------------------------------------------------------------
+
+write_sdc -no_timestamp $work/written_handoff_${mode}_$corner.sdc
+set texts {}
+foreach path [list $work/written_${mode}_$corner.sdc $work/written_handoff_${mode}_$corner.sdc] {
+  set channel [open $path]
+  lappend texts [read $channel]
+  close $channel
+}
+if {[lindex $texts 0] eq [lindex $texts 1]} {
+  puts "$label: constraints as written by the timer are equal"
+} else {
+  puts "$label: constraints as written by the timer DIFFER, see $work/written_handoff_${mode}_$corner.sdc"
+  set failed 1
+}
+
+puts "$label: [expr {$failed ? "FAIL" : "PASS"}]"
+exit $failed

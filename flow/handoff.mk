@@ -6,22 +6,36 @@ HANDOFF_ODB     ?= $(RESULTS_DIR)/6_final.odb
 HANDOFF_DIR      = $(BUILD_DIR)/handoff
 HANDOFF_WORK     = $(BUILD_DIR)/handoff_work
 HANDOFF_CORNERS  = slow fast
+HANDOFF_MODES    = func shift capture
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# Commit and run named in the first line of the Liberty and SDC views
+HANDOFF_COMMIT   ?= $(shell git log -1 --format=%h -- rtl constraints flow tools/synth.tcl)
+HANDOFF_RUN_NAME ?= r04
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/debander.lef $(HANDOFF_DIR)/debander.v \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/debander_$(corner).lib) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/debander_$(corner).spef) \
-                $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES)))
+                $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+                  $(HANDOFF_DIR)/debander_$(mode)_$(corner).sdc))
 
 HANDOFF_RUN = HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
               PLATFORM_DIR=$(HANDOFF_PLATFORM) $(PNR_RUN) flow/handoff.tcl
 
-.PHONY: handoff clock-report
+# Flat timing of the final netlist runs in OpenSTA, as sign-off does.
+STA_RUN     = sta -no_splash -threads $(NUM_CORES) -exit
+HANDOFF_NETLIST = $(HANDOFF_WORK)/debander_final.v
+
+.PHONY: handoff clock-report handoff-clock-report check-handoff-sdc check-timing-model
 
 # The views are written first, so that a missed clock target still leaves
-# them in place.
-handoff: $(HANDOFF_VIEWS)
-	$(clock_report)
+# them in place, and every check runs, so that one failure hides no other.
+handoff: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ports_$(corner).txt)
+	status=0; \
+	$(MAKE) --no-print-directory handoff-clock-report || status=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
+	$(MAKE) --no-print-directory check-timing-model || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Views
@@ -32,10 +46,25 @@ $(HANDOFF_DIR)/debander.lef $(HANDOFF_DIR)/debander.v &: $(HANDOFF_ODB) flow/han
 	HANDOFF_CORNER= $(HANDOFF_RUN) > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
-$(HANDOFF_DIR)/debander_%.lib $(HANDOFF_DIR)/debander_%.spef: $(HANDOFF_ODB) $(HANDOFF_WORK)/func.sdc flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/func.sdc $(HANDOFF_RUN) > $(HANDOFF_WORK)/model_$*.log 2>&1 \
+# Parasitics, the extracted models and the latency at the port registers,
+# one corner a session, kept for the model's rebuild from them
+HANDOFF_EXTRACTED = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).lib \
+                      $(HANDOFF_WORK)/model_reg_clk_$(corner).lib $(HANDOFF_WORK)/latency_$(corner).txt)
+.SECONDARY: $(HANDOFF_EXTRACTED)
+
+$(HANDOFF_WORK)/model_%.lib $(HANDOFF_WORK)/model_reg_clk_%.lib $(HANDOFF_WORK)/latency_%.txt \
+  $(HANDOFF_DIR)/debander_%.spef: $(HANDOFF_ODB) $(HANDOFF_WORK)/func.sdc flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/func.sdc HANDOFF_MODEL=$(HANDOFF_WORK)/model_$*.lib \
+	  HANDOFF_MODEL_REG_CLK=$(HANDOFF_WORK)/model_reg_clk_$*.lib HANDOFF_LATENCY=$(HANDOFF_WORK)/latency_$*.txt \
+	  $(HANDOFF_RUN) > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/debander_%.lib: $(HANDOFF_WORK)/model_%.lib $(HANDOFF_WORK)/model_reg_clk_%.lib \
+    $(HANDOFF_WORK)/latency_%.txt flow/timing_model.tcl
+	tclsh flow/timing_model.tcl $(HANDOFF_WORK)/model_$*.lib $(HANDOFF_WORK)/model_reg_clk_$*.lib \
+	  $(HANDOFF_WORK)/latency_$*.txt $@ \
+	  "debander_$*.lib: timing model written by flow/handoff.tcl and flow/timing_model.tcl from the database of commit $(HANDOFF_COMMIT), run $(HANDOFF_RUN_NAME)"
 
 # The model is written from the func constraints without the ports' driving
 # cell, whose delay would otherwise enter every arc.  The checks stop the
@@ -47,9 +76,57 @@ $(HANDOFF_WORK)/func.sdc: $(SDC_FILES)
 	! grep -q set_driving_cell $(HANDOFF_WORK)/debander.sdc
 	! grep -q 'constraints/debander.sdc' $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+$(HANDOFF_NETLIST): $(HANDOFF_ODB) flow/write_netlist.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	STAGE_ODB=$(HANDOFF_ODB) STAGE_NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+# Stand-alone SDC of each mode and corner, with the reference registers that
+# the project's constraints pick on this layout written out, and the flat
+# worst slacks and constraints that check-handoff-sdc compares against.  The
+# func session also writes the budgets with the latencies as numbers.
+define handoff_sdc_rule
+$(HANDOFF_DIR)/debander_$(1)_$(2).sdc $(HANDOFF_WORK)/flat_$(1)_$(2).txt $(HANDOFF_WORK)/written_$(1)_$(2).sdc \
+  $(if $(filter func,$(1)),$(HANDOFF_WORK)/budget_$(2).sdc) &: \
+    $(HANDOFF_NETLIST) $(HANDOFF_DIR)/debander_$(2).spef $(SDC_FILES) flow/handoff_timing.tcl
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/debander_$(2).spef HANDOFF_SDC_OUT=$(HANDOFF_DIR)/debander_$(1)_$(2).sdc \
+	  HANDOFF_TITLE="debander_$(1)_$(2).sdc: written by flow/handoff_timing.tcl from the database of commit $(HANDOFF_COMMIT), run $(HANDOFF_RUN_NAME)" \
+	  PLATFORM_DIR=$(HANDOFF_PLATFORM) $(STA_RUN) flow/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/timing_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+# Flat slack of every port under the func budgets, read by check-timing-model
+$(HANDOFF_WORK)/ports_%.txt: $(HANDOFF_WORK)/budget_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_DIR)/debander_%.spef \
+    flow/handoff_ports.tcl
+	HANDOFF_CORNER=$* HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/debander_$*.spef PLATFORM_DIR=$(HANDOFF_PLATFORM) \
+	  $(STA_RUN) flow/handoff_ports.tcl > $(HANDOFF_WORK)/ports_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/ports_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks of the views
+# ----------------------------------------------------------------------------
+
+# Neither check has file prerequisites, so that it rebuilds nothing and
+# fails on a missing input.  Each SDC is read alone in OpenSTA, and any
+# warning while it is read fails the check.
+check-handoff-sdc:
+	status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_WORK)/check_sdc_$${mode}_$$corner.log; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_WORK=$(HANDOFF_WORK) CHECK_NETLIST=$(HANDOFF_NETLIST) \
+	    CHECK_SPEF=$(HANDOFF_DIR)/debander_$$corner.spef CHECK_SDC=$(HANDOFF_DIR)/debander_$${mode}_$$corner.sdc \
+	    PLATFORM_DIR=$(HANDOFF_PLATFORM) $(STA_RUN) scripts/check_handoff_sdc.tcl > $$log 2>&1 || status=1; \
+	  grep '^handoff_sdc' $$log || { echo "handoff_sdc $$mode $$corner: FAIL, no result in $$log"; status=1; }; \
+	  if sed -n '/^handoff_sdc.*: reading/,/^handoff_sdc.*: read$$/p' $$log | grep -E '^(Warning|Error)'; then \
+	    echo "handoff_sdc $$mode $$corner: FAIL, warnings while reading"; status=1; fi; \
+	done; done; exit $$status
+
+check-timing-model:
+	PLATFORM_DIR=$(HANDOFF_PLATFORM) tclsh scripts/check_timing_model.tcl \
+	  $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_WORK)/model_check
 
 # ----------------------------------------------------------------------------
 # Clock report
@@ -67,4 +144,9 @@ define clock_report
 endef
 
 clock-report:
+	$(clock_report)
+
+# The same report on the hand-off database as it stands, so that the
+# hand-off rebuilds no layout stage
+handoff-clock-report:
 	$(clock_report)

@@ -54,3 +54,9 @@ reason = "every write and read is answered with OKAY, as the interface descripti
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are whole 32-bit words, so address bits 1 and 0 are ignored, as the interface description states"
+
+[[fault]]
+name    = "shifted_model_arc"
+build   = "tclsh tests/faults/shift_arc.tcl"
+command = "make check-timing-model"
+says    = "FAIL  pix_in_de            setup slow"

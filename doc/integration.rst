@@ -38,6 +38,20 @@ every port, so that the chip can balance its own tree to the pin. Insertion
 delay in the block is at most 380 ps to the clk sinks and 450 ps to the
 reg_clk sinks.
 
+At the chip, every path between the master and an AXI port except
+s_axi_aresetn gets two clk cycles for setup, and hold stays on the launching
+edge. For an instance u_debander of the timing model this reads as follows,
+with the AXI pins that have arcs (address bits 1 and 0 have none).
+
+::
+
+   set_multicycle_path 2 -setup -to      $axi_input_pins
+   set_multicycle_path 1 -hold  -to      $axi_input_pins
+   set_multicycle_path 2 -setup -through $axi_output_pins
+   set_multicycle_path 1 -hold  -through $axi_output_pins
+
+The hand-off SDC of the func mode lists both pin sets in full.
+
 Resets
 ======
 
@@ -76,6 +90,82 @@ Scan, test modes        clk, 5 ns           1.5 ns         1.5 ns
 
 scan_en and scan_mode must be 0 in the func mode. scan_out is driven by the
 16 scan chains, which shift at 200 MHz.
+
+The budgets count from the mean clock arrival at the block's registers. The
+block's constraints find, when they are read, the register nearest that mean
+at the corner of the session, and use its clock pin as the reference pin of
+every port delay. On the frozen layout this register differs between the slow
+and the fast corner, so the hand-off SDC is written for each mode and corner,
+with the register's pin and its late, early and mean latency.
+
+Timing Model
+============
+
+The Liberty models debander_slow.lib (SS) and debander_fast.lib (FF) describe
+the block as one cell whose arcs all refer to the clk pin. Each is extracted
+from the routed database with its own parasitics, with only the libraries of
+its corner loaded, under the func constraints without the ports' driving
+cell. The chip's drivers and loads therefore enter only through the chip's
+own timing.
+
+The setup and hold arcs of the inputs and the clock-to-output arcs of the
+outputs contain the clock latency inside the block and its 5% derates. The
+AXI ports are modelled against clk as well, with the latency through the
+divider in their arcs. Every clock-to-output arc has an early and a late
+group, the early one marked by an sdf_cond. Every pin with registers behind
+it carries register_clock_latency_early and register_clock_latency_late, the
+latency in ps from an ideal edge at the clk pin to those registers.
+
+The extraction leaves some arcs wrong, and the build corrects them in a
+post-step as follows.
+
+- Its clock-to-output and clock tree tables have no derates while its checks
+  have them. The early tables are scaled by 0.95 and the late ones by 1.05.
+- An output driven from clk and from reg_clk registers, such as the AXI VALID
+  and READY outputs behind the clk mask flop, keeps only its clk arcs. A
+  second extraction without clk launches gives the reg_clk arcs, and the
+  earlier early group and the later late group are kept.
+- The setup arcs of rst_n and s_axi_aresetn have the tree latency to their
+  synchronizers taken off. It is added back, so that they hold the delay from
+  the pin to the first stage plus its setup, which is what the bound
+  set_max_delay -ignore_clock_latency of the block limits. The chip bounds
+  these resets the same way, with set_false_path -hold.
+
+scan_in has no arcs in the func mode, and scan_en and scan_mode have none
+because they are constant. scan_out keeps its clock-to-output arcs, although
+the func mode does not time them.
+
+The arcs grow with the transition at the clk pin, by about 12 ps of latency
+from an ideal edge to 60 ps at SS. Flat timing does not show that growth:
+with the 60 ps that the port driver gives the pin in the flat block, the
+model's slacks departed from flat timing by about 10 ps more than with an
+ideal edge. The chip should keep this in mind for the setup of the inputs,
+which gains from the extra latency.
+
+Model Check
+===========
+
+``make check-timing-model`` puts the model of each corner into a wrapper and
+times it in OpenSTA with the func budgets. The flat database is timed with
+its SPEF under the same budgets when the views are built. Both count every
+port delay from an ideal clk edge with the reference latency added as a
+number, late for the maximum and early for the minimum, and give the AXI
+ports two clk cycles. The wrapper's clk pin gets the arrival that the port
+driver gives in the flat block and an ideal edge, as in the extraction. Every
+port's setup and hold slack must agree within 12 ps.
+
+The tolerance is the sum of what differs between the two timings. The data
+inputs' driver sees a lumped pin capacitance in the wrapper and the RC wire
+in the flat block, which made its delay up to 4 ps shorter. The clock
+reference of the model is an ideal edge at the clk pin, from which the
+extraction computes the latency to the port registers, while flat timing
+computes it from the transition of the pin driver. The two latencies
+differed by about 3 ps on the port registers compared. The extraction's own delay calculation differs from the timer's by
+about 1% on the 300 ps to 400 ps of a port's clock and data path, or 4 ps.
+Table interpolation adds less than 0.5 ps, as the tables are sampled every
+20 ps to 40 ps of transition where the delays are nearly linear. The sum is
+11.5 ps, so the tolerance is 12 ps. The largest difference seen on the
+frozen database is 9.6 ps at SS and 9.5 ps at FF.
 
 Raster Limits
 =============
@@ -135,13 +225,14 @@ GDS                         Full layout with the 28 SRAM macros merged
 Abstract LEF                Outline, pins with layers, obstructions on M1 to
                             M9 over the whole die (the block's grid fills
                             M8 and M9), supply pins on M9
-Liberty timing model        Port budgets as timing arcs against clk, and the
-                            clock latency at each port, for the slow and fast
-                            corners
+Liberty timing model        Setup, hold and clock-to-output arcs against clk,
+                            and the clock latency at each port, for the slow
+                            and fast corners
 Netlist                     Gate-level Verilog of the routed block
 SPEF                        Extracted parasitics of the routed block
-SDC                         Block constraints for the func, shift and capture
-                            modes
+SDC                         Stand-alone block constraints for the func, shift
+                            and capture modes at each corner, with the
+                            reference registers written out
 Clock report                Insertion delay per sink group and skew per
                             domain with the SRAM clock pins, and the hold
                             buffer area share

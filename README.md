@@ -88,7 +88,10 @@ placed DEF and the equivalence check of the routed netlist against the RTL.
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off with
 the project's own checks (scan shift simulation, four-state reset run, clock
 report). `make handoff` writes the hand-off views (GDS, abstract LEF,
-Liberty timing model per corner, netlist, SPEF, SDC, clock report).
+Liberty timing model per corner, netlist, SPEF, stand-alone SDC per mode and
+corner, clock report), then checks that each SDC gives the project
+constraints' worst slacks and that the model's port slacks agree with flat
+timing (`make check-handoff-sdc`, `make check-timing-model`).
 
 The project needs the installed tools named in `tools/README.rst`, which also
 says which tool runs each step, and the sign-off command `signoff`. Only

@@ -159,13 +159,12 @@ inputs' driver sees a lumped pin capacitance in the wrapper and the RC wire
 in the flat block, which made its delay up to 4 ps shorter. The clock
 reference of the model is an ideal edge at the clk pin, from which the
 extraction computes the latency to the port registers, while flat timing
-computes it from the transition of the pin driver. The two latencies
-differed by about 3 ps on the port registers compared. The extraction's own delay calculation differs from the timer's by
-about 1% on the 300 ps to 400 ps of a port's clock and data path, or 4 ps.
-Table interpolation adds less than 0.5 ps, as the tables are sampled every
-20 ps to 40 ps of transition where the delays are nearly linear. The sum is
-11.5 ps, so the tolerance is 12 ps. The largest difference seen on the
-frozen database is 9.6 ps at SS and 9.5 ps at FF.
+computes it from the transition of the pin driver. On the register of
+pix_in_de the two latencies agree at SS and differ by 7 ps at FF, about 4%
+of the 166 ps there. Table interpolation adds less than 0.5 ps, as the
+tables are sampled every 20 ps to 40 ps of transition where the delays are
+nearly linear. The sum is 11.5 ps, so the tolerance is 12 ps. The largest
+difference seen on the frozen database is 9.6 ps at SS and 9.5 ps at FF.
 
 Raster Limits
 =============

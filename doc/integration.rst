@@ -136,11 +136,11 @@ because they are constant. scan_out keeps its clock-to-output arcs, although
 the func mode does not time them.
 
 The arcs grow with the transition at the clk pin, by about 12 ps of latency
-from an ideal edge to 60 ps at SS. Flat timing does not show that growth:
-with the 60 ps that the port driver gives the pin in the flat block, the
-model's slacks departed from flat timing by about 10 ps more than with an
-ideal edge. The chip should keep this in mind for the setup of the inputs,
-which gains from the extra latency.
+from an ideal edge to 60 ps at SS. Flat timing does not show that growth.
+With the 60 ps that the port driver gives the pin in the flat block, the
+model's slack of pix_in_c[7] departed from flat timing by 10 ps, against
+2 ps with an ideal edge. The chip should keep this in mind for the setup of
+the inputs, which gains from the extra latency.
 
 Model Check
 ===========

@@ -49,7 +49,8 @@ $(HANDOFF_DIR)/debander.lef $(HANDOFF_DIR)/debander.v &: $(HANDOFF_ODB) flow/han
 # Parasitics, the extracted models and the latency at the port registers,
 # one corner a session, kept for the model's rebuild from them
 HANDOFF_EXTRACTED = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).lib \
-                      $(HANDOFF_WORK)/model_reg_clk_$(corner).lib $(HANDOFF_WORK)/latency_$(corner).txt)
+                      $(HANDOFF_WORK)/model_reg_clk_$(corner).lib $(HANDOFF_WORK)/latency_$(corner).txt \
+                      $(HANDOFF_WORK)/latency_flat_$(corner).txt)
 .SECONDARY: $(HANDOFF_EXTRACTED)
 
 $(HANDOFF_WORK)/model_%.lib $(HANDOFF_WORK)/model_reg_clk_%.lib $(HANDOFF_WORK)/latency_%.txt \
@@ -60,10 +61,11 @@ $(HANDOFF_WORK)/model_%.lib $(HANDOFF_WORK)/model_reg_clk_%.lib $(HANDOFF_WORK)/
 	  $(HANDOFF_RUN) > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 
+# The timer's latencies come from the flat port session below.
 $(HANDOFF_DIR)/debander_%.lib: $(HANDOFF_WORK)/model_%.lib $(HANDOFF_WORK)/model_reg_clk_%.lib \
-    $(HANDOFF_WORK)/latency_%.txt flow/timing_model.tcl
+    $(HANDOFF_WORK)/latency_%.txt $(HANDOFF_WORK)/latency_flat_%.txt flow/timing_model.tcl
 	tclsh flow/timing_model.tcl $(HANDOFF_WORK)/model_$*.lib $(HANDOFF_WORK)/model_reg_clk_$*.lib \
-	  $(HANDOFF_WORK)/latency_$*.txt $@ \
+	  $(HANDOFF_WORK)/latency_$*.txt $(HANDOFF_WORK)/latency_flat_$*.txt $@ \
 	  "debander_$*.lib: timing model written by flow/handoff.tcl and flow/timing_model.tcl from the database of commit $(HANDOFF_COMMIT), run $(HANDOFF_RUN_NAME)"
 
 # The model is written from the func constraints without the ports' driving
@@ -98,8 +100,9 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
-# Flat slack of every port under the func budgets, read by check-timing-model
-$(HANDOFF_WORK)/ports_%.txt: $(HANDOFF_WORK)/budget_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_DIR)/debander_%.spef \
+# Flat slack of every port under the func budgets, read by check-timing-model,
+# and the timer's latency to the port registers, which the model takes
+$(HANDOFF_WORK)/ports_%.txt $(HANDOFF_WORK)/latency_flat_%.txt: $(HANDOFF_WORK)/budget_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_DIR)/debander_%.spef \
     flow/handoff_ports.tcl
 	HANDOFF_CORNER=$* HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/debander_$*.spef PLATFORM_DIR=$(HANDOFF_PLATFORM) \

@@ -46,6 +46,57 @@ puts $channel [format "clock_pin late %.3f %.3f early %.3f %.3f" \
   {*}[clock_at_pin -to pix_out_de max] {*}[clock_at_pin -from pix_in_de max]]
 
 # ----------------------------------------------------------------------------
+# Latency from the clk pin to the port registers
+# ----------------------------------------------------------------------------
+
+# The extraction's own latencies differed from the timer's by up to 9 ps
+# at FF, so the model takes these.
+proc register_clock_pins {pins} {
+  set found {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} continue
+    if {[get_property $pin is_register_clock]} {
+      lappend found $pin
+      continue
+    }
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {[get_property $other is_register_clock]} {
+        lappend found $other
+      }
+    }
+  }
+  return $found
+}
+
+set clock_pin_late  [lindex [clock_at_pin -to pix_out_de max] 0]
+set clock_pin_early [lindex [clock_at_pin -from pix_in_de max] 0]
+set latency_file [open $work/latency_flat_$corner.txt w]
+foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
+  if {$port eq "clk"} continue
+  if {[get_property [get_ports $port] direction] eq "input"} {
+    set registers [register_clock_pins [get_fanout -from [get_ports $port] -endpoints_only]]
+  } else {
+    set registers [register_clock_pins [get_fanin -to [get_ports $port] -startpoints_only]]
+  }
+  set early {}
+  set late {}
+  foreach pin $registers {
+    set time [get_property $pin arrival_min_rise]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+      lappend early [expr {$time - $clock_pin_early}]
+      lappend late [expr {[get_property $pin arrival_max_rise] - $clock_pin_late}]
+    }
+  }
+  if {![llength $early]} {
+    puts $latency_file [format "%-22s %5d %8s %8s" $port 0 - -]
+    continue
+  }
+  puts $latency_file [format "%-22s %5d %8.2f %8.2f" $port [llength $early] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+close $latency_file
+
+# ----------------------------------------------------------------------------
 # Worst setup and hold slack of every port
 # ----------------------------------------------------------------------------
 

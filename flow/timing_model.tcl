@@ -2,11 +2,11 @@
 # timing_model.tcl  Final Liberty timing model from the extracted one
 # ----------------------------------------------------------------------------
 
-if {[llength $argv] != 5} {
-  puts stderr "usage: tclsh timing_model.tcl EXTRACTED EXTRACTED_REG_CLK LATENCIES OUTPUT TITLE"
+if {[llength $argv] != 6} {
+  puts stderr "usage: tclsh timing_model.tcl EXTRACTED EXTRACTED_REG_CLK LATENCIES TIMER_LATENCIES OUTPUT TITLE"
   exit 1
 }
-lassign $argv extracted extracted_reg_clk latencies output title
+lassign $argv extracted extracted_reg_clk latencies timer_latencies output title
 
 # The extraction derates the setup and hold tables but leaves the delay
 # tables (clock to output and the clock tree) at their nominal values, which
@@ -25,19 +25,39 @@ set reset_ports {rst_n s_axi_aresetn}
 # Latencies
 # ----------------------------------------------------------------------------
 
-set channel [open $latencies]
-set latency [dict create]
-while {[gets $channel line] >= 0} {
-  if {[llength $line] != 4} {
-    puts stderr "timing_model: cannot read the latency line '$line'"
-    exit 1
+# read_latencies PATH: {port {early late}} of the ports with registers
+proc read_latencies {path} {
+  set channel [open $path]
+  set found [dict create]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 4} {
+      puts stderr "timing_model: cannot read the latency line '$line' of $path"
+      exit 1
+    }
+    lassign $line port count early late
+    if {$count > 0} {
+      dict set found $port [list $early $late]
+    }
   }
-  lassign $line port count early late
-  if {$count > 0} {
-    dict set latency $port [list $early $late]
+  close $channel
+  return $found
+}
+
+# The extraction computes the latency to the port registers with its own
+# delay calculation, which gave 7 ps to 9 ps more than the timer at FF.
+# Each pin's arcs move by the difference to the timer's latency of its
+# registers, early for setup and early outputs, late for hold and late
+# outputs.
+set latency [read_latencies $latencies]
+set timer_latency [read_latencies $timer_latencies]
+set shift [dict create]
+dict for {port times} $latency {
+  if {[dict exists $timer_latency $port]} {
+    lassign $times early late
+    lassign [dict get $timer_latency $port] timer_early timer_late
+    dict set shift $port [list [expr {$timer_early - $early}] [expr {$timer_late - $late}]]
   }
 }
-close $channel
 foreach port $reset_ports {
   if {![dict exists $latency $port]} {
     puts stderr "timing_model: no register latency for the reset port $port"
@@ -278,13 +298,25 @@ foreach line [lrange $lines 1 end] {
   } elseif {[regexp {^\s*(\w+)\((\w+)\) \{} $line -> kind template]} {
     set transform {}
     set row 0
+    lassign [expr {[dict exists $shift $pin] ? [dict get $shift $pin] : {0 0}}] early_shift late_shift
     if {$kind in {cell_rise cell_fall}} {
-      if {$timing_type eq "min_clock_tree_path" || ($timing_type eq "rising_edge" && $early)} {
+      if {$timing_type eq "min_clock_tree_path"} {
         set transform [list $early_derate 0]
-      } else {
+      } elseif {$timing_type eq "max_clock_tree_path"} {
         set transform [list $late_derate 0]
+      } elseif {$early} {
+        set transform [list $early_derate $early_shift]
+      } else {
+        set transform [list $late_derate $late_shift]
       }
       incr scaled_tables
+    } elseif {$kind in {rise_constraint fall_constraint} && $pin ni $reset_ports
+              && $timing_type in {setup_rising hold_rising}} {
+      if {$timing_type eq "setup_rising"} {
+        set transform [list 1 [expr {-$early_shift}]]
+      } else {
+        set transform [list 1 $late_shift]
+      }
     } elseif {$kind in {rise_constraint fall_constraint} && $pin in $reset_ports
               && $timing_type eq "setup_rising"} {
       if {[dict get $templates $template] ne $tree_index} {
@@ -314,8 +346,8 @@ foreach line [lrange $lines 1 end] {
     lappend result "  define (register_clock_latency_late, pin, float);"
     set defined 1
   }
-  if {$pin ne "" && [regexp {^      direction : } $line] && [dict exists $latency $pin]} {
-    lassign [dict get $latency $pin] early late
+  if {$pin ne "" && [regexp {^      direction : } $line] && [dict exists $timer_latency $pin]} {
+    lassign [dict get $timer_latency $pin] early late
     lappend result "      register_clock_latency_early : $early;"
     lappend result "      register_clock_latency_late : $late;"
     incr annotated

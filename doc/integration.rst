@@ -114,7 +114,8 @@ AXI ports are modelled against clk as well, with the latency through the
 divider in their arcs. Every clock-to-output arc has an early and a late
 group, the early one marked by an sdf_cond. Every pin with registers behind
 it carries register_clock_latency_early and register_clock_latency_late, the
-latency in ps from an ideal edge at the clk pin to those registers.
+latency in ps from the clk pin to those registers as flat timing gives it
+with the port driver.
 
 The extraction leaves some arcs wrong, and the build corrects them in a
 post-step as follows.
@@ -125,6 +126,11 @@ post-step as follows.
   and READY outputs behind the clk mask flop, keeps only its clk arcs. A
   second extraction without clk launches gives the reg_clk arcs, and the
   earlier early group and the later late group are kept.
+- Its latency from the clk pin to the port registers comes from its own
+  delay calculation, which gave up to 9 ps more than the timer at FF and
+  agreed within 1 ps at SS. Each pin's arcs move by the difference to the
+  timer's latency of its registers, early for setup and the early group,
+  late for hold and the late group.
 - The setup arcs of rst_n and s_axi_aresetn have the tree latency to their
   synchronizers taken off. It is added back, so that they hold the delay from
   the pin to the first stage plus its setup, which is what the bound
@@ -156,15 +162,16 @@ port's setup and hold slack must agree within 12 ps.
 
 The tolerance is the sum of what differs between the two timings. The data
 inputs' driver sees a lumped pin capacitance in the wrapper and the RC wire
-in the flat block, which made its delay up to 4 ps shorter. The clock
-reference of the model is an ideal edge at the clk pin, from which the
-extraction computes the latency to the port registers, while flat timing
-computes it from the transition of the pin driver. On the register of
-pix_in_de the two latencies agree at SS and differ by 7 ps at FF, about 4%
-of the 166 ps there. Table interpolation adds less than 0.5 ps, as the
-tables are sampled every 20 ps to 40 ps of transition where the delays are
-nearly linear. The sum is 11.5 ps, so the tolerance is 12 ps. The largest
-difference seen on the frozen database is 9.6 ps at SS and 9.5 ps at FF.
+of the port in the flat block, and its delay was up to 10.3 ps shorter in the
+wrapper (s_axi_wvalid at SS, 31.6 ps against 41.9 ps into 26 fF). The
+extraction computes the path behind the pin from an ideal edge, so the
+difference reaches the slack of an input almost whole. The clock reference
+adds less than 1 ps, as the model takes the timer's latency to the port
+registers, and the outputs agree within that. Table interpolation adds less
+than 0.5 ps, as the tables are sampled every 20 ps to 40 ps of transition
+where the delays are nearly linear. The sum is 11.8 ps, so the tolerance is
+12 ps. The largest difference seen on the frozen database is 10.5 ps at SS
+and 6.8 ps at FF, both on the hold of AXI inputs.
 
 Raster Limits
 =============

@@ -61,3 +61,17 @@ build   = "python3 tests/faults/move_clk_pin.py"
 command = "make check-abstract"
 says    = "pin clk: shape differs from the DEF"
 needs   = ["build/flow/final/debander.def"]
+
+[[fault]]
+name    = "shifted_model_arc"
+build   = "tclsh tests/faults/shift_arc.tcl"
+command = "make check-timing-model"
+says    = "FAIL  pix_in_de            setup slow"
+
+[[fault]]
+name    = "unannotated_clock_net"
+build   = "python3 tests/faults/drop_spef_nets.py build/flow/handoff_work/clock_slow.spef build/flow/handoff_work/clock_slow.spef"
+command = "make check-clock-report HANDOFF_CORNERS=slow CLOCK_SPEF_IN=build/flow/handoff_work/clock_slow.spef"
+says    = "drives a clock net"
+needs   = ["build/flow/handoff_work/clock_slow.spef", "build/flow/orfs/results/asap7/debander/base/6_final.odb"]
+release = true

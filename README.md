@@ -94,8 +94,10 @@ netlist against the RTL.
 `make signoff` rebuilds the layout to GDS and runs the whole sign-off with
 the project's own checks (scan shift simulation, four-state reset run, clock
 report). `make handoff` writes the hand-off views (GDS, abstract LEF,
-Liberty timing model per corner, netlist, SPEF, SDC, clock report) and ends
-with `make check-abstract`, which compares the abstract with the routed DEF.
+Liberty timing model per corner, netlist, SPEF, stand-alone SDC per mode and
+corner, clock report), then checks that each SDC gives the project
+constraints' worst slacks and that the model's port slacks agree with flat
+timing (`make check-handoff-sdc`, `make check-timing-model`).
 `make proofs` runs the equivalence proofs of the surviving mutants with
 sby (about 2.5 minutes with `-j4`, not part of CI), and `make -k proofs
 PROOF_EDIT=broken` runs each against a mutant that changes the outputs,

@@ -33,10 +33,25 @@ changes the AXI inputs only on those edges. The paths between the master and
 the AXI ports are then two clk cycles long, and the chip constraints must say
 so with the reason given here.
 
-The timing model gives the clock latency from the clk pin to the registers of
-every port, so that the chip can balance its own tree to the pin. Insertion
-delay in the block is at most 380 ps to the clk sinks and 450 ps to the
-reg_clk sinks.
+Insertion delay in the block is at most 380 ps to the clk sinks and 450 ps
+to the reg_clk sinks, and the clock report of run r04 gives the measured
+figures. The following table gives, for each port group, the clock latency
+from the clk pin to the registers behind its pins, as the timing model
+carries it (register_clock_latency_early and _late, earliest early to latest
+late). The chip can balance its own tree to the clk pin with these figures.
+
+=============================  ============  ============
+Port group                     SS (ps)       FF (ps)
+=============================  ============  ============
+Pixel inputs                   254-305       160-190
+Pixel outputs                  255-301       157-184
+reg_clk_phase                  266-305       167-190
+AXI inputs                     255-307       153-187
+AXI outputs                    255-313       153-196
+rst_n, s_axi_aresetn           276-318       173-198
+scan_in, scan_en, scan_mode    249-316       157-193
+scan_out                       253-311       155-191
+=============================  ============  ============
 
 At the chip, every path between the master and an AXI port except
 s_axi_aresetn gets two clk cycles for setup, and hold stays on the launching
@@ -98,6 +113,24 @@ every port delay. On the frozen layout this register differs between the slow
 and the fast corner, so the hand-off SDC is written for each mode and corner,
 with the register's pin and its late, early and mean latency.
 
+The following table gives the reference registers of the func mode.
+
+======  =========================================================  ==================================================
+Corner  clk reference pin                                          reg_clk reference pin
+======  =========================================================  ==================================================
+SS      u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK    u_register_file.level1_edge_threshold[10]$_DFF_P_/CLK
+FF      u_line_store_level1.u_o1_tap2.word[5]$_DFFE_PP_/CLK        u_axi_lite_slave.write_data[0]$_DFFE_PP_/CLK
+======  =========================================================  ==================================================
+
+In the shift and capture modes scan_mode holds the enable of the divider's
+clock gate at 1, and plain OpenSTA then passes no clock edge through that
+gate. The reg_clk registers are then timed without the latency of their
+tree, and plain OpenSTA shows hold misses (down to -152 ps at SS in capture)
+that the sign-off timing, which times these registers through the gate, does
+not have. The hand-off SDC of these modes gives the same figures as the
+project's constraints in plain OpenSTA, and its reference pins are those
+that plain OpenSTA picks.
+
 Timing Model
 ============
 
@@ -107,6 +140,25 @@ from the routed database with its own parasitics, with only the libraries of
 its corner loaded, under the func constraints without the ports' driving
 cell. The chip's drivers and loads therefore enter only through the chip's
 own timing.
+
+The following table gives the arcs' range for each port group as read from
+the models of run r04, at the BUFx4_ASAP7_75t_L transition for inputs and
+5 fF for outputs, with an ideal edge at the clk pin. A negative setup means
+that data may arrive after the clk edge at the pin, because the registers'
+clock arrives later.
+
+=============================  ================  ================  ================  ================
+Port group                     Setup or late     Hold or early     Setup or late     Hold or early
+                               c2o, SS (ps)      c2o, SS (ps)      c2o, FF (ps)      c2o, FF (ps)
+=============================  ================  ================  ================  ================
+Pixel inputs                   -135 to -73       172 to 215        -97 to -35        98 to 148
+Pixel outputs                  470 to 546        406 to 473        274 to 312        240 to 270
+reg_clk_phase                  518               447               288               251
+AXI inputs                     -137 to -14       138 to 229        -95 to -40        102 to 148
+AXI outputs                    481 to 744        403 to 510        266 to 401        229 to 291
+rst_n, s_axi_aresetn (setup)   54 to 55          --                29                --
+scan_out (untimed in func)     527 to 816        453 to 706        293 to 451        253 to 391
+=============================  ================  ================  ================  ================
 
 The setup and hold arcs of the inputs and the clock-to-output arcs of the
 outputs contain the clock latency inside the block and its 5% derates. The
@@ -156,22 +208,25 @@ times it in OpenSTA with the func budgets. The flat database is timed with
 its SPEF under the same budgets when the views are built. Both count every
 port delay from an ideal clk edge with the reference latency added as a
 number, late for the maximum and early for the minimum, and give the AXI
-ports two clk cycles. The wrapper's clk pin gets the arrival that the port
-driver gives in the flat block and an ideal edge, as in the extraction. Every
-port's setup and hold slack must agree within 12 ps.
+ports two clk cycles. The data inputs are driven from an ideal source on
+both sides, so that the port wire, which the model holds, is the only delay
+ahead of the block, and every output drives 5 fF. The wrapper's clk pin gets
+the arrival that the port driver gives in the flat block and an ideal edge,
+as in the extraction. Every port's setup and hold slack must agree within
+3 ps.
 
-The tolerance is the sum of what differs between the two timings. The data
-inputs' driver sees a lumped pin capacitance in the wrapper and the RC wire
-of the port in the flat block, and its delay was up to 10.3 ps shorter in the
-wrapper (s_axi_wvalid at SS, 31.6 ps against 41.9 ps into 26 fF). The
-extraction computes the path behind the pin from an ideal edge, so the
-difference reaches the slack of an input almost whole. The clock reference
-adds less than 1 ps, as the model takes the timer's latency to the port
-registers, and the outputs agree within that. Table interpolation adds less
-than 0.5 ps, as the tables are sampled every 20 ps to 40 ps of transition
-where the delays are nearly linear. The sum is 11.8 ps, so the tolerance is
-12 ps. The largest difference seen on the frozen database is 10.5 ps at SS
-and 6.8 ps at FF, both on the hold of AXI inputs.
+The tolerance is the sum of what still differs between the two timings. The
+clock reference adds less than 1 ps, as the model takes the timer's latency
+to the port registers. The outputs see the 5 fF load as a lumped
+capacitance in the wrapper and behind the port wire in the flat block, which
+moved their slack by up to 1 ps. Table interpolation adds less than 0.5 ps,
+as the tables are sampled every 20 ps to 40 ps of transition where the
+delays are nearly linear. The sum is 2.5 ps, so the tolerance is 3 ps. The
+largest difference seen on the database of run r04 is 1.14 ps, on the hold
+of an AXI input at SS. An earlier form of the check drove the data inputs
+from the BUFx4_ASAP7_75t_L on both sides, whose delay into the lumped pin of
+the wrapper was up to 10.3 ps shorter than into the port wire of the flat
+block, and needed 12 ps.
 
 Raster Limits
 =============
@@ -197,56 +252,117 @@ the same constant delay.
 Physical View
 =============
 
-The following table gives the pins by edge. The north edge has no pins.
+The die measures 659.286 x 222.750 um (146,856 um2) with the origin at its
+lower left corner, and the core 654.966 x 218.430 um. The following table
+gives the signal pins as placed in the database of run r04. Each west and
+east pin is an M4 rectangle of 0.084 x 0.024 um on the die edge, and each
+south pin an M5 rectangle of 0.024 x 0.084 um. Positions are pin centres,
+y on the west and east edges and x on the south edge, from the first bit to
+the last. The north edge has no pins.
 
-======  =====================================================================
-Edge    Pins
-======  =====================================================================
-West    pix_in_*, at the height of the central channel
-East    pix_out_*, at the height of the central channel
-South   clk at the centre with rst_n, s_axi_aresetn and reg_clk_phase beside
-        it, s_axi_* on both sides of them, scan_* towards both ends
-North   none
-======  =====================================================================
+======================  =====  =====  =====  =================  ==========
+Pins                    Bits   Edge   Layer  Position (um)      Pitch (um)
+======================  =====  =====  =====  =================  ==========
+pix_in_y                10     West   M4     y 107.148-110.604  0.384
+pix_in_c                10     West   M4     y 110.988-114.444  0.384
+pix_in_de               1      West   M4     y 114.828          --
+pix_in_line_start       1      West   M4     y 115.212          --
+pix_in_frame_start      1      West   M4     y 115.596          --
+pix_out_y               12     East   M4     y 106.380-110.604  0.384
+pix_out_c               12     East   M4     y 110.988-115.212  0.384
+pix_out_de              1      East   M4     y 115.596          --
+pix_out_line_start      1      East   M4     y 115.980          --
+pix_out_frame_start     1      East   M4     y 116.364          --
+scan_in                 16     South  M5     x 75.036-499.452   spread
+scan_out                16     South  M5     x 159.660-584.268  spread
+scan_en                 1      South  M5     x 160.812          --
+scan_mode               1      South  M5     x 499.596          --
+s_axi_awaddr            12     South  M5     x 240.972-242.556  0.144
+s_axi_awvalid           1      South  M5     x 242.700          --
+s_axi_awready           1      South  M5     x 242.844          --
+s_axi_wdata             32     South  M5     x 242.988-247.452  0.144
+s_axi_wstrb             4      South  M5     x 247.596-248.028  0.144
+s_axi_wvalid            1      South  M5     x 248.172          --
+s_axi_wready            1      South  M5     x 248.316          --
+s_axi_bresp             2      South  M5     x 248.460-248.604  0.144
+s_axi_bvalid            1      South  M5     x 248.748          --
+s_axi_bready            1      South  M5     x 248.892          --
+reg_clk_phase           1      South  M5     x 329.340          --
+rst_n                   1      South  M5     x 329.484          --
+clk                     1      South  M5     x 329.628          --
+s_axi_aresetn           1      South  M5     x 329.772          --
+s_axi_araddr            12     South  M5     x 410.796-412.380  0.144
+s_axi_arvalid           1      South  M5     x 412.524          --
+s_axi_arready           1      South  M5     x 412.668          --
+s_axi_rdata             32     South  M5     x 412.812-417.276  0.144
+s_axi_rresp             2      South  M5     x 417.420-417.564  0.144
+s_axi_rvalid            1      South  M5     x 417.708          --
+s_axi_rready            1      South  M5     x 417.852          --
+======================  =====  =====  =====  =================  ==========
 
 Signal routing inside the block stays within M1 to M7, and the block is
 closed to chip routing on M1 to M7 and the cut layers V1 to V6 over the whole
 die. M8 and M9 carry the block's power grid in straps of 1.6 um at a pitch of
-21.6 um per rail, with VDD and VSS 10.8 um apart. The supply pins VDD and VSS
-are the vertical M9 straps. The horizontal M8 straps are obstructions, and the
-chip's M8 and M9 grid can join the pins and run between the straps. The static
-IR drop inside the block is at most 3% per rail, measured from these pins. The
-chip grid drop to the pins adds to it and must be budgeted by the chip. The
-die is 659.286 x 222.750 um.
+21.6 um per rail, with VDD and VSS 10.8 um apart. The supply pins are the
+vertical M9 straps, from y 2.151 to 220.599 um, VSS from x 6.760 and VDD from
+x 17.560 (left edges), each every 21.6 um. The horizontal M8 straps are
+obstructions in the abstract, and the chip's M8 and M9 grid can join the
+pins and run between the straps.
+
+Power and IR Drop
+=================
+
+The following figures come from the sign-off run r04 on the workload run of
+the testbench at SS. They rest on the abstract SRAM model and are estimates.
+
+==============================  ==============
+Figure                          Run r04
+==============================  ==============
+Total power                     195.0 mW
+SRAM macros                     155.4 mW
+Clock network                   10.5 mW
+Leakage                         3.8 mW
+Static IR drop, worst rail      5.3 mV (0.76%)
+Limit inside the block          3% per rail
+==============================  ==============
+
+The drop is measured with the M9 supply pins as its sources. The chip grid's
+drop to the pins adds to it, and the chip must budget it.
 
 Hand-off Views
 ==============
 
-The Makefile builds the following views from the frozen database. Figures
-that rest on the abstract model of the SRAM macro are marked as estimates in
-them.
+``make handoff`` builds the following views from the frozen database, and
+each view opens with a line that names its generator, the run and the commit
+of the database. The abstract LEF, the Liberty models, the SDC files and the
+clock reports are kept under ``handoff/`` in the repository, and the sign-off
+command's rebuilt check compares each of them with the one built from the
+database. GDS, netlist and SPEF are built and not kept. The following table
+gives each view with the check that it passed in run r04.
 
-==========================  ==================================================
-View                        Content
-==========================  ==================================================
-GDS                         Full layout with the 28 SRAM macros merged
-Abstract LEF                Outline, pins with layers, M1 to M7 and V1 to V6
-                            obstructed over the whole die, the M8 straps as
-                            obstructions, supply pins on M9
-Liberty timing model        Setup, hold and clock-to-output arcs against clk,
-                            and the clock latency at each port, for the slow
-                            and fast corners
-Netlist                     Gate-level Verilog of the routed block
-SPEF                        Extracted parasitics of the routed block
-SDC                         Stand-alone block constraints for the func, shift
-                            and capture modes at each corner, with the
-                            reference registers written out
-Clock report                Insertion delay per sink group and skew per
-                            domain with the SRAM clock pins, and the hold
-                            buffer area share
-==========================  ==================================================
+==========================  =================================  ===============================================
+View                        Files                              Check
+==========================  =================================  ===============================================
+GDS                         debander.gds                       Sign-off drc and lvs
+Abstract LEF                debander.lef                       make check-abstract: outline, pin names,
+                                                               layers, rectangles, directions and uses
+                                                               against the routed DEF, M1 to M7 and V1 to V6
+                                                               closed, M8 straps, M9 open
+Liberty timing model        debander_slow.lib,                 make check-timing-model: each port's setup
+                            debander_fast.lib                  and hold slack in a wrapper against flat
+                                                               timing with SPEF, within the tolerance of the
+                                                               model check
+SDC                         debander_MODE_CORNER.sdc, for      make check-handoff-sdc: each file read alone
+                            func, shift and capture at slow    in OpenSTA without a warning, with the worst
+                            and fast                           slacks of the project constraints
+Netlist                     debander.v                         Sign-off equivalence of the final netlist
+SPEF                        debander_slow.spef,                Read by the model check and the SDC check
+                            debander_fast.spef
+Clock report                clock_report_slow.txt,             Its own limits (insertion, skew, hold buffer
+                            clock_report_fast.txt              share, SLVT share, unannotated drivers)
+==========================  =================================  ===============================================
 
-The first line of the abstract names the run and the commit of its database.
-``make check-abstract`` compares the abstract with the routed DEF (outline,
-pin names, layers, rectangles, directions and uses, and the obstructions), and
-``make handoff`` ends with that check.
+Each check has a fault entry in the sign-off configuration, which plants a
+bad view and shows that the check fails on it: a clk pin moved by 0.144 um in
+the abstract, one setup arc of the SS model moved by 10 ps, and a clock net
+and a data net dropped from the clock report's parasitics.

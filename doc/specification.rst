@@ -863,3 +863,17 @@ the level-1 store (960 registers). Exactly 16 macros go, as called for.
 The 3-level netlist of ``make synth`` is byte for byte the frozen one, so the
 signed-off layout is unchanged. The 2-level block has no layout, and it was
 neither placed, timed nor checked for equivalence.
+
+Revision History
+================
+
+The following table lists the revisions of this specification.
+
+========  ===============================================================
+Revision  Change
+========  ===============================================================
+0.9       The 3-level block of the frozen RTL, with its floorplan, grid and
+          clock tree, signed off in run r03
+1.0       Release 1.0. The 2-level build of the sizing parameter, the grid
+          table as built, and the hand-off views, signed off in run r04
+========  ===============================================================

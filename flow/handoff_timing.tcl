@@ -145,7 +145,15 @@ proc constraint_lines {variant_name} {
   lappend lines "set_timing_derate -late 1.10 -cell_delay \[get_lib_cells */fakeram7_256x256\]"
   lappend lines ""
   lappend lines "# Port electrical"
-  lappend lines "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y \[all_inputs\]"
+  if {$variant eq "budget"} {
+    # The model check drives the data inputs from an ideal source on both
+    # sides, so that the port wire, which the model holds, is the only delay
+    # ahead of the block.  The clk pin keeps its driver.
+    lappend lines "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y \[get_ports clk\]"
+    lappend lines "set_input_transition 0 \[all_inputs -no_clocks\]"
+  } else {
+    lappend lines "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y \[all_inputs\]"
+  }
   lappend lines "set_load 5 \[all_outputs\]"
   lappend lines ""
   lappend lines "# Pixel interface and reg_clk_phase (clk)"

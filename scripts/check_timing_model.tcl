@@ -20,7 +20,7 @@ if {[info exists ::env(STA_EXE)]} {
 
 # Largest difference of a port slack, in ps, between the model in the
 # wrapper and the flat database, derived in the integration notes
-set tolerance 12.0
+set tolerance 3.0
 
 # Port budgets of the func mode, in ps
 set budget {pixel_in 280 pixel_out 315 axi 770 scan_in 280 scan_out 315 reset 280 reset_bound 500}
@@ -192,11 +192,11 @@ foreach corner $corners {
   lappend lines "set_clock_uncertainty -setup 21 \[all_clocks\]"
   lappend lines "set_clock_uncertainty -hold 8 \[all_clocks\]"
   lappend lines "set_case_analysis 0 \[get_ports {scan_en scan_mode}\]"
-  lappend lines "set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y \[all_inputs -no_clocks\]"
+  lappend lines "set_input_transition 0 \[all_inputs -no_clocks\]"
   lappend lines "set_load 5 \[all_outputs\]"
 
-  # The model's delays carry the block's derates, so only the port drivers
-  # are derated here.
+  # The model's delays carry the block's derates, so the instance is not
+  # derated again.
   lappend lines "set_timing_derate -early 0.95 -cell_delay"
   lappend lines "set_timing_derate -late 1.05 -cell_delay"
   lappend lines "set_timing_derate -early 1.0 -cell_delay \[get_cells u_debander\]"

@@ -273,7 +273,9 @@ proc verdict {value limit} {
 set reg_clk_source [get_full_name [get_property [get_clocks reg_clk] sources]]
 puts ""
 puts "Clock report, $corner corner ($vt_corner)"
-puts [format "  %-22s %s" database $database]
+# Paths inside the checkout are shown from its root, so that the report
+# reads the same in every clone.
+puts [format "  %-22s %s" database [string map [list "[pwd]/" ""] $database]]
 puts [format "  %-22s %s" constraints $sdc]
 puts [format "  %-22s %s" parasitics "$spef, $unannotated unannotated drivers"]
 puts [format "  %-22s %s" "reg_clk source" $reg_clk_source]

@@ -75,3 +75,19 @@ command = "make check-clock-report HANDOFF_CORNERS=slow CLOCK_SPEF_IN=build/flow
 says    = "drives a clock net"
 needs   = ["build/flow/handoff_work/clock_slow.spef", "build/flow/orfs/results/asap7/debander/base/6_final.odb"]
 release = true
+
+[[rebuilt]]
+committed = "handoff/debander.lef"
+built     = "build/flow/handoff/debander.lef"
+
+[[rebuilt]]
+committed = "handoff/debander_*.lib"
+built     = "build/flow/handoff/debander_*.lib"
+
+[[rebuilt]]
+committed = "handoff/debander_*_*.sdc"
+built     = "build/flow/handoff/debander_*_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/clock_report_*.txt"
+built     = "build/flow/handoff/clock_report_*.txt"

@@ -175,6 +175,35 @@ layout.
      - The abstract obstructs M1 to M7 and V1 to V6, gives the M8 straps as
        obstructions and VDD and VSS as M9 pins.
      - Abstract check (make check-abstract), and the fault that moves a pin
+   * - F5
+     - The block's constraints placed the port budgets through a helper of
+       the sign-off tool, which the chip team does not have, so the SDC of
+       the hand-off could not be read on its own.
+     - Medium
+     - The hand-off SDC of each mode and corner is written from the
+       database with the reference registers and latencies as literals.
+     - SDC check (make check-handoff-sdc): each file read alone, with the
+       worst slacks of the project's constraints
+   * - F6
+     - The timing model as extracted had no derates on its clock-to-output
+       tables (pixel outputs 21 ps optimistic in setup and 30 ps in hold),
+       kept only the clk launches of the AXI handshake outputs (arready
+       hold 233 ps optimistic), took the tree latency off the reset arcs,
+       and gave up to 9 ps more latency than the timer at FF.
+     - High
+     - A post-step derates the tables, takes both clocks' arcs of the
+       handshake outputs, restores the reset arcs and moves each pin's arcs
+       to the timer's latency.
+     - Model check (make check-timing-model) within 3 ps at SS and FF, and
+       the fault that moves one arc by 10 ps
+   * - F7
+     - The comment of the level-0 store's abort case says that the last word
+       of an aborted line is dropped. It is written, into a row of the
+       aborted frame, which no later read uses.
+     - Low
+     - None, because the RTL is frozen and the behaviour is harmless. The
+       abort_restart run has a whole frame right after an abort.
+     - abort_restart run
 
 Tests and Runs
 ==============
@@ -208,4 +237,12 @@ Floorplan check in CI          floorplan and scan check      Utilization, aspect
 Sign-off ir                    sign-off command, ir          Static IR drop of the routed block
 Placed timing                  sign-off command, slack       Setup and hold of the placed and routed
                                                              staging paths at the slow corner
+2-level run                    make levels2                  The testbench on the block built with 2
+                                                             levels, every pixel against the model
+Abstract check                 make check-abstract           The abstract LEF against the routed DEF
+SDC check                      make check-handoff-sdc        Each hand-off SDC read alone in OpenSTA
+Model check                    make check-timing-model       The Liberty model's port slacks against
+                                                             flat timing with SPEF at SS and FF
+Clock report                   make clock-report             Insertion, skew, hold buffers, SLVT share
+                                                             and drivers without parasitics
 =============================  ============================  ==============================================

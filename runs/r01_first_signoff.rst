@@ -41,21 +41,21 @@ SLVT share within target (runs/clock_report.txt).
 
 The following table gives the main figures of the run.
 
-=============================  ===========================
-Figure                         r01
-=============================  ===========================
-Setup slack, worst (func SS)   +16.1 ps
-Hold slack, worst (shift FF)   -0.45 ps
-Hold slack, func FF            +0.31 ps
-Router violations              0
-DRC (judged rules)             0
-Cell area                      11,898 um2
-Core area                      143,064 um2
-Utilization (cells and macros) 63.3%
-Synthesized cells              56,132
-Power (workload, TT)           195.0 mW (estimate)
-IR drop                        1.05% (estimate)
-=============================  ===========================
+================================  ===========================
+Figure                            r01
+================================  ===========================
+Setup slack, worst (func SS)      +16.1 ps
+Hold slack, worst (shift FF)      -0.45 ps
+Hold slack, func FF               +0.31 ps
+Router violations                 0
+DRC (judged rules)                0
+Cell area                         11,898 um2
+Core area                         143,064 um2
+Utilization (cells and macros)    63.3%
+Synthesized cells                 56,132
+Power (workload, TT)              195.0 mW (estimate)
+IR drop                           1.05% (estimate)
+================================  ===========================
 
 Power and IR drop rest on the abstract SRAM model (2 mW a macro) and are
 estimates.

@@ -4,3 +4,4 @@ p01,2b691d2,placement,9.8,0.0,10.3,,,10447,p01_trial_placement.rst
 r01,277af92,sign-off,16.1,0.0,-0.45,0,0,11898,r01_first_signoff.rst
 r02,efd2c12,sign-off (stopped before DRC),20.1,0.0,13.1,0,0,11917,r02_clock_tree_and_grid.rst
 r03,5786438,sign-off PASS,16.7,0.0,11.9,0,0,11963,r03_signoff_pass.rst
+r04,ed35211,sign-off PASS (release),16.7,0.0,11.9,0,0,11963,r04_release.rst

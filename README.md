@@ -6,24 +6,29 @@ takes one 4:2:2 pixel per clock at 1.4256 GHz (701 ps), builds a three-level
 Gaussian pyramid, detects banding at every level and blends smoothed coarse
 levels back under an edge mask. The output is 12-bit Y and C with the input
 flags, 13 line periods plus 144 clocks later. The block is hardened flat in
-ASAP7 as a 655 x 218 um strip with 28 fakeram7_256x256 macros and 72,000
+ASAP7 as a 659 x 223 um strip with 28 fakeram7_256x256 macros and 72,066
 placed cells (56,160 synthesized).
 
 ![Routed debander](runs/debander.png)
 
-**Status: signed off.** The whole sign-off run of run r03 ended SIGNOFF PASS,
-and the project's own checks (scan shift simulation, four-state reset run,
-clock report) passed on the same layout. No item is pending.
+**Release 1.0, signed off.** Release 1.0 is commit ed35211. Run r04
+rebuilt it from a clean checkout with `make signoff SIGNOFF_FLAGS=--release`:
+the layout, the hand-off views and their checks, the whole sign-off run
+with the release bars (SIGNOFF PASS), the scan shift simulation and the
+four-state reset run, all passed. No item is pending (`signoff/pending` has
+no row). The layout picture above is that of the release database. Later
+commits change only the README and the run records.
 
 ## Targets and Results
 
 The following table gives the requirements' targets against the measured
-results. Every figure comes from run r03: the layout built from commit
-5786438, its whole sign-off run (`signoff run signoff/debander.toml`) and
-the project's clock report of the same layout (`runs/clock_report.txt`).
-Bench figures come from the workload run of the testbench on the RTL.
+results. Every figure comes from run r04 (`runs/r04_release.rst`): the
+layout built from commit ed35211, its whole sign-off run and the
+project's clock report of the same layout (`handoff/clock_report_slow.txt`).
+Bench figures come from the workload run of the testbench on the RTL, and
+the 2-level figures from `make synth-levels2` at the release commit.
 
-| Target | Limit | Measured (r03) | State |
+| Target | Limit | Measured (r04) | State |
 |---|---|---|---|
 | Core clock, setup at SS, 5% OCV, 21 ps uncertainty | 701 ps | +16.7 ps worst slack (func) | met |
 | Register clock, setup | 1,403 ps | met in every mode and corner | met |
@@ -35,11 +40,12 @@ Bench figures come from the workload run of the testbench on the RTL.
 | Hold buffers | under 7% of cell area | 2.75% | met |
 | SLVT share of cells | at most 35% | 14.7% | met |
 | Starting utilization | 62% | 62.0% at the floorplan | met |
-| Aspect | 3:1, long side east-west | 3.000:1 | met |
+| Outline, 3:1, long side east-west | 146,100 to 147,600 um2 die | 146,856 um2, 659.3 x 222.8 um, 3.000:1 core | met |
 | Static IR drop per rail | 3% | 0.76% (estimate) | met |
 | Throughput | 1 pixel per clock | 1.000 | met |
 | Output delay | at most 17 line times | 13.11 line times | met |
 | DRC, LVS, routing | clean | 0 violations | met |
+| 2 levels: cells and macros | about a third fewer, 16 macros fewer | 36.9% fewer cells, 16 fewer macros (synthesis) | met |
 
 Power and IR drop rest on the abstract SRAM model of 2 mW a macro and on the
 macro's typical-only timing view, so they are estimates. Paths through the
@@ -60,16 +66,22 @@ weaknesses are known and stay listed.
 - The equivalence check covers the func mode only (scan_en held at 0).
   The shift mode is covered by the scan shift simulation, the capture mode
   by nothing beyond sign-off timing.
-- The clock report reads 606 drivers without parasitics (unloaded or tie
-  drivers of the extraction), which it reports and does not time.
 - PYRAMID_LEVELS = 2 is checked in simulation and synthesis only.
   `make levels2` (the testbench at 2 levels, in `make ci`) passes at 5 L + P,
   and `make synth-levels2` gives 35,433 cells and 12 macros, but the 2-level
-  block has no layout and no sign-off run. Its level-2 units stay in the
-  source without loads and are removed by synthesis. The specification's
-  sizing section has the figures.
-- The hand-off views are built by `make handoff` but not committed, and the
-  sign-off configuration has no `[[rebuilt]]` entry for them yet.
+  block has no layout, gate-level run or equivalence check. Its level-2
+  units stay in the source without loads and are removed by synthesis.
+- In the shift and capture modes plain OpenSTA passes no clock edge through
+  the divider's clock gate, whose enable scan_mode holds at 1, so the
+  hand-off SDC of those modes shows false hold misses on reg_clk registers
+  there. Sign-off times them through the gate and passes.
+- The timing model's arcs grow by about 12 ps of latency from an ideal edge
+  to a 60 ps transition at the clk pin (SS), which flat timing does not show.
+  The integration notes give the case.
+- The layout tool's own timer credits less clock pessimism than OpenSTA on
+  paths launched on the falling edge, so the flow's routed gate reads
+  +6.3 ps on a level-1 write-data path that sign-off reads at +19.2 ps
+  (run record r04). The flow thus works to a stricter figure.
 
 ## RTL Freeze
 
@@ -91,13 +103,20 @@ threads), the floorplan and scan check, the scan shift simulation, the
 four-state reset run, the testbench at 2 levels, the routed design gate, the
 early sign-off on the placed DEF and the equivalence check of the routed
 netlist against the RTL.
-`make signoff` rebuilds the layout to GDS and runs the whole sign-off with
-the project's own checks (scan shift simulation, four-state reset run, clock
-report). `make handoff` writes the hand-off views (GDS, abstract LEF,
+`make signoff` rebuilds the layout to GDS, then runs `make handoff`, the
+whole sign-off command (`SIGNOFF_FLAGS=--release` adds the release bars),
+the scan shift simulation and the four-state reset run on the final netlist,
+and `make paths`, the worst func paths by kind from the sign-off run's
+parasitics. `make handoff` writes the hand-off views (GDS, abstract LEF,
 Liberty timing model per corner, netlist, SPEF, stand-alone SDC per mode and
-corner, clock report), then checks that each SDC gives the project
-constraints' worst slacks and that the model's port slacks agree with flat
-timing (`make check-handoff-sdc`, `make check-timing-model`).
+corner, clock report) and runs their checks: the clock report's own limits,
+the abstract against the routed DEF (`make check-abstract`), each SDC read
+alone against the project constraints' worst slacks (`make
+check-handoff-sdc`) and the model's port slacks against flat timing (`make
+check-timing-model`). The committed copies of the views stand in `handoff/`,
+and the sign-off command's rebuilt check compares them with the built ones.
+The integration notes (`doc/integration.rst`) describe the views for the
+chip team.
 `make proofs` runs the equivalence proofs of the surviving mutants with
 sby (about 2.5 minutes with `-j4`, not part of CI), and `make -k proofs
 PROOF_EDIT=broken` runs each against a mutant that changes the outputs,
@@ -120,4 +139,5 @@ level, so flat timing across a hierarchy does not apply.
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review |
+| `handoff/` | Committed hand-off views: abstract LEF, Liberty, SDC, clock reports |
 | `runs/` | Table of runs, run records, report excerpts, layout picture |

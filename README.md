@@ -17,7 +17,7 @@ the layout, the hand-off views and their checks, the whole sign-off run
 with the release bars (SIGNOFF PASS), the scan shift simulation and the
 four-state reset run, all passed. No item is pending (`signoff/pending` has
 no row). The layout picture above is that of the release database. Later
-commits change only the README and the run records.
+commits change only the README, the design review table and the run records.
 
 ## Targets and Results
 

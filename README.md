@@ -78,6 +78,15 @@ weaknesses are known and stay listed.
 - The timing model's arcs grow by about 12 ps of latency from an ideal edge
   to a 60 ps transition at the clk pin (SS), which flat timing does not show.
   The integration notes give the case.
+- The reset runs check each latency that the interface description states,
+  with two gaps: after rst_n alone the offered write goes to a read-only
+  register, so its latency is checked and its effect is not, and AWREADY and
+  ARREADY are not checked on an exact edge after rst_n, only BVALID and
+  RVALID. An access offered while s_axi_aresetn is low is described as held,
+  which is what the RTL does, although AXI forbids it.
+- The mutant proofs cover the func mode from a core reset with every flop
+  at 0, and their harnesses repeat the top's phase and latency parameters.
+- The 2-level vectors cover even frame heights only.
 - The layout tool's own timer credits less clock pessimism than OpenSTA on
   paths launched on the falling edge, so the flow's routed gate reads
   +6.3 ps on a level-1 write-data path that sign-off reads at +19.2 ps

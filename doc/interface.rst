@@ -197,7 +197,10 @@ Address          Name              Access   Fields                              
                                    RO       clears; [1] FRAME_ACTIVE;
                                             [6:4] ERROR_CODE
 0x008            FRAME_SIZE        RO       [11:0] W, [27:16] H                  0x0000_0000
-0x00C            CAPABILITY        RO       [3:0] PYRAMID_LEVELS                 0x0000_0003
+0x00C            CAPABILITY        RO       [3:0] PYRAMID_LEVELS,                0x0000_0103
+                                            [8] SPLIT, 0 before revision 1.1
+0x010            SPLIT             RW       [11:0] COLUMN, [16] ENABLE,          0x0000_0000
+                                            [17] SIDE, from revision 1.1
 0x100 + 0x10 n   LEVELn_STRENGTH   RW       [4:0] STRENGTH_Y, [12:8] STRENGTH_C  0x0000_1010
 0x104 + 0x10 n   LEVELn_THRESHOLD  RW       [11:0] STEP, [31:16] EDGE            0x0100_0008
 0x108 + 0x10 n   LEVELn_CURVE      RW       entry s at [4s+3:4s], s = 0..7       0xFFEC_8420
@@ -208,6 +211,20 @@ by rst_n only.
 
 CONTROL.ENABLE at 0 sets every blend weight to 0, so the output equals 4 G0.
 LEVEL_ENABLE bit n at 0 does the same for level n alone.
+
+SPLIT, added in revision 1.1, shows the unprocessed picture on one side of a
+vertical line, for a split-screen demonstration. With SPLIT.ENABLE at 1 and
+SIDE at 0, every output pixel in a column x >= COLUMN is exactly what
+CONTROL.ENABLE at 0 gives there (pix_out_y is 4 G0 of the Y sample and
+pix_out_c is 4 G0 of the Cb or Cr sample of that pixel), and every pixel in a
+column x < COLUMN is as in revision 1.0. With SIDE at 1 the columns x < COLUMN
+are the unprocessed ones. COLUMN = 0 with SIDE = 0 therefore leaves the whole
+frame unprocessed, and COLUMN >= W with SIDE = 0 the whole frame processed.
+With SPLIT.ENABLE at 0 the output is that of revision 1.0 bit for bit. SPLIT
+changes neither the flags nor the delay, and where CONTROL.ENABLE is 0 the
+whole frame is unprocessed whatever SPLIT holds. CAPABILITY bit 8 reads 1 in
+revision 1.1, so that software can tell it from 1.0, whose SPLIT address reads
+0 and ignores writes.
 
 STATUS.RASTER_ERROR is set by any raster error and cleared by writing 1 to
 bit 0. STATUS.ERROR_CODE gives the code of the last raster error (0 for none)
@@ -260,6 +277,10 @@ The following table gives the outcomes of the resets.
      - Uses the reset values of the registers, because no frame start is accepted while the hold is set.
    * - Error flags after each reset
      - rst_n clears STATUS and FRAME_SIZE. s_axi_aresetn leaves them unchanged.
+   * - s_axi_aresetn alone with SPLIT set
+     - SPLIT reads 0 from the release on. A frame in progress keeps its split until it has flushed, and the next accepted frame start copies the reset value, so that frame has no split.
+   * - rst_n alone with SPLIT set
+     - SPLIT keeps its value, and the outputs are 0 as for any core reset. The next accepted frame start copies SPLIT again, so that frame has the split as set.
 
 Register Accesses
 -----------------
@@ -290,6 +311,10 @@ The following table gives the outcomes of register accesses that meet.
      - Ignored, and answered with OKAY.
    * - Write while a frame is active
      - The frame keeps its copies, and the value applies from the next frame.
+   * - Write to SPLIT in mid-frame
+     - The frame keeps its split, and the new COLUMN, ENABLE and SIDE apply together from the next accepted frame start, from its first output pixel on.
+   * - Write to SPLIT completing on the clk edge that samples an accepted frame start
+     - As for every RW register, the shadow copies the value before the write, and the write applies from the frame after.
 
 Raster
 ------
@@ -369,3 +394,15 @@ R9     The output matches the reference model at the minimum horizontal
 R10    The AXI VALID and READY outputs fall with the latency of section 3. The
        master must be reset with the block
 =====  ========================================================================
+
+Revision History
+================
+
+The following table lists the revisions of this description.
+
+========  ===============================================================
+Revision  Change
+========  ===============================================================
+1.0       The ports, registers and hazards of release 1.0
+1.1       The SPLIT register and CAPABILITY bit 8, with their hazard rows
+========  ===============================================================

@@ -864,6 +864,75 @@ The 3-level netlist of ``make synth`` is byte for byte the frozen one, so the
 signed-off layout is unchanged. The 2-level block has no layout, and it was
 neither placed, timed nor checked for equivalence.
 
+Split Screen
+============
+
+Revision 1.1 adds the SPLIT register of *Debander Interface*, which shows the
+unprocessed picture on one side of a vertical line. It is made as an ECO on
+the routed database of release 1.0, whose floorplan, pins, outline and
+placement stay as they are.
+
+Gate and Column
+---------------
+
+The split acts on the level-0 blend alone. Its first stage takes a keep flag
+for each plane, which forces the weight a to 0, so that O0 = 4 G0 exactly.
+The split ORs a bypass flag into both keep flags::
+
+   keep = edge, or level 0 disabled, or ENABLE = 0, or bypass
+   bypass(x) = SPLIT.ENABLE and (SIDE xor (x >= COLUMN))
+
+With the weight of level 0 at 0 the output does not depend on levels 1 and 2,
+so a bypassed pixel equals the output with CONTROL.ENABLE at 0 at that column.
+
+The level-0 blend takes column x in line-time cycle x + 138 at 3 levels, four
+cycles before out_de is high for it (cycle x + 142). The bypass flag is a
+register that is loaded in the cycle before, x + 137, from a compare of the
+line-time column counter of the pixel input with the threshold COLUMN + 137.
+The offset is OUTPUT_PHASE - BLEND_LATENCY - 1 of the horizontal pipeline
+plan, so it follows PYRAMID_LEVELS. The counter restarts at 0 on each line
+tick, and the threshold is at least 137, so columns without an output pixel
+are the only ones that can see a stale flag, and their output is 0.
+
+Register Path
+-------------
+
+SPLIT takes the path of every RW field. The register file holds COLUMN,
+ENABLE and SIDE, and its copy one reg_clk edge behind holds ENABLE, SIDE and
+the 13-bit threshold, so that the adder sits on a reg_clk path of two clk
+periods. The configuration shadow copies the three at the accepted frame
+start. The read multiplexer returns SPLIT at 0x010 and CAPABILITY bit 8 as 1.
+
+ECO Plan
+--------
+
+The ECO is a script on the routed 1.0 database. It finds every object by its
+register or port name, adds the cells of the following table, places them in
+free sites near their loads with every start cell locked, and stitches the 45
+new flops into the 16 scan chains so that their lengths still differ by at
+most one. Each new flop is clocked from a leaf buffer of its own domain near
+it. The touched nets are then repaired, routed incrementally and filled.
+
+The following table gives the planned cells.
+
+=========================================  ======  =====
+Part                                       Flops   Gates
+=========================================  ======  =====
+Write decode and byte-lane selects         0       10
+SPLIT fields, with reset                   14      28
+Copy, with the threshold adder             15      34
+Shadow                                     15      16
+Compare and bypass flag                    1       52
+Keep flags of the level-0 blend            0       3
+Read multiplexer and CAPABILITY bit 8      0       38
+Buffers of repair and scan wiring          0       about 40
+Total                                      45      about 221
+=========================================  ======  =====
+
+The planned count is therefore 266 cells. The synthesized netlist of the
+patched RTL, with the synthesis script of release 1.0, is the reference of
+the equivalence check and is not laid out.
+
 Revision History
 ================
 
@@ -876,4 +945,5 @@ Revision  Change
           clock tree, signed off in run r03
 1.0       Release 1.0. The 2-level build of the sizing parameter, the grid
           table as built, and the hand-off views, signed off in run r04
+1.1       The split screen, made as an ECO on the 1.0 database
 ========  ===============================================================

@@ -189,6 +189,7 @@ check-route: $(DEF_DIR)/5_route.def
 include tools/simulation.mk
 include flow/handoff.mk
 include formal/proofs.mk
+include eco/eco.mk
 
 # The netlist runs read the placed netlist, and the clock report the final
 # database, each rebuilt first when the layout changed.

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/config_shadow.v b/rtl/config_shadow.v
---- a/rtl/config_shadow.v	2026-12-21 19:12:04.288476064 +0000
-+++ b/rtl/config_shadow.v	2026-12-21 19:12:04.497320435 +0000
+--- a/rtl/config_shadow.v
++++ b/rtl/config_shadow.v
 @@ -22,6 +22,9 @@
      input  wire [11:0] register_level2_step_threshold,
      input  wire [15:0] register_level2_edge_threshold,
@@ -34,8 +34,8 @@ diff -ruN a/rtl/config_shadow.v b/rtl/config_shadow.v
    end
  
 diff -ruN a/rtl/debander.v b/rtl/debander.v
---- a/rtl/debander.v	2026-12-21 19:12:04.288590308 +0000
-+++ b/rtl/debander.v	2026-12-21 19:12:14.362330914 +0000
+--- a/rtl/debander.v
++++ b/rtl/debander.v
 @@ -85,6 +85,10 @@
    localparam integer LEVEL0_ALIGN    = EXPAND1_FIRST + EXPAND_LATENCY - DETECT_LATENCY;
    localparam integer OUTPUT_PHASE    = LEVEL0_ALIGN + LEVEL_LATENCY;
@@ -134,8 +134,8 @@ diff -ruN a/rtl/debander.v b/rtl/debander.v
        .strength_y  (level0_strength_y),
        .strength_c  (level0_strength_c),
 diff -ruN a/rtl/register_file.v b/rtl/register_file.v
---- a/rtl/register_file.v	2026-12-21 19:12:04.289417429 +0000
-+++ b/rtl/register_file.v	2026-12-21 19:12:04.496940372 +0000
+--- a/rtl/register_file.v
++++ b/rtl/register_file.v
 @@ -3,7 +3,8 @@
  // ---------------------------------------------------------------------------
  
@@ -241,8 +241,8 @@ diff -ruN a/rtl/register_file.v b/rtl/register_file.v
        LEVEL0_THRESHOLD_WORD:  read_data = level0_threshold_word;
        LEVEL0_CURVE_WORD:      read_data = level0_curve_value;
 diff -ruN a/rtl/split_screen.v b/rtl/split_screen.v
---- a/rtl/split_screen.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/split_screen.v	2026-12-21 19:12:14.186422668 +0000
+--- a/rtl/split_screen.v
++++ b/rtl/split_screen.v
 @@ -0,0 +1,20 @@
 +// ---------------------------------------------------------------------------
 +// split_screen.v  Column select of the split-screen bypass
@@ -264,3 +264,13 @@ diff -ruN a/rtl/split_screen.v b/rtl/split_screen.v
 +  end
 +
 +endmodule
+--- a/design.json
++++ b/design.json
+@@ -25,6 +25,7 @@
+     "rtl/sram_256x256.v",
+     "rtl/sram_channel.v",
+     "rtl/sram_group.v",
++    "rtl/split_screen.v",
+     "rtl/store_read_tap.v",
+     "rtl/store_schedule.v",
+     "rtl/stream_delay.v"

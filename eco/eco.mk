@@ -30,3 +30,108 @@ $(ECO_SRC)/design.json: $(STAMP_DIR)/eco_src.sha
 	if [ -d eco/cases ]; then cp -r eco/cases/. $(ECO_SRC)/tests/cases/; fi
 	sed -i -e 's#"\(rtl\|tb\|tests\|model\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
 	find $(ECO_SRC) -name '*.orig' -delete
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+# The reference of the equivalence check, with the script of release 1.0.
+# It is not laid out.
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+
+$(eval $(call content_stamp,eco_synth,$(ECO_SRC)/design.json,$(ECO_SRC)/rtl/*.v $(SDC_FILES) tools/synth.tcl))
+
+eco-synth: $(ECO_SYNTH_DIR)/debander.v
+
+$(ECO_SYNTH_DIR)/debander.v: $(STAMP_DIR)/eco_synth.sha
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTH_RUN) $(ECO_SYNTH_DIR) $(FLOW_SDC) $$(ls $(ECO_SRC)/rtl/*.v | sort) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack) ' $(ECO_SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# ECO on the routed 1.0 database
+# ----------------------------------------------------------------------------
+
+# The ECO script edits, places and globally routes; the flow's own steps of
+# variant eco1 then route in detail, fill and write the final views.
+ECO_RESULTS   = $(FLOW_WORK)/results/asap7/debander/eco1
+ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco1
+ECO_FINAL     = $(ECO_DIR)/final
+
+.PHONY: eco eco-synth eco-route eco-check-route eco-equivalence eco-scan-shift eco-four-state \
+        eco-handoff eco-paths eco-signoff
+
+$(eval $(call content_stamp,eco_layout,$(RESULTS_DIR)/5_route.odb,$(RESULTS_DIR)/5_route.sdc \
+  flow/eco_split.tcl flow/scan_cells.tcl $(SDC_FILES)))
+
+$(ECO_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/eco_layout.sha
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/debander/eco1 $(FLOW_WORK)/reports/asap7/debander/eco1
+	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)
+	ECO_START_ODB=$(RESULTS_DIR)/5_route.odb ECO_SDC=$(FLOW_SDC) ECO_OUT_ODB=$@ \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_RUN) flow/eco_split.tcl > $(ECO_DIR)/eco_split.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eco_split.log; exit 1; }
+	cp $(RESULTS_DIR)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	@grep '^eco_split: .*\(added\|again\)' $(ECO_DIR)/eco_split.log
+
+eco-route: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_1_grt.odb
+	$(ECO_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(ECO_FLOW_MAKE) do-finish
+
+# do-gds, since the flow's gds target would rebuild the variant's earlier
+# stages, which it does not have.
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_FLOW_MAKE) do-gds
+	cp $(ECO_RESULTS)/6_1_merged.gds $@
+
+$(ECO_FINAL)/debander.def: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(ECO_FINAL)
+	$(call stage_def,$<,$@)
+
+$(ECO_FINAL)/debander.gds: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_FINAL)
+	cp $< $@
+
+$(ECO_DIR)/%.v: $(ECO_RESULTS)/%.odb
+	STAGE_ODB=$< STAGE_NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+eco: $(ECO_FINAL)/debander.def $(ECO_FINAL)/debander.gds $(ECO_DIR)/6_final.v
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO
+# ----------------------------------------------------------------------------
+
+eco-check-route: $(ECO_RESULTS)/5_route.odb
+	status=0; for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CHECK_ODB=$(ECO_RESULTS)/5_route.odb \
+	  DRC_REPORT=$(FLOW_WORK)/reports/asap7/debander/eco1/5_route_drc.rpt \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(PNR_RUN) scripts/check_route.tcl || status=1; \
+	done; exit $$status
+
+# The equivalence job takes the patched RTL and its synthesis as hints.  It
+# runs in a make of its own, so that the overrides reach nothing else.
+ECO_EQUIV_STAGE ?= 5_route
+
+eco-equivalence: $(ECO_DIR)/$(ECO_EQUIV_STAGE).v $(ECO_SYNTH_DIR)/debander.v
+	$(MAKE) --no-print-directory eco-equivalence-job ECO_EQUIV_NETLIST=$< \
+	  RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.v | sort | tr '\n' ' ')" SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  EQUIV_DIR=$(realpath build)/eco1/equivalence
+
+eco-equivalence-job:
+	$(call equivalence_job,$(ECO_EQUIV_NETLIST))
+
+ECO_SCAN_NETLIST ?= $(ECO_DIR)/6_final.v
+
+eco-scan-shift: $(ECO_SCAN_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_SCAN_NETLIST) \
+	  SCAN_STITCH_LOG=$(ECO_DIR)/eco_split.log
+
+eco-four-state: $(ECO_SCAN_NETLIST) $(ECO_SYNTH_DIR)/debander.v
+	$(MAKE) --no-print-directory four-state \
+	  FOUR_STATE_NETLISTS="synth=$(ECO_SYNTH_DIR)/debander.v eco=$(ECO_SCAN_NETLIST)"

@@ -8,10 +8,10 @@ Debander Design Review
 Findings
 ========
 
-Before design work began, the architecture was reviewed by engineers who had
-no part in it and who read only the requirements and the architecture. Each
-worked concrete cases through it, one on ordinary operation, one on limits and
-mode changes and one on the budgets. Every finding below came with a failing
+Before design work began, the architecture was reviewed against the
+requirements alone, by readers who had no part in it. Concrete cases were
+worked through it in three passes, one on ordinary operation, one on limits
+and mode changes and one on the budgets. Every finding below came with a failing
 case, and the architecture was changed as stated. A second reading of the
 changed architecture found two more cases, S1 and S2. The following table
 gives each finding with the test or run that covers it.
@@ -204,6 +204,41 @@ layout.
      - None, because the RTL is frozen and the behaviour is harmless. The
        abort_restart run has a whole frame right after an abort.
      - abort_restart run
+
+Review of the Split-Screen ECO
+==============================
+
+Before the ECO script of revision 1.1 was written, its plan (the section Split
+Screen of *Debander Specification*, the SPLIT rows of *Debander Interface* and
+the RTL patch) was reviewed against the requirements alone, by a reader who had
+no part in it. Concrete cases were worked through it on ordinary operation, on
+limits, errors and mode changes, and on budgets and timing, and the patched RTL
+was simulated on those cases. The offset of 137, the column compare at every
+COLUMN from 0 to 4095 on both sides, the AXI reset, aborts and 2 levels were
+found sound. The one fault is the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A write to SPLIT applied on the last reg edge before rst_n falls stays
+       out of the register file's copy until reg edge 3 of the release, since
+       reg_clk stops. A frame start sampled on edge 1 of the release is then
+       copied on that same edge with the old value, so that frame has no
+       split, where the hazard row said it would. The staging is that of every
+       RW field since release 1.0.
+     - Low
+     - The frozen RTL stays as it is. The hazard rows for rst_n and for a
+       write before the frame start now state the exception, and that the
+       new value applies from the next frame.
+     - Listed as untested: no testbench run places the write on the last
+       reg edge before rst_n
 
 Tests and Runs
 ==============

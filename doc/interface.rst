@@ -280,7 +280,7 @@ The following table gives the outcomes of the resets.
    * - s_axi_aresetn alone with SPLIT set
      - SPLIT reads 0 from the release on. A frame in progress keeps its split until it has flushed, and the next accepted frame start copies the reset value, so that frame has no split.
    * - rst_n alone with SPLIT set
-     - SPLIT keeps its value, and the outputs are 0 as for any core reset. The next accepted frame start copies SPLIT again, so that frame has the split as set.
+     - SPLIT keeps its value, and the outputs are 0 as for any core reset. The next accepted frame start copies SPLIT again, so that frame has the split as set. The one exception is that of every RW field: a write applied on the last reg edge before the reset applies only from the second frame when the first frame start is sampled on edge 1 of the release.
 
 Register Accesses
 -----------------
@@ -296,7 +296,7 @@ The following table gives the outcomes of register accesses that meet.
    * - Write completing on the clk edge that samples an accepted frame start
      - The shadow copies the value before the write, and the write applies from the next frame.
    * - Write completing on an edge before the one that samples the frame start
-     - The write applies to that frame.
+     - The write applies to that frame. After rst_n alone there is one exception, because reg_clk stops. A write applied on the last reg edge before the reset reaches the copy that the shadow takes only on reg edge 3 of the release, so a frame start sampled on edge 1 of the release uses the values from before that write, and the next frame uses the new ones.
    * - Read and write of one address completing on one edge
      - The read returns the value before the write.
    * - Order of the read and write channels

@@ -890,7 +890,7 @@ cycles before out_de is high for it (cycle x + 142). The bypass flag is a
 register that is loaded in the cycle before, x + 137, from a compare of the
 line-time column counter of the pixel input with the threshold COLUMN + 137.
 The offset is OUTPUT_PHASE - BLEND_LATENCY - 1 of the horizontal pipeline
-plan, so it follows PYRAMID_LEVELS. The counter restarts at 0 on each line
+plan, which is 137 at either value of PYRAMID_LEVELS. The counter restarts at 0 on each line
 tick, and the threshold is at least 137, so columns without an output pixel
 are the only ones that can see a stale flag, and their output is 0.
 
@@ -920,16 +920,18 @@ Part                                       Flops   Gates
 =========================================  ======  =====
 Write decode and byte-lane selects         0       10
 SPLIT fields, with reset                   14      28
-Copy, with the threshold adder             15      34
+Copy, with the threshold adder             15      25
 Shadow                                     15      16
-Compare and bypass flag                    1       52
+Compare and bypass flag                    1       28
 Keep flags of the level-0 blend            0       3
-Read multiplexer and CAPABILITY bit 8      0       38
+Read multiplexer and CAPABILITY bit 8      0       37
 Buffers of repair and scan wiring          0       about 40
-Total                                      45      about 221
+Total                                      45      about 187
 =========================================  ======  =====
 
-The planned count is therefore 266 cells. The synthesized netlist of the
+The adder and the compare work on the complement outputs of the flops, so
+they need no inverters but those of the column counter. The planned count is
+therefore 232 cells, and the ECO's goal allows twice that. The synthesized netlist of the
 patched RTL, with the synthesis script of release 1.0, is the reference of
 the equivalence check and is not laid out.
 

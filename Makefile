@@ -210,6 +210,7 @@ signoff: finish $(BUILD_DIR)/6_final.v
 	$(MAKE) --no-print-directory four-state \
 	  FOUR_STATE_NETLISTS="synth=$(SYNTH_DIR)/debander.v final=$(BUILD_DIR)/6_final.v" || status=1; \
 	$(MAKE) --no-print-directory paths || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # A stage's netlist without taps and fill
@@ -254,6 +255,7 @@ ci: route
 	$(MAKE) --no-print-directory check-route || status=1; \
 	$(MAKE) --no-print-directory early || status=1; \
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=5_route || status=1; \
+	$(MAKE) --no-print-directory eco-ci || status=1; \
 	exit $$status
 
 clean:

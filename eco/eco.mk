@@ -135,3 +135,48 @@ eco-scan-shift: $(ECO_SCAN_NETLIST)
 eco-four-state: $(ECO_SCAN_NETLIST) $(ECO_SYNTH_DIR)/debander.v
 	$(MAKE) --no-print-directory four-state \
 	  FOUR_STATE_NETLISTS="synth=$(ECO_SYNTH_DIR)/debander.v eco=$(ECO_SCAN_NETLIST)"
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO database
+# ----------------------------------------------------------------------------
+
+# The views name run r05, the release run of revision 1.1, and the last
+# commit that changed an input of its database.
+ECO_HANDOFF_RUN_NAME ?= r05
+ECO_LAYOUT_INPUTS     = $(LAYOUT_INPUTS) flow/eco_split.tcl
+ECO_HANDOFF_COMMIT   ?= $(shell git log -1 --format=%H -- $(ECO_LAYOUT_INPUTS) | cut -c1-10)
+ECO_HANDOFF_VARS      = HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_DIR=$(ECO_DIR)/handoff \
+                        HANDOFF_WORK=$(ECO_DIR)/handoff_work ABSTRACT_DEF=$(ECO_FINAL)/debander.def \
+                        HANDOFF_COMMIT=$(ECO_HANDOFF_COMMIT) HANDOFF_RUN_NAME=$(ECO_HANDOFF_RUN_NAME)
+
+eco-handoff: eco
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+# ----------------------------------------------------------------------------
+# Sign-off and continuous integration of revision 1.1
+# ----------------------------------------------------------------------------
+
+# As for release 1.0, every check runs, so that one failure hides no other.
+ECO_PATHS_SIGNOFF = build/signoff/debander_eco1
+
+eco-signoff: eco $(ECO_SYNTH_DIR)/debander.v
+	status=0; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	signoff run signoff/debander_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
+	$(MAKE) --no-print-directory eco-four-state || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
+	exit $$status
+
+eco-paths:
+	$(MAKE) --no-print-directory paths FINAL_DIR=$(ECO_FINAL) PATHS_SIGNOFF=$(ECO_PATHS_SIGNOFF) \
+	  BUILD_DIR=$(ECO_DIR)
+
+# The ECO runs on the routed database of the CI flow, and its routed result
+# is held to the same gate as the flow's.
+eco-ci: eco-src eco-synth
+	status=0; \
+	signoff run signoff/debander_eco1.toml -j 8 --only lock,design,bench,coverage,mutants || status=1; \
+	$(MAKE) --no-print-directory eco-check-route || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	exit $$status

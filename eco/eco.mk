@@ -60,7 +60,7 @@ ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco1
 ECO_FINAL     = $(ECO_DIR)/final
 
 .PHONY: eco eco-synth eco-route eco-check-route eco-equivalence eco-scan-shift eco-four-state \
-        eco-handoff eco-paths eco-signoff
+        eco-handoff eco-paths eco-signoff eco-image
 
 $(eval $(call content_stamp,eco_layout,$(RESULTS_DIR)/5_route.odb,$(RESULTS_DIR)/5_route.sdc \
   flow/eco_split.tcl flow/scan_cells.tcl $(SDC_FILES)))
@@ -169,8 +169,8 @@ eco-signoff: eco $(ECO_SYNTH_DIR)/debander.v
 	exit $$status
 
 eco-paths:
-	$(MAKE) --no-print-directory paths FINAL_DIR=$(ECO_FINAL) PATHS_SIGNOFF=$(ECO_PATHS_SIGNOFF) \
-	  BUILD_DIR=$(ECO_DIR)
+	PATHS_ECO_CELLS='*split_*' $(MAKE) --no-print-directory paths FINAL_DIR=$(ECO_FINAL) \
+	  PATHS_SIGNOFF=$(ECO_PATHS_SIGNOFF) BUILD_DIR=$(ECO_DIR)
 
 # The ECO runs on the routed database of the CI flow, and its routed result
 # is held to the same gate as the flow's.
@@ -180,3 +180,10 @@ eco-ci: eco-src eco-synth
 	$(MAKE) --no-print-directory eco-check-route || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	exit $$status
+
+# Picture of the revision 1.1 database, in the style of release 1.0's
+eco-image: runs/debander_1.1.png
+
+runs/debander_1.1.png: $(ECO_FINAL)/debander.def flow/image.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ $(VIEW_RUN) flow/image.tcl > $(ECO_DIR)/image.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/image.log; exit 1; }

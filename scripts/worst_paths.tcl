@@ -98,5 +98,25 @@ if {$corner eq "fast"} {
   section "$mode $vt_corner hold, clk to reg_clk"
   report_checks -path_delay min -from [get_clocks clk] -to [get_clocks reg_clk] {*}$fields
 }
+# Paths through the cells that an ECO added, given by a name pattern
+if {[info exists ::env(PATHS_ECO_CELLS)] && $::env(PATHS_ECO_CELLS) ne ""} {
+  set eco_cells [get_cells $::env(PATHS_ECO_CELLS)]
+  if {[llength $eco_cells] == 0} {
+    puts "FAIL  no cell matches $::env(PATHS_ECO_CELLS)"
+    exit 1
+  }
+  set eco_outputs [get_pins -of_objects $eco_cells -filter "direction == output"]
+  set eco_inputs [get_pins -of_objects $eco_cells -filter "direction == input"]
+  set path_delay [expr {$corner eq "slow" ? "max" : "min"}]
+  set check [expr {$corner eq "slow" ? "setup" : "hold"}]
+
+  section "$mode $vt_corner $check through the ECO's cells, five worst endpoints"
+  report_checks -path_delay $path_delay -through $eco_outputs -group_path_count 5 -endpoint_path_count 1 -format end
+  report_checks -path_delay $path_delay -through $eco_outputs {*}$fields
+
+  section "$mode $vt_corner $check into the ECO's cells from the start design"
+  report_checks -path_delay $path_delay -to $eco_inputs -group_path_count 5 -endpoint_path_count 1 -format end
+}
+
 puts ""
 puts "worst_paths: done"

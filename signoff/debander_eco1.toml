@@ -72,3 +72,19 @@ reason = "every write and read is answered with OKAY, as the interface descripti
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are whole 32-bit words, so address bits 1 and 0 are ignored, as the interface description states"
+
+[[rebuilt]]
+committed = "handoff/1.1/debander.lef"
+built     = "build/eco1/handoff/debander.lef"
+
+[[rebuilt]]
+committed = "handoff/1.1/debander_*.lib"
+built     = "build/eco1/handoff/debander_*.lib"
+
+[[rebuilt]]
+committed = "handoff/1.1/debander_*_*.sdc"
+built     = "build/eco1/handoff/debander_*_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/1.1/clock_report_*.txt"
+built     = "build/eco1/handoff/clock_report_*.txt"

@@ -184,7 +184,7 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
      for strobe in (0x1, 0x4, 0xA, 0x8, 0x3):
          run.write(cycle, model.curve_address(0), 0xA5C3_5A3C ^ (strobe * 0x1111), strobe)
          run.read(cycle + 32, model.curve_address(0))
-@@ -1002,6 +1034,170 @@
+@@ -1002,6 +1034,169 @@
      return run
  
  
@@ -206,8 +206,7 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
 +
 +    A line one column off then changes the output, in Y and in C.
 +    """
-+    config = split_config(split & ~SPLIT_ENABLE, base=base)
-+    processed = model.process_frame(luma, chroma, config)
++    processed = model.process_frame(luma, chroma, split_config(0, base=base))
 +    column = split & 0xFFF
 +    width = luma.shape[1]
 +    for edge in (column - 1, column):
@@ -355,7 +354,7 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
  RUNS = {
      "workload": run_workload,
      "core_reset": run_core_reset,
-@@ -1016,6 +1212,8 @@
+@@ -1016,6 +1211,8 @@
      "configs": run_configs,
      "abort_restart": run_abort_restart,
      "levels2": run_levels2,

@@ -184,7 +184,7 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
      for strobe in (0x1, 0x4, 0xA, 0x8, 0x3):
          run.write(cycle, model.curve_address(0), 0xA5C3_5A3C ^ (strobe * 0x1111), strobe)
          run.read(cycle + 32, model.curve_address(0))
-@@ -1002,6 +1034,169 @@
+@@ -1002,6 +1034,168 @@
      return run
  
  
@@ -316,23 +316,22 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
 +
 +    # s_axi_aresetn alone in mid-frame: the frame keeps its split, SPLIT
 +    # reads 0, and the next frame has none. The write held over the fall
-+    # completed before it and is lost.
++    # completed before it and is lost. The accesses in the first cycle after
++    # each release have WSTRB 0, so they read SPLIT and change nothing.
 +    start += spacing + 64
 +    run.frame(start, *content[6])
 +    fall = start + 4 * period + 100
 +    rise = fall + 30
 +    run.write(fall - 60, model.SPLIT, split_value(30), bready_delay=40)
 +    run.axi_reset(fall, rise)
-+    run.read(rise, model.SPLIT)
++    run.write_read(rise, model.SPLIT, 0xFFFFFFFF, strobe=0x0, first=True)
 +    run.read(rise + 40, model.CONTROL)
 +    start += spacing + 200
 +    check_split_differs(*content[7], 0, middle)
 +    run.frame(start, *content[7])
 +
 +    # rst_n alone in mid-frame with the pixels still flowing: SPLIT keeps
-+    # its value and the next frame start copies it again. The access in the
-+    # first cycle after the release has WSTRB 0, so it reads SPLIT and
-+    # changes nothing.
++    # its value and the next frame start copies it again
 +    kept = split_value(200)
 +    check_split_visible(*content[8], kept)
 +    check_split_visible(*content[9], kept)
@@ -354,7 +353,7 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
  RUNS = {
      "workload": run_workload,
      "core_reset": run_core_reset,
-@@ -1016,6 +1211,8 @@
+@@ -1016,6 +1210,8 @@
      "configs": run_configs,
      "abort_restart": run_abort_restart,
      "levels2": run_levels2,

@@ -184,7 +184,7 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
      for strobe in (0x1, 0x4, 0xA, 0x8, 0x3):
          run.write(cycle, model.curve_address(0), 0xA5C3_5A3C ^ (strobe * 0x1111), strobe)
          run.read(cycle + 32, model.curve_address(0))
-@@ -1002,6 +1034,168 @@
+@@ -1002,6 +1034,170 @@
      return run
  
  
@@ -330,20 +330,22 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
 +    check_split_differs(*content[7], 0, middle)
 +    run.frame(start, *content[7])
 +
-+    # rst_n alone in mid-frame with the pixels still flowing: SPLIT keeps
-+    # its value and the next frame start copies it again
++    # rst_n alone with input and output pixels flowing: the output rows of
++    # the frame so far have the split, SPLIT keeps its value and the next
++    # frame start copies it again
 +    kept = split_value(200)
-+    check_split_visible(*content[8], kept)
++    tall = banded_frame(20, width, 1308)
++    check_split_visible(*tall, kept)
 +    check_split_visible(*content[9], kept)
 +    run.write(start + 3 * period, model.SPLIT, kept)
 +    start += spacing + 64
-+    run.frame(start, *content[8])
-+    fall = start + 3 * period + 200
++    run.frame(start, *tall)
++    fall = start + 15 * period + 200
 +    rise = fall + 30
 +    run.core_reset(fall, rise, quiet=False)
 +    run.write_read(rise, model.SPLIT, 0xFFFFFFFF, strobe=0x0, first=True)
 +    run.read(rise + 40, model.SPLIT)
-+    start += (height + 4) * period
++    start += 24 * period
 +    after = run.frame(start, *content[9])
 +    run.read(after - 200, model.SPLIT)
 +    run.finish(after + 64)
@@ -353,7 +355,7 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
  RUNS = {
      "workload": run_workload,
      "core_reset": run_core_reset,
-@@ -1016,6 +1210,8 @@
+@@ -1016,6 +1212,8 @@
      "configs": run_configs,
      "abort_restart": run_abort_restart,
      "levels2": run_levels2,

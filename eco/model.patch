@@ -129,7 +129,38 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
          for fall, rise in self.hold_spans():
              if fall <= cycle < rise:
                  cycle = rise
-@@ -443,11 +457,19 @@
+@@ -254,12 +268,30 @@
+         timeline.sort()
+         return timeline
+ 
++    def staged_late(self, cycle):
++        """Writes that a frame start sampled at cycle does not see yet.
++
++        reg_clk stops for rst_n alone, so a write applied on the last reg
++        edge before it (edge 1 or 2) reaches the shadow only on the first reg
++        edge of the release, edge 3. A frame start on edge 1 misses it.
++        """
++        late = set()
++        for fall, rise in self.core_resets:
++            combined = any(axi_fall <= rise and axi_rise >= fall for axi_fall, axi_rise in self.axi_resets)
++            if combined or cycle != rise + CORE_ALONE_READY:
++                continue
++            late |= {index for time, index in self.register_timeline() if index >= 0 and fall < time <= fall + 2}
++        return late
++
+     def registers_at(self, cycle):
+         """Register file as the shadow copies it at the edge of cycle."""
+         registers = model.RegisterFile(self.levels)
++        late = self.staged_late(cycle)
+         for time, index in self.register_timeline():
+             if time >= cycle:
+                 break
++            if index in late:
++                continue
+             if index < 0:
+                 registers.reset()
+             else:
+@@ -443,11 +475,19 @@
            **level_values(1, 0x0E09, 0x01800006, 0xEEDCA875),
            **level_values(2, 0x1F05, 0x00A0000C, 0x8899AABB)}
  
@@ -153,7 +184,7 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
  
  
  # ----------------------------------------------------------------------------
-@@ -636,18 +658,28 @@
+@@ -636,18 +676,28 @@
      period = period_for(width)
      run = Run("registers", 120000, 15)
      cycle = run.read_all(20, ALL_REGISTERS)
@@ -184,7 +215,7 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
      for strobe in (0x1, 0x4, 0xA, 0x8, 0x3):
          run.write(cycle, model.curve_address(0), 0xA5C3_5A3C ^ (strobe * 0x1111), strobe)
          run.read(cycle + 32, model.curve_address(0))
-@@ -1002,6 +1034,170 @@
+@@ -1002,6 +1052,202 @@
      return run
  
  
@@ -283,7 +314,7 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
 +    width, height = 240, 6
 +    period = period_for(width)
 +    spacing = (height + model.FLUSH_LINES) * period
-+    run = Run("split_events", 150000, 25)
++    run = Run("split_events", 250000, 25)
 +    content = [banded_frame(height, width, 1300 + index) for index in range(10)]
 +    near = split_value(120)
 +    far = split_value(120, side=True)
@@ -348,14 +379,46 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
 +    start += 24 * period
 +    after = run.frame(start, *content[9])
 +    run.read(after - 200, model.SPLIT)
-+    run.finish(after + 64)
++
++    # rst_n alone after a write applied on its last reg edge, edge 2 or 1,
++    # then a frame start on edge 1 of the release, which keeps the old SPLIT,
++    # and one a frame later with the new. A frame start on edge 2 has the new.
++    cycle = after + 64
++    run.write(cycle, model.SPLIT, 0)
++    run.read(cycle + 32, model.SPLIT)
++    cycle += 200
++    reg_phase = (rise + 3) % 2
++    previous = 0
++    cases = [(2, 1, split_value(61)), (1, 1, split_value(150, side=True)), (2, 2, split_value(45))]
++    for index, (last_edge, release_edge, split) in enumerate(cases):
++        first = banded_frame(height, width, 1310 + 2 * index)
++        second = banded_frame(height, width, 1311 + 2 * index)
++        check_split_differs(*first, previous, split)
++        check_split_visible(*second, split)
++        cycle += (cycle + reg_phase) % 2
++        run.write(cycle, model.SPLIT, split, exact=True)
++        fall = cycle + EXACT_COMPLETION - last_edge
++        rise = fall + 30
++        run.core_reset(fall, rise, quiet=False)
++        run.read(rise + 40, model.SPLIT)
++        start = rise + release_edge
++        kept = previous if release_edge == CORE_ALONE_READY else split
++        if run.registers_at(start).read(model.SPLIT) != kept:
++            raise ValueError(f"write on edge {last_edge} of rst_n at {fall} taken wrongly by edge {release_edge}")
++        after = run.frame(start, *first)
++        if release_edge == CORE_ALONE_READY:
++            after = run.frame(after + 64, *second)
++        cycle = after + 64
++        reg_phase = (rise + 3) % 2
++        previous = split
++    run.finish(cycle)
 +    return run
 +
 +
  RUNS = {
      "workload": run_workload,
      "core_reset": run_core_reset,
-@@ -1016,6 +1212,8 @@
+@@ -1016,6 +1262,8 @@
      "configs": run_configs,
      "abort_restart": run_abort_restart,
      "levels2": run_levels2,

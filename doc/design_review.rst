@@ -237,8 +237,8 @@ found sound. The one fault is the following.
      - The frozen RTL stays as it is. The hazard rows for rst_n and for a
        write before the frame start now state the exception, and that the
        new value applies from the next frame.
-     - Listed as untested: no testbench run places the write on the last
-       reg edge before rst_n
+     - split_events run: writes applied on the last reg edge before rst_n,
+       with the frame start sampled on edge 1 and on edge 2 of the release
 
 Tests and Runs
 ==============

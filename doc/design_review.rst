@@ -204,6 +204,18 @@ layout.
      - None, because the RTL is frozen and the behaviour is harmless. The
        abort_restart run has a whole frame right after an abort.
      - abort_restart run
+   * - F8
+     - The vector generator of release 1.0 took an exact register write as
+       complete one reg_clk edge, two clk cycles, early. The registers run's
+       write six cycles before a frame start was therefore expected to apply
+       to that frame, where the interface description says it does not. Its
+       level-1 curve change has no visible effect in that frame, so no
+       expected pixel was wrong and the RTL is right.
+     - Low
+     - The generator of revision 1.1 counts completion on the handshake's own
+       edge. Every 1.0 vector file comes out the same with it.
+     - split_events run, whose exact writes on the frame-start edge and on
+       the two edges before it fail with the old count
 
 Review of the Split-Screen ECO
 ==============================
@@ -280,4 +292,11 @@ Model check                    make check-timing-model       The Liberty model's
                                                              flat timing with SPEF at SS and FF
 Clock report                   make clock-report             Insertion, skew, hold buffers, SLVT share
                                                              and drivers without parasitics
+Split runs (revision 1.1)      split_columns, split_events   COLUMN 0, 1, 517, 959, 960 and 4095 on both
+                                                             sides, ENABLE 0, writes on and around the
+                                                             frame-start edge, each reset with SPLIT set
+ECO routed gate                make eco-check-route          Router DRC, setup and hold of the ECO's
+                                                             routed database
+ECO equivalence                make eco-equivalence          The ECO's routed netlist against the patched
+                                                             RTL
 =============================  ============================  ==============================================

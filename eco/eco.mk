@@ -157,12 +157,14 @@ eco-handoff: eco
 # ----------------------------------------------------------------------------
 
 # As for release 1.0, every check runs, so that one failure hides no other.
-ECO_PATHS_SIGNOFF = build/signoff/debander_eco1
+# ECO_SIGNOFF_FLAGS adds flags to this configuration's run alone.
+ECO_PATHS_SIGNOFF  = build/signoff/debander_eco1
+ECO_SIGNOFF_FLAGS ?=
 
 eco-signoff: eco $(ECO_SYNTH_DIR)/debander.v
 	status=0; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
-	signoff run signoff/debander_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/debander_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
 	$(MAKE) --no-print-directory eco-four-state || status=1; \
 	$(MAKE) --no-print-directory eco-paths || status=1; \

@@ -366,3 +366,58 @@ Each check has a fault entry in the sign-off configuration, which plants a
 bad view and shows that the check fails on it: a clk pin moved by 0.144 um in
 the abstract, one setup arc of the SS model moved by 10 ps, and a clock net
 and a data net dropped from the clock report's parasitics.
+
+Revision 1.1
+============
+
+Revision 1.1 adds the SPLIT register of *Debander Interface* at 0x010 and
+sets CAPABILITY bit 8, for a split-screen demonstration. It was made as an
+ECO on the routed database of release 1.0, whose outline, pins, pin order
+and placement it keeps. The block drops into the chip as 1.0 did: every pin
+keeps its shape and place, and the abstract LEF differs from that of 1.0 in
+its first line alone. The RTL of 1.0 stays as the frozen source, and the
+change is the patch ``eco/rtl.patch``, whose synthesized netlist is the
+reference that the ECO's netlist is proved equal to.
+
+The ECO added 254 cells (45 scan flops, 147 gates and 62 buffers of repair)
+and moved or removed none, and 548 nets were routed again. The new flops
+stand in the 16 scan chains, which are now 1,157 or 1,158 flops long. The
+following figures come from the sign-off run r07 of the revision 1.1
+database, and the clock figures from its clock report in run r05. Power and
+IR drop rest on the abstract SRAM model and are estimates.
+
+==============================  ==============  ==============
+Figure                          1.0, run r04    1.1, r05 and r07
+==============================  ==============  ==============
+Setup slack, SS (func)          +16.7 ps        +17.4 ps
+Hold slack, FF                  +11.9 ps        +10.0 ps
+Insertion, clk (SS)             363.6 ps        364.0 ps
+Insertion, reg_clk (SS)         347.7 ps        361.2 ps
+Skew, clk / reg_clk (SS)        41.9 / 16.7 ps  42.2 / 29.3 ps
+Placed cells                    72,066          72,320
+Total power                     195.0 mW        195.1 mW
+Static IR drop, worst rail      0.76%           0.76%
+==============================  ==============  ==============
+
+The new register-file flops hang on leaf nets of reg_clk near them, which
+adds up to 16 ps of latency at SS to the registers behind the AXI pins. The
+port groups whose figures change are the following, from the flat latencies
+of run r05 (earliest early to latest late). Every other group is within 1 ps
+of the table in section 2. The stand-alone SDC files of 1.1 name their own
+reference registers, picked at the mean arrival, which at SS is 316.7 ps on
+clk and 317.9 ps on reg_clk (316.4 and 314.8 ps in 1.0).
+
+=============================  ============  ============
+Port group, revision 1.1       SS (ps)       FF (ps)
+=============================  ============  ============
+AXI inputs                     255-319       154-191
+AXI outputs                    255-322       154-196
+=============================  ============  ============
+
+The views of revision 1.1 are kept under ``handoff/1.1/`` with the same
+names as those of 1.0, and each opens with a line that names run r05 and the
+commit of its database. They were built by ``make eco-handoff`` and passed
+the checks of section 10 in run r05, and the sign-off command's rebuilt
+check of the ECO configuration compares them with the views built from the
+ECO database. GDS, netlist and SPEF of 1.1 are built by ``make eco`` and
+``make eco-handoff`` and are not kept.

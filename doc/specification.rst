@@ -947,5 +947,6 @@ Revision  Change
           clock tree, signed off in run r03
 1.0       Release 1.0. The 2-level build of the sizing parameter, the grid
           table as built, and the hand-off views, signed off in run r04
-1.1       The split screen, made as an ECO on the 1.0 database
+1.1       Release 1.1. The split screen, made as an ECO on the 1.0
+          database, signed off in runs r05 to r07
 ========  ===============================================================

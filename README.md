@@ -158,8 +158,8 @@ four-state reset run, the testbench at 2 levels, the routed design gate, the
 early sign-off on the placed DEF and the equivalence check of the routed
 netlist against the RTL; then the ECO on that routed database, the same
 routed gate on its result and the equivalence check of the ECO's netlist
-against the patched RTL. It took 17 minutes on a clean clone of commit
-ee4f4dd.
+against the patched RTL. It took 11 minutes on a clean clone of commit
+8f60adb.
 
 `make signoff` rebuilds the 1.0 layout to GDS, then runs `make handoff`,
 the whole sign-off command (`SIGNOFF_FLAGS=--release` adds the release

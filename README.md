@@ -77,6 +77,11 @@ r07), but that netlist is only the reference of the equivalence check: the
 No target is open, and `signoff/pending` has no row. The following
 weaknesses are known and stay listed.
 
+- No single `make signoff SIGNOFF_FLAGS=--release` of commit 84b7854 has
+  ended with exit status 0. Run r05 rebuilt everything from a clean clone of
+  86cdf2f, but the ECO configuration's release verdict (r07) was given on
+  r05's build after its figures were recorded (r06), and that build's path
+  report of the ECO was made after r07.
 - The reg_clk skew rose from 16.7 to 29.3 ps (limit 60) and the latency
   behind the AXI pins by up to 16 ps, because the ECO's register-file flops
   hang on existing leaf nets, one with its flop 28 um away where

@@ -14,7 +14,7 @@ the routed database of release 1.0.
 
 **Release 1.1, signed off.** Release 1.1 is commit 84b7854. Run r05
 cloned commit 86cdf2f, which differs from it only in the record of
-sign-off figures and in documents, into an empty folder and rebuilt it with
+sign-off figures, into an empty folder and rebuilt it with
 `make signoff SIGNOFF_FLAGS=--release`: the release 1.0 database, its
 hand-off views, checks and whole sign-off run (SIGNOFF PASS), then the ECO
 on that database, its hand-off views and their checks, and the scan shift

@@ -395,6 +395,37 @@ R10    The AXI VALID and READY outputs fall with the latency of section 3. The
        master must be reset with the block
 =====  ========================================================================
 
+Two-Level Derivative
+====================
+
+Release 1.2 is the block built with PYRAMID_LEVELS = 2 and the function of
+revision 1.1. Its ports are those of section 2, with the same names, widths,
+directions, clocks, edges and budgets. The following table gives what differs
+at the registers and in the timing at the ports.
+
+==========================  ========================  ==========================
+Item                        Revision 1.1              Release 1.2
+==========================  ========================  ==========================
+CAPABILITY                  0x0000_0103               0x0000_0102
+LEVEL2_STRENGTH,            RW as in section 5        Unmapped. Reads return 0,
+LEVEL2_THRESHOLD,                                     and writes are ignored and
+LEVEL2_CURVE (0x120 to                                answered with OKAY
+0x128)
+CONTROL bit 6               LEVEL_ENABLE of level 2   Holds its value (1 after
+                                                      reset) with no effect
+Output delay                13 L + P                  5 L + P
+Minimum vertical blanking   13 line periods           5 line periods
+SPLIT                       As in section 5           The same
+==========================  ========================  ==========================
+
+CONTROL therefore still resets to 0x0000_0071. P is 144 clocks in both, and
+the output delay is 5.1125 line periods at L = 1280. Frame starts must be at
+least (H + 5) L clocks apart, and a frame start that comes earlier gives code
+2 and aborts the flushing frame, as the raster table of section 6 gives for
+vertical blanking below 13 lines in revision 1.1. The other hazard rows of
+section 6 apply to the derivative as written. Findings R3 and R4 concern the
+level-2 store, which the derivative does not have.
+
 Revision History
 ================
 
@@ -405,4 +436,6 @@ Revision  Change
 ========  ===============================================================
 1.0       The ports, registers and hazards of release 1.0
 1.1       The SPLIT register and CAPABILITY bit 8, with their hazard rows
+1.2       The two-level derivative, with its CAPABILITY value, unmapped
+          level-2 registers, delay and vertical blanking
 ========  ===============================================================

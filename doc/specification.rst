@@ -861,8 +861,9 @@ registers of channels 4, 5 and 7 (about 1,980) and the four reduce taps of
 the level-1 store (960 registers). Exactly 16 macros go, as called for.
 
 The 3-level netlist of ``make synth`` is byte for byte the frozen one, so the
-signed-off layout is unchanged. The 2-level block has no layout, and it was
-neither placed, timed nor checked for equivalence.
+signed-off layout is unchanged. The 2-level build of this section is not laid
+out. The laid-out 2-level block is the derivative of section 12, which adds
+the split screen of section 11 and has an outline of its own.
 
 Split Screen
 ============
@@ -935,6 +936,225 @@ therefore 232 cells, and the ECO's goal allows twice that. The synthesized netli
 patched RTL, with the synthesis script of release 1.0, is the reference of
 the equivalence check and is not laid out.
 
+Two-Level Derivative
+====================
+
+Release 1.2 is the block built with PYRAMID_LEVELS = 2 and the function of
+revision 1.1, the split screen included. Its sources are those of revision
+1.1 (the RTL of release 1.0 with the split patch) in a copy in which only the
+default of PYRAMID_LEVELS in the top module is changed to 2. ``make l2-src``
+builds the copy. It is synthesized with the script and settings of release
+1.0 and laid out from that netlist in an outline of its own with 12 macros.
+The databases of releases 1.0 and 1.1 are not changed. The measured figures
+of this section come from the first floorplan of the derivative, and every
+other figure is a target or an estimate.
+
+Function and Stores
+-------------------
+
+The function is that of section 10 at 2 levels, with the split of section 11.
+The following table gives the figures that differ from revision 1.1.
+
+==========================  =========================  =========================
+Item                        Revision 1.1               Release 1.2
+==========================  =========================  =========================
+Pyramid levels              3                          2
+Output delay D              13 L + P                   5 L + P
+D at L = 1280               13.1125 line periods       5.1125 line periods
+Minimum vertical blanking   13 line periods            5 line periods
+Level-0 store               16 slots in 20 macros      7 slots in 9 macros
+Level-1 store               7 G1 rows and 1 S1 row     3 G1 rows and 1 S1 row
+                            in 6 macros                in 3 macros
+Level-2 store               3 G2 rows and 1 O2 row     none
+                            in 2 macros
+Macros                      28                         12
+==========================  =========================  =========================
+
+P stays 144 clocks, and the block takes one pixel per clock. The raster rules
+of section 5 hold except for the blanking, so frame starts must be at least
+(H + 5) L clocks apart. The slots map to banks and addresses as section 10
+gives. The level-0 store uses 2,240 of its 2,304 words and the level-1 store
+all 768 of its words.
+
+CAPABILITY reads 0x0000_0102, which is the PYRAMID_LEVELS field at 2 and bit 8
+for the split. The level-2 registers are unmapped, so they read 0 and ignore
+writes. SPLIT works as section 11 gives, with the same column offset of 137,
+because the horizontal pipeline does not depend on the number of levels. The
+register map of the derivative is given in *Debander Interface*.
+
+Core Size
+---------
+
+The derivative keeps the strip height of the 3-level block, a core of 809 rows
+(218.43 um) and a die of 222.75 um from south to north, so that it takes the
+same slot in the chip. The width follows from the synthesized area at the
+starting utilization of 62%, rounded to the site of 0.054 um, and the die
+margin is 2.16 um on every side as in release 1.0. The following table gives
+the derivation with the figures of the first floorplan of the derivative.
+
+==========================================  ====================
+Item                                        Value
+==========================================  ====================
+Cell area after scan, scan flops counted    6,583.6 um2
+Macro area, 12 x 33.25 x 84 um              33,516 um2
+Core area, (33,516 + 6,583.6) / 0.62        64,677 um2
+Core height, 809 rows of 0.27 um            218.43 um
+Core width, area / height on the site       296.08 um
+Die, core + 2 x 2.16 um                     300.40 x 222.75 um
+Die area                                    66,915 um2
+==========================================  ====================
+
+The outline goal of the derivative is 66,900 to 67,800 um2. The die lies 15
+um2 above its lower end, and a synthesis with about 13 um2 less cell area
+would take it below.
+
+The 3:1 aspect of release 1.0 is not kept. At 3:1 the core would be about
+440 x 147 um, where only one row of 84 um macros fits. The facing pin channels
+of section 8 need two rows with a central channel between them, and would not
+fit. The core of the derivative is 1.36:1.
+
+Macro Rows and Channels
+-----------------------
+
+The macros are placed as section 8 gives for release 1.0. The south row is
+flush with the south core edge and the north row with the north edge, which
+leaves a central channel of 218.43 - 2 x 84 = 50.43 um. In a pair the two
+macros face a vertical pin channel, the west macro is mirrored (MY) and the
+north row is mirrored about x (MX and R180). Pairs stand 2 um apart, and the
+gaps are kept free of cells. Each row holds three pairs, so there are three
+pin channels, numbered 1 to 3 from the west. The routing demand of a channel
+is the 520 wires of section 8, which need 16.19 um and give a channel of 16.2
+um on the site grid, the width built for release 1.0.
+
+The width of the core is shared out as the following table shows.
+
+========================  =======  =========
+Item                      Count    Width
+========================  =======  =========
+Macros, 33.25 um          6        199.50 um
+Pin channels, 16.2 um     3        48.60 um
+Gaps between pairs, 2 um  2        4.00 um
+End zones, 21.99 um       2        43.98 um
+Core width                         296.08 um
+========================  =======  =========
+
+Channel 2 is centred on the south edge, 150.2 um from the west die edge.
+
+The end zones are narrower than the minimum of 25 um that section 8 sets for
+release 1.0. They hold only the pixel input and raster timing in the west and
+the level-0 blend and pixel output in the east, with the port buffers of the
+pixel and scan pins. Their cell area is expected to be small against the
+4,800 um2 of rows in each zone, but this has not been checked. Whether 21.99
+um is enough for placement and for the routes from the pins is a risk to be
+judged at placement.
+
+Bank Placement
+--------------
+
+The data flows from west to east. The level-0 store takes channels 1 and 2
+and the south-west place of channel 3, and the level-1 store takes the other
+three places of channel 3, beside the level-0 blend and the output in the east
+zone. The following table gives the bank in each place.
+
+=======  ===============  ===============  ===============  ===============
+Channel  South west       South east       North west       North east
+=======  ===============  ===============  ===============  ===============
+1        Level 0, bank 0  Level 0, bank 1  Level 0, bank 2  Level 0, bank 3
+2        Level 0, bank 4  Level 0, bank 5  Level 0, bank 6  Level 0, bank 7
+3        Level 0, bank 8  Level 1, bank 0  Level 1, bank 1  Level 1, bank 2
+=======  ===============  ===============  ===============  ===============
+
+The store channels keep their numbers in the RTL, so store channel 3 (level-0
+bank 8) and store channel 6 (level-1 banks 0 to 2) of section 10 both stand at
+pin channel 3. Each keeps its own staging and capture flops on the schedule and
+clock gate of its own store, as the two halves of channel 7 do in release 1.0.
+
+Regions
+-------
+
+The regions follow the data flow as below.
+
+=============================  ================================================
+Region                         Contents
+=============================  ================================================
+West zone                      pixel_input with the write packer, raster_timing
+Pin channels 1 to 3            Staging and capture of the level-0 store
+                               (channels 1 and 2, bank 8) and of the level-1
+                               store (channel 3)
+Central channel                Level-0 write register, read taps, G0 to G1
+                               reduce, register file and shadows, detectors,
+                               masks, smoothing, expansion, level-1 blend
+East zone                      Level-0 blend, pixel_output
+=============================  ================================================
+
+Pins
+----
+
+The pins are placed by interface as the following table gives. The north edge
+has no pins.
+
+========================================  ======  =============================
+Pins                                      Edge    Position
+========================================  ======  =============================
+pix_in_*                                  West    Height of the central channel
+pix_out_*                                 East    Height of the central channel
+clk, rst_n, s_axi_aresetn, reg_clk_phase  South   Mouth of channel 2 (mid-edge)
+s_axi_aw*, s_axi_w*, s_axi_b*             South   Mouth of channel 1
+s_axi_ar*, s_axi_r*                       South   Mouth of channel 3
+scan_in[15:0], scan_mode                  South   Under the west end zone
+scan_out[15:0], scan_en                   South   Under the east end zone
+========================================  ======  =============================
+
+The 56 write-channel pins at a pitch of 0.144 um span about 8 um of the 16.2 um
+mouth. No macro stands over the end zones, so the scan pins reach placeable
+rows directly. The 16 scan chains shift at 200 MHz (5 ns) as in release 1.0.
+
+Power Grid
+----------
+
+The grid is that of release 1.0, built by the same script with the straps of
+section 8. M8 and M9 carry power only, the supply pins are the M9 straps, and
+signals are routed on M2 to M7. The drop estimate of section 8 (11.8 mV
+against a budget of 18.9 mV per rail) rests on the strap pitches, 2 mW per
+macro and supply at every M9 strap, and it does not depend on the length of
+the strip. The derivative keeps all three, so that estimate bounds its drop as
+well. The sign-off IR analysis gives the measured drop against the limit of 3%
+per rail.
+
+Clock Tree
+----------
+
+The tree is built with the settings and the LVT clock buffers of release 1.0.
+Its root buffer sits at the mouth of channel 2, in the middle of the south
+edge. The tree runs up channel 2 to the central channel, then east and west
+along it, with short branches into each pin channel and the end zones. The
+clock pins of the 12 macros hang on the same tree as the flops. The farthest
+sink is about 150 um along and 110 um up from the root, against 330 um along
+in release 1.0, so the insertion delay should be lower than the 363.6 ps of
+release 1.0 in run r04. The following table gives the limits and targets,
+which are those of release 1.0.
+
+===================================  ======  =============
+Item                                 Limit   Target
+===================================  ======  =============
+clk insertion delay                  380 ps  330 ps
+reg_clk insertion delay              450 ps  clk +- 30 ps
+Skew within clk, SRAM pins included  60 ps   40 ps
+Skew within reg_clk                  60 ps   40 ps
+===================================  ======  =============
+
+The divider and its clock gate sit near the root, and the reg_clk sinks are
+balanced against the clk sinks that they exchange data with, as in release
+1.0.
+
+Timing Budgets
+--------------
+
+The clocks and modes of section 7 and the budgets of section 9 hold
+unchanged, with the same uncertainties at the same corners. The sign-off limits
+of the derivative hold the same clocks and port budgets as those of release
+1.0.
+
 Revision History
 ================
 
@@ -949,4 +1169,6 @@ Revision  Change
           table as built, and the hand-off views, signed off in run r04
 1.1       Release 1.1. The split screen, made as an ECO on the 1.0
           database, signed off in runs r05 to r07
+1.2       Release 1.2. The two-level derivative of section 12, with the
+          split screen, 12 macros and an outline of its own
 ========  ===============================================================

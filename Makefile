@@ -190,6 +190,8 @@ include tools/simulation.mk
 include flow/handoff.mk
 include formal/proofs.mk
 include eco/eco.mk
+include l2/source.mk
+include l2/layout.mk
 
 # The netlist runs read the placed netlist, and the clock report the final
 # database, each rebuilt first when the layout changed.
@@ -211,6 +213,7 @@ signoff: finish $(BUILD_DIR)/6_final.v
 	  FOUR_STATE_NETLISTS="synth=$(SYNTH_DIR)/debander.v final=$(BUILD_DIR)/6_final.v" || status=1; \
 	$(MAKE) --no-print-directory paths || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory l2-signoff || status=1; \
 	exit $$status
 
 # A stage's netlist without taps and fill
@@ -256,6 +259,7 @@ ci: route
 	$(MAKE) --no-print-directory early || status=1; \
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=5_route || status=1; \
 	$(MAKE) --no-print-directory eco-ci || status=1; \
+	$(MAKE) --no-print-directory l2-ci || status=1; \
 	exit $$status
 
 clean:

@@ -40,12 +40,27 @@ foreach line [split [read $config] \n] {
   }
 }
 close $config
-foreach key {FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+foreach key {FLOORPLAN_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER
              MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y SCAN_CHAINS} {
   if {![dict exists $settings $key]} {
     puts "FAIL  $key is missing from $::env(FLOW_CONFIG)"
     exit 1
   }
+}
+
+# The three-level block holds its aspect ratio, and the derivative the
+# strip height with fewer macro pairs.
+if {[dict exists $settings FLOORPLAN_CORE_HEIGHT]} {
+  set outline_rule height
+} elseif {[dict exists $settings FLOORPLAN_ASPECT]} {
+  set outline_rule aspect
+} else {
+  puts "FAIL  neither FLOORPLAN_ASPECT nor FLOORPLAN_CORE_HEIGHT is in $::env(FLOW_CONFIG)"
+  exit 1
+}
+set macro_pairs 7
+if {[dict exists $settings MACRO_PAIRS]} {
+  set macro_pairs [dict get $settings MACRO_PAIRS]
 }
 
 if {[dict get $settings MIN_ROUTING_LAYER] eq "M2" && [dict get $settings MAX_ROUTING_LAYER] eq "M7"} {
@@ -80,12 +95,23 @@ set core_height [expr {$core_uy - $core_ly}]
 # ----------------------------------------------------------------------------
 
 set aspect [expr {$core_width / $core_height}]
-set target [dict get $settings FLOORPLAN_ASPECT]
-if {abs($aspect - $target) > 0.01 * $target} {
-  fail [format "core aspect %.3f, target %s within 1%%" $aspect $target]
+if {$outline_rule eq "aspect"} {
+  set target [dict get $settings FLOORPLAN_ASPECT]
+  if {abs($aspect - $target) > 0.01 * $target} {
+    fail [format "core aspect %.3f, target %s within 1%%" $aspect $target]
+  } else {
+    pass [format "core %.2f x %.2f um, aspect %.3f (target %s), long side east-west" \
+      $core_width $core_height $aspect $target]
+  }
 } else {
-  pass [format "core %.2f x %.2f um, aspect %.3f (target %s), long side east-west" \
-    $core_width $core_height $aspect $target]
+  set target [dict get $settings FLOORPLAN_CORE_HEIGHT]
+  if {abs($core_height - $target) > 0.01 || $core_width <= $core_height} {
+    fail [format "core %.3f x %.3f um, target height %s um, long side east-west" \
+      $core_width $core_height $target]
+  } else {
+    pass [format "core %.2f x %.2f um, height %s um as targeted, long side east-west" \
+      $core_width $core_height $target]
+  }
 }
 
 # Taps are left out, as the core was sized before them.
@@ -144,13 +170,14 @@ dict for {row entries} $rows {
     }
     incr index
   }
-  if {[llength $entries] != 14} {
-    fail "$row row holds [llength $entries] macros, not 14"
+  if {[llength $entries] != 2 * $macro_pairs} {
+    fail "$row row holds [llength $entries] macros, not [expr {2 * $macro_pairs}]"
     incr bad_macros
   }
 }
+set pair_words {1 one 2 two 3 three 4 four 5 five 6 six 7 seven}
 if {!$bad_macros} {
-  pass "[llength $macros] macros in two rows of seven pairs, flush with the core edges, orientations MY R0 / R180 MX"
+  pass "[llength $macros] macros in two rows of [dict get $pair_words $macro_pairs] pairs, flush with the core edges, orientations MY R0 / R180 MX"
 }
 
 # ----------------------------------------------------------------------------
@@ -162,8 +189,8 @@ set hard 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { incr soft } else { incr hard }
 }
-if {$soft < 14 || $hard < 12} {
-  fail "$soft soft and $hard hard placement blockages, expected 14 channel mouths and 12 pair gaps"
+if {$soft < 2 * $macro_pairs || $hard < 2 * ($macro_pairs - 1)} {
+  fail "$soft soft and $hard hard placement blockages, expected [expr {2 * $macro_pairs}] channel mouths and [expr {2 * ($macro_pairs - 1)}] pair gaps"
 } else {
   pass "$soft soft blockages at the channel mouths and $hard hard ones in the pair gaps"
 }

@@ -7,7 +7,7 @@ import re
 import sys
 
 # The path is relative, so that the fault damages the copy it runs in.
-path = "build/flow/handoff/debander.lef"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/handoff/debander.lef"
 with open(path) as handle:
     lines = handle.read().split("\n")
 

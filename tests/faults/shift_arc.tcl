@@ -4,7 +4,7 @@
 
 # deliberate test bug: the setup arc of pix_in_de in the built slow model
 # grows by 10 ps, which check-timing-model must report.
-set model build/flow/handoff/debander_slow.lib
+set model [expr {$argc > 0 ? [lindex $argv 0] : "build/flow/handoff/debander_slow.lib"}]
 set channel [open $model]
 set lines [split [read -nonewline $channel] \n]
 close $channel

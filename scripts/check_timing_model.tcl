@@ -26,6 +26,29 @@ set tolerance 3.0
 set budget {pixel_in 280 pixel_out 315 axi 770 scan_in 280 scan_out 315 reset 280 reset_bound 500}
 
 set corners {slow fast}
+
+# Known differences between the extraction's timer and the flat one, a row
+# each: PORT CHECK CORNER BOUND REASON.  A row passes only where the model
+# is pessimistic by more than the tolerance and by no more than BOUND ps.
+set waivers [dict create]
+if {[info exists ::env(MODEL_WAIVERS)] && $::env(MODEL_WAIVERS) ne ""} {
+  if {![file exists $::env(MODEL_WAIVERS)]} {
+    puts "check_timing_model: no waiver file $::env(MODEL_WAIVERS)"
+    puts FAIL
+    exit 1
+  }
+  set channel [open $::env(MODEL_WAIVERS)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(\S+)\s+(setup|hold)\s+(slow|fast)\s+([0-9.]+)\s+(\S.*)$} $line -> port check corner bound reason]} {
+      puts "check_timing_model: cannot parse the waiver line '$line'"
+      puts FAIL
+      exit 1
+    }
+    dict set waivers $port,$check,$corner [list $bound $reason]
+  }
+  close $channel
+}
 set groups {
   pixel_inputs  "pixel inputs"
   pixel_outputs "pixel outputs"
@@ -292,6 +315,7 @@ puts "ports done"}]
 # ----------------------------------------------------------------------------
 
 set failures {}
+set waived {}
 foreach corner $corners {
   foreach {group label} $groups {
     dict set worst $corner $group {setup 0.0 hold 0.0 count 0}
@@ -313,6 +337,19 @@ foreach corner $corners {
           set $check $difference
         }
       }
+      set key $port,$check,$corner
+      if {[dict exists $waivers $key]} {
+        lassign [dict get $waivers $key] bound reason
+        dict unset waivers $key
+        if {$difference < -$tolerance && -$difference <= $bound} {
+          lappend waived [format "WAIVED %-20s %-5s %-4s model %8.2f ps, flat %8.2f ps, difference %+6.2f ps, bound %s ps: %s" \
+            $port $check $corner $model_slack $flat_slack $difference $bound $reason]
+          continue
+        }
+        lappend failures [format "FAIL  %-20s %-5s %-4s model %8.2f ps, flat %8.2f ps, difference %+6.2f ps, outside the waiver (pessimistic, %s ps at most)" \
+          $port $check $corner $model_slack $flat_slack $difference $bound]
+        continue
+      }
       if {abs($difference) > $tolerance} {
         lappend failures [format "FAIL  %-20s %-5s %-4s model %8.2f ps, flat %8.2f ps, difference %+6.2f ps" \
           $port $check $corner $model_slack $flat_slack $difference]
@@ -329,7 +366,10 @@ foreach corner $corners {
     }
   }
 }
-foreach line $failures {
+foreach key [dict keys $waivers] {
+  lappend failures "FAIL  waiver [join [split $key ,] { }] matches no port check"
+}
+foreach line [concat $waived $failures] {
   puts $line
 }
 puts [format "tolerance %.1f ps" $tolerance]

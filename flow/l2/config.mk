@@ -23,6 +23,7 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/l2/synth/debander.v
 export FLOORPLAN_UTILIZATION = 62
 export FLOORPLAN_CORE_HEIGHT = 218.43
 export DIE_MARGIN            = 2.16
+export FLOORPLAN_DIE_AREA_GOAL = 66900 67800
 export MACRO_PAIRS           = 3
 export PRE_FLOORPLAN_TCL     = $(L2_FLOW_DIR)/floorplan_size.tcl
 export FOOTPRINT_TCL         = $(L2_FLOW_DIR)/pins.tcl

@@ -38,6 +38,15 @@ set margin $::env(DIE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
+# The outline goal of the sign-off limits lies only a few um2 from the die
+# that 62% gives, so a die outside it stops the flow here.
+lassign $::env(FLOORPLAN_DIE_AREA_GOAL) goal_min goal_max
+set die_area [expr {$die_width * $die_height}]
+if {$die_area < $goal_min || $die_area > $goal_max} {
+  error [format "floorplan: die of %.0f um2 outside the outline goal of %s to %s um2" \
+    $die_area $goal_min $goal_max]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -252,6 +252,56 @@ found sound. The one fault is the following.
      - split_events run: writes applied on the last reg edge before rst_n,
        with the frame start sampled on edge 1 and on edge 2 of the release
 
+Review of the Two-Level Derivative
+==================================
+
+Before the derivative was signed off, its plan (the section Two-Level
+Derivative of *Debander Specification*, the matching section of *Debander
+Interface*, its limits and its floorplan scripts) was reviewed against the
+requirements by a reader who had no part in it. Concrete cases were worked
+through it on ordinary operation (the workload frame, a 3840 x 2160 frame,
+CAPABILITY and SPLIT at 2 levels), on limits, resets and mode changes (the
+5-line blanking, odd heights, each reset alone, the unmapped level-2
+registers) and on the timing, area and clock budgets, on copies of the first
+layout of the derivative. The stores, the flush, the register map, the clock
+tree, the drop, the routing of the shared pin channel 3 and the end zones
+were found sound. The review noted that the placer put the pixel input and
+the raster timing into the central channel rather than the west zone, with
+timing met. The faults are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The width is sized at exactly 62% and rounded to the site, which gave
+       a die of 66,915 um2 against the outline goal's lower end of 66,900
+       um2. A synthesis with 12.6 um2 less cell area rounds the core to
+       295.974 um, a die of 66,890.5 um2, and the goal fails only at
+       sign-off.
+     - Medium
+     - The work item sets 62% and the 1.0 rule, so the sizing stays. The
+       sizing script now stops the flow when the die leaves the goal, and
+       states the die area in its log.
+     - Sizing run at 62.05%, which stopped with a die of 66,866 um2; the
+       goals check of the sign-off run
+   * - D2
+     - *Debander Integration Notes* give the delay (13 L + P), the blanking
+       (13 lines), the outline and the latencies of the 3-level block. A
+       timing generator set up from them for the derivative, whose delay is
+       5 L + P, would run 8 line periods late.
+     - Low
+     - The integration notes get a section for release 1.2 with the
+       derivative's delay, blanking, outline, pins and latencies, taken from
+       its own views.
+     - make l2-handoff (abstract, SDC and model checks, clock report) in the
+       release run
+
 Tests and Runs
 ==============
 
@@ -299,4 +349,14 @@ ECO routed gate                make eco-check-route          Router DRC, setup a
                                                              routed database
 ECO equivalence                make eco-equivalence          The ECO's routed netlist against the patched
                                                              RTL
+Odd-height run (derivative)    odd_frames                    Frames of 29 and 31 lines at 960 wide, small
+                                                             odd frames at the 5-line blanking, odd split
+                                                             frames and low level-1 edge thresholds, on
+                                                             the derivative against the 2-level model
+Derivative floorplan check     make l2-check                 Utilization, strip height, three pairs a row,
+                                                             keep-outs, pin sides and scan chains
+Derivative routed gate         make l2-check-route           Router DRC, setup and hold of the
+                                                             derivative's routed database
+Derivative equivalence         make l2-equivalence           The derivative's routed netlist against its
+                                                             RTL copy
 =============================  ============================  ==============================================

@@ -1087,6 +1087,11 @@ Central channel                Level-0 write register, read taps, G0 to G1
 East zone                      Level-0 blend, pixel_output
 =============================  ================================================
 
+The regions are those of the plan, and no fence holds them. In the first
+layout of the derivative the placer put pixel_input and raster_timing into the
+central channel beside pin channel 1, which left 2.3 um2 of cells in the west
+zone and 311 um2 in the east zone, with timing met.
+
 Pins
 ----
 

@@ -421,3 +421,136 @@ the checks of section 10 in run r05, and the sign-off command's rebuilt
 check of the ECO configuration compares them with the views built from the
 ECO database. GDS, netlist and SPEF of 1.1 are built by ``make eco`` and
 ``make eco-handoff`` and are not kept.
+
+Release 1.2, Two-Level Derivative
+=================================
+
+Release 1.2 is a second block, the debander built with PYRAMID_LEVELS = 2 and
+the function of revision 1.1, the SPLIT register included. It is laid out
+from synthesis in an outline of its own and drops into the same slot of the
+chip as the 3-level block, with the same strip height, the same pin edges
+and the same port names and budgets. Its ports and registers are those of
+*Debander Interface*, where the section on the derivative gives what
+differs. Sections 1 to 11 hold for it except as follows.
+
+Design and Timing Generator
+---------------------------
+
+The derivative gives each pixel a constant 5 L + P clocks after it enters,
+against 13 L + P for the 3-level block. At the 4K line period of 4,400
+clocks this is 22,144 clocks against 57,344. The tone mapper's timing
+generator must be set up for the block that is fitted. The raster limits of
+section 7 hold, except that the vertical blanking must be at least 5 line
+periods. CAPABILITY reads 0x0000_0102, and the level-2 registers read 0 and
+ignore writes. The block holds 12 fakeram7_256x256 macros.
+
+The following figures come from the sign-off run r08 of the derivative's
+database and its clock report. Power and IR drop rest on the abstract SRAM
+model and are estimates.
+
+==============================  ==============  ==============
+Figure                          1.0, run r04    1.2, run r08
+==============================  ==============  ==============
+Setup slack, SS (func)          +16.7 ps        +26.8 ps
+Hold slack, FF                  +11.9 ps        +11.4 ps
+Insertion, clk (SS)             363.6 ps        271.3 ps
+Insertion, reg_clk (SS)         347.7 ps        270.2 ps
+Skew, clk / reg_clk (SS)        41.9 / 16.7 ps  22.2 / 18.3 ps
+Hold buffers, share of area     2.75%           2.07%
+SLVT share of cells             14.74%          11.60%
+Placed cells                    72,066          42,366
+Die                             146,856 um2     66,915 um2
+Total power                     195.0 mW        99.1 mW
+SRAM macros                     155.4 mW        69.1 mW
+Static IR drop, worst rail      0.76%           0.50%
+==============================  ==============  ==============
+
+Clocking
+--------
+
+The clk pin is at x 150.204 um on the south edge, the middle of the edge.
+The following table gives the clock latency to the registers behind each port
+group, as the derivative's timing model carries it (earliest early to latest
+late). The stand-alone SDC files of the derivative name their own reference
+registers, at a mean arrival of 240.1 ps on clk and 240.7 ps on reg_clk at
+SS, and 141.9 and 142.2 ps at FF.
+
+=============================  ============  ============
+Port group, release 1.2        SS (ps)       FF (ps)
+=============================  ============  ============
+Pixel inputs                   198-232       114-138
+Pixel outputs                  193-228       111-137
+reg_clk_phase                  203-236       121-140
+AXI inputs                     193-243       113-141
+AXI outputs                    195-243       115-141
+rst_n, s_axi_aresetn           194-224       121-140
+scan_in, scan_en, scan_mode    190-243       113-146
+scan_out                       192-241       112-144
+=============================  ============  ============
+
+A chip tree balanced to the 3-level block's latencies of section 2 is about
+100 ps late at SS for the derivative, so it must be balanced to this table.
+
+Physical View
+-------------
+
+The die measures 300.402 x 222.750 um (66,915 um2) with the origin at its
+lower left corner, and the core 296.082 x 218.430 um. The west and east pins
+stand where they stand on the 3-level block, at the same heights. The south
+pins are grouped at the mouths of the three pin channels and under the two
+end zones, as the following table gives. Pin shapes, layers and the closed
+layers of the abstract are those of section 8.
+
+======================  =====  =====  =====  =================  ==========
+Pins                    Bits   Edge   Layer  Position (um)      Pitch (um)
+======================  =====  =====  =====  =================  ==========
+pix_in_*, pix_out_*     49     W, E   M4     as in section 8    0.384
+scan_in                 16     South  M5     x 12.012-14.172    0.144
+scan_mode               1      South  M5     x 14.316           --
+s_axi_awaddr            12     South  M5     x 61.548-63.132    0.144
+s_axi_awvalid           1      South  M5     x 63.276           --
+s_axi_awready           1      South  M5     x 63.420           --
+s_axi_wdata             32     South  M5     x 63.564-68.028    0.144
+s_axi_wstrb             4      South  M5     x 68.172-68.604    0.144
+s_axi_wvalid            1      South  M5     x 68.748           --
+s_axi_wready            1      South  M5     x 68.892           --
+s_axi_bresp             2      South  M5     x 69.036-69.180    0.144
+s_axi_bvalid            1      South  M5     x 69.324           --
+s_axi_bready            1      South  M5     x 69.468           --
+reg_clk_phase           1      South  M5     x 149.916          --
+rst_n                   1      South  M5     x 150.060          --
+clk                     1      South  M5     x 150.204          --
+s_axi_aresetn           1      South  M5     x 150.348          --
+s_axi_araddr            12     South  M5     x 231.372-232.956  0.144
+s_axi_arvalid           1      South  M5     x 233.100          --
+s_axi_arready           1      South  M5     x 233.244          --
+s_axi_rdata             32     South  M5     x 233.388-237.852  0.144
+s_axi_rresp             2      South  M5     x 237.996-238.140  0.144
+s_axi_rvalid            1      South  M5     x 238.284          --
+s_axi_rready            1      South  M5     x 238.428          --
+scan_out                16     South  M5     x 286.092-288.252  0.144
+scan_en                 1      South  M5     x 288.396          --
+======================  =====  =====  =====  =================  ==========
+
+The power grid is that of section 8, with the M9 supply pins every 21.6 um
+per rail across the narrower die.
+
+Views
+-----
+
+The views of the derivative are kept under ``handoff/l2/`` with the names of
+section 10, and each opens with a line that names run r09 and the commit of
+its database. ``make l2-handoff`` builds them from the derivative's database
+and runs the checks of section 10 on them, and the sign-off command's rebuilt
+check of ``signoff/debander_l2.toml`` compares them with the views just built.
+GDS, netlist and SPEF are built by ``make l2`` and ``make l2-handoff`` and
+are not kept.
+
+The model check of the derivative passes with one listed difference. The
+first gate behind s_axi_araddr[10] is an AO32 whose A2 and A3 inputs share a
+net. The extraction times the two inputs as switching together, which makes
+the falling arc 19.7 ps at SS, where flat timing gives 33.1 ps, so the
+model's hold slack of that port is 14.1 ps below flat timing at SS and 7.0 ps
+below at FF. The model is pessimistic there, and the check prints the row as
+WAIVED within a bound of 16 ps at SS and 9 ps at FF. Every other port agrees
+within the tolerance of 3 ps.

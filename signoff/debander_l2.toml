@@ -90,7 +90,7 @@ says    = "FAIL  pix_in_de            setup slow"
 
 [[fault]]
 name    = "unannotated_clock_net"
-build   = "python3 tests/faults/drop_spef_nets.py build/l2/handoff_work/clock_slow.spef build/l2/handoff_work/clock_slow.spef"
+build   = "python3 tests/faults/drop_spef_nets.py build/l2/handoff_work/clock_slow.spef build/l2/handoff_work/clock_slow.spef _00001_"
 command = "make l2-check-clock-report HANDOFF_CORNERS=slow CLOCK_SPEF_IN=build/l2/handoff_work/clock_slow.spef"
 says    = "drives a clock net"
 needs   = ["build/l2/handoff_work/clock_slow.spef", "build/l2/orfs/results/asap7/debander/l2/6_final.odb"]

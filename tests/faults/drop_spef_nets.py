@@ -9,7 +9,8 @@ import re
 import sys
 
 source, target = sys.argv[1], sys.argv[2]
-dropped = {"clknet_leaf_0_clk", "_000001_"}
+data_net = sys.argv[3] if len(sys.argv) > 3 else "_000001_"
+dropped = {"clknet_leaf_0_clk", data_net}
 
 with open(source) as handle:
     lines = handle.read().split("\n")

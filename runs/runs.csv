@@ -9,3 +9,4 @@ r05,86cdf2f,1.0 sign-off PASS (release); ECO built and its views checked; ECO si
 r06,86cdf2f,ECO sign-off PASS (record),17.4,0.0,10.0,0,0,12002,r05_release_1_1.rst
 r07,84b7854,ECO sign-off PASS (release),17.4,0.0,10.0,0,0,12002,r05_release_1_1.rst
 r08,ad86204,derivative sign-off PASS (record),26.8,0.0,11.4,0,0,7255,r08_release_1_2.rst
+r09,7e3b0cb,release run of 1.0 / 1.1 / derivative: three sign-off PASS (release); derivative figures,26.8,0.0,11.4,0,0,7255,r08_release_1_2.rst

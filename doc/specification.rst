@@ -1175,5 +1175,6 @@ Revision  Change
 1.1       Release 1.1. The split screen, made as an ECO on the 1.0
           database, signed off in runs r05 to r07
 1.2       Release 1.2. The two-level derivative of section 12, with the
-          split screen, 12 macros and an outline of its own
+          split screen, 12 macros and an outline of its own, signed off
+          in runs r08 and r09
 ========  ===============================================================

@@ -17,16 +17,24 @@ periods plus 144 clocks.
 |---|---|
 | ![Routed debander, revision 1.1](runs/debander_1.1.png) | ![Routed two-level derivative](runs/debander_l2.png) |
 
-**Release 1.2, candidate.** The derivative was built and judged on its own
-in run r08 on commit ad86204 (`make l2-signoff L2_SIGNOFF_FLAGS=--record`):
-SIGNOFF PASS of `signoff/debander_l2.toml`, its views and their checks, its
-floorplan check and the scan shift, four-state and worst-path runs all
-passed, and its figures are recorded in `runs/signoff.csv`. The release run
-of all three databases from a clean clone follows this commit, and the
-README will name its result. Release 1.0 is commit ed35211 (run r04) and
-release 1.1 commit 84b7854 (runs r05 to r07). The picture on the left is
-that of the 1.1 database, the one on the right that of the derivative, and
-`runs/debander.png` that of 1.0.
+**Release 1.2, signed off.** Release 1.2 is commit 7e3b0cb. Run r09 cloned
+it into an empty folder and ran `make signoff SIGNOFF_FLAGS=--release`
+there on 8 threads, which built and judged all three databases in one
+command: the release 1.0 layout, its hand-off views and checks and its whole
+sign-off run, then the 1.1 ECO on that database with the same, then the
+derivative from its synthesis to GDS with the same, and the scan shift,
+four-state and worst-path runs on each. Every sign-off run gave SIGNOFF
+PASS with the release bars (`debander`, `debander_eco1` and
+`debander_l2`), and the command ended with exit status 0 after 130
+minutes. This also closes the gap of release 1.1, whose release verdict had
+been given on a build of an earlier run and not in one clean run. The
+derivative's figures were recorded first, in run r08 on commit ad86204. The
+picture on the left is that of the 1.1 database, the one on the right that
+of the derivative, and `runs/debander.png` that of 1.0. Release 1.0 is
+commit ed35211 (run r04) and release 1.1 commit 84b7854 (runs r05 to r07),
+and their databases, views and sign-off are unchanged in 1.2. The run
+record is `runs/r08_release_1_2.rst`. Later commits change only the README,
+the documents and the run records.
 
 The derivative is the block at PYRAMID_LEVELS = 2, which the requirements
 accept, with the SPLIT register of 1.1. It is built from the 1.1 sources
@@ -40,7 +48,7 @@ review (findings D1 and D2) and the integration notes (section Release 1.2).
 ## Targets and Results
 
 The following tables give the requirements' targets against the results of
-each database, from runs r04 (1.0), r05 and r07 (1.1) and r08 (derivative): the sign-off run of its configuration and the
+each database in run r09: the sign-off run of its configuration and the
 project's clock report of the same layout (`handoff/clock_report_slow.txt`,
 `handoff/1.1/clock_report_slow.txt`, `handoff/l2/clock_report_slow.txt`).
 Bench figures come from the workload run of each configuration's testbench.
@@ -50,7 +58,7 @@ macros are timed from that typical view with a 10% derate.
 
 ### Release 1.0 (`signoff/debander.toml`)
 
-| Target | Limit | Result | State |
+| Target | Limit | Result, r09 | State |
 |---|---|---|---|
 | Core clock, setup at SS, 5% OCV, 21 ps uncertainty | 701 ps | +16.7 ps worst slack (func) | met |
 | Register clock, setup | 1,403 ps | met in every mode and corner | met |
@@ -69,7 +77,7 @@ macros are timed from that typical view with a 10% derate.
 
 ### Revision 1.1 (`signoff/debander_eco1.toml`)
 
-| Target | Limit | Result | State |
+| Target | Limit | Result, r09 | State |
 |---|---|---|---|
 | Core clock, setup at SS | 701 ps | +17.4 ps worst slack (func) | met |
 | Register clock, setup | 1,403 ps | met in every mode and corner | met |
@@ -89,7 +97,7 @@ macros are timed from that typical view with a 10% derate.
 
 ### Derivative, release 1.2 (`signoff/debander_l2.toml`)
 
-| Target | Limit | Result | State |
+| Target | Limit | Result, r09 | State |
 |---|---|---|---|
 | Core clock, setup at SS | 701 ps | +26.8 ps worst slack (func) | met |
 | Register clock, setup | 1,403 ps | met in every mode and corner | met |
@@ -127,7 +135,8 @@ the 3-level block, as its work item and its locked limits (a die of 66,900
 to 67,800 um2) set, and is 1.36:1, because at 3:1 only one 84 um macro row
 fits and the facing pin channels do not. No check of `debander_l2` judges
 the aspect, and the sign-off command refuses a pending row of the
-configuration that names none. The following weaknesses are known and stay
+configuration that names none. The release verdicts of run r09 were given
+with this row in place. The following weaknesses are known and stay
 listed.
 
 - The derivative's model check passes with one listed difference. The

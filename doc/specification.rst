@@ -604,6 +604,11 @@ Pair k starts 34 + 85 (k-1) um from the west core edge, so channel 4 is centred
 on the south edge at x = 330.5 um. The die adds a margin of 2 um on every side
 for the power grid.
 
+These are the estimates of the plan. The floorplan script rounds the channel
+up to the site grid, which gives 16.2 um, and the die margin is 2.16 um, a
+multiple of the row, the site and the M4 pitch. The frozen floorplan has
+end zones of 32.03 um.
+
 Regions
 -------
 
@@ -647,7 +652,7 @@ out of the channel mouths that the routing needs.
 Power Grid
 ----------
 
-Signal routing stays within M1 to M7, and M8 and M9 carry power only. The
+Signal routing stays within M2 to M7, with M1 left to the cells, and M8 and M9 carry power only. The
 supply pins of the block are the M9 straps. The grid is given in the following table, with the
 pitch between straps of one rail.
 

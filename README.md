@@ -249,7 +249,7 @@ netlist against the RTL; then the ECO on that routed database, the same
 routed gate on its result and the equivalence check of the ECO's netlist
 against the patched RTL; then the derivative's flow through detailed
 routing, its floorplan check, routed gate, early sign-off and equivalence
-check. It took 17 minutes (16.5) on a clean clone of commit 11ce664 with an empty
+check. It took 16 minutes on a clean clone of commit 27073dd with an empty
 HOME.
 
 `make signoff` builds and judges the three databases in turn, every check

@@ -86,9 +86,8 @@ min    = 1.0
 figure = "bench_delay_lines"
 max    = 17
 
-# Outline: the strip height of the three-level block (222.75 um die), and a
-# width that gives 62% starting utilization, with the same die margin
-# (about 302 x 222.8 um)
+# Outline: a 3:1 strip, long side east-west, at 62% starting utilization
+# with the die margin of the three-level block (about 449 x 150 um)
 [[goal]]
 figure = "die_area_um2"
 min    = 66900

@@ -136,8 +136,19 @@ to 67,800 um2) set, and is 1.36:1, because at 3:1 only one 84 um macro row
 fits and the facing pin channels do not. No check of `debander_l2` judges
 the aspect, and the sign-off command refuses a pending row of the
 configuration that names none. The release verdicts of run r09 were given
-with this row in place. The following weaknesses are known and stay
-listed.
+with this row in place.
+
+The locked limits of the derivative were copied again after release 1.2
+(commit f69ae9f). Only their outline comment changed: it now gives the
+requirements' 3:1 strip at 62% with the die margin of the 3-level block,
+about 449 x 150 um, inside the same die goal of 66,900 to 67,800 um2. The
+macros' own view allows turned (R90) orientations and obstructs only M1 to
+M4, so a 3:1 floorplan with turned macros in three rows of four and
+horizontal pin channels is the planned way to close the row above. That
+floorplan, the test-mode constraints below and the derivative's survivors
+below are open work for a release 1.3: none of them has been built, run or
+reviewed at this commit, and the figures in this file are still those of
+run r09. The following weaknesses are known and stay listed.
 
 - The derivative's model check passes with one listed difference. The
   layout tool's timer, which extracts the model, times the two inputs of an

@@ -3,49 +3,59 @@
 # ----------------------------------------------------------------------------
 
 # Each proof builds mutant copies of RTL files with the sed edits of its
-# folder and proves them against the originals by k-induction.
-# PROOF_EDIT=broken runs the same proof against a mutant that does change
-# the outputs, which must fail.
-PROOF_DIR  = build/formal
+# folder and proves them against the originals by k-induction. The proofs
+# run on three source trees: release 1.0 (base), revision 1.1 (eco1) and the
+# two-level derivative (l2), each with the survivors of its own default
+# draw. PROOF_EDIT=broken runs the same proofs against mutants that do
+# change the outputs, which must fail.
+PROOF_DIR   = build/formal
 PROOF_EDIT ?= mutant
-PROOFS     = plan_due expand_pair write_pending o2_read_tap
+PROOF_SETS  = base eco1 l2
+
+# Source trees, and the top parameter that the derivative changes
+PROOF_TREE_base = rtl
+PROOF_TREE_eco1 = $(ECO_SRC)/rtl
+PROOF_TREE_l2   = $(L2_SRC)/rtl
+PROOF_TOP_l2    = -G PYRAMID_LEVELS=2
+
+# Survivors of each default draw
+PROOFS_base = plan_due expand_pair write_pending o2_read_tap
+PROOFS_eco1 = plan_due expand_pair write_pending o2_read_tap
+PROOFS_l2   = plan_due write_pending
 
 # Files read by each proof, and the edits as source:edit
-PROOF_RTL_plan_due        = rtl/pixel_input.v rtl/raster_timing.v
-PROOF_EDITS_plan_due      = rtl/raster_timing.v:$(PROOF_EDIT)
+PROOF_RTL_plan_due        = pixel_input.v raster_timing.v
+PROOF_EDITS_plan_due      = raster_timing.v:$(PROOF_EDIT)
 
-PROOF_RTL_expand_pair     = rtl/pixel_input.v rtl/raster_timing.v rtl/datapath_schedule.v
-PROOF_EDITS_expand_pair   = rtl/datapath_schedule.v:$(PROOF_EDIT)
+PROOF_RTL_expand_pair     = pixel_input.v raster_timing.v datapath_schedule.v
+PROOF_EDITS_expand_pair   = datapath_schedule.v:$(PROOF_EDIT)
 
-PROOF_RTL_write_pending   = rtl/pixel_input.v rtl/raster_timing.v rtl/store_schedule.v \
-                            rtl/store_read_tap.v rtl/line_store_level0.v
-PROOF_EDITS_write_pending = rtl/line_store_level0.v:$(PROOF_EDIT)
+PROOF_RTL_write_pending   = pixel_input.v raster_timing.v store_schedule.v store_read_tap.v \
+                            line_store_level0.v
+PROOF_EDITS_write_pending = line_store_level0.v:$(PROOF_EDIT)
 
-PROOF_RTL_o2_read_tap     = rtl/pixel_input.v rtl/raster_timing.v rtl/datapath_schedule.v \
-                            rtl/store_schedule.v rtl/clock_gate.v rtl/store_read_tap.v \
-                            rtl/line_store_level2.v
-PROOF_EDITS_o2_read_tap   = rtl/store_read_tap.v:$(PROOF_EDIT) rtl/line_store_level2.v:instance
+PROOF_RTL_o2_read_tap     = pixel_input.v raster_timing.v datapath_schedule.v store_schedule.v \
+                            clock_gate.v store_read_tap.v line_store_level2.v
+PROOF_EDITS_o2_read_tap   = store_read_tap.v:$(PROOF_EDIT) line_store_level2.v:instance
 
-.PHONY: proofs $(addprefix proof-,$(PROOFS))
+PROOF_TARGETS = $(foreach set,$(PROOF_SETS),$(addprefix proof-$(set)-,$(PROOFS_$(set))))
 
-proofs: $(addprefix proof-,$(PROOFS))
+.PHONY: proofs $(addprefix proofs-,$(PROOF_SETS)) $(PROOF_TARGETS)
+
+proofs: $(PROOF_TARGETS)
+
+$(foreach set,$(PROOF_SETS),$(eval proofs-$(set): $(addprefix proof-$(set)-,$(PROOFS_$(set)))))
+
+# The patched trees are built first, once for all their proofs.
+$(addprefix proof-eco1-,$(PROOFS_eco1)): eco-src
+$(addprefix proof-l2-,$(PROOFS_l2)): l2-src
 
 # Only a full PASS of both the base case and the induction counts.
-$(addprefix proof-,$(PROOFS)): proof-%:
-	@rm -rf $(PROOF_DIR)/$*-$(PROOF_EDIT) && mkdir -p $(PROOF_DIR)/$*-$(PROOF_EDIT)
-	@cp $(PROOF_RTL_$*) $(wildcard formal/$*/*.sv formal/$*/*.v) formal/$*/$*.sby \
-	  $(PROOF_DIR)/$*-$(PROOF_EDIT)/
-	@for pair in $(PROOF_EDITS_$*); do \
-	  source=$${pair%%:*}; edit=$${pair#*:}; \
-	  formal/mutate.sh $$source formal/$*/$$edit.sed \
-	    $(PROOF_DIR)/$*-$(PROOF_EDIT)/$$(basename $$source .v)_mutant.v || exit 1; \
-	done
-	@(cd $(PROOF_DIR)/$*-$(PROOF_EDIT) && sby -f $*.sby > sby.log 2>&1); \
-	status=$$?; \
-	grep -E 'summary: (engine|successful|counterexample|  failed)' $(PROOF_DIR)/$*-$(PROOF_EDIT)/sby.log \
-	  | sed 's/^SBY [0-9:]* //'; \
-	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(PROOF_DIR)/$*-$(PROOF_EDIT)/sby.log; then \
-	  echo "PROOF PASS $* ($(PROOF_EDIT))"; \
-	else \
-	  echo "PROOF FAIL $* ($(PROOF_EDIT)), see $(PROOF_DIR)/$*-$(PROOF_EDIT)/sby.log"; exit 1; \
-	fi
+proof_set  = $(firstword $(subst -, ,$*))
+proof_name = $(lastword $(subst -, ,$*))
+
+$(PROOF_TARGETS): proof-%:
+	@formal/prove.sh $(proof_name) $(PROOF_TREE_$(proof_set)) $(PROOF_DIR)/$(proof_set)/$(proof_name)-$(PROOF_EDIT) \
+	  "$(PROOF_RTL_$(proof_name))" "$(PROOF_EDITS_$(proof_name))" "$(PROOF_TOP_$(proof_set))" \
+	  && echo "PROOF PASS $(proof_name) on $(proof_set) ($(PROOF_EDIT))" \
+	  || { echo "PROOF FAIL $(proof_name) on $(proof_set) ($(PROOF_EDIT)), see $(PROOF_DIR)/$(proof_set)/$(proof_name)-$(PROOF_EDIT)/sby.log"; exit 1; }

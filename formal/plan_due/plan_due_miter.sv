@@ -2,7 +2,9 @@
 // plan_due_miter.sv  Raster timing against its plan_due mutant
 // ----------------------------------------------------------------------------
 
-module plan_due_miter (
+module plan_due_miter #(
+    parameter integer PYRAMID_LEVELS = 3
+) (
     input wire       clock,
     input wire       reset,
     input wire       axi_reset_hold,
@@ -31,7 +33,7 @@ module plan_due_miter (
   wire [  8:0] measured_words;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  pixel_input u_input (
+  pixel_input #(.PYRAMID_LEVELS(PYRAMID_LEVELS)) u_input (
       .clock             (clock),
       .reset             (reset),
       .axi_reset_hold    (axi_reset_hold),
@@ -67,8 +69,8 @@ module plan_due_miter (
   wire [285:0] original_outputs;
   wire [285:0] mutant_outputs;
 
-  raster_copy #(.MUTANT(0)) u_original (.*, .outputs(original_outputs));
-  raster_copy #(.MUTANT(1)) u_mutant   (.*, .outputs(mutant_outputs));
+  raster_copy #(.MUTANT(0), .PYRAMID_LEVELS(PYRAMID_LEVELS)) u_original (.*, .outputs(original_outputs));
+  raster_copy #(.MUTANT(1), .PYRAMID_LEVELS(PYRAMID_LEVELS)) u_mutant   (.*, .outputs(mutant_outputs));
 
   // ==========================================================================
   // Properties

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module raster_copy #(
-    parameter integer MUTANT = 0
+    parameter integer MUTANT         = 0,
+    parameter integer PYRAMID_LEVELS = 3
 ) (
     input  wire         clock,
     input  wire         reset,
@@ -77,9 +78,9 @@ module raster_copy #(
   // Horizontal latency of the top
   generate
     if (MUTANT != 0) begin : g_copy
-      raster_timing_mutant #(.HORIZONTAL_LATENCY(144)) u_timing (.*);
+      raster_timing_mutant #(.HORIZONTAL_LATENCY(144), .PYRAMID_LEVELS(PYRAMID_LEVELS)) u_timing (.*);
     end else begin : g_copy
-      raster_timing #(.HORIZONTAL_LATENCY(144)) u_timing (.*);
+      raster_timing #(.HORIZONTAL_LATENCY(144), .PYRAMID_LEVELS(PYRAMID_LEVELS)) u_timing (.*);
     end
   endgenerate
 

@@ -26,7 +26,8 @@ module sram_channel #(
 endmodule
 
 module store_copy #(
-    parameter integer MUTANT = 0
+    parameter integer MUTANT         = 0,
+    parameter integer PYRAMID_LEVELS = 3
 ) (
     input  wire         clk,
     input  wire         reset,
@@ -58,14 +59,14 @@ module store_copy #(
   generate
     if (MUTANT != 0) begin : g_copy
       line_store_level0_mutant #(
-          .WRITE_PHASE(13), .REDUCE_PHASE_0(7), .REDUCE_PHASE_1(8), .REDUCE_PHASE_2(9),
+          .PYRAMID_LEVELS(PYRAMID_LEVELS), .WRITE_PHASE(13), .REDUCE_PHASE_0(7), .REDUCE_PHASE_1(8), .REDUCE_PHASE_2(9),
           .REDUCE_PHASE_3(10), .OUTPUT_PHASE_0(122), .OUTPUT_PHASE_1(123), .OUTPUT_PHASE_2(124)
       ) u_store (
           .*, .reduce_sample_0(), .reduce_sample_1(), .reduce_sample_2(), .reduce_sample_3(),
           .output_sample_0(), .output_sample_1(), .output_sample_2());
     end else begin : g_copy
       line_store_level0 #(
-          .WRITE_PHASE(13), .REDUCE_PHASE_0(7), .REDUCE_PHASE_1(8), .REDUCE_PHASE_2(9),
+          .PYRAMID_LEVELS(PYRAMID_LEVELS), .WRITE_PHASE(13), .REDUCE_PHASE_0(7), .REDUCE_PHASE_1(8), .REDUCE_PHASE_2(9),
           .REDUCE_PHASE_3(10), .OUTPUT_PHASE_0(122), .OUTPUT_PHASE_1(123), .OUTPUT_PHASE_2(124)
       ) u_store (
           .*, .reduce_sample_0(), .reduce_sample_1(), .reduce_sample_2(), .reduce_sample_3(),
@@ -78,6 +79,26 @@ module store_copy #(
   assign write_enable = g_copy.u_store.request_write_enable;
   assign address      = g_copy.u_store.request_address;
   assign pending      = g_copy.u_store.write_pending;
+
+  // Row slots held at the line tick, which only 2 levels have
+  wire [31:0] slots;
+
+  generate
+    if (PYRAMID_LEVELS > 2) begin : g_slots
+      assign slots = 32'd0;
+    end else begin : g_slots
+      assign slots = {
+          g_copy.u_store.g_slot_modulo.write_held,
+          g_copy.u_store.g_slot_modulo.reduce_held0,
+          g_copy.u_store.g_slot_modulo.reduce_held1,
+          g_copy.u_store.g_slot_modulo.reduce_held2,
+          g_copy.u_store.g_slot_modulo.reduce_held3,
+          g_copy.u_store.g_slot_modulo.output_held0,
+          g_copy.u_store.g_slot_modulo.output_held1,
+          g_copy.u_store.g_slot_modulo.output_held2
+      };
+    end
+  endgenerate
 
   // Registers that the mutant does not touch, for the induction
   wire [239:0] write_word = g_copy.u_store.write_word;

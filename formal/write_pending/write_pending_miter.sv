@@ -2,7 +2,9 @@
 // write_pending_miter.sv  Level-0 store against its write_pending mutant
 // ----------------------------------------------------------------------------
 
-module write_pending_miter (
+module write_pending_miter #(
+    parameter integer PYRAMID_LEVELS = 3
+) (
     input wire       clock,
     input wire       reset,
     input wire       axi_reset_hold,
@@ -34,7 +36,7 @@ module write_pending_miter (
   wire [ 8:0] measured_words;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  pixel_input u_input (
+  pixel_input #(.PYRAMID_LEVELS(PYRAMID_LEVELS)) u_input (
       .clock             (clock),
       .reset             (reset),
       .axi_reset_hold    (axi_reset_hold),
@@ -77,7 +79,7 @@ module write_pending_miter (
   wire [11:0] l0_output_row1;
   wire [11:0] l0_output_row2;
 
-  raster_timing #(.HORIZONTAL_LATENCY(144)) u_timing (
+  raster_timing #(.HORIZONTAL_LATENCY(144), .PYRAMID_LEVELS(PYRAMID_LEVELS)) u_timing (
       .clock                (clock),
       .reset                (reset),
       .status_clear         (status_clear),
@@ -157,10 +159,10 @@ module write_pending_miter (
   wire        original_pending;
   wire        mutant_pending;
 
-  store_copy #(.MUTANT(0)) u_original (
+  store_copy #(.MUTANT(0), .PYRAMID_LEVELS(PYRAMID_LEVELS)) u_original (
       .*, .chip_enable(original_chip_enable), .write_enable(original_write_enable),
       .address(original_address), .pending(original_pending));
-  store_copy #(.MUTANT(1)) u_mutant (
+  store_copy #(.MUTANT(1), .PYRAMID_LEVELS(PYRAMID_LEVELS)) u_mutant (
       .*, .chip_enable(mutant_chip_enable), .write_enable(mutant_write_enable),
       .address(mutant_address), .pending(mutant_pending));
 
@@ -205,6 +207,7 @@ module write_pending_miter (
       assert (original_write_enable == mutant_write_enable);
       assert (original_address == mutant_address);
       assert (u_original.state == u_mutant.state);
+      assert (u_original.slots == u_mutant.slots);
       assert (u_original.write_word == u_mutant.write_word);
 
       if (!reset) begin

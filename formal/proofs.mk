@@ -21,7 +21,7 @@ PROOF_TOP_l2    = -G PYRAMID_LEVELS=2
 # Survivors of each default draw
 PROOFS_base = plan_due expand_pair write_pending o2_read_tap
 PROOFS_eco1 = plan_due expand_pair write_pending o2_read_tap
-PROOFS_l2   = plan_due write_pending g1_shift
+PROOFS_l2   = plan_due write_pending g1_shift line_active
 
 # Files read by each proof, and the edits as source:edit
 PROOF_RTL_plan_due        = pixel_input.v raster_timing.v
@@ -40,6 +40,10 @@ PROOF_EDITS_o2_read_tap   = store_read_tap.v:$(PROOF_EDIT) line_store_level2.v:i
 
 PROOF_RTL_g1_shift        = store_schedule.v clock_gate.v store_read_tap.v line_store_level1.v
 PROOF_EDITS_g1_shift      = line_store_level1.v:$(PROOF_EDIT)
+
+PROOF_RTL_line_active     = pixel_input.v raster_timing.v store_schedule.v clock_gate.v \
+                            store_read_tap.v line_store_level1.v
+PROOF_EDITS_line_active   = store_schedule.v:$(PROOF_EDIT) line_store_level1.v:instance
 
 PROOF_TARGETS = $(foreach set,$(PROOF_SETS),$(addprefix proof-$(set)-,$(PROOFS_$(set))))
 

@@ -353,6 +353,12 @@ Odd-height run (derivative)    odd_frames                    Frames of 29 and 31
                                                              odd frames at the 5-line blanking, odd split
                                                              frames and low level-1 edge thresholds, on
                                                              the derivative against the 2-level model
+Raster runs (derivative)       raster_errors, frame_edges    The raster faults and the frame edges and
+                                                             sizes as two runs of their own, on the
+                                                             derivative against the 2-level model
+Mutant proofs (derivative)     make proofs-l2                Survivors 16, 94, 99 and 107 of the
+                                                             derivative's draw against its RTL copy at
+                                                             PYRAMID_LEVELS 2, by k-induction
 Derivative floorplan check     make l2-check                 Utilization, strip height, three pairs a row,
                                                              keep-outs, pin sides and scan chains
 Derivative routed gate         make l2-check-route           Router DRC, setup and hold of the

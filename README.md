@@ -145,10 +145,10 @@ about 449 x 150 um, inside the same die goal of 66,900 to 67,800 um2. The
 macros' own view allows turned (R90) orientations and obstructs only M1 to
 M4, so a 3:1 floorplan with turned macros in three rows of four and
 horizontal pin channels is the planned way to close the row above. That
-floorplan, the test-mode constraints below and the derivative's survivors
-below are open work for a release 1.3: none of them has been built, run or
-reviewed at this commit, and the figures in this file are still those of
-run r09. The following weaknesses are known and stay listed.
+floorplan and the test-mode constraints below are open work for a release
+1.3: neither has been built, run or reviewed at this commit, and the layout
+figures in this file are still those of run r09. The derivative's
+survivors are now proved in `make proofs` (run record v02), as below. The following weaknesses are known and stay listed.
 
 - The derivative's model check passes with one listed difference. The
   layout tool's timer, which extracts the model, times the two inputs of an
@@ -158,20 +158,22 @@ run r09. The following weaknesses are known and stay listed.
   fails on any other difference above 3 ps. The two timers differ so on
   every gate with one net on two inputs (about 3,900 in the derivative,
   7,600 in 1.0), and sign-off's figures are those of the flat timer.
-- Four mutants of the derivative's default draw survive within its bars
-  (29 of 30 and 17 of 20): the level-1 G1 write shift without its line
-  enable, the raster timing's plan flag without its line-tick term, the
-  level-0 write-pending flag not cleared on a line tick, and the level-1
-  schedule's line-active flag held high. Targeted runs (early line starts
-  1 to 4 clocks early, aborts with restarts 1 to 11 clocks later) did not
-  catch them, and none is proved equivalent: `make proofs` covers the
-  survivors of 1.0 only.
-- The derivative's bench plays raster_errors and frame_edges in one run, so
-  a failure of one hides the other's result. Its split_columns and
-  split_events runs use even heights; odd split frames (7, 5, 3 and 11
-  lines) are in odd_frames. Its copy of the 2-level run's vectors is made
-  but not played, since registers and the reset runs read CAPABILITY and
-  the level-2 registers.
+- Four mutants of each default draw survive within the sign-off bars (29 of
+  30 and 17 of 20). `make proofs` proves each equivalent by k-induction on
+  its module, on the source tree of its release: on the 1.0 RTL and the 1.1
+  copy plan_due, expand_pair, write_pending and the O2 read tap; on the
+  derivative's copy at PYRAMID_LEVELS = 2 plan_due, write_pending, the
+  level-1 G1 write shift (survivor 16, with a frame width of at least 20
+  assumed) and the level-1 line_active flag (survivor 107, proved without
+  raster faults; that the units read a tap only between its first load and
+  the end of the busy window, and that writes repeated after an abort are
+  overwritten before they are read, rest on the RTL structure and are not
+  proved). Each proof fails on a broken edit, most by the induction step
+  only (run record v02). `make proofs` is not part of CI.
+- The derivative's bench plays raster_errors and frame_edges as runs of
+  their own; split_columns and split_events share one run, which keeps the
+  twelve runs, so a failure of one can hide the other's result. The split
+  runs use even heights; odd split frames are played in odd_frames.
 - The derivative's end zones are 22 um wide, against the 25 um that the
   3-level plan asked for. The placer put the pixel input and raster timing
   into the central channel instead, with timing met.

@@ -950,9 +950,10 @@ revision 1.1, the split screen included. Its sources are those of revision
 default of PYRAMID_LEVELS in the top module is changed to 2. ``make l2-src``
 builds the copy. It is synthesized with the script and settings of release
 1.0 and laid out from that netlist in an outline of its own with 12 macros.
-The databases of releases 1.0 and 1.1 are not changed. The measured figures
-of this section come from the first floorplan of the derivative, and every
-other figure is a target or an estimate.
+Release 1.3 lays out the same netlist again, as a 3:1 strip. The databases
+of releases 1.0 and 1.1 are not changed. The measured figures of this
+section come from the floorplan of release 1.3, and every other figure is a
+target or an estimate.
 
 Function and Stores
 -------------------
@@ -990,12 +991,13 @@ register map of the derivative is given in *Debander Interface*.
 Core Size
 ---------
 
-The derivative keeps the strip height of the 3-level block, a core of 809 rows
-(218.43 um) and a die of 222.75 um from south to north, so that it takes the
-same slot in the chip. The width follows from the synthesized area at the
-starting utilization of 62%, rounded to the site of 0.054 um, and the die
-margin is 2.16 um on every side as in release 1.0. The following table gives
-the derivation with the figures of the first floorplan of the derivative.
+From release 1.3 the derivative has the outline of the requirements, a 3:1
+strip with the long side east-west. The die height h follows from the
+starting utilization of 62% and the die margin of 2.16 um of release 1.0,
+(3 h - 4.32)(h - 4.32) = core area. The core height is then rounded to the
+row of 0.27 um and the width to the site of 0.054 um. The following table
+gives the derivation with the figures of the synthesized netlist of release
+1.2, which release 1.3 does not change.
 
 ==========================================  ====================
 Item                                        Value
@@ -1003,99 +1005,107 @@ Item                                        Value
 Cell area after scan, scan flops counted    6,583.6 um2
 Macro area, 12 x 33.25 x 84 um              33,516 um2
 Core area, (33,516 + 6,583.6) / 0.62        64,677 um2
-Core height, 809 rows of 0.27 um            218.43 um
-Core width, area / height on the site       296.08 um
-Die, core + 2 x 2.16 um                     300.40 x 222.75 um
-Die area                                    66,915 um2
+Die height for 3:1, solved                  149.72 um
+Core height, 539 rows of 0.27 um            145.53 um
+Core width, area / height on the site       444.42 um
+Die, core + 2 x 2.16 um                     448.74 x 149.85 um
+Die area, aspect                            67,244 um2, 2.995
 ==========================================  ====================
 
-The outline goal of the derivative is 66,900 to 67,800 um2. The die lies 15
-um2 above its lower end, and a synthesis with about 13 um2 less cell area
-would take it below.
+The die lies inside the outline goal of 66,900 to 67,800 um2. The layout of
+release 1.2, which kept the strip height of the 3-level block (300.40 x
+222.75 um, 1.36:1), is built from its release commit.
 
-The 3:1 aspect of release 1.0 is not kept. At 3:1 the core would be about
-440 x 147 um, where only one row of 84 um macros fits. The facing pin channels
-of section 8 need two rows with a central channel between them, and would not
-fit. The core of the derivative is 1.36:1.
+Macro Row and Pin Channels
+--------------------------
 
-Macro Rows and Channels
------------------------
+The core is 145.53 um tall, so only one row of upright macros (84 um) fits.
+The macros cannot be turned. Turned by 90 degrees, a macro has its pins on
+a long edge, but each pin is a 24 nm square of M4 at the edge, and the
+router finds no access point on any of them (all 6,084 pins of the 12
+macros, in all four turned orientations, with the pins centred on M4 and
+M5 tracks). The upright macro is reached by M4 wires along its tracks.
 
-The macros are placed as section 8 gives for release 1.0. The south row is
-flush with the south core edge and the north row with the north edge, which
-leaves a central channel of 218.43 - 2 x 84 = 50.43 um. In a pair the two
-macros face a vertical pin channel, the west macro is mirrored (MY) and the
-north row is mirrored about x (MX and R180). Pairs stand 2 um apart, and the
-gaps are kept free of cells. Each row holds three pairs, so there are three
-pin channels, numbered 1 to 3 from the west. The routing demand of a channel
-is the 520 wires of section 8, which need 16.19 um and give a channel of 16.2
-um on the site grid, the width built for release 1.0.
+The 12 macros stand in one row on the north core edge, in six pairs that
+face a pin channel each, as in section 8. The west macro of a pair is turned
+by 180 degrees (R180) and the east one mirrored about x (MX), so that the
+pins of both face the channel and the clock, address and enable pins (84 to
+79 um above the upright macro's origin) are at the south end, next to the
+logic. The write word follows them, 7.5 to 44 um from the south end, and the
+read word lies 47 to 84 um from it.
 
-The width of the core is shared out as the following table shows.
+The channels do not carry the wires along their length as those of section
+8 do. The macro obstructs M1 to M4 only, so a wire leaves its pin on M4,
+rises to M5 in the channel and crosses the macros on M5 to M7 to the logic
+band. A pair has 980 used pins (240 read, 240 write and 10 address and
+control bits a macro). Over the 72 um of a pair, M5 and M7 give 2,620
+vertical tracks, and with half of them for signals, 1,310. Each pin needs
+one horizontal jog over its own macro, 5.8 for each um of height against
+15.6 M6 tracks, of which the SRAM grid takes 7%. The channel itself holds
+the M4 stubs and vias, and is 5.4 um wide, what the row leaves. Its rows
+hold only taps, and it is kept free of other cells in global placement. The
+width of the core is shared out as the following table shows.
 
 ========================  =======  =========
 Item                      Count    Width
 ========================  =======  =========
-Macros, 33.25 um          6        199.50 um
-Pin channels, 16.2 um     3        48.60 um
-Gaps between pairs, 2 um  2        4.00 um
-End zones, 21.99 um       2        43.98 um
-Core width                         296.08 um
+Macros, 33.25 um          12       399.00 um
+Pin channels, 5.4 um      6        32.40 um
+Gaps between pairs        5        10.80 um
+End zones, 1.11 um        2        2.22 um
+Core width                         444.42 um
 ========================  =======  =========
 
-Channel 2 is centred on the south edge, 150.2 um from the west die edge.
-
-The end zones are narrower than the minimum of 25 um that section 8 sets for
-release 1.0. They hold only the pixel input and raster timing in the west and
-the level-0 blend and pixel output in the east, with the port buffers of the
-pixel and scan pins. Their cell area is expected to be small against the
-4,800 um2 of rows in each zone, but this has not been checked. Whether 21.99
-um is enough for placement and for the routes from the pins is a risk to be
-judged at placement.
+The row leaves a band of 61.53 um along the south of the core for all the
+logic, 27,345 um2 against 6,584 um2 of cells after scan, so the band is
+about 24% full before taps, the tree and repair. The gaps between pairs
+hold no rows.
 
 Bank Placement
 --------------
 
-The data flows from west to east. The level-0 store takes channels 1 and 2
-and the south-west place of channel 3, and the level-1 store takes the other
-three places of channel 3, beside the level-0 blend and the output in the east
-zone. The following table gives the bank in each place.
+The data flows from west to east. The level-0 store takes pairs 1 to 4 and
+the west place of pair 5, and the level-1 store takes the east place of
+pair 5 and pair 6, beside the output. The following table gives the bank in
+each place.
 
-=======  ===============  ===============  ===============  ===============
-Channel  South west       South east       North west       North east
-=======  ===============  ===============  ===============  ===============
-1        Level 0, bank 0  Level 0, bank 1  Level 0, bank 2  Level 0, bank 3
-2        Level 0, bank 4  Level 0, bank 5  Level 0, bank 6  Level 0, bank 7
-3        Level 0, bank 8  Level 1, bank 0  Level 1, bank 1  Level 1, bank 2
-=======  ===============  ===============  ===============  ===============
+====  ===============  ===============
+Pair  West (R180)      East (MX)
+====  ===============  ===============
+1     Level 0, bank 0  Level 0, bank 1
+2     Level 0, bank 2  Level 0, bank 3
+3     Level 0, bank 4  Level 0, bank 5
+4     Level 0, bank 6  Level 0, bank 7
+5     Level 0, bank 8  Level 1, bank 0
+6     Level 1, bank 1  Level 1, bank 2
+====  ===============  ===============
 
-The store channels keep their numbers in the RTL, so store channel 3 (level-0
-bank 8) and store channel 6 (level-1 banks 0 to 2) of section 10 both stand at
-pin channel 3. Each keeps its own staging and capture flops on the schedule and
-clock gate of its own store, as the two halves of channel 7 do in release 1.0.
+The channels stand 74.06 um apart. A store channel of section 10 spans two
+pin channels (level 0, channels 1 and 2) or one and a half (level 1), so
+each write bit reaches pins 74 um apart, against 65 to 139 um in release
+1.2. The level-0 write word goes from one register to the staging flops of
+three store channels, under pin channels 1 to 5, which lie within 296 um.
+With the register in the middle, the farthest staging flops are about 150
+um away, within the 200 um of the half-cycle budget of section 9.
 
 Regions
 -------
 
-The regions follow the data flow as below.
+The band holds the regions below, from west to east. No fence holds them.
 
 =============================  ================================================
 Region                         Contents
 =============================  ================================================
-West zone                      pixel_input with the write packer, raster_timing
-Pin channels 1 to 3            Staging and capture of the level-0 store
-                               (channels 1 and 2, bank 8) and of the level-1
-                               store (channel 3)
-Central channel                Level-0 write register, read taps, G0 to G1
-                               reduce, register file and shadows, detectors,
+West end, under pairs 1 and 2  pixel_input with the write packer, raster_timing,
+                               level-0 store channel 1 staging and capture
+Under pairs 2 to 4             Level-0 write register, store channel 2, read
+                               taps, G0 to G1 reduce
+South middle                   Register file and shadows, AXI4-Lite slave,
+                               clock divider, reset synchronizers
+Under pairs 5 and 6            Store channel 3 and the level-1 store, detectors,
                                masks, smoothing, expansion, level-1 blend
-East zone                      Level-0 blend, pixel_output
+East end                       Level-0 blend, pixel_output
 =============================  ================================================
-
-The regions are those of the plan, and no fence holds them. In the first
-layout of the derivative the placer put pixel_input and raster_timing into the
-central channel beside pin channel 1, which left 2.3 um2 of cells in the west
-zone and 311 um2 in the east zone, with timing met.
 
 Pins
 ----
@@ -1106,18 +1116,18 @@ has no pins.
 ========================================  ======  =============================
 Pins                                      Edge    Position
 ========================================  ======  =============================
-pix_in_*                                  West    Height of the central channel
-pix_out_*                                 East    Height of the central channel
-clk, rst_n, s_axi_aresetn, reg_clk_phase  South   Mouth of channel 2 (mid-edge)
-s_axi_aw*, s_axi_w*, s_axi_b*             South   Mouth of channel 1
-s_axi_ar*, s_axi_r*                       South   Mouth of channel 3
-scan_in[15:0], scan_mode                  South   Under the west end zone
-scan_out[15:0], scan_en                   South   Under the east end zone
+pix_in_*                                  West    Middle of the band, 0.384 um
+pix_out_*                                 East    Middle of the band, 0.384 um
+clk, rst_n, s_axi_aresetn, reg_clk_phase  South   Middle of the edge
+s_axi_aw*, s_axi_w*, s_axi_b*             South   55.6 um west of the middle
+s_axi_ar*, s_axi_r*                       South   55.6 um east of the middle
+scan_in[15:0], scan_mode                  South   27.8 um from the west end
+scan_out[15:0], scan_en                   South   27.8 um from the east end
 ========================================  ======  =============================
 
-The 56 write-channel pins at a pitch of 0.144 um span about 8 um of the 16.2 um
-mouth. No macro stands over the end zones, so the scan pins reach placeable
-rows directly. The 16 scan chains shift at 200 MHz (5 ns) as in release 1.0.
+Every pin reaches the band directly. South pins stand at a pitch of 0.144
+um on M5, side pins on M4. The 16 scan chains shift at 200 MHz (5 ns) as in
+release 1.0.
 
 Power Grid
 ----------
@@ -1135,14 +1145,14 @@ Clock Tree
 ----------
 
 The tree is built with the settings and the LVT clock buffers of release 1.0.
-Its root buffer sits at the mouth of channel 2, in the middle of the south
-edge. The tree runs up channel 2 to the central channel, then east and west
-along it, with short branches into each pin channel and the end zones. The
-clock pins of the 12 macros hang on the same tree as the flops. The farthest
-sink is about 150 um along and 110 um up from the root, against 330 um along
-in release 1.0, so the insertion delay should be lower than the 363.6 ps of
-release 1.0 in run r04. The following table gives the limits and targets,
-which are those of release 1.0.
+Its root buffer sits at the clk pin in the middle of the south edge, and the
+tree runs east and west along the band. The clock pins of the 12 macros are
+at the south ends of the pin channels, on the band's north edge, and hang on
+the same tree as the flops. The farthest sink is about 220 um along and 60
+um up from the root, against 330 um along in release 1.0, so the insertion
+delay should be lower than the 363.6 ps of release 1.0 in run r04. The
+following table gives the limits and targets, which are those of release
+1.0.
 
 ===================================  ======  =============
 Item                                 Limit   Target

@@ -302,6 +302,73 @@ timing met. The faults are the following.
      - make l2-handoff (abstract, SDC and model checks, clock report) in the
        release run
 
+Review of the 3:1 Derivative
+============================
+
+Before the derivative was laid out as a 3:1 strip, its new plan (the
+section Two-Level Derivative of *Debander Specification*, from Core Size to
+Timing Budgets) was reviewed against the requirements by a reader who had no
+part in it, with the technology and macro LEF files at hand. Concrete cases
+were worked through it on the die size and aspect, the width table, the band
+area, the write word from its register to three store channels in half a
+cycle, the SRAM read and write paths, the pin escapes, the clock distances
+and the drop. The die, the widths, the band, the 296 um write-word span and
+the clock distances were recomputed and found as stated. The faults are the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D3
+     - With the row's top on the core edge (origin at y = 63.69 um), the
+       centre of rd_out[0] under R180 and MX is at 147.63 um, 0.018 um off
+       the M4 tracks (0.012 + 0.048 n), and so is every pin of the 12
+       macros, which stand on a 0.144 um grid. The router reaches these
+       pins only on tracks.
+     - Medium
+     - place_macro puts the pins on tracks, and in the first layout it moved
+       the row 0.03 um north, beyond the core edge. The macro placement
+       now sets the row one track lower (origin 63.672 um), inside the core,
+       and the floorplan check fails a macro whose pins are off the M4
+       tracks.
+     - Floorplan check; the router's pin access and its violation count in
+       run r11
+   * - D4
+     - The escape count takes 980 used pins a pair and 5.8 jogs a um. Each
+       macro has 507 pins to route (the tied write bits 255 to 240 and clk
+       included), 1,014 a pair, and in the read and write zones a pin comes
+       every 0.144 um, 6.94 jogs a um. The M6 straps of the SRAM grid take
+       18% of the M6 tracks, not 7%.
+     - Low
+     - The figures are corrected in the specification: 1,014 pins against
+       1,310 vertical tracks (77%) and 6.94 jogs against 12.8 free M6
+       tracks a um (54%). Both still fit, so the channel stays 5.4 um.
+     - Global route overflow and detailed route of run r11
+   * - D5
+     - The plan says that the channel rows hold only taps and are kept free
+       in global placement. Section 8 says that rows beside a macro get no
+       tap below 14 um, and cells that the tree, repair and legalization
+       add later can land in the channel rows next to the SRAM pins.
+     - Low
+     - The tap script gives every row piece of a channel a tap, so cells
+       there are tapped. Cells in the channel rows are allowed after global
+       placement, and the plan now says so. The router then has to reach
+       the SRAM pins past them.
+     - Sign-off placement (taps within 30 um) and the router's violation
+       count in run r11
+   * - D6
+     - The Revision History ends at release 1.2, with the 1.36:1 outline,
+       so no revision records the layout that the section describes.
+     - Low
+     - A revision 1.3 row names the 3:1 strip and its run.
+     - Revision History of the specification
+
 Tests and Runs
 ==============
 

@@ -1026,25 +1026,30 @@ router finds no access point on any of them (all 6,084 pins of the 12
 macros, in all four turned orientations, with the pins centred on M4 and
 M5 tracks). The upright macro is reached by M4 wires along its tracks.
 
-The 12 macros stand in one row on the north core edge, in six pairs that
+The 12 macros stand in one row at the north core edge, in six pairs that
 face a pin channel each, as in section 8. The west macro of a pair is turned
 by 180 degrees (R180) and the east one mirrored about x (MX), so that the
 pins of both face the channel and the clock, address and enable pins (84 to
 79 um above the upright macro's origin) are at the south end, next to the
 logic. The write word follows them, 7.5 to 44 um from the south end, and the
-read word lies 47 to 84 um from it.
+read word lies 47 to 84 um from it. The row stands 0.018 um below the core
+edge (origin at y = 63.672 um), so that the pin centres lie on M4 tracks.
 
 The channels do not carry the wires along their length as those of section
 8 do. The macro obstructs M1 to M4 only, so a wire leaves its pin on M4,
 rises to M5 in the channel and crosses the macros on M5 to M7 to the logic
-band. A pair has 980 used pins (240 read, 240 write and 10 address and
-control bits a macro). Over the 72 um of a pair, M5 and M7 give 2,620
-vertical tracks, and with half of them for signals, 1,310. Each pin needs
-one horizontal jog over its own macro, 5.8 for each um of height against
-15.6 M6 tracks, of which the SRAM grid takes 7%. The channel itself holds
-the M4 stubs and vias, and is 5.4 um wide, what the row leaves. Its rows
-hold only taps, and it is kept free of other cells in global placement. The
-width of the core is shared out as the following table shows.
+band. A macro has 507 pins to route (256 read and 256 write bits, of which
+16 are tied, 8 address bits, the enables and clk), so a pair has 1,014.
+Over the 72 um of a pair, M5 and M7 give 2,620 vertical tracks, and with
+half of them for signals, 1,310, so the pins take 77% of them. Each pin
+needs one horizontal jog over its own macro. In the read and write zones a
+pin comes every 0.144 um, 6.94 jogs for each um of height, against 15.6 M6
+tracks of which the straps of the SRAM grid take 18%, so the jogs take 54%
+of the free ones. The channel itself holds the M4 stubs and vias, and is
+5.4 um wide, what the row leaves. It is kept free of cells in global
+placement. Every row piece in it gets a tap, and the tree, repair and
+legalization may put cells there later. The width of the core is shared
+out as the following table shows.
 
 ========================  =======  =========
 Item                      Count    Width
@@ -1192,4 +1197,6 @@ Revision  Change
 1.2       Release 1.2. The two-level derivative of section 12, with the
           split screen, 12 macros and an outline of its own, signed off
           in runs r08 and r09
+1.3       Release 1.3. The two-level derivative laid out again as a 3:1
+          strip (448.74 x 149.85 um) with one row of macro pairs, run r11
 ========  ===============================================================

@@ -39,7 +39,7 @@ L2_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/$(L2_CONFIG) WORK_HOME=$(L2_FLOW_WORK) \
                $(FLOW_TOOL_VARS)
 
-L2_FLOOR_HOOKS  = $(L2_CONFIG) flow/config.mk flow/geometry.tcl flow/l2/floorplan_size.tcl \
+L2_FLOOR_HOOKS  = $(L2_CONFIG) flow/config.mk flow/l2/strip_geometry.tcl flow/l2/floorplan_size.tcl \
                   flow/l2/pins.tcl flow/l2/macro_placement.tcl flow/scan_cells.tcl \
                   flow/scan_replace.tcl flow/tapcell.tcl flow/pdn.tcl
 L2_PLACE_HOOKS  = $(L2_CONFIG) flow/config.mk flow/scan_stitch.tcl flow/resize_timing.tcl

@@ -48,19 +48,29 @@ foreach key {FLOORPLAN_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER
   }
 }
 
-# The three-level block holds its aspect ratio, and the derivative the
-# strip height with fewer macro pairs.
-if {[dict exists $settings FLOORPLAN_CORE_HEIGHT]} {
+# The three-level block holds its core aspect ratio, the 1.2 derivative the
+# strip height, and the 1.3 derivative the die aspect of the outline.
+if {[dict exists $settings FLOORPLAN_DIE_ASPECT]} {
+  set outline_rule die_aspect
+} elseif {[dict exists $settings FLOORPLAN_CORE_HEIGHT]} {
   set outline_rule height
 } elseif {[dict exists $settings FLOORPLAN_ASPECT]} {
   set outline_rule aspect
 } else {
-  puts "FAIL  neither FLOORPLAN_ASPECT nor FLOORPLAN_CORE_HEIGHT is in $::env(FLOW_CONFIG)"
+  puts "FAIL  none of FLOORPLAN_ASPECT, FLOORPLAN_DIE_ASPECT and FLOORPLAN_CORE_HEIGHT is in $::env(FLOW_CONFIG)"
   exit 1
 }
 set macro_pairs 7
 if {[dict exists $settings MACRO_PAIRS]} {
   set macro_pairs [dict get $settings MACRO_PAIRS]
+}
+set macro_layout two_rows
+if {[dict exists $settings MACRO_LAYOUT]} {
+  set macro_layout [dict get $settings MACRO_LAYOUT]
+}
+if {$macro_layout ni {two_rows one_row}} {
+  puts "FAIL  MACRO_LAYOUT is '$macro_layout', not two_rows or one_row"
+  exit 1
 }
 
 if {[dict get $settings MIN_ROUTING_LAYER] eq "M2" && [dict get $settings MAX_ROUTING_LAYER] eq "M7"} {
@@ -103,6 +113,19 @@ if {$outline_rule eq "aspect"} {
     pass [format "core %.2f x %.2f um, aspect %.3f (target %s), long side east-west" \
       $core_width $core_height $aspect $target]
   }
+} elseif {$outline_rule eq "die_aspect"} {
+  # The outline's 3:1 is judged on the die, within 0.1 either way.
+  set target [dict get $settings FLOORPLAN_DIE_ASPECT]
+  set die_width [expr {$die_ux - $die_lx}]
+  set die_height [expr {$die_uy - $die_ly}]
+  set die_aspect [expr {$die_width / $die_height}]
+  if {abs($die_aspect - $target) > 0.1} {
+    fail [format "die %.2f x %.2f um, aspect %.3f, target %s within 0.1, long side east-west" \
+      $die_width $die_height $die_aspect $target]
+  } else {
+    pass [format "die %.2f x %.2f um, aspect %.3f (target %s within 0.1), long side east-west" \
+      $die_width $die_height $die_aspect $target]
+  }
 } else {
   set target [dict get $settings FLOORPLAN_CORE_HEIGHT]
   if {abs($core_height - $target) > 0.01 || $core_width <= $core_height} {
@@ -143,41 +166,100 @@ foreach inst [$block getInsts] {
     lappend macros [list $inst [microns [lindex [$inst getLocation] 0]]]
   }
 }
-set expected_orient {south,west MY south,east R0 north,west R180 north,east MX}
-set rows {south {} north {}}
+set pair_words {1 one 2 two 3 three 4 four 5 five 6 six 7 seven}
 set bad_macros 0
-foreach entry $macros {
-  set inst [lindex $entry 0]
+
+# The edge and end of a macro's box that its clock pin is nearest to
+proc clock_pin_place {inst} {
   lassign [box_um [$inst getBBox]] lx ly ux uy
-  if {abs($ly - $core_ly) < 0.05} {
-    dict lappend rows south $entry
-  } elseif {abs($uy - $core_uy) < 0.05} {
-    dict lappend rows north $entry
-  } else {
-    fail "[$inst getName] stands on neither core edge (y $ly to $uy)"
-    incr bad_macros
-  }
+  lassign [box_um [[$inst findITerm clk] getBBox]] px0 py0 px1 py1
+  set x [expr {($px0 + $px1) / 2.0}]
+  set y [expr {($py0 + $py1) / 2.0}]
+  set edge [expr {$x - $lx < $ux - $x ? "west" : "east"}]
+  set end [expr {$y - $ly < $uy - $y ? "south" : "north"}]
+  return [list $edge $end]
 }
-dict for {row entries} $rows {
-  set index 0
-  foreach entry [lsort -real -index 1 $entries] {
+
+# Whether the centre of a macro's first read pin lies on an M4 track
+proc pins_on_track {inst} {
+  global block
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set origin [lindex [$grid getGridY] 0]
+  set pitch [expr {[lindex [$grid getGridY] 1] - $origin}]
+  set pin [[$inst findITerm {rd_out[0]}] getBBox]
+  return [expr {(([$pin yMin] + [$pin yMax]) / 2 - $origin) % $pitch == 0}]
+}
+
+if {$macro_layout eq "two_rows"} {
+  set expected_orient {south,west MY south,east R0 north,west R180 north,east MX}
+  set rows {south {} north {}}
+  foreach entry $macros {
     set inst [lindex $entry 0]
+    lassign [box_um [$inst getBBox]] lx ly ux uy
+    if {abs($ly - $core_ly) < 0.05} {
+      dict lappend rows south $entry
+    } elseif {abs($uy - $core_uy) < 0.05} {
+      dict lappend rows north $entry
+    } else {
+      fail "[$inst getName] stands on neither core edge (y $ly to $uy)"
+      incr bad_macros
+    }
+  }
+  dict for {row entries} $rows {
+    set index 0
+    foreach entry [lsort -real -index 1 $entries] {
+      set inst [lindex $entry 0]
+      set side [expr {$index % 2 ? "east" : "west"}]
+      set want [dict get $expected_orient $row,$side]
+      if {[$inst getOrient] ne $want} {
+        fail "[$inst getName] ($row row, $side of its pair) is [$inst getOrient], not $want"
+        incr bad_macros
+      }
+      incr index
+    }
+    if {[llength $entries] != 2 * $macro_pairs} {
+      fail "$row row holds [llength $entries] macros, not [expr {2 * $macro_pairs}]"
+      incr bad_macros
+    }
+  }
+  if {!$bad_macros} {
+    pass "[llength $macros] macros in two rows of [dict get $pair_words $macro_pairs] pairs, flush with the core edges, orientations MY R0 / R180 MX"
+  }
+} else {
+  # One row on the north core edge.  Each macro's pins face its pair's
+  # channel, with the clock end towards the logic band in the south.
+  set index 0
+  foreach entry [lsort -real -index 1 $macros] {
+    set inst [lindex $entry 0]
+    lassign [box_um [$inst getBBox]] lx ly ux uy
+    if {abs($uy - $core_uy) > 0.05} {
+      fail "[$inst getName] does not stand on the north core edge (y $ly to $uy)"
+      incr bad_macros
+    }
     set side [expr {$index % 2 ? "east" : "west"}]
-    set want [dict get $expected_orient $row,$side]
-    if {[$inst getOrient] ne $want} {
-      fail "[$inst getName] ($row row, $side of its pair) is [$inst getOrient], not $want"
+    set want_orient [dict get {west R180 east MX} $side]
+    set want_place [list [dict get {west east east west} $side] south]
+    if {[$inst getOrient] ne $want_orient} {
+      fail "[$inst getName] ($side of its pair) is [$inst getOrient], not $want_orient"
+      incr bad_macros
+    }
+    if {![pins_on_track $inst]} {
+      fail "[$inst getName] has its pins off the M4 tracks"
+      incr bad_macros
+    }
+    if {[clock_pin_place $inst] ne $want_place} {
+      fail "[$inst getName] ($side of its pair) has its clock pin at the [join [clock_pin_place $inst] { }] end, not [join $want_place { }]"
       incr bad_macros
     }
     incr index
   }
-  if {[llength $entries] != 2 * $macro_pairs} {
-    fail "$row row holds [llength $entries] macros, not [expr {2 * $macro_pairs}]"
+  if {[llength $macros] != 2 * $macro_pairs} {
+    fail "the row holds [llength $macros] macros, not [expr {2 * $macro_pairs}]"
     incr bad_macros
   }
-}
-set pair_words {1 one 2 two 3 three 4 four 5 five 6 six 7 seven}
-if {!$bad_macros} {
-  pass "[llength $macros] macros in two rows of [dict get $pair_words $macro_pairs] pairs, flush with the core edges, orientations MY R0 / R180 MX"
+  if {!$bad_macros} {
+    pass "[llength $macros] macros in one row of [dict get $pair_words $macro_pairs] pairs on the north core edge, orientations R180 MX, pins on M4 tracks facing the channels, clock ends south"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -189,13 +271,22 @@ set hard 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { incr soft } else { incr hard }
 }
-if {$soft < 2 * $macro_pairs || $hard < 2 * ($macro_pairs - 1)} {
-  fail "$soft soft and $hard hard placement blockages, expected [expr {2 * $macro_pairs}] channel mouths and [expr {2 * ($macro_pairs - 1)}] pair gaps"
+if {$macro_layout eq "two_rows"} {
+  set want_soft [expr {2 * $macro_pairs}]
+  set want_hard [expr {2 * ($macro_pairs - 1)}]
+  set kinds "channel mouths and pair gaps"
 } else {
-  pass "$soft soft blockages at the channel mouths and $hard hard ones in the pair gaps"
+  set want_soft $macro_pairs
+  set want_hard [expr {$macro_pairs - 1}]
+  set kinds "pin channels with their mouths, and pair gaps"
+}
+if {$soft < $want_soft || $hard < $want_hard} {
+  fail "$soft soft and $hard hard placement blockages, expected $want_soft and $want_hard ($kinds)"
+} else {
+  pass "$soft soft and $hard hard placement blockages ($kinds)"
 }
 
-# No cell may stand in a macro's halo or in a gap between pairs.
+# No cell may stand in a macro's halo or under a hard blockage.
 set halo_x [dict get $settings MACRO_ROWS_HALO_X]
 set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
 set zones {}
@@ -221,9 +312,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $intruders]} {
-  fail "[llength $intruders] cells in macro halos or pair gaps, such as [lrange $intruders 0 4]"
+  fail "[llength $intruders] cells in macro halos or hard blockages, such as [lrange $intruders 0 4]"
 } else {
-  pass "no cell in a macro halo ($halo_x x $halo_y um) or a pair gap"
+  pass "no cell in a macro halo ($halo_x x $halo_y um) or a hard blockage"
 }
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan_size.tcl  Die width from the synthesized area
+# floorplan_size.tcl  Strip outline from the synthesized area
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. scan_cells.tcl]
@@ -25,21 +25,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core of the strip height at the starting utilization, on the site and
-# row grid
+# Die of the strip aspect at the starting utilization, the core on the
+# site and row grid inside the die margin
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
+set aspect $::env(FLOORPLAN_DIE_ASPECT)
+set margin $::env(DIE_MARGIN)
 set site_width 0.054
 set row_height 0.270
-set core_height [expr {round($::env(FLOORPLAN_CORE_HEIGHT) / $row_height) * $row_height}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# (aspect h - 2 m) (h - 2 m) = core area, solved for the die height h
+set b [expr {-2.0 * $margin * ($aspect + 1)}]
+set c [expr {4.0 * $margin * $margin - $core_area}]
+set height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+set core_height [expr {round(($height - 2 * $margin) / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 
-set margin $::env(DIE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
-# The outline goal of the sign-off limits lies only a few um2 from the die
-# that 62% gives, so a die outside it stops the flow here.
+# A die outside the outline goal of the sign-off limits stops the flow here.
 lassign $::env(FLOORPLAN_DIE_AREA_GOAL) goal_min goal_max
 set die_area [expr {$die_width * $die_height}]
 if {$die_area < $goal_min || $die_area > $goal_max} {
@@ -52,7 +57,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
 puts [format "floorplan: cells %.1f um2 (scan flops included), macros %.1f um2" $cell_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%, die %.3f x %.3f um, %.0f um2" \
+puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%%, die %.3f x %.3f um, %.0f um2, aspect %.3f" \
   $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
-  $die_width $die_height [expr {$die_width * $die_height}]]
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]

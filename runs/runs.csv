@@ -10,3 +10,6 @@ r06,86cdf2f,ECO sign-off PASS (record),17.4,0.0,10.0,0,0,12002,r05_release_1_1.r
 r07,84b7854,ECO sign-off PASS (release),17.4,0.0,10.0,0,0,12002,r05_release_1_1.rst
 r08,ad86204,derivative sign-off PASS (record),26.8,0.0,11.4,0,0,7255,r08_release_1_2.rst
 r09,7e3b0cb,release run of 1.0 / 1.1 / derivative: three sign-off PASS (release); derivative figures,26.8,0.0,11.4,0,0,7255,r08_release_1_2.rst
+r11,81c821f,derivative floorplan with turned macros (uncommitted scripts): no access point on 6084 macro pins,,,,,,,r11_derivative_strip.rst
+r12,957cd31,derivative 3:1 strip through detailed route (uncommitted scripts); flow's routed timing,-1.1,-1.8,14.9,,0,,r11_derivative_strip.rst
+r13,3dbe486,derivative 3:1 strip to GDS; sign-off --only layout and timing checks,42.8,0.0,10.8,0,0,7370,r11_derivative_strip.rst

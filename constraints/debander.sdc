@@ -39,8 +39,8 @@ if {$test_mode} {
   set reg_clk_edges {1 2 5}
 }
 # reg_clk is the divider's gated clock.  It rises on every other clk edge in
-# the functional mode and equals clk in the test modes, where scan_mode holds
-# the gate open.
+# the functional mode and equals clk in the test modes, where scan_mode, the
+# gate's test enable, holds it open.
 create_generated_clock -name reg_clk -source [get_ports clk] -edges $reg_clk_edges \
   [get_pins -of_objects $divider_gate -filter "direction == output"]
 
@@ -53,12 +53,18 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # The sign-off modes fix the test inputs.  The flow leaves them free, so that
 # clocks pass every gate and the shift paths get hold repair.
+if {$sdc_mode eq "func"} {
+  # scan_mode closes the divider's test enable in the functional mode.
+  set_case_analysis 0 [get_ports scan_mode]
+}
+# scan_mode stays free in the test modes, although it is held at 1 there.  Its
+# one load is the SE pin of the divider's clock gate, and with SE held at 1
+# the timer keeps only the gate's falling arc, so reg_clk would lose the
+# latency of the gate and of the tree ahead of it.  The input delay of the
+# scan interface below times SE against clk.
 if {$sdc_mode ne "flow"} {
-  set test_inputs [dict get {func {0 0} shift {1 1} capture {1 0}} $sdc_mode]
-  # scan_mode opens the divider's clock gate in the test modes.
-  set_case_analysis [lindex $test_inputs 0] [get_ports scan_mode]
   # scan_en selects the shift path of every scan flop.
-  set_case_analysis [lindex $test_inputs 1] [get_ports scan_en]
+  set_case_analysis [dict get {func 0 shift 1 capture 0} $sdc_mode] [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

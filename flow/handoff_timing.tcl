@@ -110,7 +110,7 @@ set mask_name [get_full_name $axi_mask]
 proc constraint_lines {variant_name} {
   global variant
   set variant $variant_name
-  foreach name {clk_period reg_clk_edges divider_output test_inputs test_mode mode mask_name
+  foreach name {clk_period reg_clk_edges divider_output test_mode mode mask_name
                 pixel_inputs pixel_outputs pixel_in_delay pixel_out_delay axi_inputs axi_outputs
                 axi_handshakes axi_delay scan_inputs scan_outputs scan_in_delay scan_out_delay
                 reset_inputs reset_delay} {
@@ -133,8 +133,15 @@ proc constraint_lines {variant_name} {
   lappend lines "set_clock_uncertainty -hold 8 \[all_clocks\]"
   lappend lines ""
   lappend lines "# Mode"
-  lappend lines "set_case_analysis [lindex $test_inputs 0] \[get_ports scan_mode\]"
-  lappend lines "set_case_analysis [lindex $test_inputs 1] \[get_ports scan_en\]"
+  if {$test_mode} {
+    lappend lines "# The tester holds scan_mode at 1, but it is left free here.  Its one load"
+    lappend lines "# is the test enable of the divider's clock gate, and a constant 1 there"
+    lappend lines "# leaves the timer only the gate's falling arc, so reg_clk would lose the"
+    lappend lines "# latency of its tree."
+  } else {
+    lappend lines "set_case_analysis 0 \[get_ports scan_mode\]"
+  }
+  lappend lines "set_case_analysis [dict get {func 0 shift 1 capture 0} $mode] \[get_ports scan_en\]"
   lappend lines ""
   lappend lines "# Derates, twice the margin on the macro's typical view"
   lappend lines "set_timing_derate -early 0.95 -cell_delay"
@@ -236,8 +243,8 @@ foreach clock {clk reg_clk} {
 }
 lappend header "#"
 if {$test_mode} {
-  lappend header "# In this mode the divider's clock gate is held open, so reg_clk equals clk"
-  lappend header "# and the AXI ports are timed on every clk edge."
+  lappend header "# In this mode scan_mode holds the divider's clock gate open, so reg_clk"
+  lappend header "# equals clk and the AXI ports are timed on every clk edge."
 } else {
   lappend header "# reg_clk is divided from clk inside the block and rises on every other clk"
   lappend header "# rising edge.  reg_clk_phase is high in the clk cycle that ends on such an"

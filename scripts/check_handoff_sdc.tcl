@@ -65,6 +65,27 @@ foreach {check path_delay} {setup max hold min} {
   }
   puts [format "%s: worst %-5s %9.3f ps, project constraints %9.3f ps, %s" \
     $label $check $own $theirs $verdict]
+
+  # A miss fails the check even where both files agree on it.
+  if {$own < 0 || $theirs < 0} {
+    puts "$label: worst $check slack is NEGATIVE"
+    set failed 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# reg_clk through its tree
+# ----------------------------------------------------------------------------
+
+# A constant 1 on an enable of the divider's clock gate leaves the timer no
+# rising arc through it, and reg_clk then starts at the gate with no latency.
+set source [get_property [get_clocks reg_clk] sources]
+set early [get_property $source arrival_min_rise]
+set late [get_property $source arrival_max_rise]
+puts [format "%s: reg_clk rises at %s %.1f to %.1f ps after clk" $label [get_full_name $source] $early $late]
+if {!($early > 0)} {
+  puts "$label: reg_clk has NO LATENCY through the divider's gate"
+  set failed 1
 }
 
 # ----------------------------------------------------------------------------

@@ -1,4 +1,4 @@
-# debander abstract written by flow/abstract.tcl from run r05, commit e3fe23bbe4
+# debander abstract written by flow/abstract.tcl from run r05, commit a398512585
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

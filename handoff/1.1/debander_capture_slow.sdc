@@ -1,4 +1,4 @@
-# debander_capture_slow.sdc: written by flow/handoff_timing.tcl from the database of commit e3fe23bbe4, run r05
+# debander_capture_slow.sdc: written by flow/handoff_timing.tcl from the database of commit a398512585, run r05
 #
 # Constraints of the debander block in the capture mode at the slow corner (SS),
 # for the routed netlist and its parasitics.  They read without any other
@@ -12,10 +12,10 @@
 #
 #   clock    reference pin                                                      late    early     mean
 #   clk      u_mask0.u_window.c_tap[0][16]$_DFF_P_/CLK                         338.8    294.6    316.7
-#   reg_clk  u_axi_lite_slave.write_data[27]$_DFFE_PP_/CLK                     121.7    104.0    112.7
+#   reg_clk  u_axi_lite_slave.write_data[27]$_DFFE_PP_/CLK                     341.5    294.7    317.9
 #
-# In this mode the divider's clock gate is held open, so reg_clk equals clk
-# and the AXI ports are timed on every clk edge.
+# In this mode scan_mode holds the divider's clock gate open, so reg_clk
+# equals clk and the AXI ports are timed on every clk edge.
 
 # clk
 create_clock -name clk -period 5000 [get_ports clk]
@@ -29,7 +29,10 @@ set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-set_case_analysis 1 [get_ports scan_mode]
+# The tester holds scan_mode at 1, but it is left free here.  Its one load
+# is the test enable of the divider's clock gate, and a constant 1 there
+# leaves the timer only the gate's falling arc, so reg_clk would lose the
+# latency of its tree.
 set_case_analysis 0 [get_ports scan_en]
 
 # Derates, twice the margin on the macro's typical view

@@ -1,4 +1,4 @@
-# debander abstract written by flow/abstract.tcl from run r09, commit 0d94a425e1
+# debander abstract written by flow/abstract.tcl from run r09, commit a398512585
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

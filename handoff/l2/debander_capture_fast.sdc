@@ -1,4 +1,4 @@
-# debander_capture_fast.sdc: written by flow/handoff_timing.tcl from the database of commit 0d94a425e1, run r09
+# debander_capture_fast.sdc: written by flow/handoff_timing.tcl from the database of commit a398512585, run r09
 #
 # Constraints of the debander block in the capture mode at the fast corner (FF),
 # for the routed netlist and its parasitics.  They read without any other
@@ -12,10 +12,10 @@
 #
 #   clock    reference pin                                                      late    early     mean
 #   clk      u_blend0.lower_product_y[14]$_DFF_P_/CLK                          152.1    131.6    141.9
-#   reg_clk  u_register_file.level1_curve_value[18]$_DFFE_PP_/CLK               81.2     69.2     75.2
+#   reg_clk  u_register_file.level1_curve_value[18]$_DFFE_PP_/CLK              153.1    131.3    142.2
 #
-# In this mode the divider's clock gate is held open, so reg_clk equals clk
-# and the AXI ports are timed on every clk edge.
+# In this mode scan_mode holds the divider's clock gate open, so reg_clk
+# equals clk and the AXI ports are timed on every clk edge.
 
 # clk
 create_clock -name clk -period 5000 [get_ports clk]
@@ -29,7 +29,10 @@ set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-set_case_analysis 1 [get_ports scan_mode]
+# The tester holds scan_mode at 1, but it is left free here.  Its one load
+# is the test enable of the divider's clock gate, and a constant 1 there
+# leaves the timer only the gate's falling arc, so reg_clk would lose the
+# latency of its tree.
 set_case_analysis 0 [get_ports scan_en]
 
 # Derates, twice the margin on the macro's typical view

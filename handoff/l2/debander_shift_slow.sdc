@@ -1,4 +1,4 @@
-# debander_shift_slow.sdc: written by flow/handoff_timing.tcl from the database of commit 0d94a425e1, run r09
+# debander_shift_slow.sdc: written by flow/handoff_timing.tcl from the database of commit a398512585, run r09
 #
 # Constraints of the debander block in the shift mode at the slow corner (SS),
 # for the routed netlist and its parasitics.  They read without any other
@@ -12,10 +12,10 @@
 #
 #   clock    reference pin                                                      late    early     mean
 #   clk      u_line_store_level0.u_reduce_tap1.word[112]$_DFF_P_/CLK           257.5    221.8    239.7
-#   reg_clk  u_axi_lite_slave.read_word[25]$_DFFE_PP_/CLK                      129.9    110.0    119.9
+#   reg_clk  u_axi_lite_slave.read_word[25]$_DFFE_PP_/CLK                      260.0    221.3    240.7
 #
-# In this mode the divider's clock gate is held open, so reg_clk equals clk
-# and the AXI ports are timed on every clk edge.
+# In this mode scan_mode holds the divider's clock gate open, so reg_clk
+# equals clk and the AXI ports are timed on every clk edge.
 
 # clk
 create_clock -name clk -period 5000 [get_ports clk]
@@ -29,7 +29,10 @@ set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-set_case_analysis 1 [get_ports scan_mode]
+# The tester holds scan_mode at 1, but it is left free here.  Its one load
+# is the test enable of the divider's clock gate, and a constant 1 there
+# leaves the timer only the gate's falling arc, so reg_clk would lose the
+# latency of its tree.
 set_case_analysis 1 [get_ports scan_en]
 
 # Derates, twice the margin on the macro's typical view

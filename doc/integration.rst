@@ -122,14 +122,25 @@ SS      u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK    u_register_fi
 FF      u_line_store_level1.u_o1_tap2.word[5]$_DFFE_PP_/CLK        u_axi_lite_slave.write_data[0]$_DFFE_PP_/CLK
 ======  =========================================================  ==================================================
 
-In the shift and capture modes scan_mode holds the enable of the divider's
-clock gate at 1, and plain OpenSTA then passes no clock edge through that
-gate. The reg_clk registers are then timed without the latency of their
-tree, and plain OpenSTA shows hold misses (down to -152 ps at SS in capture)
-that the sign-off timing, which times these registers through the gate, does
-not have. The hand-off SDC of these modes gives the same figures as the
-project's constraints in plain OpenSTA, and its reference pins are those
-that plain OpenSTA picks.
+In the shift and capture modes scan_mode is held at 1, which opens the
+divider's clock gate, but the hand-off SDC of these modes leaves it free, as
+the block's own constraints do. Its one load is the test enable of that
+gate, and with a constant 1 there plain OpenSTA keeps only the gate's falling
+arc, so the reg_clk registers would be timed without the latency of their
+tree. The scan_mode port keeps its input delay against clk, which times the
+test enable of the gate. The following table gives the worst setup and hold
+slack that plain OpenSTA reads from each hand-off SDC of these modes, with
+the routed netlist and the hand-off SPEF of its corner (run r10).
+
+==============  ================  ================  ================
+Mode, corner    1.0 (ps)          1.1 (ps)          Derivative (ps)
+                setup / hold      setup / hold      setup / hold
+==============  ================  ================  ================
+shift, SS       +161.8 / +33.0    +161.8 / +33.0    +160.0 / +39.7
+shift, FF       +189.1 / +13.4    +189.1 / +10.9    +188.8 / +14.3
+capture, SS     +161.8 / +33.0    +161.8 / +33.0    +160.0 / +35.2
+capture, FF     +189.1 / +9.8     +189.1 / +10.9    +188.8 / +12.0
+==============  ================  ================  ================
 
 Timing Model
 ============
@@ -354,7 +365,9 @@ Liberty timing model        debander_slow.lib,                 make check-timing
                                                                model check
 SDC                         debander_MODE_CORNER.sdc, for      make check-handoff-sdc: each file read alone
                             func, shift and capture at slow    in OpenSTA without a warning, with the worst
-                            and fast                           slacks of the project constraints
+                            and fast                           slacks of the project constraints, none
+                                                               negative, and reg_clk timed through the
+                                                               divider's gate (run r10)
 Netlist                     debander.v                         Sign-off equivalence of the final netlist
 SPEF                        debander_slow.spef,                Read by the model check and the SDC check
                             debander_fast.spef

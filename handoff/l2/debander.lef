@@ -1,4 +1,4 @@
-# debander abstract written by flow/abstract.tcl from run r09, commit a398512585
+# debander abstract written by flow/abstract.tcl from run r15, commit a6e78f17cb
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -11,13 +11,13 @@ MACRO debander
   CLASS BLOCK ;
   FOREIGN debander 0 0 ;
   ORIGIN 0 0 ;
-  SIZE 300.402 BY 222.750 ;
+  SIZE 448.740 BY 149.850 ;
   PIN clk
     DIRECTION INPUT ;
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 150.192 0.000 150.216 0.084 ;
+        RECT 224.448 0.000 224.472 0.084 ;
     END
   END clk
   PIN pix_in_c[0]
@@ -25,7 +25,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 110.976 0.084 111.000 ;
+        RECT 0.000 32.544 0.084 32.568 ;
     END
   END pix_in_c[0]
   PIN pix_in_c[1]
@@ -33,7 +33,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 111.360 0.084 111.384 ;
+        RECT 0.000 32.928 0.084 32.952 ;
     END
   END pix_in_c[1]
   PIN pix_in_c[2]
@@ -41,7 +41,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 111.744 0.084 111.768 ;
+        RECT 0.000 33.312 0.084 33.336 ;
     END
   END pix_in_c[2]
   PIN pix_in_c[3]
@@ -49,7 +49,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 112.128 0.084 112.152 ;
+        RECT 0.000 33.696 0.084 33.720 ;
     END
   END pix_in_c[3]
   PIN pix_in_c[4]
@@ -57,7 +57,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 112.512 0.084 112.536 ;
+        RECT 0.000 34.080 0.084 34.104 ;
     END
   END pix_in_c[4]
   PIN pix_in_c[5]
@@ -65,7 +65,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 112.896 0.084 112.920 ;
+        RECT 0.000 34.464 0.084 34.488 ;
     END
   END pix_in_c[5]
   PIN pix_in_c[6]
@@ -73,7 +73,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 113.280 0.084 113.304 ;
+        RECT 0.000 34.848 0.084 34.872 ;
     END
   END pix_in_c[6]
   PIN pix_in_c[7]
@@ -81,7 +81,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 113.664 0.084 113.688 ;
+        RECT 0.000 35.232 0.084 35.256 ;
     END
   END pix_in_c[7]
   PIN pix_in_c[8]
@@ -89,7 +89,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 114.048 0.084 114.072 ;
+        RECT 0.000 35.616 0.084 35.640 ;
     END
   END pix_in_c[8]
   PIN pix_in_c[9]
@@ -97,7 +97,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 114.432 0.084 114.456 ;
+        RECT 0.000 36.000 0.084 36.024 ;
     END
   END pix_in_c[9]
   PIN pix_in_de
@@ -105,7 +105,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 114.816 0.084 114.840 ;
+        RECT 0.000 36.384 0.084 36.408 ;
     END
   END pix_in_de
   PIN pix_in_frame_start
@@ -113,7 +113,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 115.584 0.084 115.608 ;
+        RECT 0.000 37.152 0.084 37.176 ;
     END
   END pix_in_frame_start
   PIN pix_in_line_start
@@ -121,7 +121,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 115.200 0.084 115.224 ;
+        RECT 0.000 36.768 0.084 36.792 ;
     END
   END pix_in_line_start
   PIN pix_in_y[0]
@@ -129,7 +129,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 107.136 0.084 107.160 ;
+        RECT 0.000 28.704 0.084 28.728 ;
     END
   END pix_in_y[0]
   PIN pix_in_y[1]
@@ -137,7 +137,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 107.520 0.084 107.544 ;
+        RECT 0.000 29.088 0.084 29.112 ;
     END
   END pix_in_y[1]
   PIN pix_in_y[2]
@@ -145,7 +145,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 107.904 0.084 107.928 ;
+        RECT 0.000 29.472 0.084 29.496 ;
     END
   END pix_in_y[2]
   PIN pix_in_y[3]
@@ -153,7 +153,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 108.288 0.084 108.312 ;
+        RECT 0.000 29.856 0.084 29.880 ;
     END
   END pix_in_y[3]
   PIN pix_in_y[4]
@@ -161,7 +161,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 108.672 0.084 108.696 ;
+        RECT 0.000 30.240 0.084 30.264 ;
     END
   END pix_in_y[4]
   PIN pix_in_y[5]
@@ -169,7 +169,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 109.056 0.084 109.080 ;
+        RECT 0.000 30.624 0.084 30.648 ;
     END
   END pix_in_y[5]
   PIN pix_in_y[6]
@@ -177,7 +177,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 109.440 0.084 109.464 ;
+        RECT 0.000 31.008 0.084 31.032 ;
     END
   END pix_in_y[6]
   PIN pix_in_y[7]
@@ -185,7 +185,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 109.824 0.084 109.848 ;
+        RECT 0.000 31.392 0.084 31.416 ;
     END
   END pix_in_y[7]
   PIN pix_in_y[8]
@@ -193,7 +193,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 110.208 0.084 110.232 ;
+        RECT 0.000 31.776 0.084 31.800 ;
     END
   END pix_in_y[8]
   PIN pix_in_y[9]
@@ -201,7 +201,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 110.592 0.084 110.616 ;
+        RECT 0.000 32.160 0.084 32.184 ;
     END
   END pix_in_y[9]
   PIN pix_out_c[0]
@@ -209,7 +209,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 110.976 300.402 111.000 ;
+        RECT 448.656 32.544 448.740 32.568 ;
     END
   END pix_out_c[0]
   PIN pix_out_c[1]
@@ -217,7 +217,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 111.360 300.402 111.384 ;
+        RECT 448.656 32.928 448.740 32.952 ;
     END
   END pix_out_c[1]
   PIN pix_out_c[2]
@@ -225,7 +225,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 111.744 300.402 111.768 ;
+        RECT 448.656 33.312 448.740 33.336 ;
     END
   END pix_out_c[2]
   PIN pix_out_c[3]
@@ -233,7 +233,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 112.128 300.402 112.152 ;
+        RECT 448.656 33.696 448.740 33.720 ;
     END
   END pix_out_c[3]
   PIN pix_out_c[4]
@@ -241,7 +241,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 112.512 300.402 112.536 ;
+        RECT 448.656 34.080 448.740 34.104 ;
     END
   END pix_out_c[4]
   PIN pix_out_c[5]
@@ -249,7 +249,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 112.896 300.402 112.920 ;
+        RECT 448.656 34.464 448.740 34.488 ;
     END
   END pix_out_c[5]
   PIN pix_out_c[6]
@@ -257,7 +257,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 113.280 300.402 113.304 ;
+        RECT 448.656 34.848 448.740 34.872 ;
     END
   END pix_out_c[6]
   PIN pix_out_c[7]
@@ -265,7 +265,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 113.664 300.402 113.688 ;
+        RECT 448.656 35.232 448.740 35.256 ;
     END
   END pix_out_c[7]
   PIN pix_out_c[8]
@@ -273,7 +273,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 114.048 300.402 114.072 ;
+        RECT 448.656 35.616 448.740 35.640 ;
     END
   END pix_out_c[8]
   PIN pix_out_c[9]
@@ -281,7 +281,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 114.432 300.402 114.456 ;
+        RECT 448.656 36.000 448.740 36.024 ;
     END
   END pix_out_c[9]
   PIN pix_out_c[10]
@@ -289,7 +289,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 114.816 300.402 114.840 ;
+        RECT 448.656 36.384 448.740 36.408 ;
     END
   END pix_out_c[10]
   PIN pix_out_c[11]
@@ -297,7 +297,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 115.200 300.402 115.224 ;
+        RECT 448.656 36.768 448.740 36.792 ;
     END
   END pix_out_c[11]
   PIN pix_out_de
@@ -305,7 +305,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 115.584 300.402 115.608 ;
+        RECT 448.656 37.152 448.740 37.176 ;
     END
   END pix_out_de
   PIN pix_out_frame_start
@@ -313,7 +313,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 116.352 300.402 116.376 ;
+        RECT 448.656 37.920 448.740 37.944 ;
     END
   END pix_out_frame_start
   PIN pix_out_line_start
@@ -321,7 +321,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 115.968 300.402 115.992 ;
+        RECT 448.656 37.536 448.740 37.560 ;
     END
   END pix_out_line_start
   PIN pix_out_y[0]
@@ -329,7 +329,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 106.368 300.402 106.392 ;
+        RECT 448.656 27.936 448.740 27.960 ;
     END
   END pix_out_y[0]
   PIN pix_out_y[1]
@@ -337,7 +337,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 106.752 300.402 106.776 ;
+        RECT 448.656 28.320 448.740 28.344 ;
     END
   END pix_out_y[1]
   PIN pix_out_y[2]
@@ -345,7 +345,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 107.136 300.402 107.160 ;
+        RECT 448.656 28.704 448.740 28.728 ;
     END
   END pix_out_y[2]
   PIN pix_out_y[3]
@@ -353,7 +353,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 107.520 300.402 107.544 ;
+        RECT 448.656 29.088 448.740 29.112 ;
     END
   END pix_out_y[3]
   PIN pix_out_y[4]
@@ -361,7 +361,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 107.904 300.402 107.928 ;
+        RECT 448.656 29.472 448.740 29.496 ;
     END
   END pix_out_y[4]
   PIN pix_out_y[5]
@@ -369,7 +369,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 108.288 300.402 108.312 ;
+        RECT 448.656 29.856 448.740 29.880 ;
     END
   END pix_out_y[5]
   PIN pix_out_y[6]
@@ -377,7 +377,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 108.672 300.402 108.696 ;
+        RECT 448.656 30.240 448.740 30.264 ;
     END
   END pix_out_y[6]
   PIN pix_out_y[7]
@@ -385,7 +385,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 109.056 300.402 109.080 ;
+        RECT 448.656 30.624 448.740 30.648 ;
     END
   END pix_out_y[7]
   PIN pix_out_y[8]
@@ -393,7 +393,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 109.440 300.402 109.464 ;
+        RECT 448.656 31.008 448.740 31.032 ;
     END
   END pix_out_y[8]
   PIN pix_out_y[9]
@@ -401,7 +401,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 109.824 300.402 109.848 ;
+        RECT 448.656 31.392 448.740 31.416 ;
     END
   END pix_out_y[9]
   PIN pix_out_y[10]
@@ -409,7 +409,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 110.208 300.402 110.232 ;
+        RECT 448.656 31.776 448.740 31.800 ;
     END
   END pix_out_y[10]
   PIN pix_out_y[11]
@@ -417,7 +417,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 300.318 110.592 300.402 110.616 ;
+        RECT 448.656 32.160 448.740 32.184 ;
     END
   END pix_out_y[11]
   PIN reg_clk_phase
@@ -425,7 +425,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 149.904 0.000 149.928 0.084 ;
+        RECT 224.160 0.000 224.184 0.084 ;
     END
   END reg_clk_phase
   PIN rst_n
@@ -433,7 +433,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 150.048 0.000 150.072 0.084 ;
+        RECT 224.304 0.000 224.328 0.084 ;
     END
   END rst_n
   PIN s_axi_araddr[0]
@@ -441,7 +441,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 231.360 0.000 231.384 0.084 ;
+        RECT 276.384 0.000 276.408 0.084 ;
     END
   END s_axi_araddr[0]
   PIN s_axi_araddr[1]
@@ -449,7 +449,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 231.504 0.000 231.528 0.084 ;
+        RECT 276.528 0.000 276.552 0.084 ;
     END
   END s_axi_araddr[1]
   PIN s_axi_araddr[2]
@@ -457,7 +457,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 231.648 0.000 231.672 0.084 ;
+        RECT 276.672 0.000 276.696 0.084 ;
     END
   END s_axi_araddr[2]
   PIN s_axi_araddr[3]
@@ -465,7 +465,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 231.792 0.000 231.816 0.084 ;
+        RECT 276.816 0.000 276.840 0.084 ;
     END
   END s_axi_araddr[3]
   PIN s_axi_araddr[4]
@@ -473,7 +473,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 231.936 0.000 231.960 0.084 ;
+        RECT 276.960 0.000 276.984 0.084 ;
     END
   END s_axi_araddr[4]
   PIN s_axi_araddr[5]
@@ -481,7 +481,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 232.080 0.000 232.104 0.084 ;
+        RECT 277.104 0.000 277.128 0.084 ;
     END
   END s_axi_araddr[5]
   PIN s_axi_araddr[6]
@@ -489,7 +489,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 232.224 0.000 232.248 0.084 ;
+        RECT 277.248 0.000 277.272 0.084 ;
     END
   END s_axi_araddr[6]
   PIN s_axi_araddr[7]
@@ -497,7 +497,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 232.368 0.000 232.392 0.084 ;
+        RECT 277.392 0.000 277.416 0.084 ;
     END
   END s_axi_araddr[7]
   PIN s_axi_araddr[8]
@@ -505,7 +505,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 232.512 0.000 232.536 0.084 ;
+        RECT 277.536 0.000 277.560 0.084 ;
     END
   END s_axi_araddr[8]
   PIN s_axi_araddr[9]
@@ -513,7 +513,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 232.656 0.000 232.680 0.084 ;
+        RECT 277.680 0.000 277.704 0.084 ;
     END
   END s_axi_araddr[9]
   PIN s_axi_araddr[10]
@@ -521,7 +521,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 232.800 0.000 232.824 0.084 ;
+        RECT 277.824 0.000 277.848 0.084 ;
     END
   END s_axi_araddr[10]
   PIN s_axi_araddr[11]
@@ -529,7 +529,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 232.944 0.000 232.968 0.084 ;
+        RECT 277.968 0.000 277.992 0.084 ;
     END
   END s_axi_araddr[11]
   PIN s_axi_aresetn
@@ -537,7 +537,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 150.336 0.000 150.360 0.084 ;
+        RECT 224.592 0.000 224.616 0.084 ;
     END
   END s_axi_aresetn
   PIN s_axi_arready
@@ -545,7 +545,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 233.232 0.000 233.256 0.084 ;
+        RECT 278.256 0.000 278.280 0.084 ;
     END
   END s_axi_arready
   PIN s_axi_arvalid
@@ -553,7 +553,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 233.088 0.000 233.112 0.084 ;
+        RECT 278.112 0.000 278.136 0.084 ;
     END
   END s_axi_arvalid
   PIN s_axi_awaddr[0]
@@ -561,7 +561,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 61.536 0.000 61.560 0.084 ;
+        RECT 164.832 0.000 164.856 0.084 ;
     END
   END s_axi_awaddr[0]
   PIN s_axi_awaddr[1]
@@ -569,7 +569,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 61.680 0.000 61.704 0.084 ;
+        RECT 164.976 0.000 165.000 0.084 ;
     END
   END s_axi_awaddr[1]
   PIN s_axi_awaddr[2]
@@ -577,7 +577,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 61.824 0.000 61.848 0.084 ;
+        RECT 165.120 0.000 165.144 0.084 ;
     END
   END s_axi_awaddr[2]
   PIN s_axi_awaddr[3]
@@ -585,7 +585,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 61.968 0.000 61.992 0.084 ;
+        RECT 165.264 0.000 165.288 0.084 ;
     END
   END s_axi_awaddr[3]
   PIN s_axi_awaddr[4]
@@ -593,7 +593,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 62.112 0.000 62.136 0.084 ;
+        RECT 165.408 0.000 165.432 0.084 ;
     END
   END s_axi_awaddr[4]
   PIN s_axi_awaddr[5]
@@ -601,7 +601,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 62.256 0.000 62.280 0.084 ;
+        RECT 165.552 0.000 165.576 0.084 ;
     END
   END s_axi_awaddr[5]
   PIN s_axi_awaddr[6]
@@ -609,7 +609,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 62.400 0.000 62.424 0.084 ;
+        RECT 165.696 0.000 165.720 0.084 ;
     END
   END s_axi_awaddr[6]
   PIN s_axi_awaddr[7]
@@ -617,7 +617,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 62.544 0.000 62.568 0.084 ;
+        RECT 165.840 0.000 165.864 0.084 ;
     END
   END s_axi_awaddr[7]
   PIN s_axi_awaddr[8]
@@ -625,7 +625,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 62.688 0.000 62.712 0.084 ;
+        RECT 165.984 0.000 166.008 0.084 ;
     END
   END s_axi_awaddr[8]
   PIN s_axi_awaddr[9]
@@ -633,7 +633,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 62.832 0.000 62.856 0.084 ;
+        RECT 166.128 0.000 166.152 0.084 ;
     END
   END s_axi_awaddr[9]
   PIN s_axi_awaddr[10]
@@ -641,7 +641,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 62.976 0.000 63.000 0.084 ;
+        RECT 166.272 0.000 166.296 0.084 ;
     END
   END s_axi_awaddr[10]
   PIN s_axi_awaddr[11]
@@ -649,7 +649,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 63.120 0.000 63.144 0.084 ;
+        RECT 166.416 0.000 166.440 0.084 ;
     END
   END s_axi_awaddr[11]
   PIN s_axi_awready
@@ -657,7 +657,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 63.408 0.000 63.432 0.084 ;
+        RECT 166.704 0.000 166.728 0.084 ;
     END
   END s_axi_awready
   PIN s_axi_awvalid
@@ -665,7 +665,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 63.264 0.000 63.288 0.084 ;
+        RECT 166.560 0.000 166.584 0.084 ;
     END
   END s_axi_awvalid
   PIN s_axi_bready
@@ -673,7 +673,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 69.456 0.000 69.480 0.084 ;
+        RECT 172.752 0.000 172.776 0.084 ;
     END
   END s_axi_bready
   PIN s_axi_bresp[0]
@@ -681,7 +681,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 69.024 0.000 69.048 0.084 ;
+        RECT 172.320 0.000 172.344 0.084 ;
     END
   END s_axi_bresp[0]
   PIN s_axi_bresp[1]
@@ -689,7 +689,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 69.168 0.000 69.192 0.084 ;
+        RECT 172.464 0.000 172.488 0.084 ;
     END
   END s_axi_bresp[1]
   PIN s_axi_bvalid
@@ -697,7 +697,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 69.312 0.000 69.336 0.084 ;
+        RECT 172.608 0.000 172.632 0.084 ;
     END
   END s_axi_bvalid
   PIN s_axi_rdata[0]
@@ -705,7 +705,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 233.376 0.000 233.400 0.084 ;
+        RECT 278.400 0.000 278.424 0.084 ;
     END
   END s_axi_rdata[0]
   PIN s_axi_rdata[1]
@@ -713,7 +713,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 233.520 0.000 233.544 0.084 ;
+        RECT 278.544 0.000 278.568 0.084 ;
     END
   END s_axi_rdata[1]
   PIN s_axi_rdata[2]
@@ -721,7 +721,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 233.664 0.000 233.688 0.084 ;
+        RECT 278.688 0.000 278.712 0.084 ;
     END
   END s_axi_rdata[2]
   PIN s_axi_rdata[3]
@@ -729,7 +729,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 233.808 0.000 233.832 0.084 ;
+        RECT 278.832 0.000 278.856 0.084 ;
     END
   END s_axi_rdata[3]
   PIN s_axi_rdata[4]
@@ -737,7 +737,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 233.952 0.000 233.976 0.084 ;
+        RECT 278.976 0.000 279.000 0.084 ;
     END
   END s_axi_rdata[4]
   PIN s_axi_rdata[5]
@@ -745,7 +745,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 234.096 0.000 234.120 0.084 ;
+        RECT 279.120 0.000 279.144 0.084 ;
     END
   END s_axi_rdata[5]
   PIN s_axi_rdata[6]
@@ -753,7 +753,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 234.240 0.000 234.264 0.084 ;
+        RECT 279.264 0.000 279.288 0.084 ;
     END
   END s_axi_rdata[6]
   PIN s_axi_rdata[7]
@@ -761,7 +761,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 234.384 0.000 234.408 0.084 ;
+        RECT 279.408 0.000 279.432 0.084 ;
     END
   END s_axi_rdata[7]
   PIN s_axi_rdata[8]
@@ -769,7 +769,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 234.528 0.000 234.552 0.084 ;
+        RECT 279.552 0.000 279.576 0.084 ;
     END
   END s_axi_rdata[8]
   PIN s_axi_rdata[9]
@@ -777,7 +777,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 234.672 0.000 234.696 0.084 ;
+        RECT 279.696 0.000 279.720 0.084 ;
     END
   END s_axi_rdata[9]
   PIN s_axi_rdata[10]
@@ -785,7 +785,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 234.816 0.000 234.840 0.084 ;
+        RECT 279.840 0.000 279.864 0.084 ;
     END
   END s_axi_rdata[10]
   PIN s_axi_rdata[11]
@@ -793,7 +793,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 234.960 0.000 234.984 0.084 ;
+        RECT 279.984 0.000 280.008 0.084 ;
     END
   END s_axi_rdata[11]
   PIN s_axi_rdata[12]
@@ -801,7 +801,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 235.104 0.000 235.128 0.084 ;
+        RECT 280.128 0.000 280.152 0.084 ;
     END
   END s_axi_rdata[12]
   PIN s_axi_rdata[13]
@@ -809,7 +809,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 235.248 0.000 235.272 0.084 ;
+        RECT 280.272 0.000 280.296 0.084 ;
     END
   END s_axi_rdata[13]
   PIN s_axi_rdata[14]
@@ -817,7 +817,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 235.392 0.000 235.416 0.084 ;
+        RECT 280.416 0.000 280.440 0.084 ;
     END
   END s_axi_rdata[14]
   PIN s_axi_rdata[15]
@@ -825,7 +825,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 235.536 0.000 235.560 0.084 ;
+        RECT 280.560 0.000 280.584 0.084 ;
     END
   END s_axi_rdata[15]
   PIN s_axi_rdata[16]
@@ -833,7 +833,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 235.680 0.000 235.704 0.084 ;
+        RECT 280.704 0.000 280.728 0.084 ;
     END
   END s_axi_rdata[16]
   PIN s_axi_rdata[17]
@@ -841,7 +841,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 235.824 0.000 235.848 0.084 ;
+        RECT 280.848 0.000 280.872 0.084 ;
     END
   END s_axi_rdata[17]
   PIN s_axi_rdata[18]
@@ -849,7 +849,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 235.968 0.000 235.992 0.084 ;
+        RECT 280.992 0.000 281.016 0.084 ;
     END
   END s_axi_rdata[18]
   PIN s_axi_rdata[19]
@@ -857,7 +857,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 236.112 0.000 236.136 0.084 ;
+        RECT 281.136 0.000 281.160 0.084 ;
     END
   END s_axi_rdata[19]
   PIN s_axi_rdata[20]
@@ -865,7 +865,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 236.256 0.000 236.280 0.084 ;
+        RECT 281.280 0.000 281.304 0.084 ;
     END
   END s_axi_rdata[20]
   PIN s_axi_rdata[21]
@@ -873,7 +873,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 236.400 0.000 236.424 0.084 ;
+        RECT 281.424 0.000 281.448 0.084 ;
     END
   END s_axi_rdata[21]
   PIN s_axi_rdata[22]
@@ -881,7 +881,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 236.544 0.000 236.568 0.084 ;
+        RECT 281.568 0.000 281.592 0.084 ;
     END
   END s_axi_rdata[22]
   PIN s_axi_rdata[23]
@@ -889,7 +889,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 236.688 0.000 236.712 0.084 ;
+        RECT 281.712 0.000 281.736 0.084 ;
     END
   END s_axi_rdata[23]
   PIN s_axi_rdata[24]
@@ -897,7 +897,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 236.832 0.000 236.856 0.084 ;
+        RECT 281.856 0.000 281.880 0.084 ;
     END
   END s_axi_rdata[24]
   PIN s_axi_rdata[25]
@@ -905,7 +905,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 236.976 0.000 237.000 0.084 ;
+        RECT 282.000 0.000 282.024 0.084 ;
     END
   END s_axi_rdata[25]
   PIN s_axi_rdata[26]
@@ -913,7 +913,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 237.120 0.000 237.144 0.084 ;
+        RECT 282.144 0.000 282.168 0.084 ;
     END
   END s_axi_rdata[26]
   PIN s_axi_rdata[27]
@@ -921,7 +921,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 237.264 0.000 237.288 0.084 ;
+        RECT 282.288 0.000 282.312 0.084 ;
     END
   END s_axi_rdata[27]
   PIN s_axi_rdata[28]
@@ -929,7 +929,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 237.408 0.000 237.432 0.084 ;
+        RECT 282.432 0.000 282.456 0.084 ;
     END
   END s_axi_rdata[28]
   PIN s_axi_rdata[29]
@@ -937,7 +937,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 237.552 0.000 237.576 0.084 ;
+        RECT 282.576 0.000 282.600 0.084 ;
     END
   END s_axi_rdata[29]
   PIN s_axi_rdata[30]
@@ -945,7 +945,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 237.696 0.000 237.720 0.084 ;
+        RECT 282.720 0.000 282.744 0.084 ;
     END
   END s_axi_rdata[30]
   PIN s_axi_rdata[31]
@@ -953,7 +953,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 237.840 0.000 237.864 0.084 ;
+        RECT 282.864 0.000 282.888 0.084 ;
     END
   END s_axi_rdata[31]
   PIN s_axi_rready
@@ -961,7 +961,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 238.416 0.000 238.440 0.084 ;
+        RECT 283.440 0.000 283.464 0.084 ;
     END
   END s_axi_rready
   PIN s_axi_rresp[0]
@@ -969,7 +969,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 237.984 0.000 238.008 0.084 ;
+        RECT 283.008 0.000 283.032 0.084 ;
     END
   END s_axi_rresp[0]
   PIN s_axi_rresp[1]
@@ -977,7 +977,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 238.128 0.000 238.152 0.084 ;
+        RECT 283.152 0.000 283.176 0.084 ;
     END
   END s_axi_rresp[1]
   PIN s_axi_rvalid
@@ -985,7 +985,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 238.272 0.000 238.296 0.084 ;
+        RECT 283.296 0.000 283.320 0.084 ;
     END
   END s_axi_rvalid
   PIN s_axi_wdata[0]
@@ -993,7 +993,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 63.552 0.000 63.576 0.084 ;
+        RECT 166.848 0.000 166.872 0.084 ;
     END
   END s_axi_wdata[0]
   PIN s_axi_wdata[1]
@@ -1001,7 +1001,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 63.696 0.000 63.720 0.084 ;
+        RECT 166.992 0.000 167.016 0.084 ;
     END
   END s_axi_wdata[1]
   PIN s_axi_wdata[2]
@@ -1009,7 +1009,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 63.840 0.000 63.864 0.084 ;
+        RECT 167.136 0.000 167.160 0.084 ;
     END
   END s_axi_wdata[2]
   PIN s_axi_wdata[3]
@@ -1017,7 +1017,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 63.984 0.000 64.008 0.084 ;
+        RECT 167.280 0.000 167.304 0.084 ;
     END
   END s_axi_wdata[3]
   PIN s_axi_wdata[4]
@@ -1025,7 +1025,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 64.128 0.000 64.152 0.084 ;
+        RECT 167.424 0.000 167.448 0.084 ;
     END
   END s_axi_wdata[4]
   PIN s_axi_wdata[5]
@@ -1033,7 +1033,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 64.272 0.000 64.296 0.084 ;
+        RECT 167.568 0.000 167.592 0.084 ;
     END
   END s_axi_wdata[5]
   PIN s_axi_wdata[6]
@@ -1041,7 +1041,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 64.416 0.000 64.440 0.084 ;
+        RECT 167.712 0.000 167.736 0.084 ;
     END
   END s_axi_wdata[6]
   PIN s_axi_wdata[7]
@@ -1049,7 +1049,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 64.560 0.000 64.584 0.084 ;
+        RECT 167.856 0.000 167.880 0.084 ;
     END
   END s_axi_wdata[7]
   PIN s_axi_wdata[8]
@@ -1057,7 +1057,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 64.704 0.000 64.728 0.084 ;
+        RECT 168.000 0.000 168.024 0.084 ;
     END
   END s_axi_wdata[8]
   PIN s_axi_wdata[9]
@@ -1065,7 +1065,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 64.848 0.000 64.872 0.084 ;
+        RECT 168.144 0.000 168.168 0.084 ;
     END
   END s_axi_wdata[9]
   PIN s_axi_wdata[10]
@@ -1073,7 +1073,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 64.992 0.000 65.016 0.084 ;
+        RECT 168.288 0.000 168.312 0.084 ;
     END
   END s_axi_wdata[10]
   PIN s_axi_wdata[11]
@@ -1081,7 +1081,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 65.136 0.000 65.160 0.084 ;
+        RECT 168.432 0.000 168.456 0.084 ;
     END
   END s_axi_wdata[11]
   PIN s_axi_wdata[12]
@@ -1089,7 +1089,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 65.280 0.000 65.304 0.084 ;
+        RECT 168.576 0.000 168.600 0.084 ;
     END
   END s_axi_wdata[12]
   PIN s_axi_wdata[13]
@@ -1097,7 +1097,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 65.424 0.000 65.448 0.084 ;
+        RECT 168.720 0.000 168.744 0.084 ;
     END
   END s_axi_wdata[13]
   PIN s_axi_wdata[14]
@@ -1105,7 +1105,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 65.568 0.000 65.592 0.084 ;
+        RECT 168.864 0.000 168.888 0.084 ;
     END
   END s_axi_wdata[14]
   PIN s_axi_wdata[15]
@@ -1113,7 +1113,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 65.712 0.000 65.736 0.084 ;
+        RECT 169.008 0.000 169.032 0.084 ;
     END
   END s_axi_wdata[15]
   PIN s_axi_wdata[16]
@@ -1121,7 +1121,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 65.856 0.000 65.880 0.084 ;
+        RECT 169.152 0.000 169.176 0.084 ;
     END
   END s_axi_wdata[16]
   PIN s_axi_wdata[17]
@@ -1129,7 +1129,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 66.000 0.000 66.024 0.084 ;
+        RECT 169.296 0.000 169.320 0.084 ;
     END
   END s_axi_wdata[17]
   PIN s_axi_wdata[18]
@@ -1137,7 +1137,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 66.144 0.000 66.168 0.084 ;
+        RECT 169.440 0.000 169.464 0.084 ;
     END
   END s_axi_wdata[18]
   PIN s_axi_wdata[19]
@@ -1145,7 +1145,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 66.288 0.000 66.312 0.084 ;
+        RECT 169.584 0.000 169.608 0.084 ;
     END
   END s_axi_wdata[19]
   PIN s_axi_wdata[20]
@@ -1153,7 +1153,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 66.432 0.000 66.456 0.084 ;
+        RECT 169.728 0.000 169.752 0.084 ;
     END
   END s_axi_wdata[20]
   PIN s_axi_wdata[21]
@@ -1161,7 +1161,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 66.576 0.000 66.600 0.084 ;
+        RECT 169.872 0.000 169.896 0.084 ;
     END
   END s_axi_wdata[21]
   PIN s_axi_wdata[22]
@@ -1169,7 +1169,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 66.720 0.000 66.744 0.084 ;
+        RECT 170.016 0.000 170.040 0.084 ;
     END
   END s_axi_wdata[22]
   PIN s_axi_wdata[23]
@@ -1177,7 +1177,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 66.864 0.000 66.888 0.084 ;
+        RECT 170.160 0.000 170.184 0.084 ;
     END
   END s_axi_wdata[23]
   PIN s_axi_wdata[24]
@@ -1185,7 +1185,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 67.008 0.000 67.032 0.084 ;
+        RECT 170.304 0.000 170.328 0.084 ;
     END
   END s_axi_wdata[24]
   PIN s_axi_wdata[25]
@@ -1193,7 +1193,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 67.152 0.000 67.176 0.084 ;
+        RECT 170.448 0.000 170.472 0.084 ;
     END
   END s_axi_wdata[25]
   PIN s_axi_wdata[26]
@@ -1201,7 +1201,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 67.296 0.000 67.320 0.084 ;
+        RECT 170.592 0.000 170.616 0.084 ;
     END
   END s_axi_wdata[26]
   PIN s_axi_wdata[27]
@@ -1209,7 +1209,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 67.440 0.000 67.464 0.084 ;
+        RECT 170.736 0.000 170.760 0.084 ;
     END
   END s_axi_wdata[27]
   PIN s_axi_wdata[28]
@@ -1217,7 +1217,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 67.584 0.000 67.608 0.084 ;
+        RECT 170.880 0.000 170.904 0.084 ;
     END
   END s_axi_wdata[28]
   PIN s_axi_wdata[29]
@@ -1225,7 +1225,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 67.728 0.000 67.752 0.084 ;
+        RECT 171.024 0.000 171.048 0.084 ;
     END
   END s_axi_wdata[29]
   PIN s_axi_wdata[30]
@@ -1233,7 +1233,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 67.872 0.000 67.896 0.084 ;
+        RECT 171.168 0.000 171.192 0.084 ;
     END
   END s_axi_wdata[30]
   PIN s_axi_wdata[31]
@@ -1241,7 +1241,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 68.016 0.000 68.040 0.084 ;
+        RECT 171.312 0.000 171.336 0.084 ;
     END
   END s_axi_wdata[31]
   PIN s_axi_wready
@@ -1249,7 +1249,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 68.880 0.000 68.904 0.084 ;
+        RECT 172.176 0.000 172.200 0.084 ;
     END
   END s_axi_wready
   PIN s_axi_wstrb[0]
@@ -1257,7 +1257,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 68.160 0.000 68.184 0.084 ;
+        RECT 171.456 0.000 171.480 0.084 ;
     END
   END s_axi_wstrb[0]
   PIN s_axi_wstrb[1]
@@ -1265,7 +1265,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 68.304 0.000 68.328 0.084 ;
+        RECT 171.600 0.000 171.624 0.084 ;
     END
   END s_axi_wstrb[1]
   PIN s_axi_wstrb[2]
@@ -1273,7 +1273,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 68.448 0.000 68.472 0.084 ;
+        RECT 171.744 0.000 171.768 0.084 ;
     END
   END s_axi_wstrb[2]
   PIN s_axi_wstrb[3]
@@ -1281,7 +1281,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 68.592 0.000 68.616 0.084 ;
+        RECT 171.888 0.000 171.912 0.084 ;
     END
   END s_axi_wstrb[3]
   PIN s_axi_wvalid
@@ -1289,7 +1289,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 68.736 0.000 68.760 0.084 ;
+        RECT 172.032 0.000 172.056 0.084 ;
     END
   END s_axi_wvalid
   PIN scan_en
@@ -1297,7 +1297,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 288.384 0.000 288.408 0.084 ;
+        RECT 419.952 0.000 419.976 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1305,7 +1305,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 12.000 0.000 12.024 0.084 ;
+        RECT 28.752 0.000 28.776 0.084 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1313,7 +1313,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 12.144 0.000 12.168 0.084 ;
+        RECT 28.896 0.000 28.920 0.084 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1321,7 +1321,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 12.288 0.000 12.312 0.084 ;
+        RECT 29.040 0.000 29.064 0.084 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1329,7 +1329,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 12.432 0.000 12.456 0.084 ;
+        RECT 29.184 0.000 29.208 0.084 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1337,7 +1337,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 12.576 0.000 12.600 0.084 ;
+        RECT 29.328 0.000 29.352 0.084 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1345,7 +1345,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 12.720 0.000 12.744 0.084 ;
+        RECT 29.472 0.000 29.496 0.084 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1353,7 +1353,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 12.864 0.000 12.888 0.084 ;
+        RECT 29.616 0.000 29.640 0.084 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1361,7 +1361,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 13.008 0.000 13.032 0.084 ;
+        RECT 29.760 0.000 29.784 0.084 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1369,7 +1369,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 13.152 0.000 13.176 0.084 ;
+        RECT 29.904 0.000 29.928 0.084 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -1377,7 +1377,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 13.296 0.000 13.320 0.084 ;
+        RECT 30.048 0.000 30.072 0.084 ;
     END
   END scan_in[9]
   PIN scan_in[10]
@@ -1385,7 +1385,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 13.440 0.000 13.464 0.084 ;
+        RECT 30.192 0.000 30.216 0.084 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -1393,7 +1393,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 13.584 0.000 13.608 0.084 ;
+        RECT 30.336 0.000 30.360 0.084 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -1401,7 +1401,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 13.728 0.000 13.752 0.084 ;
+        RECT 30.480 0.000 30.504 0.084 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -1409,7 +1409,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 13.872 0.000 13.896 0.084 ;
+        RECT 30.624 0.000 30.648 0.084 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -1417,7 +1417,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 14.016 0.000 14.040 0.084 ;
+        RECT 30.768 0.000 30.792 0.084 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1425,7 +1425,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 14.160 0.000 14.184 0.084 ;
+        RECT 30.912 0.000 30.936 0.084 ;
     END
   END scan_in[15]
   PIN scan_mode
@@ -1433,7 +1433,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 14.304 0.000 14.328 0.084 ;
+        RECT 31.056 0.000 31.080 0.084 ;
     END
   END scan_mode
   PIN scan_out[0]
@@ -1441,7 +1441,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 286.080 0.000 286.104 0.084 ;
+        RECT 417.648 0.000 417.672 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1449,7 +1449,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 286.224 0.000 286.248 0.084 ;
+        RECT 417.792 0.000 417.816 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1457,7 +1457,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 286.368 0.000 286.392 0.084 ;
+        RECT 417.936 0.000 417.960 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1465,7 +1465,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 286.512 0.000 286.536 0.084 ;
+        RECT 418.080 0.000 418.104 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1473,7 +1473,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 286.656 0.000 286.680 0.084 ;
+        RECT 418.224 0.000 418.248 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1481,7 +1481,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 286.800 0.000 286.824 0.084 ;
+        RECT 418.368 0.000 418.392 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1489,7 +1489,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 286.944 0.000 286.968 0.084 ;
+        RECT 418.512 0.000 418.536 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1497,7 +1497,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 287.088 0.000 287.112 0.084 ;
+        RECT 418.656 0.000 418.680 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1505,7 +1505,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 287.232 0.000 287.256 0.084 ;
+        RECT 418.800 0.000 418.824 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1513,7 +1513,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 287.376 0.000 287.400 0.084 ;
+        RECT 418.944 0.000 418.968 0.084 ;
     END
   END scan_out[9]
   PIN scan_out[10]
@@ -1521,7 +1521,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 287.520 0.000 287.544 0.084 ;
+        RECT 419.088 0.000 419.112 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1529,7 +1529,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 287.664 0.000 287.688 0.084 ;
+        RECT 419.232 0.000 419.256 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1537,7 +1537,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 287.808 0.000 287.832 0.084 ;
+        RECT 419.376 0.000 419.400 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1545,7 +1545,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 287.952 0.000 287.976 0.084 ;
+        RECT 419.520 0.000 419.544 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1553,7 +1553,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 288.096 0.000 288.120 0.084 ;
+        RECT 419.664 0.000 419.688 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1561,7 +1561,7 @@ MACRO debander
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 288.240 0.000 288.264 0.084 ;
+        RECT 419.808 0.000 419.832 0.084 ;
     END
   END scan_out[15]
   PIN VDD
@@ -1569,19 +1569,26 @@ MACRO debander
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT 17.560 2.151 19.160 220.599 ;
-        RECT 39.160 2.151 40.760 220.599 ;
-        RECT 60.760 2.151 62.360 220.599 ;
-        RECT 82.360 2.151 83.960 220.599 ;
-        RECT 103.960 2.151 105.560 220.599 ;
-        RECT 125.560 2.151 127.160 220.599 ;
-        RECT 147.160 2.151 148.760 220.599 ;
-        RECT 168.760 2.151 170.360 220.599 ;
-        RECT 190.360 2.151 191.960 220.599 ;
-        RECT 211.960 2.151 213.560 220.599 ;
-        RECT 233.560 2.151 235.160 220.599 ;
-        RECT 255.160 2.151 256.760 220.599 ;
-        RECT 276.760 2.151 278.360 220.599 ;
+        RECT 17.560 2.151 19.160 147.699 ;
+        RECT 39.160 2.151 40.760 147.699 ;
+        RECT 60.760 2.151 62.360 147.699 ;
+        RECT 82.360 2.151 83.960 147.699 ;
+        RECT 103.960 2.151 105.560 147.699 ;
+        RECT 125.560 2.151 127.160 147.699 ;
+        RECT 147.160 2.151 148.760 147.699 ;
+        RECT 168.760 2.151 170.360 147.699 ;
+        RECT 190.360 2.151 191.960 147.699 ;
+        RECT 211.960 2.151 213.560 147.699 ;
+        RECT 233.560 2.151 235.160 147.699 ;
+        RECT 255.160 2.151 256.760 147.699 ;
+        RECT 276.760 2.151 278.360 147.699 ;
+        RECT 298.360 2.151 299.960 147.699 ;
+        RECT 319.960 2.151 321.560 147.699 ;
+        RECT 341.560 2.151 343.160 147.699 ;
+        RECT 363.160 2.151 364.760 147.699 ;
+        RECT 384.760 2.151 386.360 147.699 ;
+        RECT 406.360 2.151 407.960 147.699 ;
+        RECT 427.960 2.151 429.560 147.699 ;
     END
   END VDD
   PIN VSS
@@ -1589,70 +1596,70 @@ MACRO debander
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT 6.760 2.151 8.360 220.599 ;
-        RECT 28.360 2.151 29.960 220.599 ;
-        RECT 49.960 2.151 51.560 220.599 ;
-        RECT 71.560 2.151 73.160 220.599 ;
-        RECT 93.160 2.151 94.760 220.599 ;
-        RECT 114.760 2.151 116.360 220.599 ;
-        RECT 136.360 2.151 137.960 220.599 ;
-        RECT 157.960 2.151 159.560 220.599 ;
-        RECT 179.560 2.151 181.160 220.599 ;
-        RECT 201.160 2.151 202.760 220.599 ;
-        RECT 222.760 2.151 224.360 220.599 ;
-        RECT 244.360 2.151 245.960 220.599 ;
-        RECT 265.960 2.151 267.560 220.599 ;
-        RECT 287.560 2.151 289.160 220.599 ;
+        RECT 6.760 2.151 8.360 147.699 ;
+        RECT 28.360 2.151 29.960 147.699 ;
+        RECT 49.960 2.151 51.560 147.699 ;
+        RECT 71.560 2.151 73.160 147.699 ;
+        RECT 93.160 2.151 94.760 147.699 ;
+        RECT 114.760 2.151 116.360 147.699 ;
+        RECT 136.360 2.151 137.960 147.699 ;
+        RECT 157.960 2.151 159.560 147.699 ;
+        RECT 179.560 2.151 181.160 147.699 ;
+        RECT 201.160 2.151 202.760 147.699 ;
+        RECT 222.760 2.151 224.360 147.699 ;
+        RECT 244.360 2.151 245.960 147.699 ;
+        RECT 265.960 2.151 267.560 147.699 ;
+        RECT 287.560 2.151 289.160 147.699 ;
+        RECT 309.160 2.151 310.760 147.699 ;
+        RECT 330.760 2.151 332.360 147.699 ;
+        RECT 352.360 2.151 353.960 147.699 ;
+        RECT 373.960 2.151 375.560 147.699 ;
+        RECT 395.560 2.151 397.160 147.699 ;
+        RECT 417.160 2.151 418.760 147.699 ;
+        RECT 438.760 2.151 440.360 147.699 ;
     END
   END VSS
   OBS
     LAYER M1 ;
-      RECT 0.000 0.000 300.402 222.750 ;
+      RECT 0.000 0.000 448.740 149.850 ;
     LAYER V1 ;
-      RECT 0.000 0.000 300.402 222.750 ;
+      RECT 0.000 0.000 448.740 149.850 ;
     LAYER M2 ;
-      RECT 0.000 0.000 300.402 222.750 ;
+      RECT 0.000 0.000 448.740 149.850 ;
     LAYER V2 ;
-      RECT 0.000 0.000 300.402 222.750 ;
+      RECT 0.000 0.000 448.740 149.850 ;
     LAYER M3 ;
-      RECT 0.000 0.000 300.402 222.750 ;
+      RECT 0.000 0.000 448.740 149.850 ;
     LAYER V3 ;
-      RECT 0.000 0.000 300.402 222.750 ;
+      RECT 0.000 0.000 448.740 149.850 ;
     LAYER M4 ;
-      RECT 0.000 0.000 300.402 222.750 ;
+      RECT 0.000 0.000 448.740 149.850 ;
     LAYER V4 ;
-      RECT 0.000 0.000 300.402 222.750 ;
+      RECT 0.000 0.000 448.740 149.850 ;
     LAYER M5 ;
-      RECT 0.000 0.000 300.402 222.750 ;
+      RECT 0.000 0.000 448.740 149.850 ;
     LAYER V5 ;
-      RECT 0.000 0.000 300.402 222.750 ;
+      RECT 0.000 0.000 448.740 149.850 ;
     LAYER M6 ;
-      RECT 0.000 0.000 300.402 222.750 ;
+      RECT 0.000 0.000 448.740 149.850 ;
     LAYER V6 ;
-      RECT 0.000 0.000 300.402 222.750 ;
+      RECT 0.000 0.000 448.740 149.850 ;
     LAYER M7 ;
-      RECT 0.000 0.000 300.402 222.750 ;
+      RECT 0.000 0.000 448.740 149.850 ;
     LAYER M8 ;
-      RECT 4.048 6.760 296.192 8.360 ;
-      RECT 9.448 17.560 290.792 19.160 ;
-      RECT 4.048 28.360 296.192 29.960 ;
-      RECT 9.448 39.160 290.792 40.760 ;
-      RECT 4.048 49.960 296.192 51.560 ;
-      RECT 9.448 60.760 290.792 62.360 ;
-      RECT 4.048 71.560 296.192 73.160 ;
-      RECT 9.448 82.360 290.792 83.960 ;
-      RECT 4.048 93.160 296.192 94.760 ;
-      RECT 9.448 103.960 290.792 105.560 ;
-      RECT 4.048 114.760 296.192 116.360 ;
-      RECT 9.448 125.560 290.792 127.160 ;
-      RECT 4.048 136.360 296.192 137.960 ;
-      RECT 9.448 147.160 290.792 148.760 ;
-      RECT 4.048 157.960 296.192 159.560 ;
-      RECT 9.448 168.760 290.792 170.360 ;
-      RECT 4.048 179.560 296.192 181.160 ;
-      RECT 9.448 190.360 290.792 191.960 ;
-      RECT 4.048 201.160 296.192 202.760 ;
-      RECT 9.448 211.960 290.792 213.560 ;
+      RECT 4.048 6.760 440.360 8.360 ;
+      RECT 9.448 17.560 441.992 19.160 ;
+      RECT 4.048 28.360 440.360 29.960 ;
+      RECT 9.448 39.160 441.992 40.760 ;
+      RECT 4.048 49.960 440.360 51.560 ;
+      RECT 9.448 60.760 441.992 62.360 ;
+      RECT 4.048 71.560 440.360 73.160 ;
+      RECT 9.448 82.360 441.992 83.960 ;
+      RECT 4.048 93.160 440.360 94.760 ;
+      RECT 9.448 103.960 441.992 105.560 ;
+      RECT 4.048 114.760 440.360 116.360 ;
+      RECT 9.448 125.560 441.992 127.160 ;
+      RECT 4.048 136.360 440.360 137.960 ;
   END
 END debander
 

@@ -10,3 +10,6 @@ r06,86cdf2f,ECO sign-off PASS (record),17.4,0.0,10.0,0,0,12002,r05_release_1_1.r
 r07,84b7854,ECO sign-off PASS (release),17.4,0.0,10.0,0,0,12002,r05_release_1_1.rst
 r08,ad86204,derivative sign-off PASS (record),26.8,0.0,11.4,0,0,7255,r08_release_1_2.rst
 r09,7e3b0cb,release run of 1.0 / 1.1 / derivative: three sign-off PASS (release); derivative figures,26.8,0.0,11.4,0,0,7255,r08_release_1_2.rst
+r10,a398512,1.0 rebuilt with every DEF equal to commit 81c821f's; timing items PASS in func / shift / capture,16.7,0.0,11.9,,0,,r10_test_mode_constraints.rst
+r10,a398512,1.1 ECO rebuilt with its DEFs equal to commit 81c821f's; timing items PASS,17.4,0.0,10.0,,0,,r10_test_mode_constraints.rst
+r10,a398512,derivative rebuilt with its DEF equal to commit 81c821f's; timing items PASS,26.8,0.0,11.4,,0,,r10_test_mode_constraints.rst

@@ -130,16 +130,17 @@ arc, so the reg_clk registers would be timed without the latency of their
 tree. The scan_mode port keeps its input delay against clk, which times the
 test enable of the gate. The following table gives the worst setup and hold
 slack that plain OpenSTA reads from each hand-off SDC of these modes, with
-the routed netlist and the hand-off SPEF of its corner (run r10).
+the routed netlist and the hand-off SPEF of its corner (run r10 for 1.0 and
+1.1, and the views of the 3:1 derivative rebuilt in run r14).
 
 ==============  ================  ================  ================
 Mode, corner    1.0 (ps)          1.1 (ps)          Derivative (ps)
                 setup / hold      setup / hold      setup / hold
 ==============  ================  ================  ================
-shift, SS       +161.8 / +33.0    +161.8 / +33.0    +160.0 / +39.7
-shift, FF       +189.1 / +13.4    +189.1 / +10.9    +188.8 / +14.3
-capture, SS     +161.8 / +33.0    +161.8 / +33.0    +160.0 / +35.2
-capture, FF     +189.1 / +9.8     +189.1 / +10.9    +188.8 / +12.0
+shift, SS       +161.8 / +33.0    +161.8 / +33.0    +162.6 / +30.9
+shift, FF       +189.1 / +13.4    +189.1 / +10.9    +190.5 / +11.6
+capture, SS     +161.8 / +33.0    +161.8 / +33.0    +162.6 / +31.2
+capture, FF     +189.1 / +9.8     +189.1 / +10.9    +190.5 / +11.6
 ==============  ================  ================  ================
 
 Timing Model
@@ -435,16 +436,19 @@ check of the ECO configuration compares them with the views built from the
 ECO database. GDS, netlist and SPEF of 1.1 are built by ``make eco`` and
 ``make eco-handoff`` and are not kept.
 
-Release 1.2, Two-Level Derivative
-=================================
+Two-Level Derivative
+====================
 
-Release 1.2 is a second block, the debander built with PYRAMID_LEVELS = 2 and
-the function of revision 1.1, the SPLIT register included. It is laid out
-from synthesis in an outline of its own and drops into the same slot of the
-chip as the 3-level block, with the same strip height, the same pin edges
-and the same port names and budgets. Its ports and registers are those of
-*Debander Interface*, where the section on the derivative gives what
-differs. Sections 1 to 11 hold for it except as follows.
+The derivative is a second block, the debander built with PYRAMID_LEVELS = 2
+and the function of revision 1.1, the SPLIT register included. Release 1.2
+introduced it at the strip height of the 3-level block (300.40 x 222.75 um).
+Release 1.3 lays out the same netlist again as a 3:1 strip of 448.74 x
+149.85 um, with the long side east-west and the same pin edges, port names
+and budgets, and this section describes that layout. The layout of release
+1.2 is built from its release commit 7e3b0cb, and its views are not kept.
+Its ports and registers are those of *Debander Interface*, where the section
+on the derivative gives what differs. Sections 1 to 11 hold for it except as
+follows.
 
 Design and Timing Generator
 ---------------------------
@@ -457,102 +461,115 @@ section 7 hold, except that the vertical blanking must be at least 5 line
 periods. CAPABILITY reads 0x0000_0102, and the level-2 registers read 0 and
 ignore writes. The block holds 12 fakeram7_256x256 macros.
 
-The following figures come from the sign-off run r08 of the derivative's
-database and its clock report. Power and IR drop rest on the abstract SRAM
-model and are estimates.
+The following figures come from the sign-off runs and clock reports of each
+database. Power and IR drop rest on the abstract SRAM model and are
+estimates.
 
-==============================  ==============  ==============
-Figure                          1.0, run r04    1.2, run r08
-==============================  ==============  ==============
-Setup slack, SS (func)          +16.7 ps        +26.8 ps
-Hold slack, FF                  +11.9 ps        +11.4 ps
-Insertion, clk (SS)             363.6 ps        271.3 ps
-Insertion, reg_clk (SS)         347.7 ps        270.2 ps
-Skew, clk / reg_clk (SS)        41.9 / 16.7 ps  22.2 / 18.3 ps
-Hold buffers, share of area     2.75%           2.07%
-SLVT share of cells             14.74%          11.60%
-Placed cells                    72,066          42,366
-Die                             146,856 um2     66,915 um2
-Total power                     195.0 mW        99.1 mW
-SRAM macros                     155.4 mW        69.1 mW
-Static IR drop, worst rail      0.76%           0.50%
-==============================  ==============  ==============
+==============================  ==============  ==============  ==============
+Figure                          1.0, run r04    1.2, run r08    1.3, run r14
+==============================  ==============  ==============  ==============
+Setup slack, SS (func)          +16.7 ps        +26.8 ps        +42.8 ps
+Hold slack, FF                  +11.9 ps        +11.4 ps        +10.8 ps
+Insertion, clk (SS)             363.6 ps        271.3 ps        239.1 ps
+Insertion, reg_clk (SS)         347.7 ps        270.2 ps        222.0 ps
+Skew, clk / reg_clk (SS)        41.9 / 16.7 ps  22.2 / 18.3 ps  30.4 / 14.9 ps
+Hold buffers, share of area     2.75%           2.07%           2.40%
+SLVT share of cells             14.74%          11.60%          14.01%
+Placed cells                    72,066          42,366          42,997
+Die                             146,856 um2     66,915 um2      67,244 um2
+Total power                     195.0 mW        99.1 mW         98.8 mW
+SRAM macros                     155.4 mW        69.1 mW         69.2 mW
+Static IR drop, worst rail      0.76%           0.50%           0.62%
+==============================  ==============  ==============  ==============
 
 Clocking
 --------
 
-The clk pin is at x 150.204 um on the south edge, the middle of the edge.
+The clk pin is at x 224.460 um on the south edge, the middle of the edge.
 The following table gives the clock latency to the registers behind each port
 group, as the derivative's timing model carries it (earliest early to latest
 late). The stand-alone SDC files of the derivative name their own reference
-registers, at a mean arrival of 240.1 ps on clk and 240.7 ps on reg_clk at
-SS, and 141.9 and 142.2 ps at FF.
+registers, at a mean arrival of 207.5 ps on clk and 197.2 ps on reg_clk at
+SS, and 125.0 and 111.2 ps at FF.
 
 =============================  ============  ============
-Port group, release 1.2        SS (ps)       FF (ps)
+Port group, release 1.3        SS (ps)       FF (ps)
 =============================  ============  ============
-Pixel inputs                   198-232       114-138
-Pixel outputs                  193-228       111-137
-reg_clk_phase                  203-236       121-140
-AXI inputs                     193-243       113-141
-AXI outputs                    195-243       115-141
-rst_n, s_axi_aresetn           194-224       121-140
-scan_in, scan_en, scan_mode    190-243       113-146
-scan_out                       192-241       112-144
+Pixel inputs                   173-209       109-135
+Pixel outputs                  162-196       98-121
+reg_clk_phase                  175-206       110-129
+AXI inputs                     164-203       96-118
+AXI outputs                    164-206       96-129
+rst_n, s_axi_aresetn           175-206       111-129
+scan_in, scan_en, scan_mode    168-215       100-133
+scan_out                       162-218       100-133
 =============================  ============  ============
 
 A chip tree balanced to the 3-level block's latencies of section 2 is about
-100 ps late at SS for the derivative, so it must be balanced to this table.
+100 ps late at SS for the derivative, and one balanced to release 1.2's about
+30 ps late, so it must be balanced to this table.
 
 Physical View
 -------------
 
-The die measures 300.402 x 222.750 um (66,915 um2) with the origin at its
-lower left corner, and the core 296.082 x 218.430 um. The west and east pins
-stand where they stand on the 3-level block, at the same heights. The south
-pins are grouped at the mouths of the three pin channels and under the two
-end zones, as the following table gives. Pin shapes, layers and the closed
-layers of the abstract are those of section 8.
+The die measures 448.740 x 149.850 um (67,244 um2) with the origin at its
+lower left corner, and the core 444.420 x 145.530 um. The 12 macros stand in
+one row along the north edge, and the logic in a band along the south edge.
+The pixel pins stand at the middle of the band's height on the west and east
+edges, and the south pins are grouped by interface, as the following table
+gives. Pin shapes, layers and the closed layers of the abstract are those of
+section 8.
 
 ======================  =====  =====  =====  =================  ==========
 Pins                    Bits   Edge   Layer  Position (um)      Pitch (um)
 ======================  =====  =====  =====  =================  ==========
-pix_in_*, pix_out_*     49     W, E   M4     as in section 8    0.384
-scan_in                 16     South  M5     x 12.012-14.172    0.144
-scan_mode               1      South  M5     x 14.316           --
-s_axi_awaddr            12     South  M5     x 61.548-63.132    0.144
-s_axi_awvalid           1      South  M5     x 63.276           --
-s_axi_awready           1      South  M5     x 63.420           --
-s_axi_wdata             32     South  M5     x 63.564-68.028    0.144
-s_axi_wstrb             4      South  M5     x 68.172-68.604    0.144
-s_axi_wvalid            1      South  M5     x 68.748           --
-s_axi_wready            1      South  M5     x 68.892           --
-s_axi_bresp             2      South  M5     x 69.036-69.180    0.144
-s_axi_bvalid            1      South  M5     x 69.324           --
-s_axi_bready            1      South  M5     x 69.468           --
-reg_clk_phase           1      South  M5     x 149.916          --
-rst_n                   1      South  M5     x 150.060          --
-clk                     1      South  M5     x 150.204          --
-s_axi_aresetn           1      South  M5     x 150.348          --
-s_axi_araddr            12     South  M5     x 231.372-232.956  0.144
-s_axi_arvalid           1      South  M5     x 233.100          --
-s_axi_arready           1      South  M5     x 233.244          --
-s_axi_rdata             32     South  M5     x 233.388-237.852  0.144
-s_axi_rresp             2      South  M5     x 237.996-238.140  0.144
-s_axi_rvalid            1      South  M5     x 238.284          --
-s_axi_rready            1      South  M5     x 238.428          --
-scan_out                16     South  M5     x 286.092-288.252  0.144
-scan_en                 1      South  M5     x 288.396          --
+pix_in_y                10     West   M4     y 28.716-32.172    0.384
+pix_in_c                10     West   M4     y 32.556-36.012    0.384
+pix_in_de               1      West   M4     y 36.396           --
+pix_in_line_start       1      West   M4     y 36.780           --
+pix_in_frame_start      1      West   M4     y 37.164           --
+pix_out_y               12     East   M4     y 27.948-32.172    0.384
+pix_out_c               12     East   M4     y 32.556-36.780    0.384
+pix_out_de              1      East   M4     y 37.164           --
+pix_out_line_start      1      East   M4     y 37.548           --
+pix_out_frame_start     1      East   M4     y 37.932           --
+scan_in                 16     South  M5     x 28.764-30.924    0.144
+scan_mode               1      South  M5     x 31.068           --
+s_axi_awaddr            12     South  M5     x 164.844-166.428  0.144
+s_axi_awvalid           1      South  M5     x 166.572          --
+s_axi_awready           1      South  M5     x 166.716          --
+s_axi_wdata             32     South  M5     x 166.860-171.324  0.144
+s_axi_wstrb             4      South  M5     x 171.468-171.900  0.144
+s_axi_wvalid            1      South  M5     x 172.044          --
+s_axi_wready            1      South  M5     x 172.188          --
+s_axi_bresp             2      South  M5     x 172.332-172.476  0.144
+s_axi_bvalid            1      South  M5     x 172.620          --
+s_axi_bready            1      South  M5     x 172.764          --
+reg_clk_phase           1      South  M5     x 224.172          --
+rst_n                   1      South  M5     x 224.316          --
+clk                     1      South  M5     x 224.460          --
+s_axi_aresetn           1      South  M5     x 224.604          --
+s_axi_araddr            12     South  M5     x 276.396-277.980  0.144
+s_axi_arvalid           1      South  M5     x 278.124          --
+s_axi_arready           1      South  M5     x 278.268          --
+s_axi_rdata             32     South  M5     x 278.412-282.876  0.144
+s_axi_rresp             2      South  M5     x 283.020-283.164  0.144
+s_axi_rvalid            1      South  M5     x 283.308          --
+s_axi_rready            1      South  M5     x 283.452          --
+scan_out                16     South  M5     x 417.660-419.820  0.144
+scan_en                 1      South  M5     x 419.964          --
 ======================  =====  =====  =====  =================  ==========
 
-The power grid is that of section 8, with the M9 supply pins every 21.6 um
-per rail across the narrower die.
+The block is closed to chip routing on M1 to M7 over the whole die, as the
+3-level block is. The power grid is that of section 8. The supply pins are
+the vertical M9 straps, from y 2.151 to 147.699 um, VSS from x 6.760 and VDD
+from x 17.560 (left edges), each every 21.6 um.
 
 Views
 -----
 
 The views of the derivative are kept under ``handoff/l2/`` with the names of
-section 10, and each opens with a line that names run r09 and the commit of
+section 10, and each opens with a line that names run r15 and the commit of
 its database. ``make l2-handoff`` builds them from the derivative's database
 and runs the checks of section 10 on them, and the sign-off command's rebuilt
 check of ``signoff/debander_l2.toml`` compares them with the views just built.
@@ -562,8 +579,8 @@ are not kept.
 The model check of the derivative passes with one listed difference. The
 first gate behind s_axi_araddr[10] is an AO32 whose A2 and A3 inputs share a
 net. The extraction times the two inputs as switching together, which makes
-the falling arc 19.7 ps at SS, where flat timing gives 33.1 ps, so the
-model's hold slack of that port is 14.1 ps below flat timing at SS and 7.0 ps
-below at FF. The model is pessimistic there, and the check prints the row as
-WAIVED within a bound of 16 ps at SS and 9 ps at FF. Every other port agrees
-within the tolerance of 3 ps.
+the falling arc faster than flat timing gives, so the model's hold slack of
+that port is 14.0 ps below flat timing at SS and 7.0 ps below at FF. The
+model is pessimistic there, and the check prints the row as WAIVED within a
+bound of 16 ps at SS and 9 ps at FF. Every other port agrees within the
+tolerance of 3 ps.

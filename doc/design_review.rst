@@ -426,8 +426,9 @@ Raster runs (derivative)       raster_errors, frame_edges    The raster faults a
 Mutant proofs (derivative)     make proofs-l2                Survivors 16, 94, 99 and 107 of the
                                                              derivative's draw against its RTL copy at
                                                              PYRAMID_LEVELS 2, by k-induction
-Derivative floorplan check     make l2-check                 Utilization, strip height, three pairs a row,
-                                                             keep-outs, pin sides and scan chains
+Derivative floorplan check     make l2-check                 Utilization, die aspect, one row of six
+                                                             pairs with pins on M4 tracks, keep-outs,
+                                                             pin sides and scan chains
 Derivative routed gate         make l2-check-route           Router DRC, setup and hold of the
                                                              derivative's routed database
 Derivative equivalence         make l2-equivalence           The derivative's routed netlist against its

@@ -1096,7 +1096,8 @@ um away, within the 200 um of the half-cycle budget of section 9.
 Regions
 -------
 
-The band holds the regions below, from west to east. No fence holds them.
+The band holds the regions below, from west to east, as planned. No fence
+holds them.
 
 =============================  ================================================
 Region                         Contents
@@ -1111,6 +1112,15 @@ Under pairs 5 and 6            Store channel 3 and the level-1 store, detectors,
                                masks, smoothing, expansion, level-1 blend
 East end                       Level-0 blend, pixel_output
 =============================  ================================================
+
+In the layout of release 1.3 (run r13) the placer put the cells of
+pixel_input and raster_timing near the middle of the band (mean x 220 and
+253 um), beside the level-0 read taps and write register, rather than at
+the west end, with timing met. The staging and capture flops of store
+channels 1, 2 and 6 lie beside or between their pin channels (mean x 119,
+213 and 373 um, the channels standing at 39, 113, 187, 261, 335 and 409
+um), and those of store channel 3 at x 252 um, between the write register
+and pin channel 5.
 
 Pins
 ----

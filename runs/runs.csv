@@ -17,3 +17,4 @@ r11,81c821f,derivative floorplan with turned macros (uncommitted scripts): no ac
 r12,957cd31,derivative 3:1 strip through detailed route (uncommitted scripts); flow's routed timing,-1.1,-1.8,14.9,,0,,r11_derivative_strip.rst
 r13,3dbe486,derivative 3:1 strip to GDS; sign-off --only layout and timing checks,42.8,0.0,10.8,0,0,7370,r11_derivative_strip.rst
 r14,b903ed7,derivative sign-off PASS (record) on the 3:1 strip; scan shift and four-state PASS,42.8,0.0,10.8,0,0,7370,r14_release_1_3.rst
+r15,76e42ef,release run of 1.0 / 1.1 / derivative: three sign-off PASS (release); derivative figures,42.8,0.0,10.8,0,0,7370,r14_release_1_3.rst

@@ -9,46 +9,60 @@ flags, 13 line periods plus 144 clocks later. The block is hardened flat in
 ASAP7 as a 659 x 223 um strip with 28 fakeram7_256x256 macros. Revision 1.1
 adds a split-screen demonstration (the SPLIT register), made as an ECO on
 the routed database of release 1.0. Release 1.2 adds a derivative, the
-block built with two pyramid levels and the function of 1.1, laid out from
-synthesis as a 300 x 223 um block with 12 macros and a delay of 5 line
-periods plus 144 clocks.
+block built with two pyramid levels and the function of 1.1, with 12 macros
+and a delay of 5 line periods plus 144 clocks. Release 1.3 lays the
+derivative out again as a 3:1 strip of 449 x 150 um.
 
-| Revision 1.1 (659 x 223 um, 28 macros) | Derivative, release 1.2 (300 x 223 um, 12 macros) |
+| Revision 1.1 (659 x 223 um, 28 macros) | Derivative, release 1.3 (449 x 150 um, 12 macros) |
 |---|---|
 | ![Routed debander, revision 1.1](runs/debander_1.1.png) | ![Routed two-level derivative](runs/debander_l2.png) |
 
-**Release 1.2, signed off.** Release 1.2 is commit 7e3b0cb. Run r09 cloned
+**Release 1.3, signed off.** Release 1.3 is commit 76e42ef. Run r15 cloned
 it into an empty folder and ran `make signoff SIGNOFF_FLAGS=--release`
-there on 8 threads, which built and judged all three databases in one
-command: the release 1.0 layout, its hand-off views and checks and its whole
-sign-off run, then the 1.1 ECO on that database with the same, then the
-derivative from its synthesis to GDS with the same, and the scan shift,
-four-state and worst-path runs on each. Every sign-off run gave SIGNOFF
-PASS with the release bars (`debander`, `debander_eco1` and
-`debander_l2`), and the command ended with exit status 0 after 130
-minutes. This also closes the gap of release 1.1, whose release verdict had
-been given on a build of an earlier run and not in one clean run. The
-derivative's figures were recorded first, in run r08 on commit ad86204. The
-picture on the left is that of the 1.1 database, the one on the right that
-of the derivative, and `runs/debander.png` that of 1.0. Release 1.0 is
-commit ed35211 (run r04) and release 1.1 commit 84b7854 (runs r05 to r07),
-and their databases, views and sign-off are unchanged in 1.2. The run
-record is `runs/r08_release_1_2.rst`. Later commits change only the README,
-the documents and the run records.
+there on 8 threads with an empty HOME, which built and judged all three
+databases in one command: the release 1.0 layout, its hand-off views and
+checks and its whole sign-off run, then the 1.1 ECO on that database with
+the same, then the derivative from its synthesis to GDS with the same, and
+the scan shift, four-state and worst-path runs on each. Every sign-off run
+gave SIGNOFF PASS with the release bars (`debander`, `debander_eco1` and
+`debander_l2`), and the command ended with exit status 0 after 145
+minutes. The derivative's figures were recorded first, in run r14. Release
+1.3 changes three things, and the databases of 1.0 and 1.1 come out byte
+for byte as before:
+
+- The derivative is a 3:1 strip (448.74 x 149.85 um, aspect 2.995), with
+  its 12 macros in one row of six facing pairs along the north edge and all
+  logic in a band along the south edge (runs r11 to r13). Its plan and
+  review are in the specification (section Two-Level Derivative) and the
+  design review (findings D3 to D6).
+- The shift and capture constraints leave scan_mode free, so that plain
+  OpenSTA times the divided clock through its gate. Every hand-off SDC now
+  reads with no setup or hold miss in any mode and corner, where those of
+  1.2 showed false hold misses down to -152 ps (run r10).
+- The four surviving mutants of the derivative are proved equivalent in
+  `make proofs`, which also runs the proofs of 1.0's survivors on the 1.1
+  copy (run record v02).
+
+The picture on the left is that of the 1.1 database, the one on the right
+that of the derivative, and `runs/debander.png` that of 1.0. Release 1.0 is
+commit ed35211 (run r04), release 1.1 commit 84b7854 (runs r05 to r07) and
+release 1.2 commit 7e3b0cb (runs r08 and r09). The 1.36:1 layout of the
+derivative in release 1.2 is built from that commit. The run record of this
+release is `runs/r14_release_1_3.rst`. Later commits change only the
+README, the documents and the run records.
 
 The derivative is the block at PYRAMID_LEVELS = 2, which the requirements
 accept, with the SPLIT register of 1.1. It is built from the 1.1 sources
 (the frozen RTL with `eco/rtl.patch`) in a copy whose PYRAMID_LEVELS default
-is 2, and laid out as its own flow variant. It keeps the strip height of
-the 3-level block (222.75 um) and takes its width from 62% starting
-utilization, so it fits the same slot in the chip. Its plan, review and
-results are in the specification (section Two-Level Derivative), the design
-review (findings D1 and D2) and the integration notes (section Release 1.2).
+is 2, and laid out as its own flow variant. Its plan, review and results are
+in the specification (section Two-Level Derivative), the design review
+(findings D1 to D6) and the integration notes (section Two-Level
+Derivative).
 
 ## Targets and Results
 
 The following tables give the requirements' targets against the results of
-each database in run r09: the sign-off run of its configuration and the
+each database in run r15: the sign-off run of its configuration and the
 project's clock report of the same layout (`handoff/clock_report_slow.txt`,
 `handoff/1.1/clock_report_slow.txt`, `handoff/l2/clock_report_slow.txt`).
 Bench figures come from the workload run of each configuration's testbench.
@@ -58,7 +72,7 @@ macros are timed from that typical view with a 10% derate.
 
 ### Release 1.0 (`signoff/debander.toml`)
 
-| Target | Limit | Result, r09 | State |
+| Target | Limit | Result, r15 | State |
 |---|---|---|---|
 | Core clock, setup at SS, 5% OCV, 21 ps uncertainty | 701 ps | +16.7 ps worst slack (func) | met |
 | Register clock, setup | 1,403 ps | met in every mode and corner | met |
@@ -74,10 +88,11 @@ macros are timed from that typical view with a 10% derate.
 | Throughput | 1 pixel per clock | 1.000 | met |
 | Output delay | at most 17 line times | 13.11 line times | met |
 | DRC, LVS, routing | clean | 0 violations | met |
+| Hand-off SDCs in plain OpenSTA | no miss in any mode and corner | test modes: worst hold +9.8 ps (capture, FF), setup +161.8 ps (SS) | met |
 
 ### Revision 1.1 (`signoff/debander_eco1.toml`)
 
-| Target | Limit | Result, r09 | State |
+| Target | Limit | Result, r15 | State |
 |---|---|---|---|
 | Core clock, setup at SS | 701 ps | +17.4 ps worst slack (func) | met |
 | Register clock, setup | 1,403 ps | met in every mode and corner | met |
@@ -94,29 +109,31 @@ macros are timed from that typical view with a 10% derate.
 | DRC, LVS, routing | clean | 0 violations | met |
 | ECO: cells added | at most 464, twice the plan | 254 | met |
 | ECO: cells removed, cells moved | 0 | 0, 0 | met |
+| Hand-off SDCs in plain OpenSTA | no miss in any mode and corner | test modes: worst hold +10.9 ps (FF), setup +161.8 ps (SS) | met |
 
-### Derivative, release 1.2 (`signoff/debander_l2.toml`)
+### Derivative, release 1.3 (`signoff/debander_l2.toml`)
 
-| Target | Limit | Result, r09 | State |
+| Target | Limit | Result, r15 | State |
 |---|---|---|---|
-| Core clock, setup at SS | 701 ps | +26.8 ps worst slack (func) | met |
+| Core clock, setup at SS | 701 ps | +42.8 ps worst slack (func) | met |
 | Register clock, setup | 1,403 ps | met in every mode and corner | met |
-| Hold at SS and FF, every mode | 0 ps | +11.4 ps worst slack (FF) | met |
+| Hold at SS and FF, every mode | 0 ps | +10.8 ps worst slack (FF) | met |
 | Port budgets | as limits | sdc and clocks checks pass | met |
-| Insertion delay, clk | 380 ps | 271.3 ps max at SS | met |
-| Insertion delay, reg_clk | 450 ps | 270.2 ps max at SS | met |
-| Skew per domain | 60 ps | 22.2 ps clk, 18.3 ps reg_clk (SS) | met |
-| Hold buffers | under 7% of cell area | 2.07% | met |
-| SLVT share of cells | at most 35% | 11.60% | met |
-| Starting utilization | 62% | 62.02% (floorplan check) | met |
-| Outline goal of the derivative | 66,900 to 67,800 um2 die | 66,915 um2 (300.4 x 222.75 um) | met |
-| Outline, 3:1 strip (requirements) | 3:1 | 1.36:1, the strip height kept | open, see below |
-| Static IR drop per rail | 3% | 0.50% (estimate) | met |
+| Insertion delay, clk | 380 ps | 239.1 ps max at SS | met |
+| Insertion delay, reg_clk | 450 ps | 222.0 ps max at SS | met |
+| Skew per domain | 60 ps | 30.4 ps clk, 14.9 ps reg_clk (SS) | met |
+| Hold buffers | under 7% of cell area | 2.40% | met |
+| SLVT share of cells | at most 35% | 14.01% | met |
+| Starting utilization | 62% | 62.01% (floorplan check) | met |
+| Outline, 3:1 strip, long side east-west | 2.9 to 3.1 (floorplan check) | 2.995 (448.74 x 149.85 um) | met |
+| Outline goal of the derivative | 66,900 to 67,800 um2 die | 67,244 um2 | met |
+| Static IR drop per rail | 3% | 0.62% (estimate) | met |
 | Throughput | 1 pixel per clock | 1.000 | met |
 | Output delay | at most 17 line times | 5.11 line times (5 L + P) | met |
 | Two levels against three | about a third fewer cells, 16 macros fewer | 37.2% fewer synthesized cells (35,275 against 56,132 synth_cells), 12 macros | met |
 | DRC, LVS, routing | clean | 0 violations | met |
 | Scan shift, four-state | pass | 16 chains of 733 or 734, 1,532 cycles; synth and final netlists | met |
+| Hand-off SDCs in plain OpenSTA | no miss in any mode and corner | worst hold +11.6 ps (FF), setup +39.8 ps (func SS) | met |
 
 Cell counts differ by what they count. The synthesis report of release 1.0
 gives 56,160 cells, the 28 macros included, and the sign-off command's
@@ -124,40 +141,51 @@ synth_cells gives 56,132 without them. The placed count of the 1.0 database
 is 72,066 (placed_cells), with taps and fill left out, and that of the 1.1
 database 72,320, which is 254 more. The patched RTL synthesizes to 56,887
 synth_cells, but that netlist is only the reference of the ECO's equivalence
-check. The derivative has 35,275 synth_cells and 42,366 placed cells.
+check. The derivative has 35,275 synth_cells and 42,997 placed cells (42,366 in the layout of release 1.2).
 
 ## Open Items and Known Weaknesses
 
-`signoff/pending` holds one row, which names no check of a configuration
-and so is the project's own: the outline of the derivative. The
-requirements ask for a 3:1 strip. The derivative keeps the strip height of
-the 3-level block, as its work item and its locked limits (a die of 66,900
-to 67,800 um2) set, and is 1.36:1, because at 3:1 only one 84 um macro row
-fits and the facing pin channels do not. No check of `debander_l2` judges
-the aspect, and the sign-off command refuses a pending row of the
-configuration that names none. The release verdicts of run r09 were given
-with this row in place.
+`signoff/pending` is empty. The derivative's outline row of release 1.2 left
+it when the floorplan check first passed on the 3:1 strip, and the release
+verdicts of run r15 were given with nothing pending. The locked limits of
+the derivative were copied again after release 1.2 (commit f69ae9f), and
+only their outline comment changed. The following weaknesses are known and
+stay listed.
 
-The locked limits of the derivative were copied again after release 1.2
-(commit f69ae9f). Only their outline comment changed: it now gives the
-requirements' 3:1 strip at 62% with the die margin of the 3-level block,
-about 449 x 150 um, inside the same die goal of 66,900 to 67,800 um2. The
-macros' own view allows turned (R90) orientations and obstructs only M1 to
-M4, so a 3:1 floorplan with turned macros in three rows of four and
-horizontal pin channels is the planned way to close the row above. That
-floorplan and the test-mode constraints below are open work for a release
-1.3: neither has been built, run or reviewed at this commit, and the layout
-figures in this file are still those of run r09. The derivative's
-survivors are now proved in `make proofs` (run record v02), as below. The following weaknesses are known and stay listed.
-
+- The derivative's macros stand upright, in one row, because the router
+  finds no access point on any pin of a turned fakeram7_256x256 (run r11),
+  which rules out three rows of turned macros. The one row leaves pin
+  channels of 5.4 um, and
+  the wires from the macro pins cross the macros on M5 to M7. That routed
+  with no violation, but the channel width rests on that one result and on
+  the escape count of the specification, not on a margin study.
+- Run r15 ran in a clone outside the project's own folder tree, where the
+  sign-off command found no locked files to compare, so its lock check
+  reads not applicable there. `signoff lock` in the main checkout gave
+  LOCK PASS (0 of 34 locked files changed), and the lock check passed 3 of
+  3 in the record run r14.
+- The derivative's worst setup path (+42.8 ps in r14) is the level-0 write
+  word, whose staging flops reach macros in two pin channels 74 um apart in
+  half a cycle. Its repair aims 20 ps above zero, against 0 ps for 1.0.
+- In the shift mode plain OpenSTA still leaves the registers behind the
+  clock gates other than the divider's unclocked (14,487 endpoints of 1.0
+  and 1.1, 7,066 of the derivative), because scan_en, their test enable,
+  is held at 1 by case analysis there and the gates then pass no rising
+  edge. The sign-off command times them. Leaving scan_en free in the shift
+  mode as well was not done, and check-handoff-sdc does not count
+  unconstrained endpoints (run record r10).
+- The SE pin of the divider's gate is timed by the scan interface's input
+  delay. No testbench run checks that scan_mode stays at 1 through a test,
+  since no exception depends on it. The timer case of run r10
+  (`tests/cases/icg_latency/`) is run by hand, not by CI.
 - The derivative's model check passes with one listed difference. The
   layout tool's timer, which extracts the model, times the two inputs of an
   AO32 on one net behind s_axi_araddr[10] as switching together, so the
-  model's hold slack of that port is 14.1 ps (SS) and 7.0 ps (FF) below flat
+  model's hold slack of that port is 14.0 ps (SS) and 7.0 ps (FF) below flat
   timing. The check prints it as WAIVED within a bound of 16 and 9 ps, and
   fails on any other difference above 3 ps. The two timers differ so on
-  every gate with one net on two inputs (about 3,900 in the derivative,
-  7,600 in 1.0), and sign-off's figures are those of the flat timer.
+  every gate with one net on two inputs, and sign-off's figures are those
+  of the flat timer.
 - Four mutants of each default draw survive within the sign-off bars (29 of
   30 and 17 of 20). `make proofs` proves each equivalent by k-induction on
   its module, on the source tree of its release: on the 1.0 RTL and the 1.1
@@ -174,9 +202,6 @@ survivors are now proved in `make proofs` (run record v02), as below. The follow
   their own; split_columns and split_events share one run, which keeps the
   twelve runs, so a failure of one can hide the other's result. The split
   runs use even heights; odd split frames are played in odd_frames.
-- The derivative's end zones are 22 um wide, against the 25 um that the
-  3-level plan asked for. The placer put the pixel input and raster timing
-  into the central channel instead, with timing met.
 - The reg_clk skew of 1.1 rose from 16.7 to 29.3 ps (limit 60) and the
   latency behind the AXI pins by up to 16 ps, because the ECO's
   register-file flops hang on existing leaf nets, one with its flop 28 um
@@ -202,10 +227,6 @@ survivors are now proved in `make proofs` (run record v02), as below. The follow
 - The equivalence checks cover the func mode only (scan_en held at 0).
   The shift mode is covered by the scan shift simulation, the capture mode
   by nothing beyond sign-off timing.
-- In the shift and capture modes plain OpenSTA passes no clock edge through
-  the divider's clock gate, whose enable scan_mode holds at 1, so the
-  hand-off SDC of those modes shows false hold misses on reg_clk registers
-  there. Sign-off times them through the gate and passes.
 - The timing model's arcs grow by about 12 ps of latency from an ideal edge
   to a 60 ps transition at the clk pin (SS), which flat timing does not show.
   The integration notes give the case.
@@ -243,8 +264,9 @@ The derivative leaves both databases as they are. `make l2-src` copies the
 the top, and applies `l2/model.patch` and `l2/bench.patch` to the model and
 the bench list, whose generator then writes the 2-level vectors of every
 run. The flow variant l2 (`flow/l2/`, `l2/layout.mk`) uses the 1.0 hooks
-unchanged, with its own sizing, macro placement and pin scripts, in
-`build/l2`. `signoff/debander_l2.toml` includes the locked
+unchanged, with its own strip geometry, sizing, macro placement and pin
+scripts and a setup margin of 20 ps, in `build/l2`. The layout of release
+1.2 is built by checking out its release commit 7e3b0cb. `signoff/debander_l2.toml` includes the locked
 `signoff/debander_l2.limits.toml`.
 
 ## Using the Repository
@@ -262,8 +284,8 @@ netlist against the RTL; then the ECO on that routed database, the same
 routed gate on its result and the equivalence check of the ECO's netlist
 against the patched RTL; then the derivative's flow through detailed
 routing, its floorplan check, routed gate, early sign-off and equivalence
-check. It took 16 minutes on a clean clone of commit 27073dd with an empty
-HOME.
+check. It passed in 18 minutes on a clean clone of commit 6b9f82d with an
+empty HOME, while the release run r15 shared the cores.
 
 `make signoff` builds and judges the three databases in turn, every check
 running so that one failure hides no other. For 1.0 it rebuilds the layout
@@ -285,16 +307,18 @@ its views.
 model per corner, netlist, SPEF, stand-alone SDC per mode and corner, clock
 report) and runs their checks: the clock report's own limits, the abstract
 against the routed DEF (`make check-abstract`), each SDC read alone against
-the project constraints' worst slacks (`make check-handoff-sdc`) and the
+the project constraints' worst slacks, none of them negative, with reg_clk
+timed through the divider's gate (`make check-handoff-sdc`) and the
 model's port slacks against flat timing (`make check-timing-model`). The
 committed copies stand in `handoff/` (1.0), `handoff/1.1/` and
 `handoff/l2/`, and each configuration's rebuilt check compares them with the
 ones built from its own database. The integration notes
 (`doc/integration.rst`) describe the views, the 1.1 change and the
 derivative for the chip team. `make proofs` runs the equivalence proofs of
-the surviving mutants of 1.0 with sby (about 2.5 minutes with `-j4`, not
-part of CI), and `make -k proofs PROOF_EDIT=broken` runs each against a
-mutant that changes the outputs, which must fail.
+the surviving mutants with sby on three source trees, the 1.0 RTL, the 1.1
+copy and the derivative's copy (`make proofs-base`, `proofs-eco1` and
+`proofs-l2`; not part of CI), and `make -k proofs PROOF_EDIT=broken` runs
+each against a mutant that changes the outputs, which must fail.
 
 The project needs the installed tools named in `tools/README.rst`, which also
 says which tool runs each step, and the sign-off command `signoff`. Only

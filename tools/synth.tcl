@@ -69,7 +69,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
+# A mode file of a speed grade sources the common file from the project's
+# constraints folder.
+read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] -read_dir [file normalize constraints] $sdc_file
 
 # ----------------------------------------------------------------------------
 # Build

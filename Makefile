@@ -192,6 +192,8 @@ include formal/proofs.mk
 include eco/eco.mk
 include l2/source.mk
 include l2/layout.mk
+include grade165/source.mk
+include grade165/layout.mk
 
 # The netlist runs read the placed netlist, and the clock report the final
 # database, each rebuilt first when the layout changed.

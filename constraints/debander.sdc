@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 #
 # Units are ps and fF.  The mode file sets sdc_mode to func, shift, capture
-# or flow before it reads this file.
+# or flow before it reads this file, and sdc_grade to 165 for the 165 Hz
+# speed grade.
 
 if {![info exists sdc_mode]} {
   set sdc_mode flow
@@ -14,13 +15,32 @@ if {$sdc_mode ni {func shift capture flow}} {
 set test_mode [expr {$sdc_mode in {shift capture}}]
 
 # ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+
+# The 165 Hz grade keeps the port budgets' shares of the period: 40% on the
+# pixel inputs, 45% on the pixel outputs and 55% of reg_clk on AXI4-Lite.
+# grade  clk period  pixel in  pixel out  AXI
+set speed_grades {
+  144    {701        280       315        770}
+  165    {612        245       275        672}
+}
+if {![info exists sdc_grade]} {
+  set sdc_grade 144
+}
+if {![dict exists $speed_grades $sdc_grade]} {
+  error "debander.sdc: unknown speed grade $sdc_grade"
+}
+lassign [dict get $speed_grades $sdc_grade] func_period func_in_delay func_out_delay func_axi_delay
+
+# ----------------------------------------------------------------------------
 # clk
 # ----------------------------------------------------------------------------
 
 if {$test_mode} {
   set clk_period 5000
 } else {
-  set clk_period 701
+  set clk_period $func_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 
@@ -114,8 +134,8 @@ if {$test_mode} {
   set pixel_in_delay  1500
   set pixel_out_delay 1500
 } else {
-  set pixel_in_delay  280
-  set pixel_out_delay 315
+  set pixel_in_delay  $func_in_delay
+  set pixel_out_delay $func_out_delay
 }
 set_input_delay  {*}$clk_ref -max $pixel_in_delay $pixel_inputs
 set_input_delay  {*}$clk_ref -min 0 $pixel_inputs
@@ -129,7 +149,7 @@ set_output_delay {*}$clk_ref -min 0 $pixel_outputs
 if {$test_mode} {
   set axi_delay 1500
 } else {
-  set axi_delay 770
+  set axi_delay $func_axi_delay
 }
 set_input_delay  {*}$reg_clk_ref -max $axi_delay $axi_inputs
 set_input_delay  {*}$reg_clk_ref -min 0 $axi_inputs
@@ -159,8 +179,8 @@ if {$test_mode} {
   set scan_in_delay  1500
   set scan_out_delay 1500
 } else {
-  set scan_in_delay  280
-  set scan_out_delay 315
+  set scan_in_delay  $func_in_delay
+  set scan_out_delay $func_out_delay
 }
 set_input_delay  {*}$clk_ref -max $scan_in_delay $scan_inputs
 set_input_delay  {*}$clk_ref -min 0 $scan_inputs
@@ -194,7 +214,7 @@ if {$sdc_mode eq "flow"} {
 if {$test_mode} {
   set reset_delay 1500
 } else {
-  set reset_delay 280
+  set reset_delay $func_in_delay
 }
 # The resets count from the clock edge itself, without the tree, as does
 # their bound below.

@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# debander_165hz.toml  Sign-off of the 165 Hz speed grade
+# ----------------------------------------------------------------------------
+
+include = "signoff/debander_165hz.limits.toml"
+design = "build/grade165/src/design.json"
+related_clocks = [["clk", "reg_clk"]]
+
+[vars]
+synthesis = "build/grade165/synth"
+layout    = "build/grade165/final"
+
+[files]
+synth = "$synthesis/debander.v"
+def   = "$layout/debander.def"
+gds   = "$layout/debander.gds"
+
+# The grade replaces revision 1.1 in the chip floorplan.
+[frozen]
+start  = "build/eco1/final/debander.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip floorplan and the neighbours are built around the outline, pins and pin order of revision 1.1"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/grade165/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/grade165/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/grade165/capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and inserted logic
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/fakeram7_256x256.v"]
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Crossings and structure
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["func"]
+reason = "asynchronous resets from the chip, each taken through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["capture"]
+reason = "capture mode keeps the functional reset path: each reset pin still enters only its two-flop synchronizer on clk"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every write and read is answered with OKAY, as the interface description states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are whole 32-bit words, so address bits 1 and 0 are ignored, as the interface description states"

@@ -227,12 +227,13 @@ $(BUILD_DIR)/%.v: $(RESULTS_DIR)/%.odb
 # sign-off run at one corner a session
 PATHS_SIGNOFF ?= build/signoff/debander
 PATHS_RUNS     = slow:func fast:func
+PATHS_SDC_DIR ?= constraints
 
 paths:
 	@mkdir -p $(BUILD_DIR)/reports
 	status=0; for run in $(PATHS_RUNS); do \
 	  corner=$${run%%:*}; mode=$${run##*:}; spef=$$( [ $$corner = slow ] && echo SS || echo FF ); \
-	  PATHS_DEF=$(FINAL_DIR)/debander.def PATHS_CORNER=$$corner PATHS_MODE=$$mode \
+	  PATHS_DEF=$(FINAL_DIR)/debander.def PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_SDC_DIR=$(PATHS_SDC_DIR) \
 	    PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$$spef.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    $(VIEW_RUN) scripts/worst_paths.tcl > $(BUILD_DIR)/reports/paths_$${corner}_$$mode.log 2>&1 || status=1; \
 	  grep -v '^\[WARNING STA-1212\]' $(BUILD_DIR)/reports/paths_$${corner}_$$mode.log \

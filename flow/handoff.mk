@@ -11,6 +11,11 @@ HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 HANDOFF_RUN_NAME ?= r04
 
+# The constraints of the database's speed grade
+HANDOFF_SDC_DIR   ?= constraints
+HANDOFF_SDC_FILES ?= $(SDC_FILES)
+HANDOFF_GRADE     ?= 144
+
 # The database's commit is the last one that changed an input of the flow,
 # so that later commits of documents or checks leave the views alone.
 LAYOUT_INPUTS    = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/write_def.tcl \
@@ -90,10 +95,10 @@ $(HANDOFF_DIR)/debander_%.lib: $(HANDOFF_WORK)/model_%.lib $(HANDOFF_WORK)/model
 # The model is written from the func constraints without the ports' driving
 # cell, whose delay would otherwise enter every arc.  The checks stop the
 # recipe if the copy still names the cell or the original file.
-$(HANDOFF_WORK)/func.sdc: $(SDC_FILES)
+$(HANDOFF_WORK)/func.sdc: $(HANDOFF_SDC_FILES)
 	@mkdir -p $(HANDOFF_WORK)
 	sed '/^[[:space:]]*set_driving_cell/d' constraints/debander.sdc > $(HANDOFF_WORK)/debander.sdc
-	sed 's|constraints/debander.sdc|$(HANDOFF_WORK)/debander.sdc|' constraints/func.sdc > $@
+	sed 's|constraints/debander.sdc|$(HANDOFF_WORK)/debander.sdc|' $(HANDOFF_SDC_DIR)/func.sdc > $@
 	! grep -q set_driving_cell $(HANDOFF_WORK)/debander.sdc
 	! grep -q 'constraints/debander.sdc' $@
 
@@ -109,8 +114,8 @@ $(HANDOFF_NETLIST): $(HANDOFF_ODB) flow/write_netlist.tcl
 define handoff_sdc_rule
 $(HANDOFF_DIR)/debander_$(1)_$(2).sdc $(HANDOFF_WORK)/flat_$(1)_$(2).txt $(HANDOFF_WORK)/written_$(1)_$(2).sdc \
   $(if $(filter func,$(1)),$(HANDOFF_WORK)/budget_$(2).sdc) &: \
-    $(HANDOFF_NETLIST) $(HANDOFF_DIR)/debander_$(2).spef $(SDC_FILES) $(HANDOFF_WORK)/header.txt flow/handoff_timing.tcl
-	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+    $(HANDOFF_NETLIST) $(HANDOFF_DIR)/debander_$(2).spef $(HANDOFF_SDC_FILES) $(HANDOFF_WORK)/header.txt flow/handoff_timing.tcl
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/debander_$(2).spef HANDOFF_SDC_OUT=$(HANDOFF_DIR)/debander_$(1)_$(2).sdc \
 	  HANDOFF_TITLE="debander_$(1)_$(2).sdc: written by flow/handoff_timing.tcl from the database of commit $(HANDOFF_COMMIT), run $(HANDOFF_RUN_NAME)" \
 	  PLATFORM_DIR=$(HANDOFF_PLATFORM) $(STA_RUN) flow/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$(1)_$(2).log 2>&1 \
@@ -147,7 +152,7 @@ check-handoff-sdc:
 	done; done; exit $$status
 
 check-timing-model:
-	PLATFORM_DIR=$(HANDOFF_PLATFORM) tclsh scripts/check_timing_model.tcl \
+	PLATFORM_DIR=$(HANDOFF_PLATFORM) MODEL_GRADE=$(HANDOFF_GRADE) tclsh scripts/check_timing_model.tcl \
 	  $(HANDOFF_DIR) $(HANDOFF_WORK) $(HANDOFF_WORK)/model_check
 
 # ----------------------------------------------------------------------------
@@ -161,7 +166,7 @@ CLOCK_SPEF_IN ?=
 define clock_report
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	status=0; for corner in $(HANDOFF_CORNERS); do \
-	  REPORT_ODB=$(HANDOFF_ODB) REPORT_CORNER=$$corner REPORT_SDC=constraints/func.sdc \
+	  REPORT_ODB=$(HANDOFF_ODB) REPORT_CORNER=$$corner REPORT_SDC=$(HANDOFF_SDC_DIR)/func.sdc \
 	    REPORT_SPEF=$(HANDOFF_WORK)/clock_$$corner.spef REPORT_SPEF_IN=$(CLOCK_SPEF_IN) \
 	    PLATFORM_DIR=$(HANDOFF_PLATFORM) \
 	    $(PNR_RUN) scripts/clock_report.tcl > $(HANDOFF_WORK)/clock_report_$$corner.log 2>&1 || status=1; \

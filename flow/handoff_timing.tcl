@@ -23,7 +23,7 @@ link_design debander
 read_spef $::env(HANDOFF_SPEF)
 
 set ::clock_tree_built 1
-source constraints/$mode.sdc
+source $::env(HANDOFF_SDC_DIR)/$mode.sdc
 
 # ----------------------------------------------------------------------------
 # Worst slacks and clock references

@@ -4,24 +4,26 @@
 
 # Each proof builds mutant copies of RTL files with the sed edits of its
 # folder and proves them against the originals by k-induction. The proofs
-# run on three source trees: release 1.0 (base), revision 1.1 (eco1) and the
-# two-level derivative (l2), each with the survivors of its own default
-# draw. PROOF_EDIT=broken runs the same proofs against mutants that do
+# run on four source trees: release 1.0 (base), revision 1.1 (eco1), the
+# two-level derivative (l2) and the 165 Hz speed grade (g165), each with the
+# survivors of its own default draw. PROOF_EDIT=broken runs the same proofs against mutants that do
 # change the outputs, which must fail.
 PROOF_DIR   = build/formal
 PROOF_EDIT ?= mutant
-PROOF_SETS  = base eco1 l2
+PROOF_SETS  = base eco1 l2 g165
 
 # Source trees, and the top parameter that the derivative changes
 PROOF_TREE_base = rtl
 PROOF_TREE_eco1 = $(ECO_SRC)/rtl
 PROOF_TREE_l2   = $(L2_SRC)/rtl
+PROOF_TREE_g165 = $(G165_SRC)/rtl
 PROOF_TOP_l2    = -G PYRAMID_LEVELS=2
 
 # Survivors of each default draw
 PROOFS_base = plan_due expand_pair write_pending o2_read_tap
 PROOFS_eco1 = plan_due expand_pair write_pending o2_read_tap
 PROOFS_l2   = plan_due write_pending g1_shift line_active
+PROOFS_g165 = plan_due expand_pair write_pending o2_read_tap
 
 # Files read by each proof, and the edits as source:edit
 PROOF_RTL_plan_due        = pixel_input.v raster_timing.v
@@ -56,6 +58,7 @@ $(foreach set,$(PROOF_SETS),$(eval proofs-$(set): $(addprefix proof-$(set)-,$(PR
 # The patched trees are built first, once for all their proofs.
 $(addprefix proof-eco1-,$(PROOFS_eco1)): eco-src
 $(addprefix proof-l2-,$(PROOFS_l2)): l2-src
+$(addprefix proof-g165-,$(PROOFS_g165)): grade165-src
 
 # Only a full PASS of both the base case and the induction counts.
 proof_set  = $(firstword $(subst -, ,$*))

@@ -160,3 +160,97 @@ runs/debander_165hz.png: $(G165_DEF_DIR)/$(G165_IMAGE_STAGE).def flow/image.tcl
 	@mkdir -p runs
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ $(VIEW_RUN) flow/image.tcl > $(G165_DIR)/image.log 2>&1 \
 	  || { tail -20 $(G165_DIR)/image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence, scan shift and four-state runs
+# ----------------------------------------------------------------------------
+
+.PHONY: grade165-equivalence grade165-equivalence-job grade165-scan-shift grade165-four-state
+
+# The reference is the grade's RTL copy, with its synthesis as hints.
+G165_EQUIV_STAGE ?= 5_route
+
+grade165-equivalence: $(G165_DIR)/$(G165_EQUIV_STAGE).v $(G165_NETLIST)
+	$(MAKE) --no-print-directory grade165-equivalence-job G165_EQUIV_NETLIST=$< \
+	  RTL_FILES="$$(ls $(G165_SRC)/rtl/*.v | sort | tr '\n' ' ')" SYNTH_DIR=$(G165_SYNTH_DIR) \
+	  EQUIV_DIR=$(realpath build)/grade165/equivalence
+
+grade165-equivalence-job:
+	$(call equivalence_job,$(G165_EQUIV_NETLIST))
+
+G165_SCAN_NETLIST ?= $(G165_DIR)/6_final.v
+
+grade165-scan-shift: $(G165_SCAN_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(G165_SCAN_NETLIST) \
+	  SCAN_STITCH_LOG=$(G165_LOGS)/3_3_place_gp.log
+
+grade165-four-state: $(G165_SCAN_NETLIST) $(G165_NETLIST)
+	$(MAKE) --no-print-directory four-state \
+	  FOUR_STATE_NETLISTS="synth=$(G165_NETLIST) final=$(G165_SCAN_NETLIST)"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The views name the run that gave them and the last commit that changed an
+# input of the grade's database.
+G165_HANDOFF_RUN_NAME ?= r18
+G165_LAYOUT_INPUTS     = $(RTL_FILES) $(ECO_PATCHES) $(G165_PATCHES) $(G165_SDC_FILES) tools/synth.tcl tools/tools.mk \
+                         flow/write_def.tcl grade165/source.mk \
+                         $(sort $(G165_FLOOR_HOOKS) $(G165_PLACE_HOOKS) $(G165_CTS_HOOKS) $(G165_ROUTE_HOOKS) $(G165_FINISH_HOOKS))
+G165_HANDOFF_COMMIT   ?= $(shell git log -1 --format=%H -- $(G165_LAYOUT_INPUTS) | cut -c1-10)
+G165_HANDOFF_VARS      = HANDOFF_ODB=$(G165_RESULTS)/6_final.odb HANDOFF_DIR=$(G165_DIR)/handoff \
+                         HANDOFF_WORK=$(G165_DIR)/handoff_work ABSTRACT_DEF=$(G165_FINAL)/debander.def \
+                         HANDOFF_SDC_DIR=constraints/grade165 HANDOFF_SDC_FILES="$(G165_SDC_FILES)" HANDOFF_GRADE=165 \
+                         MODEL_WAIVERS=grade165/model_waivers.txt \
+                         HANDOFF_COMMIT=$(G165_HANDOFF_COMMIT) HANDOFF_RUN_NAME=$(G165_HANDOFF_RUN_NAME)
+
+.PHONY: grade165-handoff grade165-clock-report
+
+grade165-handoff: grade165
+	$(MAKE) --no-print-directory handoff $(G165_HANDOFF_VARS)
+
+grade165-clock-report: $(G165_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory clock-report $(G165_HANDOFF_VARS)
+
+# The checks of the views, on the files as they stand
+.PHONY: grade165-check-abstract grade165-check-timing-model grade165-check-clock-report grade165-check-handoff-sdc
+
+grade165-check-abstract grade165-check-timing-model grade165-check-clock-report grade165-check-handoff-sdc:
+	$(MAKE) --no-print-directory $(@:grade165-%=%) $(G165_HANDOFF_VARS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every check runs, so that one failure hides no other.  G165_SIGNOFF_FLAGS
+# adds flags to this configuration's run alone.
+G165_PATHS_SIGNOFF  = build/signoff/debander_165hz
+G165_SIGNOFF_FLAGS ?=
+
+.PHONY: grade165-signoff grade165-paths grade165-ci
+
+grade165-signoff: grade165 $(G165_NETLIST) grade165-src
+	status=0; \
+	$(MAKE) --no-print-directory grade165-handoff || status=1; \
+	signoff run signoff/debander_165hz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(G165_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade165-check || status=1; \
+	$(MAKE) --no-print-directory grade165-scan-shift || status=1; \
+	$(MAKE) --no-print-directory grade165-four-state || status=1; \
+	$(MAKE) --no-print-directory grade165-paths || status=1; \
+	exit $$status
+
+grade165-paths:
+	$(MAKE) --no-print-directory paths FINAL_DIR=$(G165_FINAL) \
+	  PATHS_SIGNOFF=$(G165_PATHS_SIGNOFF) PATHS_SDC_DIR=constraints/grade165 BUILD_DIR=$(G165_DIR)
+
+# The grade's function checks, its flow through detailed routing with the
+# routed gate, its early sign-off and the equivalence of its routed netlist.
+grade165-ci: grade165-route
+	status=0; \
+	$(MAKE) --no-print-directory grade165-ci-function || status=1; \
+	$(MAKE) --no-print-directory grade165-check || status=1; \
+	$(MAKE) --no-print-directory grade165-check-route || status=1; \
+	signoff run signoff/debander_165hz.toml --early $(G165_DEF_DIR)/3_place.def --out build/signoff/debander_165hz_early || status=1; \
+	$(MAKE) --no-print-directory grade165-equivalence || status=1; \
+	exit $$status

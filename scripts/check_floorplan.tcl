@@ -32,14 +32,21 @@ if {$stage ni {floorplan placed}} {
 # Flow settings
 # ----------------------------------------------------------------------------
 
-set settings {}
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
+# A variant's settings follow those of the file that it includes.
+proc read_settings {path} {
+  set settings {}
+  set config [open $path]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^\s*include\s+.*?((\.\./)+\w+\.mk)\s*$} $line -> included]} {
+      set settings [dict merge $settings [read_settings [file join [file dirname $path] $included]]]
+    } elseif {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+      dict set settings $key $value
+    }
   }
+  close $config
+  return $settings
 }
-close $config
+set settings [read_settings $::env(FLOW_CONFIG)]
 foreach key {FLOORPLAN_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER
              MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y SCAN_CHAINS} {
   if {![dict exists $settings $key]} {
@@ -49,8 +56,11 @@ foreach key {FLOORPLAN_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 }
 
 # The three-level block holds its core aspect ratio, the 1.2 derivative the
-# strip height, and the 1.3 derivative the die aspect of the outline.
-if {[dict exists $settings FLOORPLAN_DIE_ASPECT]} {
+# strip height, the 1.3 derivative the die aspect of the outline, and the
+# speed grade the outline of release 1.0.
+if {[dict exists $settings FLOORPLAN_DIE_AREA]} {
+  set outline_rule fixed
+} elseif {[dict exists $settings FLOORPLAN_DIE_ASPECT]} {
   set outline_rule die_aspect
 } elseif {[dict exists $settings FLOORPLAN_CORE_HEIGHT]} {
   set outline_rule height
@@ -113,6 +123,22 @@ if {$outline_rule eq "aspect"} {
     pass [format "core %.2f x %.2f um, aspect %.3f (target %s), long side east-west" \
       $core_width $core_height $aspect $target]
   }
+} elseif {$outline_rule eq "fixed"} {
+  set die_target [dict get $settings FLOORPLAN_DIE_AREA]
+  set core_target [dict get $settings FLOORPLAN_CORE_AREA]
+  set mismatch 0
+  foreach value [list $die_lx $die_ly $die_ux $die_uy $core_lx $core_ly $core_ux $core_uy] \
+          target [concat $die_target $core_target] {
+    if {abs($value - $target) > 0.0005} {
+      set mismatch 1
+    }
+  }
+  if {$mismatch} {
+    fail [format "die %.3f %.3f %.3f %.3f and core %.3f %.3f %.3f %.3f um, not the fixed outline %s and %s" \
+      $die_lx $die_ly $die_ux $die_uy $core_lx $core_ly $core_ux $core_uy $die_target $core_target]
+  } else {
+    pass [format "die %.3f x %.3f um and core as the fixed outline" [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}]]
+  }
 } elseif {$outline_rule eq "die_aspect"} {
   # The outline's 3:1 is judged on the die, within 0.1 either way.
   set target [dict get $settings FLOORPLAN_DIE_ASPECT]
@@ -147,7 +173,9 @@ if {$stage eq "floorplan"} {
   }
   set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
   set target [dict get $settings FLOORPLAN_UTILIZATION]
-  if {abs($utilization - $target) > 0.5} {
+  if {$outline_rule eq "fixed"} {
+    pass [format "utilization %.2f%% in the fixed outline, reported only" $utilization]
+  } elseif {abs($utilization - $target) > 0.5} {
     fail [format "utilization %.2f%%, target %s%% within 0.5" $utilization $target]
   } else {
     pass [format "utilization %.2f%% (target %s%%)" $utilization $target]

@@ -22,8 +22,21 @@ if {[info exists ::env(STA_EXE)]} {
 # wrapper and the flat database, derived in the integration notes
 set tolerance 3.0
 
-# Port budgets of the func mode, in ps
-set budget {pixel_in 280 pixel_out 315 axi 770 scan_in 280 scan_out 315 reset 280 reset_bound 500}
+# Clock period and port budgets of the func mode by speed grade, in ps
+set grades {
+  144 {period 701 pixel_in 280 pixel_out 315 axi 770 scan_in 280 scan_out 315 reset 280 reset_bound 500}
+  165 {period 612 pixel_in 245 pixel_out 275 axi 672 scan_in 245 scan_out 275 reset 245 reset_bound 465}
+}
+set grade 144
+if {[info exists ::env(MODEL_GRADE)] && $::env(MODEL_GRADE) ne ""} {
+  set grade $::env(MODEL_GRADE)
+}
+if {![dict exists $grades $grade]} {
+  puts "check_timing_model: unknown speed grade $grade"
+  puts FAIL
+  exit 1
+}
+set budget [dict get $grades $grade]
 
 set corners {slow fast}
 
@@ -206,12 +219,12 @@ foreach corner $corners {
   # block, where it sees the wire to the root buffer, and an ideal edge, as
   # the model was extracted with.
   lassign [dict get $clock_pins $corner] late late_slew early early_slew
-  lappend lines "create_clock -name clk -period 701 \[get_ports clk\]"
+  lappend lines "create_clock -name clk -period [dict get $budget period] \[get_ports clk\]"
   lappend lines "set_propagated_clock \[get_clocks clk\]"
   lappend lines "set_clock_latency -source -late $late \[get_clocks clk\]"
   lappend lines "set_clock_latency -source -early $early \[get_clocks clk\]"
   lappend lines "set_input_transition 0 \[get_ports clk\]"
-  lappend lines "create_clock -name io -period 701"
+  lappend lines "create_clock -name io -period [dict get $budget period]"
   lappend lines "set_clock_uncertainty -setup 21 \[all_clocks\]"
   lappend lines "set_clock_uncertainty -hold 8 \[all_clocks\]"
   lappend lines "set_case_analysis 0 \[get_ports {scan_en scan_mode}\]"

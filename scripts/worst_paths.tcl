@@ -64,7 +64,11 @@ if {$mode ne "func"} {
   exit 1
 }
 set ::clock_tree_built 1
-source constraints/$mode.sdc
+set sdc_dir constraints
+if {[info exists ::env(PATHS_SDC_DIR)]} {
+  set sdc_dir $::env(PATHS_SDC_DIR)
+}
+source $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 if {$corner eq "slow" && $mode eq "func"} {

@@ -1190,6 +1190,196 @@ unchanged, with the same uncertainties at the same corners. The sign-off limits
 of the derivative hold the same clocks and port budgets as those of release
 1.0.
 
+165 Hz Speed Grade
+==================
+
+The speed grade is revision 1.1 built for a panel that runs the 4400 x 2250
+raster at 165 Hz, so the core clock is 1.6335 GHz and its period is taken as
+612 ps. It replaces revision 1.1 in the chip floorplan. The outline, the pins
+and their order are those of release 1.0, and the function, the register map
+and the timing at the ports counted in clocks are those of revision 1.1. The
+databases of releases 1.0, 1.1 and the derivative are not changed. The grade
+is built from the sources of revision 1.1 with the patch of this section,
+applied in a copy by ``make grade165-src``, and is laid out as its own flow
+variant. Figures of this section name the run that measured them, and every
+other figure is a target or an estimate.
+
+Clocks and Port Budgets
+-----------------------
+
+The port budgets keep the shares of the period that the 144 Hz block gives
+them, 40% on the pixel inputs, 45% on the pixel outputs and 55% of reg_clk
+on AXI4-Lite. Uncertainty, derates, corners and the test modes are those of
+section 7. The following table gives the figures that change.
+
+=============================  ================  ================
+Item                           Revision 1.1      Speed grade
+=============================  ================  ================
+clk period                     701 ps            612 ps
+reg_clk period                 1,403 ps          1,224 ps
+Pixel input delay              280 ps            245 ps
+Pixel output delay             315 ps            275 ps
+AXI4-Lite input, output delay  770 ps            672 ps
+Other func input, output       280 ps, 315 ps    245 ps, 275 ps
+=============================  ================  ================
+
+The constraints hold both grades. A mode file of the grade sets sdc_grade to
+165 before it reads the common file, which takes the period and budgets from
+its table of grades.
+
+Path Budgets
+------------
+
+The following table gives the path budgets of section 9 at 612 ps, at the
+slow corner with 5% OCV and 21 ps of setup uncertainty. The SRAM figures are
+estimates, as there.
+
+=================================  ===================================================
+Path                               Budget at 612 ps
+=================================  ===================================================
+SRAM read to the first flop        612 - 21 - 240 ps = 351 ps for wire, the row
+                                   select and setup, 89 ps less than at 701 ps
+Staging flop to SRAM input         Falling edge, 306 - 21 - 50 ps = 235 ps for clock
+                                   to output, wire and skew, 44.5 ps less
+Write word to staging flops        Half a cycle, 306 - 21 ps = 285 ps less clock to
+                                   output and setup, 44.5 ps less
+Pixel input                        612 - 245 - 21 ps = 346 ps
+Pixel output                       612 - 275 - 21 ps = 316 ps
+AXI4-Lite                          1224 - 672 - 21 ps = 531 ps
+axi_enable to AXI outputs          Two clk cycles for setup, as in section 7
+reg_clk to clk                     One clk period, into the configuration shadow only
+=================================  ===================================================
+
+Measured Gap
+------------
+
+Run r17 synthesized the RTL of revision 1.1 with the constraints at 612 ps
+and laid it out on the floorplan of release 1.0, with scan flops, clock
+gates, OCV and uncertainty. After placement, with ideal clocks, every path
+class met 612 ps, the worst by 18.2 ps. After the tree and routing, with the
+flow's extraction, the worst slack was -8.6 ps and 16 endpoints failed. The
+following table gives the worst slack of each class at both points.
+
+=================================  ==========  ==========  ===================
+Class                              Placed      Routed      Endpoints
+=================================  ==========  ==========  ===================
+SRAM read to the first flop        +45.2 ps    +20.2 ps    1,920
+Staging flop to SRAM input         +24.5 ps    -8.6 ps     7,000, 16 failing
+Write word to staging flops        +18.2 ps    +2.6 ps     6,060
+Pixel input                        +53.2 ps    +47.8 ps    23
+Pixel output                       +50.9 ps    +68.4 ps    28
+AXI4-Lite inputs                   +147.7 ps   +159.0 ps   63
+AXI4-Lite outputs                  +175.7 ps   +194.6 ps   37
+clk to reg_clk                     +94.7 ps    +24.9 ps    967
+reg_clk to clk                     +253.7 ps   +217.4 ps   382
+Worst other unit                   +19.0 ps    +24.9 ps    u_blend0, then
+                                                           u_axi_lite_slave
+=================================  ==========  ==========  ===================
+
+The three memory classes are the only ones below +24 ps once routed, and
+all three cross the macro rows. Every other unit had at least 24.9 ps.
+
+Causes and Fixes
+----------------
+
+Each fix below keeps the number of registers on every path between the
+ports, so P stays 144 clocks, D stays 13 L + P, and the store schedules of
+section 6 keep their slots and phases. The AXI4-Lite latencies do not change.
+The following table gives each failing class, its cause in the path report
+of run r17, and its fix.
+
+===============================  ==================================  ==================================
+Class                            Cause in run r17                    Fix
+===============================  ==================================  ==================================
+Staging flop to SRAM input       One staging flop per bit drove the  Each macro row of a channel gets
+                                 write-data pins of all four macros  its own staging flops for the
+                                 of a channel, across the central    write data, address and write
+                                 channel. The worst path spent 147   enable, placed at that row's pins
+                                 ps from the flop to the pin, with   (sram_group)
+                                 slews of 71 and 127 ps
+SRAM read to the first flop      The read word of a north macro      Each row gets its own capture
+                                 crossed the central channel to the  register, and the two rows are
+                                 channel's one capture register,     merged by an OR after the
+                                 through the 4:1 select              registers (sram_group)
+Write word to staging flops      The one write word near channel 3   Each level-0 channel gets its own
+                                 fanned out along the strip to five  copy of the write word, address
+                                 channels in half a cycle. With the  and write enable, and channels 6
+                                 row staging above it fell to        and 7 their own copy of the level-1
+                                 -24.8 ps                            request and stream select
+                                                                     (line_store_level0,
+                                                                     line_store_level1)
+===============================  ==================================  ==================================
+
+The capture registers move the row OR from ahead of the register to behind
+it, onto the path from the capture register to the store's read bus, which
+had 66.5 ps of slack in run r17 and has 41.6 ps in run r18. The copies of the
+write word are loaded on the full-cycle path from the packer, which has 96.0
+ps in run r18. The patch adds
+3,941 flops, as the following table gives.
+
+=========================================  ================
+Copy                                       Flops
+=========================================  ================
+Row staging, level 0 (5 channels)          1,245
+Row staging, level 1 (channel 6)           249
+Row capture (6 groups of four macros)      1,440
+Write word copies, level 0                 960
+Address and write enable copies            47
+Total                                      3,941
+=========================================  ================
+
+The split groups of channel 7 hold one row each and are unchanged. Repair
+also aims 20 ps above the clock (SETUP_SLACK_MARGIN), because routing took
+up to 30 ps from the half-cycle paths after the tree's repair had met them.
+
+Floorplan
+---------
+
+The die, core, rows, macro pairs, channels, blockages, pins and power grid
+are those of release 1.0, made by the same scripts, and the outline is fixed
+rather than sized from the cell area. The starting utilization in that
+outline is 63.3% with the patch, against 62.0% for revision 1.1. The placer
+puts each copy at its channel, as the following table gives for the
+level-0 store of run r18 (channel k stands at x = 75.5 + 84.7 (k - 1) um).
+
+=========================  ============  ============  ============
+Level-0 channel            1             3             5
+=========================  ============  ============  ============
+Channel centre x           75.5 um       244.9 um      414.3 um
+Write word copy, mean x    81.1 um       241.6 um      363.8 um
+South staging, mean x, y   79.1, 61.2    242.2, 60.5   406.1, 78.0
+North staging, mean x, y   79.1, 161.7   242.2, 162.0  407.1, 152.9
+=========================  ============  ============  ============
+
+The copy of channel 5 lies 50 um west of it, toward the packer, and its
+path to the staging flops is the worst of its class. The clock tree is built
+by the settings and scripts of release 1.0 from the clk pin at the mouth of
+channel 4, with the macro clock pins on the register tree.
+
+Spare Cells
+-----------
+
+Spare cells are placed for later changes in the metal layers only. They
+stand in clusters of a mix that serves the usual fixes (inverters, buffers,
+NAND, NOR, AND-OR and OR-AND gates, XOR and a flip-flop), about 2% of the
+placed cells in all, spread over the central channel, the pin channels and
+the end zones so that every register has a cluster within 30 um. Their
+inputs are tied through tie cells and their outputs are left open. The
+flip-flops have their clocks tied off and are outside the scan chains and
+the clock tree. The spare cells are inserted by the grade's own flow script
+and kept in place by the placer and repair. The integration notes give
+each cluster's place and contents.
+
+Expected Size
+-------------
+
+The patched RTL synthesizes to 66,812 cells with 22,461 registers, against
+56,915 and 18,520 for revision 1.1, for 87,712 um2 with the macros. The
+tree, repair and scan bring the placed design to about 87,000 logic cells.
+Repair at 612 ps is expected to use more SLVT than at 701 ps (14.7% of cells
+in revision 1.1), within the limit of 35%, and hold buffers stay near 3% of
+cell area, since the new flops sit on the same half-cycle staging as before.
+
 Revision History
 ================
 

@@ -216,6 +216,7 @@ signoff: finish $(BUILD_DIR)/6_final.v
 	$(MAKE) --no-print-directory paths || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory l2-signoff || status=1; \
+	$(MAKE) --no-print-directory grade165-signoff || status=1; \
 	exit $$status
 
 # A stage's netlist without taps and fill
@@ -263,6 +264,7 @@ ci: route
 	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=5_route || status=1; \
 	$(MAKE) --no-print-directory eco-ci || status=1; \
 	$(MAKE) --no-print-directory l2-ci || status=1; \
+	$(MAKE) --no-print-directory grade165-ci || status=1; \
 	exit $$status
 
 clean:

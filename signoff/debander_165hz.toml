@@ -76,3 +76,48 @@ reason = "every write and read is answered with OKAY, as the interface descripti
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are whole 32-bit words, so address bits 1 and 0 are ignored, as the interface description states"
+
+# ----------------------------------------------------------------------------
+# Faults of the own checks
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name    = "moved_clock_pin"
+build   = "python3 tests/faults/move_clk_pin.py build/grade165/handoff/debander.lef"
+command = "make grade165-check-abstract"
+says    = "pin clk: shape differs from the DEF"
+needs   = ["build/grade165/final/debander.def"]
+
+[[fault]]
+name    = "shifted_model_arc"
+build   = "tclsh tests/faults/shift_arc.tcl build/grade165/handoff/debander_slow.lib"
+command = "make grade165-check-timing-model"
+says    = "FAIL  pix_in_de            setup slow"
+
+[[fault]]
+name    = "unannotated_clock_net"
+build   = "python3 tests/faults/drop_spef_nets.py build/grade165/handoff_work/clock_slow.spef build/grade165/handoff_work/clock_slow.spef"
+command = "make grade165-check-clock-report HANDOFF_CORNERS=slow CLOCK_SPEF_IN=build/grade165/handoff_work/clock_slow.spef"
+says    = "drives a clock net"
+needs   = ["build/grade165/handoff_work/clock_slow.spef", "build/grade165/orfs/results/asap7/debander/grade165/6_final.odb"]
+release = true
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/165hz/debander.lef"
+built     = "build/grade165/handoff/debander.lef"
+
+[[rebuilt]]
+committed = "handoff/165hz/debander_*.lib"
+built     = "build/grade165/handoff/debander_*.lib"
+
+[[rebuilt]]
+committed = "handoff/165hz/debander_*_*.sdc"
+built     = "build/grade165/handoff/debander_*_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/165hz/clock_report_*.txt"
+built     = "build/grade165/handoff/clock_report_*.txt"

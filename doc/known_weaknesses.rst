@@ -1,0 +1,156 @@
+=========================
+Debander Known Weaknesses
+=========================
+
+.. sectnum::
+   :suffix: .
+
+Status
+======
+
+Releases 1.0, 1.1 and 1.3 of the debander were signed off together in run
+r15, and ``signoff/pending`` is empty. The weaknesses below are known and stay
+listed. They concern release 1.0, revision 1.1 and the derivative, and each is
+given with its cause and figure. The items are numbered through the whole
+document.
+
+Function and Verification
+=========================
+
+The following items concern the testbench, the mutant proofs and the
+equivalence checks.
+
+1. Four mutants of the default draw of release 1.0 survive within its bars,
+   because the proofs of the sign-off command itself do not finish on the
+   whole block. ``make proofs`` proves each of them equivalent by k-induction
+   on its module (run record v01, ``runs/v01_mutant_survivors.rst``). For the
+   O2 read tap bit and the expand2_pair load, the proof covers the cycles in
+   which the level-1 gate is open, and that the expansion reads its inputs
+   only then rests on the RTL structure. The proofs were not run again on the
+   patched copy when revision 1.1 was released. Run record v02 later added
+   them on the 1.1 copy, as item 2 gives.
+
+2. Four mutants of each default draw survive within the sign-off bars (29 of
+   30 and 17 of 20). ``make proofs`` proves each of them equivalent by
+   k-induction on its module, on the source tree of its release. On the 1.0
+   RTL and the 1.1 copy the survivors are plan_due, expand_pair,
+   write_pending and the O2 read tap. On the copy of the derivative at
+   PYRAMID_LEVELS = 2 they are plan_due, write_pending, the level-1 G1 write
+   shift (survivor 16) and the level-1 line_active flag (survivor 107). The
+   proof of survivor 16 assumes a frame width of at least 20, and survivor
+   107 is proved without raster faults. For survivor 107, two properties rest
+   on the RTL structure and are not proved. The units read a tap only between
+   its first load and the end of the busy window, and writes repeated after
+   an abort are overwritten before they are read. Each proof fails on a
+   broken edit, most by the induction step only (run record v02).
+   ``make proofs`` is not part of CI.
+
+3. The mutant proofs cover the func mode from a core reset with every flop at
+   0, and their harnesses repeat the phase and latency parameters of the top.
+
+4. A second draw of mutants (``--seed 2``) on the patched RTL of 1.1 leaves 7
+   survivors, all in logic of release 1.0. One example is the shadow copy of
+   a level-1 strength, which no run writes mid-frame with a visible effect.
+   The default draw, which sign-off judges, passes (29 of 30 and 17 of 20).
+
+5. The equivalence checks cover the func mode only, with scan_en held at 0.
+   The shift mode is covered by the scan shift simulation, and the capture
+   mode by nothing beyond sign-off timing.
+
+6. The bench of the derivative plays raster_errors and frame_edges as runs of
+   their own. The split_columns and split_events cases share one run, which
+   keeps the bench at twelve runs, so a failure of one can hide the result of
+   the other. The split runs use even heights, and odd split frames are
+   played in odd_frames.
+
+7. The split_columns run of 1.1 plays the first 4 rows of the first frame of
+   the workload, not the whole frame, to keep its vectors at 1.8 MB.
+   ``make levels2`` runs the 1.0 RTL at 2 levels, on even heights only. The
+   bench of the derivative covers 2 levels with the 1.1 function and odd
+   heights. The split tests check the RTL against the model only, and the
+   model and the tests were both written from *Debander Interface*.
+
+8. The reset runs of 1.0 check each latency that *Debander Interface* states,
+   with two gaps. After rst_n alone the offered write goes to a read-only
+   register, and AWREADY and ARREADY are not checked on an exact edge after
+   rst_n. The split_events run of 1.1 checks the effect of writes around both
+   resets. An access offered while s_axi_aresetn is low is described as held,
+   which is what the RTL does, although AXI forbids it.
+
+Timing and Constraints
+======================
+
+The following items concern timing margins, the clock tree and the test-mode
+constraints.
+
+9. The worst setup path of the derivative (+42.8 ps in r14) is the level-0
+   write word, whose staging flops reach macros in two pin channels 74 um
+   apart in half a cycle. Its repair aims 20 ps above zero, against 0 ps for
+   1.0.
+
+10. The reg_clk skew of 1.1 rose from 16.7 to 29.3 ps (limit 60 ps), and the
+    latency behind the AXI pins by up to 16 ps, because the register-file
+    flops of the ECO hang on existing leaf nets, one of them with its flop
+    28 um away where legalization found room. *Debander Integration Notes* give the new AXI
+    figures.
+
+11. The SE pin of the gate of the divider is timed by the input delay of the
+    scan interface. No testbench run checks that scan_mode stays at 1 through
+    a test, since no exception depends on it. The timer case of run r10
+    (``tests/cases/icg_latency/``) is run by hand, not by CI.
+
+Layout
+======
+
+The following item concerns the floorplan of the derivative.
+
+12. The macros of the derivative stand upright, in one row, because the
+    router finds no access point on any pin of a turned fakeram7_256x256 (run
+    r11), which rules out three rows of turned macros. The one row leaves pin
+    channels of 5.4 um, and the wires from the macro pins cross the macros on
+    M5 to M7. That routed with no violation, but the channel width rests on
+    that one result and on the escape count of *Debander Specification*, not
+    on a margin study.
+
+Hand-off Views
+==============
+
+The following items concern the stand-alone SDCs and the timing model that go
+to chip integration.
+
+13. In the shift mode, plain OpenSTA still leaves unclocked the registers
+    behind the clock gates other than that of the divider (14,487 endpoints
+    of 1.0 and 1.1, 7,066 of the derivative). This is because their test
+    enable scan_en is held at 1 by case analysis in that mode, and the gates
+    then pass no rising edge. The sign-off command times them. Leaving scan_en free in the shift
+    mode as well was not done, and check-handoff-sdc does not count
+    unconstrained endpoints (run record r10).
+
+14. The model check of the derivative passes with one listed difference. The
+    timer of the layout tool, which extracts the model, times the two inputs
+    of an AO32 on one net behind s_axi_araddr[10] as switching together. The
+    hold slack of that port in the model is therefore 14.0 ps (SS) and 7.0 ps
+    (FF) below flat timing. The check prints it as WAIVED within a bound of 16
+    and 9 ps, and fails on any other difference above 3 ps. The two timers
+    differ in this way on every gate with one net on two inputs, and the
+    sign-off figures are those of the flat timer.
+
+15. The arcs of the timing model grow by about 12 ps of latency from an ideal
+    edge to a 60 ps transition at the clk pin (SS), which flat timing does not
+    show. *Debander Integration Notes* give the case.
+
+Tools and Sign-off Runs
+=======================
+
+The following items concern the sign-off runs and the timers of the flow.
+
+16. Run r15 ran in a clone outside the folder tree of the project, where the
+    sign-off command found no locked files to compare, so its lock check
+    reads not applicable there. ``signoff lock`` in the main checkout gave
+    LOCK PASS (0 of 34 locked files changed), and the lock check passed 3 of 3
+    in the record run r14.
+
+17. The timer of the layout tool credits less clock pessimism than OpenSTA on
+    paths launched on the falling edge. The routed gate of the flow therefore
+    reads +6.3 ps on a level-1 write-data path that sign-off reads at
+    +19.2 ps (run record r04), so the flow works to a stricter figure.

@@ -100,6 +100,13 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 
+# The 165 Hz grade derates the macro's setup check as well, 50 ps to 55 ps.
+# The databases of the 144 Hz grade are released, so they keep the
+# constraints that they were signed off with.
+if {$sdc_grade == 165} {
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
+}
+
 # ----------------------------------------------------------------------------
 # Port electrical
 # ----------------------------------------------------------------------------

@@ -426,6 +426,36 @@ vertical blanking below 13 lines in revision 1.1. The other hazard rows of
 section 6 apply to the derivative as written. Findings R3 and R4 concern the
 level-2 store, which the derivative does not have.
 
+165 Hz Speed Grade
+==================
+
+Release 1.4 adds the block at a 612 ps clock for a 165 Hz panel on the same
+4400 x 2250 raster. Its ports, registers, CAPABILITY value (0x0000_0103),
+hazards, latencies in clocks and output delay (13 L + P, P = 144 clocks) are
+those of revision 1.1. The following table gives the timing at the ports
+that differs from section 2. Every budget counts from the mean clock
+arrival at the registers behind the ports, as in section 3.
+
+========================================  ==================  ==================
+Item                                      Revision 1.1        Speed grade
+========================================  ==================  ==================
+clk period                                701 ps              612 ps
+reg_clk period                            1,403 ps            1,224 ps
+pix_in_*, input delay                     280 ps              245 ps
+pix_out_*, reg_clk_phase, output delay    315 ps              275 ps
+s_axi_*, input and output delay           770 ps              672 ps
+rst_n, s_axi_aresetn, input delay         280 ps              245 ps
+rst_n, s_axi_aresetn, bound to the        500 ps              465 ps
+first synchronizer stage
+scan ports in the func mode               280 ps in, 315 out  245 ps in, 275 out
+Test modes                                5 ns, 1.5 ns        5 ns, 1.5 ns
+                                          budgets             budgets
+========================================  ==================  ==================
+
+The AXI4-Lite transfers take the same number of reg_clk cycles as in section
+4, so at 1,224 ps a register access takes 87% of the time that it takes in
+revision 1.1.
+
 Revision History
 ================
 
@@ -438,4 +468,5 @@ Revision  Change
 1.1       The SPLIT register and CAPABILITY bit 8, with their hazard rows
 1.2       The two-level derivative, with its CAPABILITY value, unmapped
           level-2 registers, delay and vertical blanking
+1.4       The 165 Hz speed grade, with its clock periods and port budgets
 ========  ===============================================================

@@ -1210,7 +1210,8 @@ Clocks and Port Budgets
 The port budgets keep the shares of the period that the 144 Hz block gives
 them, 40% on the pixel inputs, 45% on the pixel outputs and 55% of reg_clk
 on AXI4-Lite. Uncertainty, derates, corners and the test modes are those of
-section 7. The following table gives the figures that change.
+sections 7 and 9, and the grade also derates the macro's setup check by 10%,
+from 50 ps to 55 ps. The following table gives the figures that change.
 
 =============================  ================  ================
 Item                           Revision 1.1      Speed grade
@@ -1239,8 +1240,9 @@ Path                               Budget at 612 ps
 =================================  ===================================================
 SRAM read to the first flop        612 - 21 - 240 ps = 351 ps for wire, the row
                                    select and setup, 89 ps less than at 701 ps
-Staging flop to SRAM input         Falling edge, 306 - 21 - 50 ps = 235 ps for clock
-                                   to output, wire and skew, 44.5 ps less
+Staging flop to SRAM input         Falling edge, 306 - 21 - 55 ps = 230 ps for clock
+                                   to output, wire and skew, with the setup derated,
+                                   49.5 ps less
 Write word to staging flops        Half a cycle, 306 - 21 ps = 285 ps less clock to
                                    output and setup, 44.5 ps less
 Pixel input                        612 - 245 - 21 ps = 346 ps
@@ -1338,7 +1340,10 @@ Floorplan
 The die, core, rows, macro pairs, channels, blockages, pins and power grid
 are those of release 1.0, made by the same scripts, and the outline is fixed
 rather than sized from the cell area. The starting utilization in that
-outline is 63.3% with the patch, against 62.0% for revision 1.1. The placer
+outline is 63.3% with the patch, against 62.0% for revision 1.1. At 62% the
+core would need 146,065 um2 and the die about 149,900 um2, above the outline
+goal of 146,100 to 147,600 um2 that keeps the grade in the place of 1.0, so
+the grade reports its utilization and does not target it. The placer
 puts each copy at its channel, as the following table gives for the
 level-0 store of run r18 (channel k stands at x = 75.5 + 84.7 (k - 1) um).
 
@@ -1377,8 +1382,10 @@ The patched RTL synthesizes to 66,812 cells with 22,461 registers, against
 56,915 and 18,520 for revision 1.1, for 87,712 um2 with the macros. The
 tree, repair and scan bring the placed design to about 87,000 logic cells.
 Repair at 612 ps is expected to use more SLVT than at 701 ps (14.7% of cells
-in revision 1.1), within the limit of 35%, and hold buffers stay near 3% of
-cell area, since the new flops sit on the same half-cycle staging as before.
+in revision 1.1), within the limit of 35%. Hold buffers are expected near
+the 2.7% of revision 1.1. The 1,494 new staging flops launch on the falling
+edge and need none, but every new flop adds a scan shift path, which may
+need one.
 
 Revision History
 ================

@@ -44,7 +44,8 @@ G165_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 G165_FLOOR_HOOKS  = $(G165_CONFIG) flow/config.mk $(sort $(wildcard flow/grade165/*.tcl)) \
                     flow/geometry.tcl flow/pins.tcl flow/scan_cells.tcl flow/scan_replace.tcl \
                     flow/macro_placement.tcl flow/tapcell.tcl flow/pdn.tcl
-G165_PLACE_HOOKS  = $(G165_CONFIG) flow/config.mk flow/scan_stitch.tcl flow/resize_timing.tcl
+G165_PLACE_HOOKS  = $(G165_CONFIG) flow/config.mk flow/scan_stitch.tcl flow/resize_timing.tcl \
+                    $(sort $(wildcard flow/grade165/*.tcl))
 G165_CTS_HOOKS    = $(G165_CONFIG) flow/config.mk flow/post_cts.tcl
 G165_ROUTE_HOOKS  = $(G165_CONFIG) flow/config.mk
 G165_FINISH_HOOKS = $(G165_CONFIG) flow/config.mk flow/layer_rc.tcl

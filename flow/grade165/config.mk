@@ -27,6 +27,16 @@ export FLOORPLAN_CORE_AREA = 2.160 2.160 657.126 220.590
 export PRE_FLOORPLAN_TCL   = $(G165_FLOW_DIR)/floorplan_size.tcl
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Spare cells for metal-only changes, fixed after the scan chains are
+# stitched.  The place stage drops the flow's halo settings, so the rows'
+# halo is passed on under a name of its own.
+export POST_GLOBAL_PLACE_TCL = $(G165_FLOW_DIR)/global_place.tcl
+export SPARE_ROW_HALO        = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 

@@ -126,7 +126,8 @@ grade165: grade165-finish $(G165_DIR)/6_final.v
 # Checks of the layout
 # ----------------------------------------------------------------------------
 
-.PHONY: grade165-check grade165-check-route grade165-timing grade165-image
+.PHONY: grade165-check grade165-check-route grade165-check-spares \
+        grade165-timing grade165-image
 
 grade165-check: $(G165_DEF_DIR)/3_place.def
 	status=0; \
@@ -143,6 +144,14 @@ grade165-check-route: $(G165_DEF_DIR)/5_route.def
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(PNR_RUN) scripts/check_route.tcl || status=1; \
 	done; exit $$status
+
+# Spare cells of the final database, or of G165_SPARE_ODB if given
+G165_SPARE_ODB    ?= $(G165_RESULTS)/6_final.odb
+G165_SPARE_CONFIG  = $(G165_CONFIG) flow/config.mk
+
+grade165-check-spares: $(G165_SPARE_ODB)
+	CHECK_ODB=$(G165_SPARE_ODB) FLOW_CONFIG="$(G165_SPARE_CONFIG)" \
+	  $(PNR_RUN) scripts/check_spare_cells.tcl
 
 G165_TIMING_STAGE ?= 3_place
 

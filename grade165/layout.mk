@@ -126,7 +126,7 @@ grade165: grade165-finish $(G165_DIR)/6_final.v
 # Checks of the layout
 # ----------------------------------------------------------------------------
 
-.PHONY: grade165-check grade165-check-route grade165-check-spares \
+.PHONY: grade165-check grade165-check-route grade165-check-spares grade165-spare-table \
         grade165-timing grade165-image
 
 grade165-check: $(G165_DEF_DIR)/3_place.def
@@ -152,6 +152,13 @@ G165_SPARE_CONFIG  = $(G165_CONFIG) flow/config.mk
 grade165-check-spares: $(G165_SPARE_ODB)
 	CHECK_ODB=$(G165_SPARE_ODB) FLOW_CONFIG="$(G165_SPARE_CONFIG)" \
 	  $(PNR_RUN) scripts/check_spare_cells.tcl
+
+grade165-spare-table: $(G165_DIR)/spare_cells.rst
+
+$(G165_DIR)/spare_cells.rst: $(G165_RESULTS)/6_final.odb scripts/spare_table.tcl
+	TABLE_ODB=$< TABLE_RST=$@ $(PNR_RUN) scripts/spare_table.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	@tail -1 $@.log
 
 G165_TIMING_STAGE ?= 3_place
 

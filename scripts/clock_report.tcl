@@ -223,8 +223,15 @@ foreach pin [get_pins -quiet -of_objects $gate_cells -filter "name == $gate_cloc
   }
 }
 
+# Spare flops of a metal-only ECO have their clocks tied off and are no
+# sinks of the tree.
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} continue
+  if {[regexp {^spare_[a-z0-9]+_dff[0-9]+$} [get_full_name [get_cells -of_objects $pin]]]} {
+    incr spare_flops
+    continue
+  }
   set clocks [clock_names $pin]
   set time [latency $pin]
   if {$time eq ""} {
@@ -382,6 +389,8 @@ set hold_count 0
 set hold_area  0.0
 set slvt_count 0
 set slvt_area  0.0
+set spare_count 0
+set spare_area  0.0
 set hold_masters {}
 set tap_count 0
 set tap_area  0.0
@@ -401,6 +410,10 @@ foreach inst [$block getInsts] {
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters [$master getName]
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[string match *_SL [$master getName]]} {
     incr slvt_count
     set slvt_area [expr {$slvt_area + $area}]
@@ -418,6 +431,12 @@ puts "Cells (logic cells without macros, fillers and well taps)"
 puts [format "  %-34s %7s %10s %8s %7s  %s" item cells "area um2" share limit result]
 puts [format "  %-34s %7d %10.1f %8s %7s  %s" "logic cells" $cell_count $cell_area -- -- info]
 puts [format "  %-34s %7d %10.1f %8s %7s  %s" "well taps, not counted" $tap_count $tap_area -- -- info]
+if {$spare_count} {
+  puts [format "  %-34s %7d %10.1f %7.2f%% %7s  %s" "spare cells (spare_*), counted" \
+    $spare_count $spare_area [expr {100.0 * $spare_count / $cell_count}] -- info]
+  puts [format "  %-34s %7d %10s %8s %7s  %s" "spare flops, tied clocks, no sinks" \
+    $spare_flops "" -- -- info]
+}
 
 set limit [dict get $limits hold_area]
 set result [expr {$hold_share < $limit ? "PASS" : "FAIL"}]

@@ -511,14 +511,24 @@ if {$stage eq "placed"} {
   if {$visited != $flops} {
     lappend chain_faults "$visited of $flops scan flops are on a chain"
   }
+  # Spare flops (spare_<cluster>_dff<n>) have their clock tied off and stay
+  # out of the chains until a metal change takes them into the design.
   set plain 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
     if {[regexp {^DFF} [[$inst getMaster] getName]]} {
-      incr plain
+      if {[regexp {^spare_\w+_dff\d+$} [$inst getName]]} {
+        incr spare_flops
+      } else {
+        incr plain
+      }
     }
   }
   if {$plain} {
     lappend chain_faults "$plain flops are not scan flops"
+  }
+  if {$spare_flops} {
+    puts "INFO  $spare_flops spare flops outside the chains"
   }
   if {[llength $lengths] == $chains} {
     set shortest [tcl::mathfunc::min {*}$lengths]

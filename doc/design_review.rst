@@ -369,6 +369,85 @@ following.
      - A revision 1.3 row names the 3:1 strip and its run.
      - Revision History of the specification
 
+Review of the 165 Hz Speed Grade
+================================
+
+Before the speed grade's RTL patch and layout were settled, its plan (the
+section 165 Hz Speed Grade of *Debander Specification*) and the RTL patch
+were reviewed against the requirements and the grade's limits by a reader
+who had no part in them. Concrete cases were worked through the plan on a
+frame at 612 ps, the store writes and reads of a line, reads from the north
+and south macros of a channel, each reset alone and in traffic, the scan
+modes with the new copies, and the timing, clock, area and threshold-voltage
+budgets. The path budgets, the port shares, the count of 3,941 new flops,
+the delay of 13 L + P with P = 144 clocks, the AXI4-Lite latencies and the
+reset values of the copies were recomputed and found as stated. The faults
+are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The plan puts spare flip-flops outside the scan chains and the clock
+       tree. The placed floorplan check fails every flop that is not a scan
+       flop, and a flop whose clock is tied is no sink of the tree, so the
+       clock report fails its unclocked pins.
+     - Medium
+     - Spare flops are asked for, so that a metal change can add a
+       register. They are named spare_<cluster>_dff<n>, and the floorplan
+       check and the clock report count them apart. The spare-cell check
+       holds each one to a tied clock and to no chain, and full scan holds
+       for every flop of the function.
+     - make grade165-check, make grade165-check-spares, the clock report
+       and the sign-off runs of the grade
+   * - S2
+     - The 10% derate of the typical-only SRAM view is applied to its
+       delays alone. Its 50 ps setup enters the SS check as it stands, so
+       the staging budget is 230 ps, not 235 ps, and every staging slack of
+       the plan is 5 ps high.
+     - Medium
+     - The grade's constraints derate the macro's setup check by 10% as
+       well (55 ps), and the plan gives 230 ps. The databases of 1.0, 1.1
+       and the derivative keep the constraints that they were signed off
+       with, which the known weaknesses list.
+     - Sign-off slack of the grade, whose constraints carry the derate
+   * - S3
+     - The plan sets the repair margin at 20 ps because routing took up to
+       30 ps from the half-cycle paths, so a path repaired to +20 ps can end
+       at -10 ps. In run r17 the staging class lost 33.1 ps from placement
+       to routing.
+     - Medium
+     - The losses of run r17 run from ideal clocks at placement to the
+       routed tree, and the repair after the tree and after global routing
+       wins part of them back. The plan now gives the measured outcome of
+       the margin of 20 ps on the patched RTL instead of that argument.
+     - Routed flow and sign-off slack of runs r18 and r19
+   * - S4
+     - The starting utilization in the fixed outline is 63.3%, against the
+       62% of the requirements. At 62% the die would need about 149,900
+       um2, above the grade's outline goal of 146,100 to 147,600 um2.
+     - Low
+     - The grade must keep the outline of release 1.0 to drop into the
+       chip, so its utilization follows from its cells. The plan states the
+       conflict, and the floorplan check reports the figure.
+     - Floorplan check of the grade
+   * - S5
+     - *Debander Interface* gives the ports at 701 ps alone, so the grade's
+       periods and budgets (612 and 1,224 ps, 245, 275 and 672 ps, the
+       reset bound of 465 ps) are nowhere specified for the chip team. The
+       plan also cites section 7 for the derates, which section 9 holds.
+     - Low
+     - *Debander Interface* has a section on the grade with its periods
+       and budgets, the integration notes have one with its latencies,
+       power and spare cells, and the reference is corrected.
+     - Hand-off SDC check and model check of the grade
+
 Tests and Runs
 ==============
 
@@ -433,4 +512,16 @@ Derivative routed gate         make l2-check-route           Router DRC, setup a
                                                              derivative's routed database
 Derivative equivalence         make l2-equivalence           The derivative's routed netlist against its
                                                              RTL copy
+Path classes (speed grade)     scripts/path_classes.tcl      Worst setup endpoints of each memory, port,
+                                                             clock-crossing and unit class of a stage
+Speed grade floorplan check    make grade165-check           The fixed outline, macro rows, keep-outs, pin
+                                                             sides and chains, spare flops apart
+Speed grade spare cells        make grade165-check-spares    Clusters, tie-offs, open outputs, spare flops
+                                                             off the tree and the chains, 30 um reach
+Speed grade routed gate        make grade165-check-route     Router DRC, setup and hold of the grade's
+                                                             routed database
+Speed grade equivalence        make grade165-equivalence     The grade's routed netlist against its RTL
+                                                             copy
+Mutant proofs (speed grade)    make proofs-g165              The four survivors of the grade's draw
+                                                             against its RTL copy, by k-induction
 =============================  ============================  ==============================================

@@ -10,6 +10,7 @@ HANDOFF_MODES    = func shift capture
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 HANDOFF_RUN_NAME ?= r04
+HANDOFF_ENDPOINT_LIST ?= constraints/unconstrained_endpoints.txt
 
 # The database's commit is the last one that changed an input of the flow,
 # so that later commits of documents or checks leave the views alone.
@@ -134,11 +135,13 @@ $(HANDOFF_WORK)/ports_%.txt $(HANDOFF_WORK)/latency_flat_%.txt: $(HANDOFF_WORK)/
 
 # Neither check has file prerequisites, so that it rebuilds nothing and
 # fails on a missing input.  Each SDC is read alone in OpenSTA, and any
-# warning while it is read fails the check.
+# warning while it is read fails the check, as does an unclocked or
+# unconstrained endpoint that the endpoint list does not give.
 check-handoff-sdc:
 	status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_WORK)/check_sdc_$${mode}_$$corner.log; \
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_WORK=$(HANDOFF_WORK) CHECK_NETLIST=$(HANDOFF_NETLIST) \
+	    CHECK_ENDPOINTS=$(HANDOFF_ENDPOINT_LIST) \
 	    CHECK_SPEF=$(HANDOFF_DIR)/debander_$$corner.spef CHECK_SDC=$(HANDOFF_DIR)/debander_$${mode}_$$corner.sdc \
 	    PLATFORM_DIR=$(HANDOFF_PLATFORM) $(STA_RUN) scripts/check_handoff_sdc.tcl > $$log 2>&1 || status=1; \
 	  grep '^handoff_sdc' $$log || { echo "handoff_sdc $$mode $$corner: FAIL, no result in $$log"; status=1; }; \

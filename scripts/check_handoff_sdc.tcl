@@ -9,7 +9,9 @@ set work     $::env(CHECK_WORK)
 set sdc      $::env(CHECK_SDC)
 set label    "handoff_sdc $mode $corner"
 
-foreach path [list $sdc $::env(CHECK_NETLIST) $::env(CHECK_SPEF) \
+set endpoint_list $::env(CHECK_ENDPOINTS)
+
+foreach path [list $sdc $::env(CHECK_NETLIST) $::env(CHECK_SPEF) $endpoint_list \
                 $work/flat_${mode}_$corner.txt $work/written_${mode}_$corner.sdc] {
   if {![file isfile $path]} {
     puts "$label: FAIL, no file $path"
@@ -85,6 +87,84 @@ set late [get_property $source arrival_max_rise]
 puts [format "%s: reg_clk rises at %s %.1f to %.1f ps after clk" $label [get_full_name $source] $early $late]
 if {!($early > 0)} {
   puts "$label: reg_clk has NO LATENCY through the divider's gate"
+  set failed 1
+}
+
+# ----------------------------------------------------------------------------
+# Unclocked and unconstrained endpoints
+# ----------------------------------------------------------------------------
+
+# Each entry of the list names a mode, the ports whose fan-out may end
+# unconstrained there, the endpoint pin (or port), and the reason.
+set entries {}
+set channel [open $endpoint_list]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S.*)$} $line -> entry_mode ports endpoint reason]} {
+    puts "$label: FAIL, cannot parse the line '$line' of $endpoint_list"
+    exit 1
+  }
+  if {$entry_mode eq $mode} {
+    lappend entries [list $ports $endpoint]
+  }
+}
+close $channel
+
+set listed [dict create]
+foreach entry $entries {
+  lassign $entry ports endpoint
+  set sources [get_ports -quiet $ports]
+  if {[llength $sources]} {
+    foreach pin [get_fanout -from $sources -endpoints_only -flat] {
+      if {[sta::object_type $pin] eq "Pin"} {
+        set name [get_property $pin lib_pin_name]
+      } else {
+        set name [get_full_name $pin]
+      }
+      if {[string match $endpoint $name]} {
+        dict set listed [get_full_name $pin] $entry
+      }
+    }
+  }
+}
+
+# The timer's own check_setup: register clock pins without a clock, and
+# endpoints without a check
+set problems {}
+set unmatched $entries
+foreach {kind flags} {"unclocked register pins" {0 0 0 1 0 0 0}
+                      "unconstrained endpoints" {0 0 0 0 1 0 0}} {
+  set names {}
+  foreach error [sta::check_timing_cmd {*}$flags] {
+    lappend names {*}[lrange $error 1 end]
+  }
+  set bad {}
+  foreach name $names {
+    if {[dict exists $listed $name]} {
+      set unmatched [lsearch -all -inline -exact -not $unmatched [dict get $listed $name]]
+    } else {
+      lappend bad $name
+    }
+  }
+  puts [format "%s: %d %s, %d of them listed" $label [llength $names] $kind \
+    [expr {[llength $names] - [llength $bad]}]]
+  if {[llength $bad]} {
+    puts "$label: [llength $bad] $kind NOT LISTED, such as [join [lrange [lsort $bad] 0 2] {, }]"
+    lappend problems {*}[lmap name $bad {list $kind $name}]
+    set failed 1
+  }
+}
+set channel [open $work/unlisted_${mode}_$corner.txt w]
+foreach problem $problems {
+  puts $channel [join $problem "  "]
+}
+close $channel
+
+# An entry that lets nothing through is stale.
+foreach entry [lsort -unique $unmatched] {
+  puts "$label: listed [lindex $entry 1] from [lindex $entry 0] MATCHES NOTHING in this mode"
   set failed 1
 }
 

@@ -51,8 +51,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Modes
 # ----------------------------------------------------------------------------
 
-# The sign-off modes fix the test inputs.  The flow leaves them free, so that
-# clocks pass every gate and the shift paths get hold repair.
+# The sign-off modes fix a test input only where no clock gate loses its
+# rising edge by it.  The flow leaves both free, so that clocks pass every
+# gate and the shift paths get hold repair.
 if {$sdc_mode eq "func"} {
   # scan_mode closes the divider's test enable in the functional mode.
   set_case_analysis 0 [get_ports scan_mode]
@@ -62,9 +63,22 @@ if {$sdc_mode eq "func"} {
 # the timer keeps only the gate's falling arc, so reg_clk would lose the
 # latency of the gate and of the tree ahead of it.  The input delay of the
 # scan interface below times SE against clk.
-if {$sdc_mode ne "flow"} {
-  # scan_en selects the shift path of every scan flop.
-  set_case_analysis [dict get {func 0 shift 1 capture 0} $sdc_mode] [get_ports scan_en]
+if {$sdc_mode in {func capture}} {
+  # scan_en selects the functional path of every scan flop.
+  set_case_analysis 0 [get_ports scan_en]
+}
+# scan_en stays free in the shift mode too.  It is also the test enable of
+# the other clock gates, and a constant 1 there would leave their registers
+# unclocked, as at the divider's gate.  The SE pins of the scan flops, which
+# the tester holds at 1 while shifting, are held at 1 instead.  Left free,
+# they would also be timed for the switch between shift and capture, a half
+# cycle into the negative-edge flops, which the shift itself never makes.
+if {$sdc_mode eq "shift"} {
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  if {[llength $scan_flops]} {
+    # Every scan flop reads SI while scan_en is 1.
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+  }
 }
 
 # ----------------------------------------------------------------------------

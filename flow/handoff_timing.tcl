@@ -141,7 +141,16 @@ proc constraint_lines {variant_name} {
   } else {
     lappend lines "set_case_analysis 0 \[get_ports scan_mode\]"
   }
-  lappend lines "set_case_analysis [dict get {func 0 shift 1 capture 0} $mode] \[get_ports scan_en\]"
+  if {$mode eq "shift"} {
+    lappend lines "# scan_en is held at 1 while shifting, but it is left free as well, because"
+    lappend lines "# it is also the test enable of the other clock gates, whose registers a"
+    lappend lines "# constant 1 would leave unclocked.  The SE pins of the scan flops are held"
+    lappend lines "# at 1 instead."
+    lappend lines "set_case_analysis 1 \[get_pins -of_objects \[get_cells -hierarchical -filter \"ref_name =~ SDF*\"\] \\"
+    lappend lines "  -filter \"name == SE\"\]"
+  } else {
+    lappend lines "set_case_analysis 0 \[get_ports scan_en\]"
+  }
   lappend lines ""
   lappend lines "# Derates, twice the margin on the macro's typical view"
   lappend lines "set_timing_derate -early 0.95 -cell_delay"

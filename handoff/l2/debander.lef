@@ -1,4 +1,4 @@
-# debander abstract written by flow/abstract.tcl from run r15, commit a6e78f17cb
+# debander abstract written by flow/abstract.tcl from run r15, commit 86246e8d72
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,4 +1,4 @@
-# debander_shift_slow.sdc: written by flow/handoff_timing.tcl from the database of commit a6e78f17cb, run r15
+# debander_shift_slow.sdc: written by flow/handoff_timing.tcl from the database of commit 86246e8d72, run r15
 #
 # Constraints of the debander block in the shift mode at the slow corner (SS),
 # for the routed netlist and its parasitics.  They read without any other
@@ -11,7 +11,7 @@
 # driver, late and early with the derates, and their mean.
 #
 #   clock    reference pin                                                      late    early     mean
-#   clk      u_raster_timing.l0_reduce_row1[8]$_DFFE_PP_/CLK                   223.4    189.8    206.6
+#   clk      u_mask0.u_window.y_tap[2][18]$_DFF_P_/CLK                         224.9    190.2    207.5
 #   reg_clk  u_register_file.level1_curve[26]$_DFF_P_/CLK                      214.7    179.6    197.2
 #
 # In this mode scan_mode holds the divider's clock gate open, so reg_clk
@@ -33,7 +33,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # is the test enable of the divider's clock gate, and a constant 1 there
 # leaves the timer only the gate's falling arc, so reg_clk would lose the
 # latency of its tree.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is held at 1 while shifting, but it is left free as well, because
+# it is also the test enable of the other clock gates, whose registers a
+# constant 1 would leave unclocked.  The SE pins of the scan flops are held
+# at 1 instead.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+  -filter "name == SE"]
 
 # Derates, twice the margin on the macro's typical view
 set_timing_derate -early 0.95 -cell_delay
@@ -48,10 +53,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Pixel interface and reg_clk_phase (clk)
-set_input_delay  -clock clk -reference_pin [get_pins {u_raster_timing.l0_reduce_row1[8]$_DFFE_PP_/CLK}] -max 1500 [get_ports {{pix_in_c[*]} pix_in_de pix_in_frame_start pix_in_line_start {pix_in_y[*]}}]
-set_input_delay  -clock clk -reference_pin [get_pins {u_raster_timing.l0_reduce_row1[8]$_DFFE_PP_/CLK}] -min 0 [get_ports {{pix_in_c[*]} pix_in_de pix_in_frame_start pix_in_line_start {pix_in_y[*]}}]
-set_output_delay -clock clk -reference_pin [get_pins {u_raster_timing.l0_reduce_row1[8]$_DFFE_PP_/CLK}] -max 1500 [get_ports {{pix_out_c[*]} pix_out_de pix_out_frame_start pix_out_line_start {pix_out_y[*]} reg_clk_phase}]
-set_output_delay -clock clk -reference_pin [get_pins {u_raster_timing.l0_reduce_row1[8]$_DFFE_PP_/CLK}] -min 0 [get_ports {{pix_out_c[*]} pix_out_de pix_out_frame_start pix_out_line_start {pix_out_y[*]} reg_clk_phase}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_mask0.u_window.y_tap[2][18]$_DFF_P_/CLK}] -max 1500 [get_ports {{pix_in_c[*]} pix_in_de pix_in_frame_start pix_in_line_start {pix_in_y[*]}}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_mask0.u_window.y_tap[2][18]$_DFF_P_/CLK}] -min 0 [get_ports {{pix_in_c[*]} pix_in_de pix_in_frame_start pix_in_line_start {pix_in_y[*]}}]
+set_output_delay -clock clk -reference_pin [get_pins {u_mask0.u_window.y_tap[2][18]$_DFF_P_/CLK}] -max 1500 [get_ports {{pix_out_c[*]} pix_out_de pix_out_frame_start pix_out_line_start {pix_out_y[*]} reg_clk_phase}]
+set_output_delay -clock clk -reference_pin [get_pins {u_mask0.u_window.y_tap[2][18]$_DFF_P_/CLK}] -min 0 [get_ports {{pix_out_c[*]} pix_out_de pix_out_frame_start pix_out_line_start {pix_out_y[*]} reg_clk_phase}]
 
 # AXI4-Lite interface (reg_clk)
 set_input_delay  -clock reg_clk -reference_pin [get_pins {u_register_file.level1_curve[26]$_DFF_P_/CLK}] -max 1500 [get_ports {{s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
@@ -60,10 +65,10 @@ set_output_delay -clock reg_clk -reference_pin [get_pins {u_register_file.level1
 set_output_delay -clock reg_clk -reference_pin [get_pins {u_register_file.level1_curve[26]$_DFF_P_/CLK}] -min 0 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
 
 # Scan interface (clk)
-set_input_delay  -clock clk -reference_pin [get_pins {u_raster_timing.l0_reduce_row1[8]$_DFFE_PP_/CLK}] -max 1500 [get_ports {scan_en {scan_in[*]} scan_mode}]
-set_input_delay  -clock clk -reference_pin [get_pins {u_raster_timing.l0_reduce_row1[8]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_en {scan_in[*]} scan_mode}]
-set_output_delay -clock clk -reference_pin [get_pins {u_raster_timing.l0_reduce_row1[8]$_DFFE_PP_/CLK}] -max 1500 [get_ports {{scan_out[*]}}]
-set_output_delay -clock clk -reference_pin [get_pins {u_raster_timing.l0_reduce_row1[8]$_DFFE_PP_/CLK}] -min 0 [get_ports {{scan_out[*]}}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_mask0.u_window.y_tap[2][18]$_DFF_P_/CLK}] -max 1500 [get_ports {scan_en {scan_in[*]} scan_mode}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_mask0.u_window.y_tap[2][18]$_DFF_P_/CLK}] -min 0 [get_ports {scan_en {scan_in[*]} scan_mode}]
+set_output_delay -clock clk -reference_pin [get_pins {u_mask0.u_window.y_tap[2][18]$_DFF_P_/CLK}] -max 1500 [get_ports {{scan_out[*]}}]
+set_output_delay -clock clk -reference_pin [get_pins {u_mask0.u_window.y_tap[2][18]$_DFF_P_/CLK}] -min 0 [get_ports {{scan_out[*]}}]
 
 # Resets, asynchronous into two-flop synchronizers on clk, counted from
 # the clk edge without the tree and bounded to the first stage.

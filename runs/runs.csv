@@ -18,3 +18,6 @@ r12,957cd31,derivative 3:1 strip through detailed route (uncommitted scripts); f
 r13,3dbe486,derivative 3:1 strip to GDS; sign-off --only layout and timing checks,42.8,0.0,10.8,0,0,7370,r11_derivative_strip.rst
 r14,b903ed7,derivative sign-off PASS (record) on the 3:1 strip; scan shift and four-state PASS,42.8,0.0,10.8,0,0,7370,r14_release_1_3.rst
 r15,76e42ef,release run of 1.0 / 1.1 / derivative: three sign-off PASS (release); derivative figures,42.8,0.0,10.8,0,0,7370,r14_release_1_3.rst
+r16,86246e8,1.0 rebuilt with DEF and final netlist equal to release 1.3's; shift SDCs leave no endpoint unconstrained; timing items PASS,16.7,0.0,11.9,,0,,r16_shift_clocking.rst
+r16,86246e8,1.1 ECO rebuilt with DEF and final netlist equal to release 1.3's; view checks PASS; plain OpenSTA figures,17.3,0.0,10.9,,0,,r16_shift_clocking.rst
+r16,86246e8,derivative rebuilt with DEF and final netlist equal to release 1.3's; view checks PASS; plain OpenSTA figures,39.8,0.0,11.6,,0,,r16_shift_clocking.rst

@@ -211,7 +211,7 @@ grade165-four-state: $(G165_SCAN_NETLIST) $(G165_NETLIST)
 
 # The views name the run that gave them and the last commit that changed an
 # input of the grade's database.
-G165_HANDOFF_RUN_NAME ?= r18
+G165_HANDOFF_RUN_NAME ?= r19
 G165_LAYOUT_INPUTS     = $(RTL_FILES) $(ECO_PATCHES) $(G165_PATCHES) $(G165_SDC_FILES) tools/synth.tcl tools/tools.mk \
                          flow/write_def.tcl grade165/source.mk \
                          $(sort $(G165_FLOOR_HOOKS) $(G165_PLACE_HOOKS) $(G165_CTS_HOOKS) $(G165_ROUTE_HOOKS) $(G165_FINISH_HOOKS))
@@ -220,6 +220,7 @@ G165_HANDOFF_VARS      = HANDOFF_ODB=$(G165_RESULTS)/6_final.odb HANDOFF_DIR=$(G
                          HANDOFF_WORK=$(G165_DIR)/handoff_work ABSTRACT_DEF=$(G165_FINAL)/debander.def \
                          HANDOFF_SDC_DIR=constraints/grade165 HANDOFF_SDC_FILES="$(G165_SDC_FILES)" HANDOFF_GRADE=165 \
                          MODEL_WAIVERS=grade165/model_waivers.txt \
+                         HANDOFF_ENDPOINT_LIST=constraints/grade165/unconstrained_endpoints.txt \
                          HANDOFF_COMMIT=$(G165_HANDOFF_COMMIT) HANDOFF_RUN_NAME=$(G165_HANDOFF_RUN_NAME)
 
 .PHONY: grade165-handoff grade165-clock-report

@@ -112,9 +112,16 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# An entry with "-" for its ports names endpoints that no port reaches, by
+# their full pin names.
 set listed [dict create]
+set pin_entries {}
 foreach entry $entries {
   lassign $entry ports endpoint
+  if {$ports eq "-"} {
+    lappend pin_entries $entry
+    continue
+  }
   set sources [get_ports -quiet $ports]
   if {[llength $sources]} {
     foreach pin [get_fanout -from $sources -endpoints_only -flat] {
@@ -142,8 +149,19 @@ foreach {kind flags} {"unclocked register pins" {0 0 0 1 0 0 0}
   }
   set bad {}
   foreach name $names {
+    set entry ""
     if {[dict exists $listed $name]} {
-      set unmatched [lsearch -all -inline -exact -not $unmatched [dict get $listed $name]]
+      set entry [dict get $listed $name]
+    } else {
+      foreach pin_entry $pin_entries {
+        if {[string match [lindex $pin_entry 1] $name]} {
+          set entry $pin_entry
+          break
+        }
+      }
+    }
+    if {$entry ne ""} {
+      set unmatched [lsearch -all -inline -exact -not $unmatched $entry]
     } else {
       lappend bad $name
     }

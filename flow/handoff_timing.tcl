@@ -159,6 +159,9 @@ proc constraint_lines {variant_name} {
   lappend lines "set_timing_derate -late 1.05 -net_delay"
   lappend lines "set_timing_derate -early 0.90 -cell_delay \[get_lib_cells */fakeram7_256x256\]"
   lappend lines "set_timing_derate -late 1.10 -cell_delay \[get_lib_cells */fakeram7_256x256\]"
+  if {$::sdc_grade == 165} {
+    lappend lines "set_timing_derate -late 1.10 -cell_check \[get_lib_cells */fakeram7_256x256\]"
+  }
   lappend lines ""
   lappend lines "# Port electrical"
   if {$variant eq "budget"} {

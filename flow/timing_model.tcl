@@ -93,11 +93,15 @@ if {![regexp {^/\*.*\*/$} [lindex $lines 0]]} {
 # The extraction keeps only the clk registers' arcs of an output that is
 # launched from clk and reg_clk registers alike, such as the AXI VALID and
 # READY outputs behind the clk mask flop.  A second extraction with every
-# path from clk cut gives the reg_clk arcs.  Such an output takes its early
-# group from the extraction with the earlier delays and its late group from
-# the one with the later delays, with the templates of the second renamed.
-# Added groups would not serve, as the timer keeps one of two groups with
-# equal conditions.
+# path from clk cut gives the reg_clk arcs.  Such an output takes, entry by
+# entry, the earlier of the two early tables and the later of the two late
+# ones.  A whole group picked by its mean delay left the fall arc of
+# s_axi_bvalid of the speed grade 10.9 ps early against flat timing, since
+# the rise arc of one extraction and the fall arc of the other were the
+# later.  Where the two groups differ in shape or template indices, the
+# group with the earlier or later mean delay is taken, with the templates of
+# the second renamed.  Added groups would not serve, as the timer keeps one
+# of two groups with equal conditions.
 
 # groups LINES: {pin {clock-to-output groups}} and {template lines} of a model
 proc groups {lines} {
@@ -142,7 +146,42 @@ proc table_values {group} {
 set channel [open $extracted_reg_clk]
 lassign [groups [split [read -nonewline $channel] \n]] reg_clk_pins reg_clk_templates
 close $channel
-lassign [groups $lines] clk_pins -
+lassign [groups $lines] clk_pins clk_templates
+
+# envelope FIRST SECOND EARLY: the group whose every table entry is the
+# earlier (EARLY 1) or later of the two groups', or "" where they differ
+proc envelope {first second early} {
+  global clk_templates reg_clk_templates
+  if {[llength $first] != [llength $second]} {
+    return ""
+  }
+  set table {^(\s*\w+\()(\w+)(\) \{)$}
+  set row {^(\s*(?:values\()?")([^"]*)("(?:\);|,\\)?)$}
+  set result {}
+  foreach line $first other $second {
+    if {$line eq $other} {
+      lappend result $line
+    } elseif {[regexp $table $line -> head template tail] && [regexp $table $other -> other_head other_template]
+              && $head eq $other_head} {
+      if {[lrange [dict get $clk_templates $template] 1 end] ne [lrange [dict get $reg_clk_templates $other_template] 1 end]} {
+        return ""
+      }
+      lappend result $line
+    } elseif {[regexp $row $line -> head values tail] && [regexp $row $other -> other_head other_values other_tail]
+              && $head eq $other_head && $tail eq $other_tail} {
+      set firsts [split $values ,]
+      set seconds [split $other_values ,]
+      if {[llength $firsts] != [llength $seconds]} {
+        return ""
+      }
+      set merged [lmap x $firsts y $seconds {expr {$early ? min($x, $y) : max($x, $y)}}]
+      lappend result "$head[join $merged ,]$tail"
+    } else {
+      return ""
+    }
+  }
+  return $result
+}
 
 # mean_delay GROUP: mean of the clock-to-output delays of a group
 proc mean_delay {group} {
@@ -185,6 +224,11 @@ dict for {pin reg_clk_groups} $reg_clk_pins {
     if {[llength $candidates] != 2} {
       puts stderr "timing_model: $pin has [llength $candidates] [expr {$early ? "early" : "late"}] groups in the two extractions"
       exit 1
+    }
+    set combined [envelope [lindex $candidates 0 2] [lindex $candidates 1 2] $early]
+    if {[llength $combined]} {
+      dict lappend chosen_groups $pin [list both $combined]
+      continue
     }
     set ranked [lsort -real -index 0 $candidates]
     lassign [lindex $ranked [expr {$early ? 0 : "end"}]] - source group

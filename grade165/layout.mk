@@ -253,6 +253,7 @@ grade165-signoff: grade165 $(G165_NETLIST) grade165-src
 	$(MAKE) --no-print-directory grade165-handoff || status=1; \
 	signoff run signoff/debander_165hz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(G165_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade165-check || status=1; \
+	$(MAKE) --no-print-directory grade165-check-spares || status=1; \
 	$(MAKE) --no-print-directory grade165-scan-shift || status=1; \
 	$(MAKE) --no-print-directory grade165-four-state || status=1; \
 	$(MAKE) --no-print-directory grade165-paths || status=1; \

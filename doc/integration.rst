@@ -584,3 +584,132 @@ that port is 14.0 ps below flat timing at SS and 7.0 ps below at FF. The
 model is pessimistic there, and the check prints the row as WAIVED within a
 bound of 16 ps at SS and 9 ps at FF. Every other port agrees within the
 tolerance of 3 ps.
+
+165 Hz Speed Grade
+==================
+
+The speed grade is revision 1.1 at a 612 ps clock, for a 165 Hz panel on the
+same 4400 x 2250 raster. It replaces revision 1.1 in the chip floorplan. Its
+die, pins, pin order, pin shapes and layers are those of section 8, which
+the sign-off command's frozen check holds against the routed database of
+revision 1.1, and its ports, registers and CAPABILITY value are those of
+revision 1.1. Sections 1 to 11 hold for it except as follows.
+
+Timing at the Ports
+-------------------
+
+The output delay is 13 L + P clocks, with P = 144 clocks, and the AXI4-Lite
+transfers take the same numbers of reg_clk cycles, so the tone mapper's
+timing generator keeps its settings. The port budgets are the shares of
+section 3 at the new period, as the following table gives. *Debander
+Interface* gives the same figures.
+
+==============================  ==============  ==============
+Item                            Revision 1.1    Speed grade
+==============================  ==============  ==============
+clk period                      701 ps          612 ps
+reg_clk period                  1,403 ps        1,224 ps
+Pixel inputs, input delay       280 ps          245 ps
+Pixel outputs, output delay     315 ps          275 ps
+AXI4-Lite, input and output     770 ps          672 ps
+Resets, input delay and bound   280, 500 ps     245, 465 ps
+==============================  ==============  ==============
+
+The AXI4-Lite paths keep their two clk cycles, 1,224 ps at the grade. The
+multicycle lines of section 2 apply unchanged.
+
+Clocking
+--------
+
+The clk pin is at x 329.628 um on the south edge, as in section 8. The
+following table gives the clock latency to the registers behind each port
+group, as the grade's timing model carries it (earliest early to latest
+late), from the hand-off run r19. The tree of the grade reaches 21,909
+flops on clk, against 17,968 in revision 1.1, and the registers behind the
+ports lie about 20 ps later at SS than those of release 1.0 (section 2). A
+chip tree balanced to section 2 is that much early for the grade, so it must
+be balanced to this table. The
+stand-alone SDC files of the grade name their own reference registers, at a
+mean arrival of 314.4 ps on clk and 314.3 ps on reg_clk at SS, and 192.9 and
+190.8 ps at FF.
+
+=============================  ============  ============
+Port group, speed grade        SS (ps)       FF (ps)
+=============================  ============  ============
+Pixel inputs                   275-328       165-200
+Pixel outputs                  271-321       161-192
+reg_clk_phase                  274-316       167-192
+AXI inputs                     274-326       167-200
+AXI outputs                    274-330       167-199
+rst_n, s_axi_aresetn           280-326       170-198
+scan_in, scan_en, scan_mode    271-329       164-202
+scan_out                       272-332       162-206
+=============================  ============  ============
+
+Figures
+-------
+
+The following figures come from the sign-off run r19 of the grade and from
+its clock report, against revision 1.1 (runs r05 and r07). Power and IR drop
+rest on the abstract SRAM model and are estimates.
+
+==============================  ==============  ==============
+Figure                          1.1, r05, r07   Grade, r19
+==============================  ==============  ==============
+Clock period                    701 ps          612 ps
+Setup slack, SS (func)          +17.4 ps        +25.0 ps
+Hold slack, FF                  +10.0 ps        +11.6 ps
+Insertion, clk (SS)             364.0 ps        355.6 ps
+Insertion, reg_clk (SS)         361.2 ps        345.9 ps
+Skew, clk / reg_clk (SS)        42.2 / 29.3 ps  28.3 / 14.8 ps
+Hold buffers, share of area     2.74%           3.83%
+SLVT share of cells             14.71%          15.07%
+Placed cells                    72,320          87,715
+Total power                     195.1 mW        226.0 mW
+SRAM macros                     155.4 mW        169.2 mW
+Clock network                   10.6 mW         14.8 mW
+Leakage                         3.8 mW          3.8 mW
+Static IR drop, worst rail      0.76%           0.94% (6.6 mV)
+==============================  ==============  ==============
+
+The power comes from the workload run of the testbench at the grade's
+period, so it grows with the clock. The chip's grid must carry the 226 mW
+through the M9 supply pins of section 8, which are unchanged, and the drop
+in the chip's grid to those pins adds to the block's 0.94%.
+
+Spare Cells
+-----------
+
+The grade holds 102 clusters of spare cells for later changes in the metal
+layers only, 1,734 cells (1.98% of the placed cells). Each cluster holds two
+INVx1, an INVx3, two BUFx2, a BUFx4, two NAND2x1, two NOR2x1, an AO21x1, an
+AO22x1, an OA21x2, an OA22x2, an XOR2x1 and a DFFHQNx1, all of RVT, and a
+TIELOx1 that ties every input of the cluster, the flop's clock and data
+included. The outputs are open. The clusters stand 29.65 um apart in two rows
+along the central channel, 21.84 um apart in the end zones and 28 um apart
+in each half of every pin channel, so that every register has a cluster
+within 30 um (26.6 um at most, Manhattan distance). They are fixed in place,
+outside the scan chains and the clock tree. The clock report counts them in
+its logic cells, under the hold-buffer and SLVT shares, and gives their
+count on a line of its own. The following table, written from the final
+database by ``make grade165-spare-table``, gives each cluster's centre and
+contents.
+
+.. include:: spare_cells.rst
+
+Views
+-----
+
+The views of the grade are kept under ``handoff/165hz/`` with the names of
+section 10, and each opens with a line that names run r19 and the commit of
+its database. ``make grade165-handoff`` builds them and runs the checks of
+section 10, and the sign-off command's rebuilt check of
+``signoff/debander_165hz.toml`` compares them with the views just built. The
+model check passes with one listed difference. The first gate behind
+s_axi_wstrb[1], after its input and hold buffers, is an AO32 whose A2 and A3
+inputs share the port's net, and the model's hold slack of that port is 9.5
+ps below flat timing at SS and 6.9 ps at FF, within bounds of 12 and 9 ps,
+as for the derivative's s_axi_araddr[10]. In the shift mode the SDC holds the
+SE pins of the scan flops (cells ``SDF*``) at 1 rather than the scan_en port,
+so that the clock gates pass their clock, and a chip-level reading must
+scope that query to the block's instance.

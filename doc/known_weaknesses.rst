@@ -9,9 +9,9 @@ Status
 ======
 
 Releases 1.0, 1.1 and 1.3 of the debander were signed off together in run
-r15, and ``signoff/pending`` is empty. The weaknesses below are known and stay
-listed. They concern release 1.0, revision 1.1 and the derivative, and each is
-given with its cause and figure. The items are numbered through the whole
+r15, and ``signoff/pending`` is empty. The 165 Hz speed grade of release 1.4
+gave SIGNOFF PASS in its own record run r19. The weaknesses below are known
+and stay listed, each with its cause and figure. The items are numbered through the whole
 document.
 
 Function and Verification
@@ -118,13 +118,14 @@ Hand-off Views
 The following items concern the stand-alone SDCs and the timing model that go
 to chip integration.
 
-13. In the shift mode, plain OpenSTA still leaves unclocked the registers
-    behind the clock gates other than that of the divider (14,487 endpoints
-    of 1.0 and 1.1, 7,066 of the derivative). This is because their test
-    enable scan_en is held at 1 by case analysis in that mode, and the gates
-    then pass no rising edge. The sign-off command times them. Leaving scan_en free in the shift
-    mode as well was not done, and check-handoff-sdc does not count
-    unconstrained endpoints (run record r10).
+13. The shift SDCs hold the SE pins of the scan flops at 1 rather than the
+    scan_en port, so that the clock gates whose test enable is scan_en pass
+    their clock (run r16). The pins are found by a query on cells ``SDF*``,
+    which a chip-level reading must scope to the block's instance. The
+    switch of scan_en between shift and capture is timed in no mode. At the
+    scan budget of 1.5 ns it would miss by about 0.9 ns into the
+    negative-edge flops at the chain heads, so the tester must leave more
+    than that between the last shift and the capture edge.
 
 14. The model check of the derivative passes with one listed difference. The
     timer of the layout tool, which extracts the model, times the two inputs
@@ -154,3 +155,54 @@ The following items concern the sign-off runs and the timers of the flow.
     paths launched on the falling edge. The routed gate of the flow therefore
     reads +6.3 ps on a level-1 write-data path that sign-off reads at
     +19.2 ps (run record r04), so the flow works to a stricter figure.
+
+Speed Grade
+===========
+
+The following items concern the 165 Hz speed grade of release 1.4.
+
+18. The grade's starting utilization in the fixed outline of release 1.0 is
+    63.3%, against the 62% of the requirements. At 62% the die would need
+    about 149,900 um2, above the outline goal of 146,100 to 147,600 um2 that
+    keeps the grade in the place of 1.0 (finding S4). The figure is reported
+    by the floorplan check, not targeted.
+
+19. The grade derates the setup check of the macro by 10% (55 ps), as its
+    typical-only view calls for (finding S2). The databases of 1.0, 1.1 and
+    the derivative keep the constraints that they were signed off with,
+    which take the macro's 50 ps setup as it stands, so their staging slacks
+    are up to 5 ps optimistic against that rule.
+
+20. The repair margin of 20 ps of the grade is judged by the outcome of its
+    layout (routed flow +20.8 ps, sign-off +25.0 ps in run r18), not by a
+    bound on the loss between placement and routing (finding S3). The fixes
+    of the grade were each judged on one layout, and how much of the last
+    gain of 21 ps came from the macro's setup derate and how much from the
+    spread of repair between layouts was not measured.
+
+21. The grade's model check passes with one listed difference. The first
+    gate behind s_axi_wstrb[1] is an AO32 whose A2 and A3 share the port's
+    net, and the model's hold slack of that port is 9.5 ps (SS) and 6.9 ps
+    (FF) below flat timing, within bounds of 12 and 9 ps. The listed port
+    follows the layout: on the grade's layout before the spare cells the
+    listed port was s_axi_rready (5.05 ps at SS), and the list must be
+    read again after any layout change.
+
+22. The timing model takes, for an output launched from clk and reg_clk,
+    the later of the two late tables entry by entry where the two
+    extractions share their templates. Where they do not, and for the early
+    groups of s_axi_bvalid and of every other such output of the grade, it
+    takes the whole group with the earlier or later mean delay, which left
+    s_axi_bvalid 10.9 ps early before the change. The model check judges
+    the result on every port.
+
+23. The spare flops of the grade stand outside the scan chains and are not
+    tested by scan until a metal change takes them into the design, and the
+    spare-cell check judges their tie-offs by structure, not by the chain
+    report. The 10 clusters of the west end zone, where no register stands,
+    serve combinational fixes only.
+
+24. Survivors 25, 94, 98 and 102 of the grade's mutant draw are the four
+    survivors of release 1.0, proved on the grade's copy by ``make
+    proofs-g165`` with the limits of item 2 (4 proofs pass, and 4 broken
+    edits fail).

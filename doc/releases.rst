@@ -27,13 +27,16 @@ Release  Commit     Runs        Content
                                 delay of 5 line periods plus 144 clocks
 1.3      76e42ef    r14, r15    The derivative laid out again as a 3:1 strip
                                 of 449 x 150 um
-1.4      to follow  to follow   The 165 Hz speed grade
+1.4      not yet    r16 to r19  The 165 Hz speed grade at 612 ps, a drop-in for
+                                revision 1.1, and shift-mode constraints that
+                                clock every register
 =======  =========  ==========  ================================================
 
 The layout pictures stand in the runs folder. ``runs/debander.png`` shows
 release 1.0, ``runs/debander_1.1.png`` revision 1.1 and
-``runs/debander_l2.png`` the derivative of release 1.3. The README gives the
-targets against the results of run r15.
+``runs/debander_l2.png`` the derivative of release 1.3 and
+``runs/debander_165hz.png`` the speed grade. The README gives the targets
+against the results of runs r15 and r19.
 
 Release 1.0
 ===========
@@ -141,7 +144,32 @@ r15, changed only the README, the documents and the run records.
 Release 1.4
 ===========
 
-Release 1.4 is the 165 Hz speed grade, and its details will follow.
+Release 1.4 adds the 165 Hz speed grade, revision 1.1 at a 612 ps clock for
+a panel that runs the same raster at 165 Hz, in the outline and with the
+pins and pin order of release 1.0. Its plan is *Debander Specification*,
+section 165 Hz Speed Grade, reviewed in *Debander Design Review* (findings
+S1 to S5), and what differs for the chip team is in *Debander Integration
+Notes*, section 165 Hz Speed Grade. The grade's RTL is the 1.1 sources with
+``grade165/rtl.patch``, which stages and captures each macro row apart and
+gives each store channel its own copy of the write word and request, and
+its layout holds 102 clusters of spare cells. Run r17 measured the gap of
+the 1.1 RTL at 612 ps (-8.6 ps after routing), and the record run r19 gave
+SIGNOFF PASS on the grade with --record (+25.0 ps setup, +11.6 ps hold), as
+``runs/r17_speed_grade.rst`` records.
+
+The release also changes the shift-mode constraints of every database, so
+that plain OpenSTA clocks every register in every mode and corner of the
+hand-off SDCs, and ``make check-handoff-sdc`` fails on any unclocked or
+unconstrained endpoint that the constraints do not list (run r16,
+``runs/r16_shift_clocking.rst``). The DEFs and final netlists of 1.0, 1.1
+and the derivative are those of release 1.3, and their hand-off views were
+rebuilt.
+
+No release run has judged release 1.4 yet. The sign-off command counts 9
+exceptions in the constraints of 1.0, 1.1 and the derivative since run r16,
+against the 8 that ``runs/signoff.csv`` holds for them, so each needs a run
+of its own with --record before one ``make signoff SIGNOFF_FLAGS=--release``
+from a clean clone can judge all four databases.
 
 Cell Counts
 ===========
@@ -160,11 +188,14 @@ Revision 1.1                         56,887       72,320, which is 254 more
                                                   than 1.0
 Derivative, 1.3                      35,275       42,997
 Derivative, 1.2                                   42,366
+Speed grade, 1.4    66,044           66,016       87,715, of which 1,734 are
+                                                  spare cells
 ==================  ===============  ===========  ============================
 
 The 56,887 synth_cells of revision 1.1 are those of the patched RTL, and
 that netlist is only the reference of the equivalence check of the ECO. The
-synthesis report of release 1.0 includes the 28 macros.
+synthesis reports of release 1.0 and of the speed grade include the 28
+macros.
 
 Building and Judging a Release
 ==============================

@@ -1279,7 +1279,9 @@ Worst other unit                   +19.0 ps    +24.9 ps    u_blend0, then
 =================================  ==========  ==========  ===================
 
 The three memory classes are the only ones below +24 ps once routed, and
-all three cross the macro rows. Every other unit had at least 24.9 ps.
+all three cross the macro rows. Every other unit had at least 24.9 ps. The
+run had no setup derate on the macro, which takes a further 5 ps from the
+staging class.
 
 Causes and Fixes
 ----------------
@@ -1331,8 +1333,13 @@ Total                                      3,941
 =========================================  ================
 
 The split groups of channel 7 hold one row each and are unchanged. Repair
-also aims 20 ps above the clock (SETUP_SLACK_MARGIN), because routing took
-up to 30 ps from the half-cycle paths after the tree's repair had met them.
+also aims 20 ps above the clock (SETUP_SLACK_MARGIN), as for the derivative.
+The classes of run r17 lost 15.6 to 33.1 ps from placement to the routed
+layout, but those losses run from ideal clocks to the built tree, and the
+repair after the tree and after global routing wins part of them back. With
+the patch, the spare cells and the margin, the routed flow of run r18 ended
+at +20.8 ps and sign-off at +25.0 ps, so the margin is judged by that
+outcome.
 
 Floorplan
 ---------
@@ -1371,21 +1378,30 @@ placed cells in all, spread over the central channel, the pin channels and
 the end zones so that every register has a cluster within 30 um. Their
 inputs are tied through tie cells and their outputs are left open. The
 flip-flops have their clocks tied off and are outside the scan chains and
-the clock tree. The spare cells are inserted by the grade's own flow script
-and kept in place by the placer and repair. The integration notes give
-each cluster's place and contents.
+the clock tree.
+
+The grade's flow inserts 102 clusters of 17 cells (1,734 cells, 2.0% of the
+placed cells) after the scan chains are stitched, on a grid of 29.65 um in
+two rows along the central channel, 21.84 um in the end zones and 28 um in
+each half of every pin channel, and fixes them there. Inserted before global
+placement, they moved the placement and cost 2.7 ps of slack more. Every
+register of run r19 has a cluster within 26.6 um (Manhattan distance). The
+integration notes give each cluster's place and contents.
 
 Expected Size
 -------------
 
-The patched RTL synthesizes to 66,812 cells with 22,461 registers, against
-56,915 and 18,520 for revision 1.1, for 87,712 um2 with the macros. The
+The patched RTL synthesizes to 66,044 cells with 22,461 registers in run
+r19, against 56,915 and 18,520 for revision 1.1, for 87,690 um2 with the
+macros. The
 tree, repair and scan bring the placed design to about 87,000 logic cells.
 Repair at 612 ps is expected to use more SLVT than at 701 ps (14.7% of cells
 in revision 1.1), within the limit of 35%. Hold buffers are expected near
 the 2.7% of revision 1.1. The 1,494 new staging flops launch on the falling
 edge and need none, but every new flop adds a scan shift path, which may
-need one.
+need one. The clock report of run r19 gives 87,715 logic cells, the 1,734
+spare cells included, with 15.07% of them SLVT and hold buffers on 3.83% of
+the cell area.
 
 Revision History
 ================
@@ -1406,4 +1422,8 @@ Revision  Change
           in runs r08 and r09
 1.3       Release 1.3. The two-level derivative laid out again as a 3:1
           strip (448.74 x 149.85 um) with one row of macro pairs, run r11
+1.4       Release 1.4. The 165 Hz speed grade of section 13 at 612 ps, in
+          the outline and with the pins of release 1.0, with row staging,
+          row capture, channel copies of the store requests and spare
+          cells, signed off in record run r19
 ========  ===============================================================

@@ -21,3 +21,6 @@ r15,76e42ef,release run of 1.0 / 1.1 / derivative: three sign-off PASS (release)
 r16,86246e8,1.0 rebuilt with DEF and final netlist equal to release 1.3's; shift SDCs leave no endpoint unconstrained; timing items PASS,16.7,0.0,11.9,,0,,r16_shift_clocking.rst
 r16,86246e8,1.1 ECO rebuilt with DEF and final netlist equal to release 1.3's; view checks PASS; plain OpenSTA figures,17.3,0.0,10.9,,0,,r16_shift_clocking.rst
 r16,86246e8,derivative rebuilt with DEF and final netlist equal to release 1.3's; view checks PASS; plain OpenSTA figures,39.8,0.0,11.6,,0,,r16_shift_clocking.rst
+r17,c984be8,speed grade gap: 1.1 RTL at 612 ps on the 1.0 floorplan to GDS (empty patch, margin 0); flow's routed timing,-8.6,-55.8,,,,,r17_speed_grade.rst
+r18,9ce0049,speed grade to GDS with the RTL patch and spare cells; flow's routed timing; sign-off timing checks PASS (+25.0 ps),20.8,0.0,12.6,,0,14240,r17_speed_grade.rst
+r19,5bc0a8e,speed grade sign-off PASS (record); views and checks; scan shift and four-state PASS,25.0,0.0,11.6,0,0,14240,r17_speed_grade.rst

@@ -12,21 +12,27 @@ Revision 1.1 adds a split-screen demonstration (the SPLIT register), made as
 an ECO on the routed database of release 1.0. The derivative of releases 1.2
 and 1.3 is the block with two pyramid levels and the function of 1.1, with 12
 macros and a delay of 5 line periods plus 144 clocks, laid out in 1.3 as a
-3:1 strip of 449 x 150 um. Release 1.4 is the 165 Hz speed grade.
+3:1 strip of 449 x 150 um. Release 1.4 adds the 165 Hz speed grade, revision
+1.1 at a 612 ps clock in the outline and with the pins of release 1.0, with
+spare cells for metal-only changes, and shift-mode constraints that clock
+every register of every database in plain OpenSTA.
 
-![Routed debander, revision 1.1 (659 x 223 um, 28 macros)](runs/debander_1.1.png)
+![Routed speed grade (659 x 223 um, 28 macros, 612 ps)](runs/debander_165hz.png)
 
 ## Targets and Results
 
 The following table gives the targets of the requirements against the results
 of each database. Figures of 1.0, 1.1 and 1.3 come from run r15 of release
-commit 76e42ef: the sign-off run of each configuration
+commit 76e42ef, and those of the speed grade from its record run r19 at
+commit 5bc0a8e, whose database later commits leave unchanged: the sign-off
+run of each configuration
 (`signoff/debander.toml`, `signoff/debander_eco1.toml`,
-`signoff/debander_l2.toml`) and the project's clock report of the same layout
-(`handoff/clock_report_slow.txt`, `handoff/1.1/clock_report_slow.txt`,
-`handoff/l2/clock_report_slow.txt`). Bench figures come from the workload run
-of each configuration's testbench. Every result of 1.0, 1.1 and 1.3 meets its
-limit. Power and IR drop rest on the abstract SRAM model of 2 mW a macro and
+`signoff/debander_l2.toml`, `signoff/debander_165hz.toml`) and the project's
+clock report of the same layout (`handoff/clock_report_slow.txt` and the
+same file under `handoff/1.1/`, `handoff/l2/` and `handoff/165hz/`). Bench
+figures come from the workload run of each configuration's testbench. Every
+result meets its limit, and the speed grade's starting utilization is
+reported, since its outline is fixed. Power and IR drop rest on the abstract SRAM model of 2 mW a macro and
 on the macro's typical-only timing view, so they are estimates. Paths through
 the macros are timed from that typical view with a 10% derate. The speed grade
 is judged by `signoff/debander_165hz.toml`, and its limits are given in
@@ -35,48 +41,60 @@ database or a figure that was not recorded for it.
 
 | Target | Limit | Release 1.0 | Revision 1.1 | Derivative 1.3 | Speed grade 1.4 |
 |---|---|---|---|---|---|
-| Core clock, worst setup slack at SS, 5% OCV, 21 ps uncertainty | 701 ps (1.4: 612 ps) | +16.7 ps, func (r15) | +17.4 ps, func (r15) | +42.8 ps, func (r15) | TBD |
-| Register clock, setup | 1,403 ps (1.4: 1,224 ps) | met in every mode and corner (r15) | met in every mode and corner (r15) | met in every mode and corner (r15) | TBD |
-| Worst hold slack at SS and FF, every mode, 8 ps uncertainty | 0 ps | +11.9 ps, FF (r15) | +10.0 ps, FF (r15) | +10.8 ps, FF (r15) | TBD |
-| Port budgets, pixel in and out, AXI | 280 and 315 ps, 770 ps (1.4: 245 and 275 ps, 672 ps) | sdc and clocks checks pass (r15) | sdc and clocks checks pass (r15) | sdc and clocks checks pass (r15) | TBD |
-| Insertion delay, clk, SRAM clock pins included | 380 ps | 363.6 ps max at SS (r15) | 364.0 ps max at SS (r15) | 239.1 ps max at SS (r15) | TBD |
-| Insertion delay through the divider (reg_clk) | 450 ps | 347.7 ps max at SS (r15) | 361.2 ps max at SS (r15) | 222.0 ps max at SS (r15) | TBD |
-| Skew per domain at SS, SRAM clock pins included | 60 ps | 41.9 ps clk, 16.7 ps reg_clk (r15) | 42.2 ps clk, 29.3 ps reg_clk (r15) | 30.4 ps clk, 14.9 ps reg_clk (r15) | TBD |
-| Hold buffers | under 7% of cell area | 2.75% (r15) | 2.74% (r15) | 2.40% (r15) | TBD |
-| SLVT share of cells | at most 35% | 14.74% (r15) | 14.71% (r15) | 14.01% (r15) | TBD |
-| Starting utilization | 62% | – | – | 62.01%, floorplan check (r15) | TBD |
-| Outline, 3:1, long side east-west | 146,100 to 147,600 um2 die (derivative: 66,900 to 67,800 um2, aspect 2.9 to 3.1) | 146,856 um2, 659.3 x 222.75 um (r15) | 146,856 um2, unchanged (r15) | 67,244 um2, aspect 2.995, 448.74 x 149.85 um (r15) | TBD |
-| Static IR drop per rail | 3% | 0.76%, estimate (r15) | 0.76%, estimate (r15) | 0.62%, estimate (r15) | TBD |
-| Throughput | 1 pixel per clock | 1.000 (r15) | 1.000 (r15) | 1.000 (r15) | TBD |
-| Output delay | at most 17 line times | 13.11 line times (r15) | 13.11 line times (r15) | 5.11 line times, 5 L + P (r15) | TBD |
+| Core clock, worst setup slack at SS, 5% OCV, 21 ps uncertainty | 701 ps (1.4: 612 ps) | +16.7 ps, func (r15) | +17.4 ps, func (r15) | +42.8 ps, func (r15) | +25.0 ps, func (r19) |
+| Register clock, setup | 1,403 ps (1.4: 1,224 ps) | met in every mode and corner (r15) | met in every mode and corner (r15) | met in every mode and corner (r15) | met in every mode and corner (r19) |
+| Worst hold slack at SS and FF, every mode, 8 ps uncertainty | 0 ps | +11.9 ps, FF (r15) | +10.0 ps, FF (r15) | +10.8 ps, FF (r15) | +11.6 ps, FF (r19) |
+| Port budgets, pixel in and out, AXI | 280 and 315 ps, 770 ps (1.4: 245 and 275 ps, 672 ps) | sdc and clocks checks pass (r15) | sdc and clocks checks pass (r15) | sdc and clocks checks pass (r15) | sdc and clocks checks pass (r19) |
+| Insertion delay, clk, SRAM clock pins included | 380 ps | 363.6 ps max at SS (r15) | 364.0 ps max at SS (r15) | 239.1 ps max at SS (r15) | 355.6 ps max at SS (r19) |
+| Insertion delay through the divider (reg_clk) | 450 ps | 347.7 ps max at SS (r15) | 361.2 ps max at SS (r15) | 222.0 ps max at SS (r15) | 345.9 ps max at SS (r19) |
+| Skew per domain at SS, SRAM clock pins included | 60 ps | 41.9 ps clk, 16.7 ps reg_clk (r15) | 42.2 ps clk, 29.3 ps reg_clk (r15) | 30.4 ps clk, 14.9 ps reg_clk (r15) | 28.3 ps clk, 14.8 ps reg_clk (r19) |
+| Hold buffers | under 7% of cell area | 2.75% (r15) | 2.74% (r15) | 2.40% (r15) | 3.83%, spare cells counted (r19) |
+| SLVT share of cells | at most 35% | 14.74% (r15) | 14.71% (r15) | 14.01% (r15) | 15.07%, spare cells counted (r19) |
+| Starting utilization | 62% | – | – | 62.01%, floorplan check (r15) | 63.28% in the fixed outline of 1.0, reported, not targeted (r19) |
+| Outline, 3:1, long side east-west | 146,100 to 147,600 um2 die (derivative: 66,900 to 67,800 um2, aspect 2.9 to 3.1) | 146,856 um2, 659.3 x 222.75 um (r15) | 146,856 um2, unchanged (r15) | 67,244 um2, aspect 2.995, 448.74 x 149.85 um (r15) | 146,856 um2, the outline and pins of 1.0, frozen check (r19) |
+| Static IR drop per rail | 3% | 0.76%, estimate (r15) | 0.76%, estimate (r15) | 0.62%, estimate (r15) | 0.94%, estimate (r19) |
+| Throughput | 1 pixel per clock | 1.000 (r15) | 1.000 (r15) | 1.000 (r15) | 1.000 (r19) |
+| Output delay | at most 17 line times | 13.11 line times (r15) | 13.11 line times (r15) | 5.11 line times, 5 L + P (r15) | 13.11 line times, 13 L + P (r19) |
 | Two levels against three | about a third fewer cells, 16 macros fewer | – | – | 37.2% fewer synthesized cells (35,275 against 56,132 synth_cells), 12 macros (r15) | – |
-| DRC, LVS, routing | clean | 0 violations (r15) | 0 violations (r15) | 0 violations (r15) | TBD |
-| Scan shift, four-state | pass | – | – | 16 chains of 733 or 734, 1,532 cycles, synth and final netlists (r15) | TBD |
+| DRC, LVS, routing | clean | 0 violations (r15) | 0 violations (r15) | 0 violations (r15) | 0 violations (r19) |
+| Scan shift, four-state | pass | – | – | 16 chains of 733 or 734, 1,532 cycles, synth and final netlists (r15) | 16 chains of 1,403 or 1,404, 2,872 cycles, synth and final netlists (r19) |
 | ECO, cells added | at most 464, twice the plan | – | 254 (r15) | – | – |
 | ECO, cells removed and moved | 0 | – | 0 and 0 (r15) | – | – |
-| Hand-off SDCs in plain OpenSTA | no miss in any mode and corner | test modes, worst hold +9.8 ps (capture, FF), setup +161.8 ps (SS) (r15) | test modes, worst hold +10.9 ps (FF), setup +161.8 ps (SS) (r15) | worst hold +11.6 ps (FF), setup +39.8 ps (func SS) (r15) | TBD |
+| Hand-off SDCs in plain OpenSTA | no miss in any mode and corner | test modes, worst hold +9.8 ps (capture, FF), setup +161.8 ps (SS) (r15) | test modes, worst hold +10.9 ps (FF), setup +161.8 ps (SS) (r15) | worst hold +11.6 ps (FF), setup +39.8 ps (func SS) (r15) | worst hold +12.7 ps (FF), setup +24.4 ps (func SS) (r19) |
 
 The commits, runs and content of every release, and the cell counts by what
 they count, are in [Debander Releases](doc/releases.rst).
 
 ## Open Items
 
-Releases 1.0, 1.1 and 1.3 are signed off. Run r15 gave SIGNOFF PASS with the
-release bars on all three, and `signoff/pending` is empty. Release 1.4, the
-speed grade, is not signed off yet, and its column will be filled from its
-own sign-off run.
+Releases 1.0, 1.1 and 1.3 are signed off: run r15 gave SIGNOFF PASS with the
+release bars on all three. The speed grade gave SIGNOFF PASS in its own
+record run r19, and `signoff/pending` is empty. Release 1.4 is not signed off
+as one release yet:
 
-The known weaknesses of the signed-off databases stay listed, each with its
-cause and figure, in [Debander Known Weaknesses](doc/known_weaknesses.rst).
-They include the following:
+- No release run has judged the four databases together from a clean
+  clone. Since run r16 the sign-off command counts 9 exceptions in the
+  constraints of 1.0, 1.1 and the derivative against the 8 that
+  `runs/signoff.csv` holds for them, so each needs a record run of its own
+  first. Their DEFs and netlists are those of release 1.3, and their
+  hand-off views were rebuilt and pass their checks.
 
+The known weaknesses stay listed, each with its cause and figure, in
+[Debander Known Weaknesses](doc/known_weaknesses.rst). They include the
+following:
+
+- The speed grade's starting utilization is 63.3% in the fixed outline,
+  against the 62% of the requirements, which the outline goal of the grade
+  does not leave room for.
+- The speed grade's model check passes with one listed pessimistic row
+  (s_axi_wstrb[1], 9.5 ps), and its spare flops stand outside the scan
+  chains by design.
+- The switch of scan_en between shift and capture is timed in no mode.
 - The derivative's 5.4 um pin channels rest on one routed result, not on a
   margin study.
 - Mutant survivors are proved by `make proofs`, and the clock-gate timer case
   is run by hand. Neither is part of CI.
 - The equivalence checks cover the func mode only.
-- In the shift mode, plain OpenSTA leaves the registers behind the clock
-  gates other than the divider's unclocked in the hand-off SDCs.
 
 ## Build and Test
 
@@ -111,4 +129,4 @@ apply.
 - [Debander Releases](doc/releases.rst)
 - [Debander Known Weaknesses](doc/known_weaknesses.rst)
 - [runs/runs.csv](runs/runs.csv), the table of runs, with a run record (`runs/*.rst`) for each run that decided something
-- Layout pictures: [release 1.0](runs/debander.png) and [derivative, release 1.3](runs/debander_l2.png). The speed grade's picture, `runs/debander_165hz.png`, will follow.
+- Layout pictures: [release 1.0](runs/debander.png), [revision 1.1](runs/debander_1.1.png) and [derivative, release 1.3](runs/debander_l2.png)

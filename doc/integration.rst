@@ -601,7 +601,7 @@ Timing at the Ports
 The output delay is 13 L + P clocks, with P = 144 clocks, and the AXI4-Lite
 transfers take the same numbers of reg_clk cycles, so the tone mapper's
 timing generator keeps its settings. The port budgets are the shares of
-section 3 at the new period, as the following table gives. *Debander
+section 4 at the new period, as the following table gives. *Debander
 Interface* gives the same figures.
 
 ==============================  ==============  ==============

@@ -24,3 +24,4 @@ r16,86246e8,derivative rebuilt with DEF and final netlist equal to release 1.3's
 r17,c984be8,speed grade gap: 1.1 RTL at 612 ps on the 1.0 floorplan to GDS (empty patch, margin 0); flow's routed timing,-8.6,-55.8,,,,,r17_speed_grade.rst
 r18,9ce0049,speed grade to GDS with the RTL patch and spare cells; flow's routed timing; sign-off timing checks PASS (+25.0 ps),20.8,0.0,12.6,,0,14240,r17_speed_grade.rst
 r19,5bc0a8e,speed grade sign-off PASS (record); views and checks; scan shift and four-state PASS,25.0,0.0,11.6,0,0,14240,r17_speed_grade.rst
+r20,4bb9b41,release 1.0 sign-off PASS (record) with the constraints of r16; DEF as release 1.3; exceptions 9,16.7,0.0,11.9,0,0,11963,r17_speed_grade.rst

@@ -10,7 +10,9 @@ Status
 
 Releases 1.0, 1.1 and 1.3 of the debander were signed off together in run
 r15, and ``signoff/pending`` is empty. The 165 Hz speed grade of release 1.4
-gave SIGNOFF PASS in its own record run r19. The weaknesses below are known
+gave SIGNOFF PASS in its own record run r19, and record runs r20 to r22
+judged 1.0, 1.1 and the derivative again under the constraints of run r16.
+No release run has judged the four together yet. The weaknesses below are known
 and stay listed, each with its cause and figure. The items are numbered through the whole
 document.
 

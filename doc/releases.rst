@@ -27,7 +27,7 @@ Release  Commit     Runs        Content
                                 delay of 5 line periods plus 144 clocks
 1.3      76e42ef    r14, r15    The derivative laid out again as a 3:1 strip
                                 of 449 x 150 um
-1.4      not yet    r16 to r19  The 165 Hz speed grade at 612 ps, a drop-in for
+1.4      not yet    r16 to r22  The 165 Hz speed grade at 612 ps, a drop-in for
                                 revision 1.1, and shift-mode constraints that
                                 clock every register
 =======  =========  ==========  ================================================
@@ -167,9 +167,10 @@ rebuilt.
 
 No release run has judged release 1.4 yet. The sign-off command counts 9
 exceptions in the constraints of 1.0, 1.1 and the derivative since run r16,
-against the 8 that ``runs/signoff.csv`` holds for them, so each needs a run
-of its own with --record before one ``make signoff SIGNOFF_FLAGS=--release``
-from a clean clone can judge all four databases.
+against the 8 that ``runs/signoff.csv`` held for them, so record runs r20 to
+r22 judged each again with --record and gave SIGNOFF PASS. One ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean clone is still to judge all
+four databases together.
 
 Cell Counts
 ===========

@@ -1,11 +1,13 @@
 ==========================================
-Runs r17 to r19: 165 Hz Speed Grade
+Runs r17 to r22: 165 Hz Speed Grade
 ==========================================
 
 The speed grade runs revision 1.1 at 612 ps in the outline and with the pins
 of release 1.0. Run r17 measured the gap with the RTL of revision 1.1, run
 r18 laid out the patched RTL with its spare cells and timed it with the
 sign-off command's timing checks, and run r19 recorded the grade's figures.
+Runs r20 to r22 recorded the figures of the three released databases again
+under the new shift-mode constraints.
 ``scripts/path_classes.tcl`` gives the worst setup endpoints of each class
 of a stage database at SS, and the lines below come from it.
 
@@ -184,6 +186,26 @@ Total power                     195.1 mW          226.0 mW
 Static IR drop, worst rail      0.76%             0.94%
 ==============================  ================  ================
 
-Not run: no release run has judged the grade with 1.0, 1.1 and the
-derivative. Those three need new record runs first, since their exceptions
-figure rose from 8 to 9 with the constraints of run r16.
+Runs r20 to r22: Records of the Released Databases
+==================================================
+
+The constraints of run r16 hold the scan flops' SE pins in the shift mode,
+and the sign-off command counts that as a ninth exception of 1.0, 1.1 and
+the derivative, against the 8 that ``runs/signoff.csv`` held for them. Runs
+r20, r21 and r22 ran the whole sign-off of each with ``--record`` on 8
+threads, one after the other, in a checkout of commit 4bb9b41 whose build
+holds the three databases as release 1.3 made them (DEFs and final netlists
+checked equal to those of run r15) and their views rebuilt.
+
+.. code-block:: text
+
+   SIGNOFF PASS debander: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS debander_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS debander_l2: 30 passed; not applicable: frozen, antenna, levels, record
+
+Every recorded figure is as before except the exceptions (9) and the timed
+endpoints, which grew by 15 on 1.0 and on 1.1 and by 7 on the derivative. Where those
+endpoints come from was not traced.
+
+Not run: no release run has judged the four databases together from a
+clean clone.

@@ -73,11 +73,11 @@ record run r19, and `signoff/pending` is empty. Release 1.4 is not signed off
 as one release yet:
 
 - No release run has judged the four databases together from a clean
-  clone. Since run r16 the sign-off command counts 9 exceptions in the
-  constraints of 1.0, 1.1 and the derivative against the 8 that
-  `runs/signoff.csv` holds for them, so each needs a record run of its own
-  first. Their DEFs and netlists are those of release 1.3, and their
-  hand-off views were rebuilt and pass their checks.
+  clone. The constraints of run r16 raised the exceptions figure of 1.0,
+  1.1 and the derivative from 8 to 9, so record runs r20 to r22 recorded
+  them again (SIGNOFF PASS each, on their unchanged databases), and
+  `runs/signoff.csv` now holds the figures of all four configurations. The
+  next step is one `make signoff SIGNOFF_FLAGS=--release` from a clean clone.
 
 The known weaknesses stay listed, each with its cause and figure, in
 [Debander Known Weaknesses](doc/known_weaknesses.rst). They include the

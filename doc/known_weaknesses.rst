@@ -8,11 +8,9 @@ Debander Known Weaknesses
 Status
 ======
 
-Releases 1.0, 1.1 and 1.3 of the debander were signed off together in run
-r15, and ``signoff/pending`` is empty. The 165 Hz speed grade of release 1.4
-gave SIGNOFF PASS in its own record run r19, and record runs r20 to r22
-judged 1.0, 1.1 and the derivative again under the constraints of run r16.
-No release run has judged the four together yet. The weaknesses below are known
+Releases 1.0, 1.1 and 1.3 of the debander and the 165 Hz speed grade of
+release 1.4 were signed off together in the release run r23 of commit
+845d476, and ``signoff/pending`` is empty. The weaknesses below are known
 and stay listed, each with its cause and figure. The items are numbered through the whole
 document.
 
@@ -151,7 +149,8 @@ The following items concern the sign-off runs and the timers of the flow.
     sign-off command found no locked files to compare, so its lock check
     reads not applicable there. ``signoff lock`` in the main checkout gave
     LOCK PASS (0 of 34 locked files changed), and the lock check passed 3 of 3
-    in the record run r14.
+    in the record run r14. The release run r23 cloned the project beside its
+    checkout, and its lock check passed in all four configurations.
 
 17. The timer of the layout tool credits less clock pessimism than OpenSTA on
     paths launched on the falling edge. The routed gate of the flow therefore

@@ -27,7 +27,7 @@ Release  Commit     Runs        Content
                                 delay of 5 line periods plus 144 clocks
 1.3      76e42ef    r14, r15    The derivative laid out again as a 3:1 strip
                                 of 449 x 150 um
-1.4      not yet    r16 to r22  The 165 Hz speed grade at 612 ps, a drop-in for
+1.4      845d476    r16 to r23  The 165 Hz speed grade at 612 ps, a drop-in for
                                 revision 1.1, and shift-mode constraints that
                                 clock every register
 =======  =========  ==========  ================================================
@@ -36,7 +36,7 @@ The layout pictures stand in the runs folder. ``runs/debander.png`` shows
 release 1.0, ``runs/debander_1.1.png`` revision 1.1 and
 ``runs/debander_l2.png`` the derivative of release 1.3 and
 ``runs/debander_165hz.png`` the speed grade. The README gives the targets
-against the results of runs r15 and r19.
+against the results of run r23.
 
 Release 1.0
 ===========
@@ -165,12 +165,26 @@ unconstrained endpoint that the constraints do not list (run r16,
 and the derivative are those of release 1.3, and their hand-off views were
 rebuilt.
 
-No release run has judged release 1.4 yet. The sign-off command counts 9
-exceptions in the constraints of 1.0, 1.1 and the derivative since run r16,
-against the 8 that ``runs/signoff.csv`` held for them, so record runs r20 to
-r22 judged each again with --record and gave SIGNOFF PASS. One ``make
-signoff SIGNOFF_FLAGS=--release`` from a clean clone is still to judge all
-four databases together.
+The sign-off command counts 9 exceptions in the constraints of 1.0, 1.1
+and the derivative since run r16, against the 8 that ``runs/signoff.csv``
+held for them, so record runs r20 to r22 judged each again with --record
+and gave SIGNOFF PASS on their unchanged databases.
+
+Release 1.4 is commit 845d476, signed off in run r23 (run record *Run r23:
+Release 1.4*, ``runs/r23_release_1_4.rst``). Run r23 cloned that commit
+into an empty folder beside the project's checkout, with build/ a link to an
+empty folder and an empty HOME, and ran ``make signoff
+SIGNOFF_FLAGS=--release`` on 8 threads. That one command built and judged
+release 1.0, revision 1.1, the derivative and the speed grade in turn, each
+with its hand-off views and their checks, its whole sign-off run and its
+scan shift, four-state and worst-path runs, and ended with exit status 0
+after 191 minutes, with SIGNOFF PASS on all four. The final DEFs and
+netlists equal those of runs r15 and r19 byte for byte, so the figures are
+theirs.
+
+The test command ``make ci`` passed on commit 845d476 in 28 minutes (1,705
+s) in the CI run of that commit. The commits that follow release 1.4 change
+only the README, the documents and the run records.
 
 Cell Counts
 ===========

@@ -1425,5 +1425,6 @@ Revision  Change
 1.4       Release 1.4. The 165 Hz speed grade of section 13 at 612 ps, in
           the outline and with the pins of release 1.0, with row staging,
           row capture, channel copies of the store requests and spare
-          cells, signed off in record run r19
+          cells, recorded in run r19 and signed off with releases 1.0,
+          1.1 and 1.3 in the release run r23
 ========  ===============================================================

@@ -207,5 +207,5 @@ Every recorded figure is as before except the exceptions (9) and the timed
 endpoints, which grew by 15 on 1.0 and on 1.1 and by 7 on the derivative. Where those
 endpoints come from was not traced.
 
-Not run: no release run has judged the four databases together from a
-clean clone.
+The release run r23 then judged the four databases together from a clean
+clone of commit 845d476 (run record *Run r23: Release 1.4*).

@@ -22,62 +22,55 @@ every register of every database in plain OpenSTA.
 ## Targets and Results
 
 The following table gives the targets of the requirements against the results
-of each database. Figures of 1.0, 1.1 and 1.3 come from run r15 of release
-commit 76e42ef, and those of the speed grade from its record run r19 at
-commit 5bc0a8e, whose database later commits leave unchanged: the sign-off
-run of each configuration
-(`signoff/debander.toml`, `signoff/debander_eco1.toml`,
-`signoff/debander_l2.toml`, `signoff/debander_165hz.toml`) and the project's
-clock report of the same layout (`handoff/clock_report_slow.txt` and the
-same file under `handoff/1.1/`, `handoff/l2/` and `handoff/165hz/`). Bench
-figures come from the workload run of each configuration's testbench. Every
-result meets its limit, and the speed grade's starting utilization is
-reported, since its outline is fixed. Power and IR drop rest on the abstract SRAM model of 2 mW a macro and
-on the macro's typical-only timing view, so they are estimates. Paths through
-the macros are timed from that typical view with a 10% derate. The speed grade
-is judged by `signoff/debander_165hz.toml`, and its limits are given in
+of each database, all from the release run r23 of release commit 845d476: the
+sign-off run of each configuration (`signoff/debander.toml`,
+`signoff/debander_eco1.toml`, `signoff/debander_l2.toml`,
+`signoff/debander_165hz.toml`) and the project's clock report of the same
+layout (`handoff/clock_report_slow.txt` and the same file under
+`handoff/1.1/`, `handoff/l2/` and `handoff/165hz/`). Bench figures come from
+the workload run of each configuration's testbench. Run r23 rebuilt every
+database byte for byte as in runs r15 (1.0, 1.1, derivative) and r19 (speed
+grade), so its figures equal theirs. Every result meets its limit, and the
+speed grade's starting utilization is reported, since its outline is fixed.
+Power and IR drop rest on the abstract SRAM model of 2 mW a macro and on the
+macro's typical-only timing view, so they are estimates. Paths through the
+macros are timed from that typical view with a 10% derate. The speed grade is
+judged by `signoff/debander_165hz.toml`, and its limits are given in
 parentheses where they differ. A dash marks a target that does not apply to a
 database or a figure that was not recorded for it.
 
 | Target | Limit | Release 1.0 | Revision 1.1 | Derivative 1.3 | Speed grade 1.4 |
 |---|---|---|---|---|---|
-| Core clock, worst setup slack at SS, 5% OCV, 21 ps uncertainty | 701 ps (1.4: 612 ps) | +16.7 ps, func (r15) | +17.4 ps, func (r15) | +42.8 ps, func (r15) | +25.0 ps, func (r19) |
-| Register clock, setup | 1,403 ps (1.4: 1,224 ps) | met in every mode and corner (r15) | met in every mode and corner (r15) | met in every mode and corner (r15) | met in every mode and corner (r19) |
-| Worst hold slack at SS and FF, every mode, 8 ps uncertainty | 0 ps | +11.9 ps, FF (r15) | +10.0 ps, FF (r15) | +10.8 ps, FF (r15) | +11.6 ps, FF (r19) |
-| Port budgets, pixel in and out, AXI | 280 and 315 ps, 770 ps (1.4: 245 and 275 ps, 672 ps) | sdc and clocks checks pass (r15) | sdc and clocks checks pass (r15) | sdc and clocks checks pass (r15) | sdc and clocks checks pass (r19) |
-| Insertion delay, clk, SRAM clock pins included | 380 ps | 363.6 ps max at SS (r15) | 364.0 ps max at SS (r15) | 239.1 ps max at SS (r15) | 355.6 ps max at SS (r19) |
-| Insertion delay through the divider (reg_clk) | 450 ps | 347.7 ps max at SS (r15) | 361.2 ps max at SS (r15) | 222.0 ps max at SS (r15) | 345.9 ps max at SS (r19) |
-| Skew per domain at SS, SRAM clock pins included | 60 ps | 41.9 ps clk, 16.7 ps reg_clk (r15) | 42.2 ps clk, 29.3 ps reg_clk (r15) | 30.4 ps clk, 14.9 ps reg_clk (r15) | 28.3 ps clk, 14.8 ps reg_clk (r19) |
-| Hold buffers | under 7% of cell area | 2.75% (r15) | 2.74% (r15) | 2.40% (r15) | 3.83%, spare cells counted (r19) |
-| SLVT share of cells | at most 35% | 14.74% (r15) | 14.71% (r15) | 14.01% (r15) | 15.07%, spare cells counted (r19) |
-| Starting utilization | 62% | – | – | 62.01%, floorplan check (r15) | 63.28% in the fixed outline of 1.0, reported, not targeted (r19) |
-| Outline, 3:1, long side east-west | 146,100 to 147,600 um2 die (derivative: 66,900 to 67,800 um2, aspect 2.9 to 3.1) | 146,856 um2, 659.3 x 222.75 um (r15) | 146,856 um2, unchanged (r15) | 67,244 um2, aspect 2.995, 448.74 x 149.85 um (r15) | 146,856 um2, the outline and pins of 1.0, frozen check (r19) |
-| Static IR drop per rail | 3% | 0.76%, estimate (r15) | 0.76%, estimate (r15) | 0.62%, estimate (r15) | 0.94%, estimate (r19) |
-| Throughput | 1 pixel per clock | 1.000 (r15) | 1.000 (r15) | 1.000 (r15) | 1.000 (r19) |
-| Output delay | at most 17 line times | 13.11 line times (r15) | 13.11 line times (r15) | 5.11 line times, 5 L + P (r15) | 13.11 line times, 13 L + P (r19) |
-| Two levels against three | about a third fewer cells, 16 macros fewer | – | – | 37.2% fewer synthesized cells (35,275 against 56,132 synth_cells), 12 macros (r15) | – |
-| DRC, LVS, routing | clean | 0 violations (r15) | 0 violations (r15) | 0 violations (r15) | 0 violations (r19) |
-| Scan shift, four-state | pass | – | – | 16 chains of 733 or 734, 1,532 cycles, synth and final netlists (r15) | 16 chains of 1,403 or 1,404, 2,872 cycles, synth and final netlists (r19) |
-| ECO, cells added | at most 464, twice the plan | – | 254 (r15) | – | – |
-| ECO, cells removed and moved | 0 | – | 0 and 0 (r15) | – | – |
-| Hand-off SDCs in plain OpenSTA | no miss in any mode and corner | test modes, worst hold +9.8 ps (capture, FF), setup +161.8 ps (SS) (r15) | test modes, worst hold +10.9 ps (FF), setup +161.8 ps (SS) (r15) | worst hold +11.6 ps (FF), setup +39.8 ps (func SS) (r15) | worst hold +12.7 ps (FF), setup +24.4 ps (func SS) (r19) |
+| Core clock, worst setup slack at SS, 5% OCV, 21 ps uncertainty | 701 ps (1.4: 612 ps) | +16.7 ps, func (r23) | +17.4 ps, func (r23) | +42.8 ps, func (r23) | +25.0 ps, func (r23) |
+| Register clock, setup | 1,403 ps (1.4: 1,224 ps) | met in every mode and corner (r23) | met in every mode and corner (r23) | met in every mode and corner (r23) | met in every mode and corner (r23) |
+| Worst hold slack at SS and FF, every mode, 8 ps uncertainty | 0 ps | +11.9 ps, FF (r23) | +10.0 ps, FF (r23) | +10.8 ps, FF (r23) | +11.6 ps, FF (r23) |
+| Port budgets, pixel in and out, AXI | 280 and 315 ps, 770 ps (1.4: 245 and 275 ps, 672 ps) | sdc and clocks checks pass (r23) | sdc and clocks checks pass (r23) | sdc and clocks checks pass (r23) | sdc and clocks checks pass (r23) |
+| Insertion delay, clk, SRAM clock pins included | 380 ps | 363.6 ps max at SS (r23) | 364.0 ps max at SS (r23) | 239.1 ps max at SS (r23) | 355.6 ps max at SS (r23) |
+| Insertion delay through the divider (reg_clk) | 450 ps | 347.7 ps max at SS (r23) | 361.2 ps max at SS (r23) | 222.0 ps max at SS (r23) | 345.9 ps max at SS (r23) |
+| Skew per domain at SS, SRAM clock pins included | 60 ps | 41.9 ps clk, 16.7 ps reg_clk (r23) | 42.2 ps clk, 29.3 ps reg_clk (r23) | 30.4 ps clk, 14.9 ps reg_clk (r23) | 28.3 ps clk, 14.8 ps reg_clk (r23) |
+| Hold buffers | under 7% of cell area | 2.75% (r23) | 2.74% (r23) | 2.40% (r23) | 3.83%, spare cells counted (r23) |
+| SLVT share of cells | at most 35% | 14.74% (r23) | 14.71% (r23) | 14.01% (r23) | 15.07%, spare cells counted (r23) |
+| Starting utilization | 62% | – | – | 62.01%, floorplan check (r23) | 63.28% in the fixed outline of 1.0, reported, not targeted (r23) |
+| Outline, 3:1, long side east-west | 146,100 to 147,600 um2 die (derivative: 66,900 to 67,800 um2, aspect 2.9 to 3.1) | 146,856 um2, 659.3 x 222.75 um (r23) | 146,856 um2, unchanged (r23) | 67,244 um2, aspect 2.995, 448.74 x 149.85 um (r23) | 146,856 um2, the outline and pins of 1.0, frozen check (r23) |
+| Static IR drop per rail | 3% | 0.76%, estimate (r23) | 0.76%, estimate (r23) | 0.62%, estimate (r23) | 0.94%, estimate (r23) |
+| Throughput | 1 pixel per clock | 1.000 (r23) | 1.000 (r23) | 1.000 (r23) | 1.000 (r23) |
+| Output delay | at most 17 line times | 13.11 line times (r23) | 13.11 line times (r23) | 5.11 line times, 5 L + P (r23) | 13.11 line times, 13 L + P (r23) |
+| Two levels against three | about a third fewer cells, 16 macros fewer | – | – | 37.2% fewer synthesized cells (35,275 against 56,132 synth_cells), 12 macros (r23) | – |
+| DRC, LVS, routing | clean | 0 violations (r23) | 0 violations (r23) | 0 violations (r23) | 0 violations (r23) |
+| Scan shift, four-state | pass | – | – | 16 chains of 733 or 734, 1,532 cycles, synth and final netlists (r23) | 16 chains of 1,403 or 1,404, 2,872 cycles, synth and final netlists (r23) |
+| ECO, cells added | at most 464, twice the plan | – | 254 (r23) | – | – |
+| ECO, cells removed and moved | 0 | – | 0 and 0 (r23) | – | – |
+| Hand-off SDCs in plain OpenSTA | no miss in any mode and corner | test modes, worst hold +9.8 ps (capture, FF), setup +161.8 ps (SS) (r23) | test modes, worst hold +10.9 ps (FF), setup +161.8 ps (SS) (r23) | worst hold +11.6 ps (FF), setup +39.8 ps (func SS) (r23) | worst hold +12.7 ps (FF), setup +24.4 ps (func SS) (r23) |
 
 The commits, runs and content of every release, and the cell counts by what
 they count, are in [Debander Releases](doc/releases.rst).
 
 ## Open Items
 
-Releases 1.0, 1.1 and 1.3 are signed off: run r15 gave SIGNOFF PASS with the
-release bars on all three. The speed grade gave SIGNOFF PASS in its own
-record run r19, and `signoff/pending` is empty. Release 1.4 is not signed off
-as one release yet:
-
-- No release run has judged the four databases together from a clean
-  clone. The constraints of run r16 raised the exceptions figure of 1.0,
-  1.1 and the derivative from 8 to 9, so record runs r20 to r22 recorded
-  them again (SIGNOFF PASS each, on their unchanged databases), and
-  `runs/signoff.csv` now holds the figures of all four configurations. The
-  next step is one `make signoff SIGNOFF_FLAGS=--release` from a clean clone.
+Releases 1.0 to 1.4 are signed off. The release run r23 rebuilt release 1.0,
+revision 1.1, the derivative and the 165 Hz speed grade from a clean clone of
+commit 845d476 with an empty HOME and gave SIGNOFF PASS with the release bars
+on all four, and `signoff/pending` is empty. No target is open.
 
 The known weaknesses stay listed, each with its cause and figure, in
 [Debander Known Weaknesses](doc/known_weaknesses.rst). They include the
@@ -129,4 +122,4 @@ apply.
 - [Debander Releases](doc/releases.rst)
 - [Debander Known Weaknesses](doc/known_weaknesses.rst)
 - [runs/runs.csv](runs/runs.csv), the table of runs, with a run record (`runs/*.rst`) for each run that decided something
-- Layout pictures: [release 1.0](runs/debander.png), [revision 1.1](runs/debander_1.1.png) and [derivative, release 1.3](runs/debander_l2.png)
+- Layout pictures: [release 1.0](runs/debander.png), [revision 1.1](runs/debander_1.1.png), [derivative, release 1.3](runs/debander_l2.png) and [speed grade, release 1.4](runs/debander_165hz.png)

@@ -183,7 +183,9 @@ netlists equal those of runs r15 and r19 byte for byte, so the figures are
 theirs.
 
 The test command ``make ci`` passed on commit 845d476 in 28 minutes (1,705
-s) in the CI run of that commit. The commits that follow release 1.4 change
+s) in the CI run of that commit, and ``.ci/run`` on a clean clone of it with
+an empty HOME, with nothing else running, ended with exit status 0 in 25
+minutes (1,496 s). The commits that follow release 1.4 change
 only the README, the documents and the run records.
 
 Cell Counts

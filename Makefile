@@ -194,6 +194,7 @@ include l2/source.mk
 include l2/layout.mk
 include grade165/source.mk
 include grade165/layout.mk
+include eco/clamp/clamp.mk
 
 # The netlist runs read the placed netlist, and the clock report the final
 # database, each rebuilt first when the layout changed.

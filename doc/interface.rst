@@ -456,6 +456,67 @@ The AXI4-Lite transfers take the same number of reg_clk cycles as in section
 4, so at 1,224 ps a register access takes 87% of the time that it takes in
 revision 1.1.
 
+Revision 1.5 of the Speed Grade
+===============================
+
+Revision 1.5 is the 165 Hz speed grade with an output clamp to the narrow
+video range, made in the metal layers alone. Its ports, flags, delay and
+timing at the ports in clocks are those of section 8. The following table
+gives the register fields that differ.
+
+=================  ==================  ==================  ===================================
+Field              Speed grade 1.4     Revision 1.5        Meaning
+=================  ==================  ==================  ===================================
+CONTROL[8] CLAMP   Reads 0, ignored    RW, reset 0         Clamp the output to the narrow range
+CAPABILITY         0x0000_0103         0x0000_0303         Bit 9 reads 1 in revision 1.5
+=================  ==================  ==================  ===================================
+
+CLAMP is reset by s_axi_aresetn, written through byte lane 1 (WSTRB[1]) and
+copied by the configuration shadow at each accepted frame start, as every RW
+field. CONTROL therefore still resets to 0x0000_0071. With the frame's copy of
+CLAMP at 1, every output pixel (pix_out_de at 1) is limited after the blend
+and the split selection, so that the unprocessed side of a split and a frame
+with CONTROL.ENABLE at 0 are limited too. The following table gives the
+limits.
+
+==========  ===========  ===========
+Port        Lowest code  Highest code
+==========  ===========  ===========
+pix_out_y   256          3,760
+pix_out_c   256          3,840
+==========  ===========  ===========
+
+A code below the lowest is replaced by the lowest, a code above the highest by
+the highest, and every other code passes unchanged. pix_out_c takes the same
+limits for Cb and Cr. Outside output pixels every pix_out port stays 0 with
+CLAMP at 1, so blanking is never raised to 256. With the copy of CLAMP at 0
+the output is that of revision 1.1 bit for bit. CLAMP changes neither the
+flags nor the delay.
+
+The following table gives the hazard rows of CLAMP. Every other row of
+section 6 applies to revision 1.5 as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome at the ports
+   * - Write to CLAMP in mid-frame
+     - The frame keeps its copy, and the new value applies from the first output pixel of the next accepted frame.
+   * - Write to CLAMP completing on the clk edge that samples an accepted frame start
+     - As for every RW field, the shadow copies the value before the write, and the write applies from the frame after.
+   * - Write to CONTROL with WSTRB[1] low
+     - CLAMP keeps its value, and ENABLE and LEVEL_ENABLE are written as the strobe of byte lane 0 says.
+   * - s_axi_aresetn alone with CLAMP set
+     - CLAMP reads 0 from the release on. A frame in progress keeps its clamp until it has flushed, and the next accepted frame start copies the reset value, so that frame is not clamped.
+   * - rst_n alone with CLAMP set
+     - CLAMP keeps its value, and the outputs are 0 as for any core reset, not 256. The next accepted frame start copies CLAMP again, so that frame is clamped, with the exception of every RW field given for SPLIT in section 6.
+   * - Access in the first cycle after each reset ends
+     - As in section 6. A read of CONTROL after an AXI reset returns 0x0000_0071, and a write of CLAMP then lands on the reset values.
+   * - Output pixel with CONTROL.ENABLE at 0, or on the unprocessed side of a split
+     - Clamped as any other output pixel, since the clamp follows the split selection.
+
 Revision History
 ================
 
@@ -469,4 +530,6 @@ Revision  Change
 1.2       The two-level derivative, with its CAPABILITY value, unmapped
           level-2 registers, delay and vertical blanking
 1.4       The 165 Hz speed grade, with its clock periods and port budgets
+1.5       CONTROL.CLAMP and CAPABILITY bit 9 of revision 1.5, with their
+          hazard rows
 ========  ===============================================================

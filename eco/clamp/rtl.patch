@@ -1,0 +1,195 @@
+diff --git a/rtl/config_shadow.v b/rtl/config_shadow.v
+index 733efff..52f2123 100644
+--- a/rtl/config_shadow.v
++++ b/rtl/config_shadow.v
+@@ -25,6 +25,7 @@ module config_shadow (
+     input  wire [12:0] register_split_threshold,
+     input  wire        register_split_enable,
+     input  wire        register_split_side,
++    input  wire        register_clamp,
+     output reg         control_enable,
+     output reg   [2:0] level_enable,
+     output reg   [4:0] level0_strength_y,
+@@ -44,7 +45,8 @@ module config_shadow (
+     output reg  [31:0] level2_curve,
+     output reg  [12:0] split_threshold,
+     output reg         split_enable,
+-    output reg         split_side
++    output reg         split_side,
++    output reg         clamp
+ );
+ 
+   // The copy is taken on the clk edge that ends the frame_start_accepted
+@@ -73,6 +75,7 @@ module config_shadow (
+       split_threshold       <= register_split_threshold;
+       split_enable          <= register_split_enable;
+       split_side            <= register_split_side;
++      clamp                 <= register_clamp;
+     end
+   end
+ 
+diff --git a/rtl/debander.v b/rtl/debander.v
+index 8109c2c..ec8eff2 100644
+--- a/rtl/debander.v
++++ b/rtl/debander.v
+@@ -239,6 +239,7 @@ module debander #(
+   wire [12:0] register_split_threshold;
+   wire        register_split_enable;
+   wire        register_split_side;
++  wire        register_clamp;
+ 
+   register_file #(
+       .PYRAMID_LEVELS(PYRAMID_LEVELS),
+@@ -277,7 +278,8 @@ module debander #(
+       .level2_curve         (register_level2_curve),
+       .split_threshold      (register_split_threshold),
+       .split_enable         (register_split_enable),
+-      .split_side           (register_split_side)
++      .split_side           (register_split_side),
++      .clamp                (register_clamp)
+   );
+ 
+   wire        frame_start_accepted;
+@@ -301,6 +303,7 @@ module debander #(
+   wire [12:0] split_threshold;
+   wire        split_enable;
+   wire        split_side;
++  wire        clamp;
+ 
+   config_shadow u_config_shadow (
+       .clock                         (clk),
+@@ -325,6 +328,7 @@ module debander #(
+       .register_split_threshold      (register_split_threshold),
+       .register_split_enable         (register_split_enable),
+       .register_split_side           (register_split_side),
++      .register_clamp                (register_clamp),
+       .control_enable                (control_enable),
+       .level_enable                  (level_enable),
+       .level0_strength_y             (level0_strength_y),
+@@ -344,7 +348,8 @@ module debander #(
+       .level2_curve                  (level2_curve),
+       .split_threshold               (split_threshold),
+       .split_enable                  (split_enable),
+-      .split_side                    (split_side)
++      .split_side                    (split_side),
++      .clamp                         (clamp)
+   );
+ 
+   // ===========================================================================
+@@ -1322,6 +1327,7 @@ module debander #(
+       .out_de             (out_de),
+       .out_line_start     (out_line_start),
+       .out_frame_start    (out_frame_start),
++      .clamp              (clamp),
+       .blend_y            (o0_sample[11:0]),
+       .blend_c            (o0_sample[23:12]),
+       .pix_out_y          (pix_out_y),
+diff --git a/rtl/pixel_output.v b/rtl/pixel_output.v
+index 3cdca3a..530de66 100644
+--- a/rtl/pixel_output.v
++++ b/rtl/pixel_output.v
+@@ -7,6 +7,7 @@ module pixel_output (
+     input  wire        out_de,
+     input  wire        out_line_start,
+     input  wire        out_frame_start,
++    input  wire        clamp,
+     input  wire [11:0] blend_y,
+     input  wire [11:0] blend_c,
+     output reg  [11:0] pix_out_y,
+@@ -16,14 +17,37 @@ module pixel_output (
+     output reg         pix_out_frame_start
+ );
+ 
++  // ---------------------------------------------------------------------------
++  // Narrow range clamp
++  // ---------------------------------------------------------------------------
++
++  localparam [11:0] LOW_LIMIT = 12'd256;
++  localparam [11:0] Y_HIGH    = 12'd3760;
++  localparam [11:0] C_HIGH    = 12'd3840;
++
++  wire y_below = blend_y < LOW_LIMIT;
++  wire y_above = blend_y > Y_HIGH;
++  wire c_below = blend_c < LOW_LIMIT;
++  wire c_above = blend_c > C_HIGH;
++
++  wire [11:0] limited_y = y_below ? LOW_LIMIT : (y_above ? Y_HIGH : blend_y);
++  wire [11:0] limited_c = c_below ? LOW_LIMIT : (c_above ? C_HIGH : blend_c);
++
++  wire [11:0] output_y = clamp ? limited_y : blend_y;
++  wire [11:0] output_c = clamp ? limited_c : blend_c;
++
++  // ---------------------------------------------------------------------------
++  // Output register
++  // ---------------------------------------------------------------------------
++
+   // No reset: the flags follow raster_timing, which is reset, and the data
+-  // loads zero whenever de is low.
++  // loads zero whenever de is low, clamped or not.
+   always @(posedge clock) begin
+     pix_out_de          <= out_de;
+     pix_out_line_start  <= out_line_start;
+     pix_out_frame_start <= out_frame_start;
+-    pix_out_y           <= out_de ? blend_y : 12'd0;
+-    pix_out_c           <= out_de ? blend_c : 12'd0;
++    pix_out_y           <= out_de ? output_y : 12'd0;
++    pix_out_c           <= out_de ? output_c : 12'd0;
+   end
+ 
+ endmodule
+diff --git a/rtl/register_file.v b/rtl/register_file.v
+index c5fac4e..5501a9c 100644
+--- a/rtl/register_file.v
++++ b/rtl/register_file.v
+@@ -39,7 +39,8 @@ module register_file #(
+     output reg  [31:0] level2_curve,
+     output reg  [12:0] split_threshold,
+     output reg         split_enable,
+-    output reg         split_side
++    output reg         split_side,
++    output reg         clamp
+ );
+ 
+   // ---------------------------------------------------------------------------
+@@ -93,15 +94,16 @@ module register_file #(
+   reg [11:0] split_column_value;
+   reg        split_enable_value;
+   reg        split_side_value;
++  reg        clamp_value;
+ 
+   // ---------------------------------------------------------------------------
+   // Register words as read
+   // ---------------------------------------------------------------------------
+ 
+-  wire [31:0] control_word    = {25'd0, level_enable_value, 3'd0, control_enable_value};
++  wire [31:0] control_word    = {23'd0, clamp_value, 1'b0, level_enable_value, 3'd0, control_enable_value};
+   wire [31:0] status_word     = {25'd0, status_error_code, 2'd0, status_frame_active, status_raster_error};
+   wire [31:0] frame_size_word = {4'd0, frame_size_height, 4'd0, frame_size_width};
+-  wire [31:0] capability_word = {23'd0, 1'b1, 4'd0, LEVEL_COUNT};
++  wire [31:0] capability_word = {22'd0, 1'b1, 1'b1, 4'd0, LEVEL_COUNT};
+   wire [31:0] split_word      = {14'd0, split_side_value, split_enable_value, 4'd0, split_column_value};
+ 
+   wire [31:0] level0_strength_word  = {19'd0, level0_strength_c_value, 3'd0, level0_strength_y_value};
+@@ -177,12 +179,14 @@ module register_file #(
+       split_column_value          <= 12'd0;
+       split_enable_value          <= 1'b0;
+       split_side_value            <= 1'b0;
++      clamp_value                 <= 1'b0;
+     end else begin
+       status_clear <= write_enable && write_word == STATUS_WORD && write_strobe[0] && write_data[0];
+ 
+       if (write_enable && write_word == CONTROL_WORD) begin
+         control_enable_value <= control_merged[0];
+         level_enable_value   <= control_merged[6:4];
++        clamp_value          <= control_merged[8];
+       end
+ 
+       if (write_enable && write_word == SPLIT_WORD) begin
+@@ -257,6 +261,7 @@ module register_file #(
+     level2_curve          <= level2_curve_value;
+     split_enable          <= split_enable_value;
+     split_side            <= split_side_value;
++    clamp                 <= clamp_value;
+   end
+ 
+   // The split compares against the line-time column counter, so the copy

@@ -29,7 +29,7 @@ index 733efff..52f2123 100644
    end
  
 diff --git a/rtl/debander.v b/rtl/debander.v
-index 8109c2c..ec8eff2 100644
+index 8109c2c..e7d8631 100644
 --- a/rtl/debander.v
 +++ b/rtl/debander.v
 @@ -239,6 +239,7 @@ module debander #(
@@ -76,32 +76,44 @@ index 8109c2c..ec8eff2 100644
    );
  
    // ===========================================================================
-@@ -1322,6 +1327,7 @@ module debander #(
+@@ -1322,10 +1327,11 @@ module debander #(
        .out_de             (out_de),
        .out_line_start     (out_line_start),
        .out_frame_start    (out_frame_start),
 +      .clamp              (clamp),
        .blend_y            (o0_sample[11:0]),
        .blend_c            (o0_sample[23:12]),
-       .pix_out_y          (pix_out_y),
+-      .pix_out_y          (pix_out_y),
+-      .pix_out_c          (pix_out_c),
++      .limited_y          (pix_out_y),
++      .limited_c          (pix_out_c),
+       .pix_out_de         (pix_out_de),
+       .pix_out_line_start (pix_out_line_start),
+       .pix_out_frame_start(pix_out_frame_start)
 diff --git a/rtl/pixel_output.v b/rtl/pixel_output.v
-index 3cdca3a..530de66 100644
+index 3cdca3a..a278ce0 100644
 --- a/rtl/pixel_output.v
 +++ b/rtl/pixel_output.v
-@@ -7,6 +7,7 @@ module pixel_output (
+@@ -7,23 +7,73 @@ module pixel_output (
      input  wire        out_de,
      input  wire        out_line_start,
      input  wire        out_frame_start,
 +    input  wire        clamp,
      input  wire [11:0] blend_y,
      input  wire [11:0] blend_c,
-     output reg  [11:0] pix_out_y,
-@@ -16,14 +17,37 @@ module pixel_output (
+-    output reg  [11:0] pix_out_y,
+-    output reg  [11:0] pix_out_c,
++    output wire [11:0] limited_y,
++    output wire [11:0] limited_c,
+     output reg         pix_out_de,
+     output reg         pix_out_line_start,
      output reg         pix_out_frame_start
  );
  
+-  // No reset: the flags follow raster_timing, which is reset, and the data
+-  // loads zero whenever de is low.
 +  // ---------------------------------------------------------------------------
-+  // Narrow range clamp
++  // Range compare
 +  // ---------------------------------------------------------------------------
 +
 +  localparam [11:0] LOW_LIMIT = 12'd256;
@@ -113,29 +125,52 @@ index 3cdca3a..530de66 100644
 +  wire c_below = blend_c < LOW_LIMIT;
 +  wire c_above = blend_c > C_HIGH;
 +
-+  wire [11:0] limited_y = y_below ? LOW_LIMIT : (y_above ? Y_HIGH : blend_y);
-+  wire [11:0] limited_c = c_below ? LOW_LIMIT : (c_above ? C_HIGH : blend_c);
-+
-+  wire [11:0] output_y = clamp ? limited_y : blend_y;
-+  wire [11:0] output_c = clamp ? limited_c : blend_c;
++  wire limit = clamp & out_de;
 +
 +  // ---------------------------------------------------------------------------
 +  // Output register
 +  // ---------------------------------------------------------------------------
 +
-   // No reset: the flags follow raster_timing, which is reset, and the data
--  // loads zero whenever de is low.
-+  // loads zero whenever de is low, clamped or not.
++  // The value and the clamp flags are registered side by side, and the
++  // limits are applied after the register, whose bits keep their names of
++  // revision 1.1.  No reset: the flags follow raster_timing, which is reset,
++  // and the data and the clamp flags load zero whenever de is low.
++  reg [11:0] pix_out_y;
++  reg [11:0] pix_out_c;
++  reg        y_low;
++  reg        y_high;
++  reg        y_keep;
++  reg        c_low;
++  reg [1:0]  c_keep;
++
    always @(posedge clock) begin
      pix_out_de          <= out_de;
      pix_out_line_start  <= out_line_start;
      pix_out_frame_start <= out_frame_start;
--    pix_out_y           <= out_de ? blend_y : 12'd0;
--    pix_out_c           <= out_de ? blend_c : 12'd0;
-+    pix_out_y           <= out_de ? output_y : 12'd0;
-+    pix_out_c           <= out_de ? output_c : 12'd0;
+     pix_out_y           <= out_de ? blend_y : 12'd0;
+     pix_out_c           <= out_de ? blend_c : 12'd0;
++    y_low               <= limit & y_below;
++    y_high              <= limit & y_above;
++    y_keep              <= ~(limit & (y_below | y_above));
++    c_low               <= limit & c_below;
++    c_keep              <= {2{~(limit & (c_below | c_above))}};
    end
  
++  // ---------------------------------------------------------------------------
++  // Limits
++  // ---------------------------------------------------------------------------
++
++  // Bits 9 to 11 of a value that is clamped already equal those of its
++  // limit, so only bits 0 to 8 are cleared or set.  Each C flag copy serves
++  // four bits.
++  wire [11:0] y_cleared = ({12{~y_keep}} & 12'h04F) | ({12{y_low}} & 12'h0B0) | ({12{y_high}} & 12'h100);
++  wire [11:0] y_set     = ({12{y_high}} & 12'h0B0) | ({12{y_low}} & 12'h100);
++  wire [11:0] c_cleared = ({12{~c_keep[0]}} & 12'h00F) | ({12{~c_keep[1]}} & 12'h0F0);
++  wire [11:0] c_set     = {12{c_low}} & 12'h100;
++
++  assign limited_y = (pix_out_y & ~y_cleared) | y_set;
++  assign limited_c = (pix_out_c & ~c_cleared) | c_set;
++
  endmodule
 diff --git a/rtl/register_file.v b/rtl/register_file.v
 index c5fac4e..5501a9c 100644

@@ -105,9 +105,9 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
  
  def period_for(width):
      return width + model.HB_MIN
-@@ -1247,6 +1250,253 @@
-     run.finish(cycle)
+@@ -1248,6 +1251,264 @@
      return run
+ 
  
 +# ----------------------------------------------------------------------------
 +# Output clamp
@@ -260,12 +260,22 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
 +        previous = control
 +
 +    # mid-frame writes, from the next frame's first output pixel on: CLAMP
-+    # set through lane 1, then ENABLE cleared through lane 0 alone
-+    for data, strobe, index in ((0x0000FF00, 0x2, 5), (0x0000FE70, 0x1, 6)):
++    # set through lane 1, then ENABLE cleared through lane 0 alone. A level-1
++    # strength written beside the first must also wait for the next frame.
++    for data, strobe, index, strength in ((0x0000FF00, 0x2, 5, 0x0404), (0x0000FE70, 0x1, 6, None)):
 +        start += spacing + 65
 +        run.frame(start, *content[index])
 +        run.write(start + 3 * period + 100, model.CONTROL, data, strobe)
 +        run.read(start + 3 * period + 132, model.CONTROL)
++        if strength is not None:
++            old_config = run.registers_at(start).config()
++            registers = run.registers_at(start)
++            registers.write(model.strength_address(1), strength)
++            if np.array_equal(model.process_frame(*content[index], old_config)[0],
++                              model.process_frame(*content[index], registers.config())[0]):
++                raise ValueError("level-1 strength leaves the output unchanged")
++            run.write(start + 3 * period + 164, model.strength_address(1), strength)
++            run.read(start + 3 * period + 196, model.strength_address(1))
 +        control = run.registers_at(start + spacing).read(model.CONTROL)
 +        if not control & model.CONTROL_CLAMP:
 +            raise ValueError(f"mid-frame write of {data:08x} under strobe {strobe:x} leaves CLAMP at 0")
@@ -356,10 +366,11 @@ diff -ruN a/model/make_vectors.py b/model/make_vectors.py
 +    run.finish(cycle)
 +    return run
 +
- 
++
  RUNS = {
      "workload": run_workload,
-@@ -1264,6 +1514,9 @@
+     "core_reset": run_core_reset,
+@@ -1264,6 +1525,9 @@
      "levels2": run_levels2,
      "split_columns": run_split_columns,
      "split_events": run_split_events,

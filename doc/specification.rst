@@ -1403,6 +1403,108 @@ need one. The clock report of run r19 gives 87,715 logic cells, the 1,734
 spare cells included, with 15.07% of them SLVT and hold buffers on 3.83% of
 the cell area.
 
+Output Clamp
+============
+
+Revision 1.5 is the 165 Hz speed grade with a clamp of the output to the
+narrow video range, which the HDR tone mapper's input stage expects. The chip
+has frozen the grade's base layers, so the change is made in the metal
+layers alone, from the spare cells of section 13, on the routed database of
+release 1.4. The databases of releases 1.0 to 1.4 do not change. The
+register fields, limits and hazard rows are those of *Debander Interface*,
+section 9.
+
+Function
+--------
+
+CONTROL.CLAMP (bit 8) takes the path of every RW field: the register file
+holds it, its copy one reg_clk edge behind follows, and the configuration
+shadow copies it at the accepted frame start. With the frame's copy at 1,
+each output pixel is limited after the level-0 blend and the split
+selection, so the unprocessed side of a split and a frame with
+CONTROL.ENABLE at 0 are limited as well. Blanking stays 0. The read
+multiplexer returns CLAMP as bit 8 of CONTROL and CAPABILITY bit 9 as 1.
+
+The following table gives the hazards of the function and their outcomes.
+
+==========================================  ===================================================
+Case                                        Outcome
+==========================================  ===================================================
+Blanking (de low) with CLAMP at 1           Every pix_out port stays 0, since a flag that sets
+                                            a bit is qualified by de
+Split, either side                          Both sides are clamped, after the selection
+CONTROL.ENABLE at 0                         The unprocessed output 4 G0 is clamped
+CLAMP written in mid-frame                  The frame keeps its copy; the next accepted frame
+                                            start takes the new value
+CLAMP written on the edge that samples an   The copy holds the value before the write, which
+accepted frame start                        applies from the frame after
+s_axi_aresetn alone                         CLAMP reads 0; a frame in progress keeps its copy
+rst_n alone                                 CLAMP keeps its value; the outputs are 0 as for any
+                                            core reset
+Access in the first cycle after a reset     As for every register (section 7)
+==========================================  ===================================================
+
+Gate-Level Plan
+---------------
+
+The pix_out flops already hold the blend's output gated by de. The clamp
+adds flag flops beside them, loaded in the same cycle from a compare of the
+blend's output register (u_blend0.out_sample), and one gate per changed bit
+between each pix_out flop and the inverter or buffer that leads to its port.
+A clamped value already has the limit's bits 9 to 11, so only bits 0 to 8
+change: bits that both limits clear take a clear flag, Y bits 4, 5 and 7 are
+cleared below and set above, Y bit 8 is set below and cleared above, and C
+bit 8 is set below. The compare takes the sample flops' complement outputs,
+so it needs inverters only for Y bits 6 to 8. The following table gives the
+flags and the gates that they feed.
+
+=============  =================================  ===============================
+Flag flop      Next value                         Gates, by the pix_out bit
+=============  =================================  ===============================
+y_keep         not (CLAMP and Y outside)          OR2 on Y bits 0 to 3 and 6
+y_low          CLAMP, de and Y below 256          OA21 on Y bits 4, 5 and 7 (by an
+                                                  inverter), OA21 on Y bit 8
+y_high         CLAMP, de and Y above 3760         OA21 on Y bits 4, 5 and 7, OA21
+                                                  on Y bit 8 (by an inverter)
+c_keep, twice  not (CLAMP and C outside)          OR2 on C bits 0 to 3, and 4 to 7
+c_low          CLAMP, de and C below 256          AND2 on C bit 8
+=============  =================================  ===============================
+
+A clear flag needs no de, because a value of 0 stays 0 when bits are
+cleared. A gate takes the complement of its pix_out flop and gives the
+complement of the limited bit, so the inverter after the flop still drives
+the port. Where that inverter follows the flop directly, a NOR2 or NAND2
+spare may take its place: the spare drives the inverter's output net, and
+the inverter keeps its input and loses its load. Where a hold buffer of the
+scan chain branches off first, the gate goes after the branch, so that the
+chain still shifts the flop's own value.
+
+The register path takes three spare flops. CLAMP in the register file is
+reset through logic, since the spare flop has no reset pin: its next value
+is 0 while the register file's reset is high, else the write data bit 8 when
+CONTROL is written with WSTRB[1] high, else its own value. The write enable
+of CONTROL and its complement are taken from the enable mux of
+CONTROL.ENABLE. Its copy one reg_clk edge behind is a plain flop. The
+shadow's copy loads on frame_start_accepted through an AO22. The read bits
+take an AND-OR into bit 8 of the read data ahead of the read register's
+load mux (the CONTROL decode and the complement of CLAMP) and an OR into
+bit 9 (the CAPABILITY decode). The ECO script finds each of these nets by
+the registers and gate functions behind it, and stops if a net has another
+function.
+
+Each spare flop joins the clock tree in metal on the leaf net of the
+nearest flop of its own domain: reg_clk for CLAMP and its copy, clk for the
+shadow's copy and the flags. None is a scan flop, and none joins a chain.
+
+Spare Cells and Timing
+----------------------
+
+The spare cells are taken by a script from the free spares nearest to
+their drivers and loads, with the compare ahead of the flags and the gates
+at the ports, and a spare buffer beside a compare gate whose load lies more
+than 25 um away. The generated table of the integration notes gives each
+spare cell used, its cluster and its function.
+
 Revision History
 ================
 
@@ -1427,4 +1529,6 @@ Revision  Change
           row capture, channel copies of the store requests and spare
           cells, recorded in run r19 and signed off with releases 1.0,
           1.1 and 1.3 in the release run r23
+1.5       Revision 1.5 of the speed grade, the output clamp of section 14
+          as a metal-only ECO from the spare cells
 ========  ===============================================================

@@ -513,12 +513,19 @@ if {$stage eq "placed"} {
   }
   # Spare flops (spare_<cluster>_dff<n>) have their clock tied off and stay
   # out of the chains until a metal change takes them into the design.
+  # A spare flop that a metal change has clocked is a functional flop that
+  # no chain reaches, and the faults behind it go untested by scan.
   set plain 0
   set spare_flops 0
+  set used_spares {}
   foreach inst [$block getInsts] {
     if {[regexp {^DFF} [[$inst getMaster] getName]]} {
       if {[regexp {^spare_\w+_dff\d+$} [$inst getName]]} {
         incr spare_flops
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock ne "NULL" && ![string match spare_*_tie [$clock getName]]} {
+          lappend used_spares [$inst getName]
+        }
       } else {
         incr plain
       }
@@ -529,6 +536,9 @@ if {$stage eq "placed"} {
   }
   if {$spare_flops} {
     puts "INFO  $spare_flops spare flops outside the chains"
+  }
+  if {[llength $used_spares]} {
+    puts "INFO  [llength $used_spares] of them clocked as functional flops outside the chains: [lsort $used_spares]"
   }
   if {[llength $lengths] == $chains} {
     set shortest [tcl::mathfunc::min {*}$lengths]

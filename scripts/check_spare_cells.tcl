@@ -183,6 +183,12 @@ proc tie_driver {net} {
   return [lindex $drivers 0]
 }
 
+# With SPARES_USED set, a spare whose output is connected has been taken
+# into the design by a metal-only change: none of its inputs may stay tied,
+# and a flop of it must be clocked.
+set allow_used [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""}]
+set used {}
+set half_used {}
 set driving {}
 set untied {}
 set clocked {}
@@ -192,6 +198,22 @@ dict for {cluster insts} $clusters {
   foreach inst $insts {
     set master_name [[$inst getMaster] getName]
     set is_tie [regexp {^TIE(LO|HI)x} $master_name]
+    set output_net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output_net [$iterm getNet]
+      }
+    }
+    if {$allow_used && !$is_tie && $output_net ne "NULL"} {
+      lappend used [$inst getName]
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+        if {[$iterm getNet] eq "NULL" || [tie_driver [$iterm getNet]] ne ""} {
+          lappend half_used "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
       if {$type in {POWER GROUND}} continue
@@ -219,10 +241,17 @@ dict for {cluster insts} $clusters {
   }
 }
 
+if {$allow_used} {
+  if {[llength $half_used]} {
+    fail "[llength $half_used] inputs of used spares are open or tied, such as [lrange $half_used 0 2]"
+  } else {
+    pass "[llength $used] spare cells in use, every input of each on a signal net"
+  }
+}
 if {[llength $driving]} {
   fail "[llength $driving] spare outputs are connected, such as [lrange $driving 0 2]"
 } else {
-  pass "every spare output is open"
+  pass "every free spare output is open"
 }
 if {[llength $untied]} {
   fail "[llength $untied] spare inputs are not on a tie net, such as [lrange $untied 0 2]"

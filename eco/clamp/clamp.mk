@@ -72,7 +72,7 @@ $(CLAMP_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/clamp_layout.sha
 	rm -rf $(CLAMP_RESULTS) $(CLAMP_LOGS) $(CLAMP_REPORTS)
 	@mkdir -p $(CLAMP_RESULTS) $(CLAMP_DIR)
 	ECO_START_ODB=$(G165_RESULTS)/6_final.odb ECO_SDC=$(G165_FLOW_SDC) ECO_OUT_ODB=$@ \
-	  ECO_REPORT=$(CLAMP_DIR)/eco_clamp.txt \
+	  ECO_REPORT=$(CLAMP_DIR)/eco_clamp.txt ECO_TABLE=$(CLAMP_DIR)/clamp_spares.rst \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR_RUN) flow/clamp/eco_clamp.tcl > $(CLAMP_DIR)/eco_clamp.log 2>&1 \
 	  || { tail -30 $(CLAMP_DIR)/eco_clamp.log; exit 1; }
 	cp $(G165_RESULTS)/6_final.sdc $(CLAMP_RESULTS)/5_1_grt.sdc
@@ -124,11 +124,11 @@ clamp-check-route: $(CLAMP_RESULTS)/5_route.odb
 # The floorplan check of the grade, on the ECO's final database, names the
 # spare flops that the ECO took out of the spare set.
 clamp-check: $(CLAMP_RESULTS)/6_final.odb
-	CHECK_STAGE=eco CHECK_ODB=$(CLAMP_RESULTS)/6_final.odb FLOW_CONFIG=$(G165_CONFIG) \
+	CHECK_STAGE=placed CHECK_ODB=$(CLAMP_RESULTS)/6_final.odb FLOW_CONFIG=$(G165_CONFIG) \
 	  $(PNR_RUN) scripts/check_floorplan.tcl
 
 clamp-check-spares: $(CLAMP_RESULTS)/6_final.odb
-	CHECK_ODB=$(CLAMP_RESULTS)/6_final.odb FLOW_CONFIG="$(G165_SPARE_CONFIG)" SPARES_USED_ALLOWED=1 \
+	CHECK_ODB=$(CLAMP_RESULTS)/6_final.odb FLOW_CONFIG="$(G165_SPARE_CONFIG)" SPARES_USED=1 \
 	  $(PNR_RUN) scripts/check_spare_cells.tcl
 
 clamp-spare-table: $(CLAMP_DIR)/spare_cells.rst

@@ -91,10 +91,10 @@ index 8109c2c..e7d8631 100644
        .pix_out_line_start (pix_out_line_start),
        .pix_out_frame_start(pix_out_frame_start)
 diff --git a/rtl/pixel_output.v b/rtl/pixel_output.v
-index 3cdca3a..a278ce0 100644
+index 3cdca3a..e5ee1d0 100644
 --- a/rtl/pixel_output.v
 +++ b/rtl/pixel_output.v
-@@ -7,23 +7,73 @@ module pixel_output (
+@@ -7,23 +7,77 @@ module pixel_output (
      input  wire        out_de,
      input  wire        out_line_start,
      input  wire        out_frame_start,
@@ -134,10 +134,14 @@ index 3cdca3a..a278ce0 100644
 +  // The value and the clamp flags are registered side by side, and the
 +  // limits are applied after the register, whose bits keep their names of
 +  // revision 1.1.  No reset: the flags follow raster_timing, which is reset,
-+  // and the data and the clamp flags load zero whenever de is low.
++  // and the value and the flags that set bits load zero whenever de is low.
++  // The flags that clear bits need no de, because a value of 0 stays 0 when
++  // bits are cleared.  The C clear flag has a copy for each half of the
++  // bits, and y_low a complement copy for the bits that it clears.
 +  reg [11:0] pix_out_y;
 +  reg [11:0] pix_out_c;
 +  reg        y_low;
++  reg        y_low_n;
 +  reg        y_high;
 +  reg        y_keep;
 +  reg        c_low;
@@ -150,10 +154,11 @@ index 3cdca3a..a278ce0 100644
      pix_out_y           <= out_de ? blend_y : 12'd0;
      pix_out_c           <= out_de ? blend_c : 12'd0;
 +    y_low               <= limit & y_below;
++    y_low_n             <= ~(limit & y_below);
 +    y_high              <= limit & y_above;
-+    y_keep              <= ~(limit & (y_below | y_above));
++    y_keep              <= ~(clamp & (y_below | y_above));
 +    c_low               <= limit & c_below;
-+    c_keep              <= {2{~(limit & (c_below | c_above))}};
++    c_keep              <= {2{~(clamp & (c_below | c_above))}};
    end
  
 +  // ---------------------------------------------------------------------------
@@ -161,9 +166,8 @@ index 3cdca3a..a278ce0 100644
 +  // ---------------------------------------------------------------------------
 +
 +  // Bits 9 to 11 of a value that is clamped already equal those of its
-+  // limit, so only bits 0 to 8 are cleared or set.  Each C flag copy serves
-+  // four bits.
-+  wire [11:0] y_cleared = ({12{~y_keep}} & 12'h04F) | ({12{y_low}} & 12'h0B0) | ({12{y_high}} & 12'h100);
++  // limit, so only bits 0 to 8 are cleared or set.
++  wire [11:0] y_cleared = ({12{~y_keep}} & 12'h04F) | ({12{~y_low_n}} & 12'h0B0) | ({12{y_high}} & 12'h100);
 +  wire [11:0] y_set     = ({12{y_high}} & 12'h0B0) | ({12{y_low}} & 12'h100);
 +  wire [11:0] c_cleared = ({12{~c_keep[0]}} & 12'h00F) | ({12{~c_keep[1]}} & 12'h0F0);
 +  wire [11:0] c_set     = {12{c_low}} & 12'h100;

@@ -308,9 +308,10 @@ foreach {port base} {y 0 c 12} {
   }
 }
 
-# de complement, as the pix_out data flops take it
-set de_point [location [register u_pixel_output.pix_out_de]]
+# de and its complement, near the sample flops
+set de_point [location [register u_blend0.out_sample\[11\]]]
 dict set taps de_n [tap [terms u_raster_timing.out_de 0] $de_point de_n]
+dict set taps de [tap [terms u_raster_timing.out_de 1] $de_point de]
 
 # CONTROL's write enable: the AO32 at the D pin of ENABLE takes the enable on
 # A2 and A3 and its complement on B2.
@@ -399,7 +400,14 @@ set role_cells {
   ao22  {AO22x1 {A1 0 A2 1 B1 2 B2 3}}
   oa21  {OA21x2 {A1 0 A2 1 B 2} OA22x2 {A1 0 A2 1 B1 2 B2 2}}
   dff   {DFFHQNx1 {D 0}}
+  clear {NOR2x1 {A 0 B 1} AO21x1 {A1 0 A2 0 B 1} AO22x1 {A1 0 A2 0 B1 1 B2 1} OA22x2 {A1 0 A2 1 B1 0 B2 1}}
+  set   {NAND2x1 {A 0 B 1} OA21x2 {A1 0 A2 0 B 1} OA22x2 {A1 0 A2 0 B1 1 B2 1}}
 }
+
+# A port gate either replaces the inverter that follows its pix_out flop,
+# whose output pin it takes over (NOR2 or NAND2 on the complement), or is
+# inserted ahead of that inverter or buffer (OR2 or AND2 on the complement).
+set replacing {NOR2x1 NAND2x1}
 
 proc role_pins {role cell operands} {
   set pins {}
@@ -409,13 +417,16 @@ proc role_pins {role cell operands} {
   return $pins
 }
 
-proc take_spare {role point} {
+proc take_spare {role point {allowed ""}} {
   set best ""
   set best_distance 0
   foreach inst $::spares {
     set cell [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]
     if {[lsearch -exact [dict keys [dict get $::role_cells $role]] $cell] < 0} continue
-    set d [distance [location $inst] $point]
+    if {$allowed ne "" && [lsearch -exact $allowed $cell] < 0} continue
+    # The OA cells have twice the drive of the AO cells, and are taken
+    # first where either serves.
+    set d [expr {[distance [location $inst] $point] + ([string match AO* $cell] ? 8.0 : 0.0)}]
     if {$best eq "" || $d < $best_distance} {
       set best $inst
       set best_distance $d
@@ -433,86 +444,91 @@ proc take_spare {role point} {
 # ----------------------------------------------------------------------------
 
 # name  role  operands (taps or outputs of entries)  area  function
-# Each entry takes the free spare of its role nearest to its area.  The
-# flags are computed from the blend's output register and registered beside
-# the pix_out flops, and each changed bit takes one gate between its pix_out
-# flop and the chain to its port.  Entries on the tightest paths come first,
-# so that they get the nearest spares.
+# The flags are computed from the blend's output register and registered
+# beside the pix_out flops, and each changed bit takes one gate between its
+# pix_out flop and its port.  The compare comes first, from the sample flops
+# onwards, so that it stays beside their weak outputs; then the flag flops
+# and the port gates between the compare and the pix_out flops.  Each entry
+# takes the free spare of its role nearest to the mean place of its placed
+# drivers and loads, or to its area.
 set plan {
   clamp_value    dff   {clamp_value_d}                      register "CONTROL.CLAMP, reset through logic"
   clamp_copy     dff   {clamp_value_q}                      copy     "CLAMP copy one reg_clk edge behind"
   clamp_shadow   dff   {clamp_shadow_d}                     shadow   "frame copy of CLAMP"
-  y_keep         dff   {y_keep_d}                           y_clear  "no Y limit, complement on QN"
-  y_low          dff   {y_low_d}                            y_set    "Y below 256"
-  y_high         dff   {y_high_d}                           y_set    "Y above 3760"
-  c_keep0        dff   {c_keep_d}                           c_low    "no C limit, for C bits 0 to 3"
-  c_keep1        dff   {c_keep_d}                           c_high   "no C limit, for C bits 4 to 7"
-  c_low          dff   {c_low_d}                            c8       "C below 256"
-  y_low_true     inv   {y_low}                              y_set    "Y below 256, true"
-  y_high_true    inv   {y_high}                             y_set    "Y above 3760, true"
-  out_y0         or2   {y_keep yq0}                         y0       "pix_out_y[0] cleared"
-  out_y1         or2   {y_keep yq1}                         y1       "pix_out_y[1] cleared"
-  out_y2         or2   {y_keep yq2}                         y2       "pix_out_y[2] cleared"
-  out_y3         or2   {y_keep yq3}                         y3       "pix_out_y[3] cleared"
-  out_y6         or2   {y_keep yq6}                         y6       "pix_out_y[6] cleared"
-  out_y4         oa21  {yq4 y_low_true y_high}              y4       "pix_out_y[4] cleared below, set above"
-  out_y5         oa21  {yq5 y_low_true y_high}              y5       "pix_out_y[5] cleared below, set above"
-  out_y7         oa21  {yq7 y_low_true y_high}              y7       "pix_out_y[7] cleared below, set above"
-  out_y8         oa21  {yq8 y_high_true y_low}              y8       "pix_out_y[8] set below, cleared above"
-  out_c0         or2   {c_keep0 cq0}                        c0       "pix_out_c[0] cleared"
-  out_c1         or2   {c_keep0 cq1}                        c1       "pix_out_c[1] cleared"
-  out_c2         or2   {c_keep0 cq2}                        c2       "pix_out_c[2] cleared"
-  out_c3         or2   {c_keep0 cq3}                        c3       "pix_out_c[3] cleared"
-  out_c4         or2   {c_keep1 cq4}                        c4       "pix_out_c[4] cleared"
-  out_c5         or2   {c_keep1 cq5}                        c5       "pix_out_c[5] cleared"
-  out_c6         or2   {c_keep1 cq6}                        c6       "pix_out_c[6] cleared"
-  out_c7         or2   {c_keep1 cq7}                        c7       "pix_out_c[7] cleared"
-  out_c8         and2  {cq8 c_low}                          c8       "pix_out_c[8] set below"
-  clamp_de       nor2  {clamp_shadow de_n}                  flags    "clamp and de"
-  clamp_de_n     or2   {clamp_shadow de_n}                  flags    "not clamp and de"
-  y_or32         nand2 {yn3 yn2}                            y        "y3 or y2"
-  y_or10         nand2 {yn1 yn0}                            y        "y1 or y0"
-  y_and54        nor2  {yn5 yn4}                            y        "y5 and y4"
-  y_above15      oa21  {y_or32 y_or10 y_and54}              y        "Y[5:0] over 0x30"
-  y_bit6         inv   {yn6}                                y        "y6"
-  y_bit7         inv   {yn7}                                y        "y7"
-  y_above7       oa21  {y_bit6 y_above15 y_bit7}            y        "Y[7:0] over 0xB0"
-  y_bit8         inv   {yn8}                                y        "y8"
-  y_and1110      nor2  {yn11 yn10}                          y        "y11 and y10"
-  y_and9         nor2  {yn9 clamp_de_n}                     y        "y9, clamp and de"
-  y_top          and2  {y_and1110 y_and9}                   y        "Y[11:9] all one, clamp and de"
-  y_high_d       oa21  {y_bit8 y_above7 y_top}              y        "Y above 3760, clamp and de"
-  y_high_or      nand2 {yn11 yn10}                          y        "y11 or y10"
-  y_mid_or       nand2 {yn9 yn8}                            y        "y9 or y8"
-  y_below        nor2  {y_high_or y_mid_or}                 y        "Y under 256"
-  y_low_d        and2  {clamp_de y_below}                   y        "Y under 256, clamp and de"
-  y_keep_d       nor2  {y_low_d y_high_d}                   y        "no Y limit"
-  c_or76         nand2 {cn7 cn6}                            c        "c7 or c6"
-  c_or54         nand2 {cn5 cn4}                            c        "c5 or c4"
-  c_or32         nand2 {cn3 cn2}                            c        "c3 or c2"
-  c_or10         nand2 {cn1 cn0}                            c        "c1 or c0"
-  c_zero74       nor2  {c_or76 c_or54}                      c        "C[7:4] zero"
-  c_zero30       nor2  {c_or32 c_or10}                      c        "C[3:0] zero"
-  c_and1110      nor2  {cn11 cn10}                          c        "c11 and c10"
-  c_and98        nor2  {cn9 cn8}                            c        "c9 and c8"
-  c_and98_cd     and2  {c_and98 clamp_de}                   c        "c9 and c8, clamp and de"
-  c_top_n        nand2 {c_and1110 c_and98_cd}               c        "C[11:8] not all one, or no clamp"
-  c_above_n      ao21  {c_zero74 c_zero30 c_top_n}          c        "not C above 3840 with clamp and de"
-  c_high_or      nand2 {cn11 cn10}                          c        "c11 or c10"
-  c_mid_or       nand2 {cn9 cn8}                            c        "c9 or c8"
-  c_below        nor2  {c_high_or c_mid_or}                 c        "C under 256"
-  c_low_d        and2  {clamp_de c_below}                   c        "C under 256, clamp and de"
-  c_low_n        nand2 {clamp_de c_below}                   c        "not C under 256 with clamp and de"
-  c_keep_d       and2  {c_low_n c_above_n}                  c        "no C limit"
-  write_clamp    nor2  {control_write_n strobe1_n}          register "CONTROL write with WSTRB[1]"
-  write_clamp_n  inv   {write_clamp}                        register "its complement"
-  clamp_next_n   ao22  {write_clamp data8_n write_clamp_n clamp_value}  register "complement of the next CLAMP"
-  clamp_value_d  nor2  {reset clamp_next_n}                 register "reset to 0"
-  clamp_value_q  inv   {clamp_value}                        register "CLAMP, true"
-  read_bit8      ao21  {read_control clamp_value_q read_data8}  read8 "CONTROL[8] on the read bus"
-  read_bit9      or2   {read_capability read_data9}         read9    "CAPABILITY[9] reads 1"
-  shadow_next_n  ao22  {accept clamp_copy accept_n clamp_shadow}  shadow "complement of the shadow's next value"
-  clamp_shadow_d inv   {shadow_next_n}                      shadow   "shadow's next value"
+  clamp_de       nor2  {clamp_shadow de_n}                  -        "clamp and de"
+  clamp_true     inv   {clamp_shadow}                       -        "clamp"
+  y_or32         nand2 {yn3 yn2}                            -        "y3 or y2"
+  y_or10         nand2 {yn1 yn0}                            -        "y1 or y0"
+  y_and54        nor2  {yn5 yn4}                            -        "y5 and y4"
+  y_above15      oa21  {y_or32 y_or10 y_and54}              -        "Y[5:0] over 0x30"
+  y_bit6         inv   {yn6}                                -        "y6"
+  y_bit7         inv   {yn7}                                -        "y7"
+  y_above7       oa21  {y_bit6 y_above15 y_bit7}            -        "Y[7:0] over 0xB0"
+  y_bit8         inv   {yn8}                                -        "y8"
+  y_and1110      nor2  {yn11 yn10}                          -        "y11 and y10"
+  y_and9         nor2  {yn9 clamp_shadow}                   -        "y9 and clamp"
+  y_top          and2  {y_and1110 y_and9}                   -        "Y[11:9] all one and clamp"
+  y_high_clamp   oa21  {y_bit8 y_above7 y_top}              -        "Y above 3760 and clamp"
+  y_high_d       and2  {y_high_clamp de}                    -        "Y above 3760, clamp and de"
+  y_zero1110     and2  {yn11 yn10}                          -        "y11 and y10 zero"
+  y_zero98       and2  {yn9 yn8}                            -        "y9 and y8 zero"
+  y_below        and2  {y_zero1110 y_zero98}                -        "Y under 256"
+  y_below_clamp  and2  {y_below clamp_true}                 -        "Y under 256 and clamp"
+  y_low_d        and2  {y_below clamp_de}                   -        "Y under 256, clamp and de"
+  y_low_n_d      nand2 {y_below clamp_de}                   -        "not Y under 256 with clamp and de"
+  y_keep_d       nor2  {y_below_clamp y_high_clamp}         -        "no Y limit"
+  c_or76         nand2 {cn7 cn6}                            -        "c7 or c6"
+  c_or54         nand2 {cn5 cn4}                            -        "c5 or c4"
+  c_or32         nand2 {cn3 cn2}                            -        "c3 or c2"
+  c_or10         nand2 {cn1 cn0}                            -        "c1 or c0"
+  c_zero74       nor2  {c_or76 c_or54}                      -        "C[7:4] zero"
+  c_zero30       nor2  {c_or32 c_or10}                      -        "C[3:0] zero"
+  c_and1110      nor2  {cn11 cn10}                          -        "c11 and c10"
+  c_nand98       or2   {cn9 cn8}                            -        "c9 and c8 not both one"
+  c_and98_cl     nor2  {c_nand98 clamp_shadow}              -        "c9 and c8 and clamp"
+  c_top_n        nand2 {c_and1110 c_and98_cl}               -        "C[11:8] not all one, or no clamp"
+  c_above_n      ao21  {c_zero74 c_zero30 c_top_n}          -        "not C above 3840 with clamp"
+  c_zero1110     and2  {cn11 cn10}                          -        "c11 and c10 zero"
+  c_zero98       and2  {cn9 cn8}                            -        "c9 and c8 zero"
+  c_below        and2  {c_zero1110 c_zero98}                -        "C under 256"
+  c_below_n      nand2 {c_below clamp_true}                 -        "not C under 256 with clamp"
+  c_low_d        and2  {c_below clamp_de}                   -        "C under 256, clamp and de"
+  c_keep_d       and2  {c_below_n c_above_n}                -        "no C limit"
+  y_keep         dff   {y_keep_d}                           -        "no Y limit, complement on QN"
+  y_low          dff   {y_low_d}                            -        "Y below 256 in an output pixel"
+  y_low_n        dff   {y_low_n_d}                          -        "complement copy of y_low, Y below 256 on QN"
+  y_high         dff   {y_high_d}                           -        "Y above 3760 in an output pixel"
+  c_low          dff   {c_low_d}                            -        "C below 256 in an output pixel"
+  c_keep0        dff   {c_keep_d}                           -        "no C limit, for C bits 0 to 3"
+  c_keep1        dff   {c_keep_d}                           -        "no C limit, for C bits 4 to 7"
+  y_high_true    inv   {y_high}                             -        "Y above 3760, true"
+  out_y0         clear {yq0 y_keep}                         -        "pix_out_y[0] cleared"
+  out_y1         clear {yq1 y_keep}                         -        "pix_out_y[1] cleared"
+  out_y2         clear {yq2 y_keep}                         -        "pix_out_y[2] cleared"
+  out_y3         clear {yq3 y_keep}                         -        "pix_out_y[3] cleared"
+  out_y6         clear {yq6 y_keep}                         -        "pix_out_y[6] cleared"
+  out_y4         oa21  {yq4 y_low_n y_high}                 -        "pix_out_y[4] cleared below, set above"
+  out_y5         oa21  {yq5 y_low_n y_high}                 -        "pix_out_y[5] cleared below, set above"
+  out_y7         oa21  {yq7 y_low_n y_high}                 -        "pix_out_y[7] cleared below, set above"
+  out_y8         oa21  {yq8 y_high_true y_low}              -        "pix_out_y[8] set below, cleared above"
+  out_c8         set   {cq8 c_low}                          -        "pix_out_c[8] set below"
+  out_c0         clear {cq0 c_keep0}                        -        "pix_out_c[0] cleared"
+  out_c1         clear {cq1 c_keep0}                        -        "pix_out_c[1] cleared"
+  out_c2         clear {cq2 c_keep0}                        -        "pix_out_c[2] cleared"
+  out_c3         clear {cq3 c_keep0}                        -        "pix_out_c[3] cleared"
+  out_c4         clear {cq4 c_keep1}                        -        "pix_out_c[4] cleared"
+  out_c5         clear {cq5 c_keep1}                        -        "pix_out_c[5] cleared"
+  out_c6         clear {cq6 c_keep1}                        -        "pix_out_c[6] cleared"
+  out_c7         clear {cq7 c_keep1}                        -        "pix_out_c[7] cleared"
+  clamp_shadow_d inv   {shadow_next_n}                      -        "shadow's next value"
+  shadow_next_n  ao22  {accept clamp_copy accept_n clamp_shadow}  -  "complement of the shadow's next value"
+  clamp_value_d  nor2  {reset clamp_next_n}                 -        "reset to 0"
+  clamp_next_n   ao22  {write_clamp data8_n write_clamp_n clamp_value}  -  "complement of the next CLAMP"
+  write_clamp_n  inv   {write_clamp}                        -        "its complement"
+  write_clamp    nor2  {control_write_n strobe1_n}          -        "CONTROL write with WSTRB[1]"
+  read_bit8      ao21  {read_control clamp_value_q read_data8}  -    "CONTROL[8] on the read bus"
+  clamp_value_q  inv   {clamp_value}                        -        "CLAMP, true"
+  read_bit9      or2   {read_capability read_data9}         -        "CAPABILITY[9] reads 1"
 }
 
 # The functional load of each changed pix_out QN moves to its gate.  Y bits
@@ -563,56 +579,48 @@ proc mean_point {points} {
   return [list [expr {$sx / $n}] [expr {$sy / $n}]]
 }
 
-proc flop_point {names} {
-  set points {}
-  foreach name $names {
-    lappend points [location [register $name]]
-  }
-  return [mean_point $points]
+set sample_points {}
+for {set bit 0} {$bit < 24} {incr bit} {
+  lappend sample_points [location [register "u_blend0.out_sample\[$bit\]"]]
 }
-
-proc output_point {names} {
-  set points {}
-  foreach name $names {
-    lappend points [location [register "u_pixel_output.pix_out_[string index $name 0]\[[string range $name 1 end]\]"]]
-  }
-  return [mean_point $points]
-}
-
-set y_flops {}
-set c_flops {}
-for {set bit 0} {$bit < 12} {incr bit} {
-  lappend y_flops "u_blend0.out_sample\[$bit\]"
-  lappend c_flops "u_blend0.out_sample\[[expr {12 + $bit}]\]"
-}
+# The shadow flop is static within a frame and stands west of the sample
+# flops, where the compare leaves the spares free.
+lassign [mean_point $sample_points] samples_x samples_y
 set areas [dict create \
   register [location $enable_flop] \
   copy     [location [register u_register_file.control_enable]] \
-  read8    [location [dict get $read_mux 8]] \
-  read9    [location [dict get $read_mux 9]] \
-  y        [flop_point $y_flops] \
-  c        [flop_point $c_flops] \
-  y_clear  [output_point {y0 y1 y2 y3 y6}] \
-  y_set    [output_point {y4 y5 y7 y8}] \
-  c_low    [output_point {c0 c1 c2 c3}] \
-  c_high   [output_point {c4 c5 c6 c7}]]
-foreach {name gate} $output_gates {
-  dict set areas $name [output_point $name]
+  shadow   [list [expr {$samples_x - 30.0}] $samples_y]]
+
+# Loads outside the plan: the port chains and the read register's muxes
+set external_loads [dict create]
+foreach {bit name} $output_gates {
+  dict lappend external_loads $name [location [[dict get $output_loads $bit] getInst]]
 }
-dict set areas flags [mean_point [list [dict get $areas y] [dict get $areas c]]]
-dict set areas shadow [dict get $areas flags]
-foreach area {register y c flags y_clear c_high} {
-  puts [format "eco_clamp: area %-8s at %.1f %.1f um" $area {*}[dict get $areas $area]]
+foreach bit {8 9} name {read_bit8 read_bit9} {
+  dict lappend external_loads $name [location [dict get $read_mux $bit]]
 }
 
-# The frame-start pulse is taken where the shadow flop will stand.
-set shadow_point [dict get $areas shadow]
+# Each flag flop stands among the pix_out flops that it serves.
+foreach {name bits} {y_keep {y0 y1 y2 y3 y6} y_low {y8} y_low_n {y4 y5 y7} y_high {y4 y5 y7 y8}
+                     c_keep0 {c0 c1 c2 c3} c_keep1 {c4 c5 c6 c7} c_low {c8}} {
+  foreach bit $bits {
+    dict lappend external_loads $name [location [[dict get $output_loads $bit] getInst]]
+  }
+}
+
+# The operands of each entry, to find its placed loads
+set consumers [dict create]
+foreach {name role operands area function} $plan {
+  foreach operand [lsort -unique $operands] {
+    dict lappend consumers $operand $name
+  }
+}
+
+# The frame-start pulse is taken near the pix_out flops, beside which the
+# shadow flop will stand.
+set shadow_point [location [register u_pixel_output.pix_out_de]]
 dict set taps accept [tap [terms u_raster_timing.frame_start_accepted 1] $shadow_point accept]
 dict set taps accept_n [tap [terms u_raster_timing.frame_start_accepted 0] $shadow_point accept_n]
-
-foreach area {register y c shadow} {
-  puts [format "eco_clamp: area %-8s at %.1f %.1f um" $area {*}[dict get $areas $area]]
-}
 
 # ----------------------------------------------------------------------------
 # Spares taken and wired
@@ -652,13 +660,59 @@ proc connect_pin {inst pin net} {
 
 # Flops and gates take their spares in plan order; each output is a new net.
 set taken [dict create]
+set replaced [dict create]
 foreach {name role operands area function} $plan {
-  set point [dict get $areas $area]
-  set inst [take_spare $role $point]
+  if {$area ne "-"} {
+    set point [dict get $areas $area]
+  } else {
+    set points {}
+    if {[dict exists $external_loads $name]} {
+      lappend points {*}[dict get $external_loads $name]
+    }
+    if {[dict exists $consumers $name]} {
+      foreach consumer [dict get $consumers $name] {
+        if {[dict exists $outputs $consumer]} {
+          lappend points [location [lindex [dict get $taken $consumer] 0]]
+        }
+      }
+    }
+    foreach operand [lsort -unique $operands] {
+      if {[dict exists $outputs $operand] || [dict exists $taps $operand]} {
+        lappend points [net_point [operand_net $operand]]
+      }
+    }
+    set point [mean_point $points]
+  }
+  set allowed ""
+  set bit ""
+  if {$role in {clear set}} {
+    set bit [lindex $output_gates [expr {[lsearch -exact $output_gates $name] - 1}]]
+    set follower [[dict get $output_loads $bit] getInst]
+    if {![string match INV* [[$follower getMaster] getName]]} {
+      set allowed [lmap cell [dict keys [dict get $role_cells $role]] {
+        expr {$cell in $replacing ? [continue] : $cell}
+      }]
+    }
+  }
+  set inst [take_spare $role $point $allowed]
   set cell [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]
   set out_pin [expr {$role eq "dff" ? "QN" : "Y"}]
-  set net [odb::dbNet_create $block clamp_$name]
-  connect_pin $inst $out_pin $net
+  if {$role in {clear set} && $cell in $replacing} {
+    # The gate takes over the output net of the inverter after the flop,
+    # which keeps its input and is left without a load.
+    set follower [[dict get $output_loads $bit] getInst]
+    set net [pin_net $follower Y]
+    set held [$follower isDoNotTouch]
+    $follower setDoNotTouch 0
+    [$follower findITerm Y] disconnect
+    $follower setDoNotTouch $held
+    touch $net
+    connect_pin $inst $out_pin $net
+    dict set replaced $name [$follower getName]
+  } else {
+    set net [odb::dbNet_create $block clamp_$name]
+    connect_pin $inst $out_pin $net
+  }
   dict set outputs $name $net
   dict set taken $name [list $inst $role $cell $operands $function]
   lappend used $name
@@ -675,11 +729,84 @@ dict for {name entry} $taken {
 
 # Existing pins moved to the new nets
 foreach {bit name} $output_gates {
+  if {[dict exists $replaced $name]} continue
   set load [dict get $output_loads $bit]
   connect_pin [$load getInst] [[$load getMTerm] getName] [dict get $outputs $name]
 }
 foreach bit {8 9} name {read_bit8 read_bit9} {
   connect_pin [dict get $read_mux $bit] B2 [dict get $outputs $name]
+}
+
+# ----------------------------------------------------------------------------
+# Repeaters
+# ----------------------------------------------------------------------------
+
+# A spare output off the port paths that reaches a load more than 25 um away
+# gets a spare buffer beside its driver, since the spare gates are of the
+# smallest drive.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The farthest reaches take the buffers first.
+set reaches {}
+foreach name $used {
+  if {[dict exists $replaced $name]} continue
+
+  # A repeater would slow the paths to the ports, which have the least slack.
+  if {[string match out_* $name] || $name in {y_low y_low_n y_high_true}} continue
+  set net [dict get $outputs $name]
+  set driver_point [location [lindex [dict get $taken $name] 0]]
+  set far 0
+  foreach load [net_loads $net] {
+    set far [expr {max($far, [distance [location [$load getInst]] $driver_point])}]
+  }
+  if {$far > 25.0} {
+    lappend reaches [list $name $far]
+  }
+}
+
+set repeaters [dict create]
+foreach reach [lsort -real -decreasing -index 1 $reaches] {
+  lassign $reach name far
+  set net [dict get $outputs $name]
+  set driver_point [location [lindex [dict get $taken $name] 0]]
+  set buffer ""
+  set best_distance 0
+  foreach inst $spares {
+    if {![string match BUFx* [[$inst getMaster] getName]]} continue
+    set d [distance [location $inst] $driver_point]
+    if {$d > 12.0} continue
+    # The stronger buffer first, then the nearer
+    set strength [expr {[string match BUFx4* [[$inst getMaster] getName]] ? 0 : 1}]
+    if {$buffer eq "" || $strength < $best_strength || ($strength == $best_strength && $d < $best_distance)} {
+      set buffer $inst
+      set best_distance $d
+      set best_strength $strength
+    }
+  }
+  if {$buffer eq ""} {
+    puts [format "eco_clamp: %-14s reaches %.1f um, no free buffer beside it" $name $far]
+    continue
+  }
+  set spares [lsearch -all -inline -not -exact $spares $buffer]
+  set buffered [odb::dbNet_create $block clamp_${name}_buffered]
+  foreach load [net_loads $net] {
+    connect_pin [$load getInst] [[$load getMTerm] getName] $buffered
+  }
+  connect_pin $buffer A $net
+  connect_pin $buffer Y $buffered
+  dict set repeaters $name [list $buffer $far]
+  dict set outputs ${name}_buffered $buffered
+  dict set taken ${name}_buffer [list $buffer buf [regsub {_ASAP7_75t_[A-Z]+$} [[$buffer getMaster] getName] {}] $name "repeater of $name"]
+  lappend used ${name}_buffer
+  puts [format "eco_clamp: %-14s reaches %.1f um, buffered by %s" $name $far [$buffer getName]]
 }
 
 # ----------------------------------------------------------------------------
@@ -801,14 +928,71 @@ foreach name $used {
   lassign [location $inst] x y
   puts $report [format "used %-16s %-8s %-10s %7.2f %7.2f %-14s %s" [$inst getName] $cluster $cell $x $y $name $function]
 }
+dict for {name follower} $replaced {
+  puts $report "replaced $follower $name"
+}
 set left [dict create]
 foreach inst $spares {
   regexp {^spare_([a-z0-9]+)_} [$inst getName] -> cluster
-  dict incr left $cluster
+  dict lappend left $cluster [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]
 }
-dict for {cluster count} $left {
-  puts $report "left $cluster $count"
+dict for {cluster cells} $left {
+  puts $report "left $cluster [llength $cells]"
 }
 close $report
+
+# The same as tables for the integration notes
+proc rst_table {channel widths rows} {
+  set rule [join [lmap width $widths {string repeat = $width}] "  "]
+  puts $channel $rule
+  set first 1
+  foreach row $rows {
+    puts $channel [string trimright [join [lmap width $widths cell $row {format "%-*s" $width $cell}] "  "]]
+    if {$first} {
+      puts $channel $rule
+      set first 0
+    }
+  }
+  puts $channel $rule
+}
+
+set rows [list {Cell Cluster Type Function}]
+foreach name [lsort -command {apply {{a b} {
+    string compare [[lindex [dict get $::taken $a] 0] getName] [[lindex [dict get $::taken $b] 0] getName]
+  }}} $used] {
+  lassign [dict get $taken $name] inst role cell operands function
+  regexp {^spare_([a-z0-9]+)_} [$inst getName] -> cluster
+  lappend rows [list [$inst getName] $cluster $cell $function]
+}
+set table [open $::env(ECO_TABLE) w]
+puts $table ".. Generated by flow/clamp/eco_clamp.tcl (make clamp-eco) from the routed database"
+puts $table ".. of the speed grade.  [llength $used] spare cells used."
+puts $table ""
+puts $table "The following table gives each spare cell that revision 1.5 uses."
+puts $table ""
+rst_table $table {18 7 9 48} $rows
+set names [lsort [dict values $replaced]]
+if {[llength $names]} {
+  puts $table ""
+  puts $table "A NOR2 or NAND2 spare drives the output net of each of the following inverters,"
+  puts $table "which keep their inputs and have no load: [join $names {, }]."
+}
+puts $table ""
+puts $table "The following table gives the free spare cells left in each cluster that"
+puts $table "revision 1.5 uses. Every other cluster keeps all 16 of its spare cells."
+puts $table ""
+set rows [list {Cluster Left Cells}]
+foreach cluster [lsort [dict keys $left]] {
+  set cells [dict get $left $cluster]
+  if {[llength $cells] == 16} continue
+  set counts [dict create]
+  foreach cell $cells {
+    dict incr counts $cell
+  }
+  set text [join [lmap {cell count} [lsort -stride 2 $counts] {expr {"$count $cell"}}] ", "]
+  lappend rows [list $cluster [llength $cells] $text]
+}
+rst_table $table {7 4 90} $rows
+close $table
 
 write_db $::env(ECO_OUT_ODB)

@@ -218,6 +218,7 @@ signoff: finish $(BUILD_DIR)/6_final.v
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory l2-signoff || status=1; \
 	$(MAKE) --no-print-directory grade165-signoff || status=1; \
+	$(MAKE) --no-print-directory clamp-signoff || status=1; \
 	exit $$status
 
 # A stage's netlist without taps and fill
@@ -266,6 +267,7 @@ ci: route
 	$(MAKE) --no-print-directory eco-ci || status=1; \
 	$(MAKE) --no-print-directory l2-ci || status=1; \
 	$(MAKE) --no-print-directory grade165-ci || status=1; \
+	$(MAKE) --no-print-directory clamp-ci || status=1; \
 	exit $$status
 
 clean:

@@ -448,6 +448,86 @@ are the following.
        power and spare cells, and the reference is corrected.
      - Hand-off SDC check and model check of the grade
 
+Review of the Output Clamp
+==========================
+
+Before the ECO of revision 1.5 was settled, its plan (the section Output
+Clamp of *Debander Specification* and the section on revision 1.5 of
+*Debander Interface*) was reviewed against the requirements and the grade's
+limits by a reader who had no part in it. Codes 0, 255 to 257, 3759 to
+3761, 3839 to 3841 and 4095 were worked through the limits on Y, Cb and Cr,
+with blanking, both sides of a split, ENABLE at 0, the writes of the hazard
+table and each reset alone, and the port budget, the compare's depth, hold,
+the spare flops' clock and reset and the scan coverage were estimated. The
+limits' bit patterns and the choice of the bits that each limit clears or
+sets were found as stated. The faults are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - The plan took CLAMP's write enable from the enable mux of
+       CONTROL.ENABLE, which belongs to byte lane 0. A write of CONTROL
+       with WSTRB at 0b0010 would then leave CLAMP alone, and one at 0b0001
+       would write it.
+     - High
+     - The plan now states that the enable is the CONTROL write decode,
+       taken from that mux ahead of any strobe, ANDed with WSTRB[1] in a
+       spare NOR2 on the complements. The ECO script takes the strobe from
+       the write_strobe[1] register.
+     - clamp_events (byte-lane writes with WSTRB[1] low), the equivalence
+       checks of the sign-off runs and of CI
+   * - M2
+     - The spare flops have only QN, and the plan named no inverter in the
+       hold terms of CLAMP and of the shadow's copy nor the polarity of the
+       read term. Taken as written, each would toggle on every edge, and
+       CONTROL would read 0x0000_0171 after an AXI reset.
+     - High
+     - The plan now gives each flop's stored value (that of its RTL
+       register) and builds each hold mux on the complements, with the
+       inverter after it (AO22 and NOR2 for CLAMP, AO22 and INV for the
+       shadow). The read term takes CLAMP through a spare inverter.
+     - registers and clamp_events (reads of CONTROL after each reset), the
+       four-state run, the equivalence checks
+   * - M3
+     - A flag flop, an inverter and a gate in front of each port inverter
+       cost 77 to 157 ps more than the path from the pix_out flop, which
+       the grade leaves 100 to 121 ps (hand-off port report of run r19).
+     - High
+     - The inverter on Y bits 4, 5 and 7 is replaced by a complement copy
+       of y_low, the gates stand beside their pix_out flops, and the flag
+       flops beside their gates. The remaining miss is listed in
+       signoff/pending with its figure, after three mappings.
+     - Sign-off slack of revision 1.5 (run r24)
+   * - M4
+     - The plan let a spare flop take the leaf of the nearest flop of its
+       domain, which may sit behind a clock gate that opens only on a write
+       of its register.
+     - Medium
+     - The script takes only leaves whose root, through buffers and
+       inverters, is that of CONTROL.ENABLE (the divider's gate, reg_clk)
+       or of the pix_out flops (the clk port), so no other clock gate lies
+       on the way. The plan says so.
+     - Clock report of revision 1.5, bench on the final netlist
+   * - M5
+     - The ten used spare flops are outside every chain. In capture, CLAMP
+       holds its value and the flags are not controlled, so the read bit 8
+       and the port gates can capture unknown values, and the compare's
+       faults are not observed.
+     - Medium
+     - A metal-only change cannot add scan flops, and the issue asks for
+       the spare flops as functional flops outside the chains. The
+       floorplan check names them, the integration notes give the coverage
+       that they cost, and the known weaknesses list it. A tester must mask
+       read bit 8 of CONTROL and the clamped pix_out bits in capture.
+     - make clamp-check, the integration notes
+
 Tests and Runs
 ==============
 
@@ -524,4 +604,15 @@ Speed grade equivalence        make grade165-equivalence     The grade's routed 
                                                              copy
 Mutant proofs (speed grade)    make proofs-g165              The four survivors of the grade's draw
                                                              against its RTL copy, by k-induction
+Clamp runs (revision 1.5)      clamp_codes, clamp_events,    Codes at and beside each limit on Y, Cb and
+                               clamp_workload                Cr, both split sides, ENABLE 0, blanking,
+                                                             byte-lane writes, writes on and around the
+                                                             frame-start edge, each reset alone, the
+                                                             workload with CLAMP set
+Clamp routed gate              make clamp-check-route        Router DRC, setup and hold of the ECO's
+                                                             routed database
+Clamp equivalence              make clamp-equivalence        The ECO's routed netlist against the patched
+                                                             RTL copy
+Clamp spare cells              make clamp-check-spares       The clusters as placed, every input of a used
+                                                             spare off its tie net, the free ones tied
 =============================  ============================  ==============================================

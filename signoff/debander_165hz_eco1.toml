@@ -113,3 +113,7 @@ built     = "build/clamp/handoff/debander_*_*.sdc"
 [[rebuilt]]
 committed = "handoff/1.5/clock_report_*.txt"
 built     = "build/clamp/handoff/clock_report_*.txt"
+
+[[rebuilt]]
+committed = "doc/clamp_spares.rst"
+built     = "build/clamp/clamp_spares.rst"

@@ -504,7 +504,7 @@ sets were found as stated. The faults are the following.
        of y_low, the gates stand beside their pix_out flops, and the flag
        flops beside their gates. The remaining miss is listed in
        signoff/pending with its figure, after three mappings.
-     - Sign-off slack of revision 1.5 (run r24)
+     - Sign-off slack of revision 1.5 (run r25)
    * - M4
      - The plan let a spare flop take the leaf of the nearest flop of its
        domain, which may sit behind a clock gate that opens only on a write

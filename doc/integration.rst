@@ -713,3 +713,51 @@ as for the derivative's s_axi_araddr[10]. In the shift mode the SDC holds the
 SE pins of the scan flops (cells ``SDF*``) at 1 rather than the scan_en port,
 so that the clock gates pass their clock, and a chip-level reading must
 scope that query to the block's instance.
+
+Revision 1.5
+============
+
+Revision 1.5 is the speed grade with a clamp of the output to the narrow
+video range, made in the metal layers alone from the grade's spare cells on
+the routed database of release 1.4. The die, pins, layers, cells and their
+places are those of section 13, which the sign-off command's frozen check
+holds against the grade's routed database. Section 13 holds for it except
+as follows.
+
+Register Change
+---------------
+
+CONTROL bit 8, CLAMP, is a read-write field with reset 0, written through
+byte lane 1 and copied at each accepted frame start. With the frame's copy
+at 1, pix_out_y is limited to 256..3760 and pix_out_c to 256..3840 on every
+output pixel, blanking stays 0, and with CLAMP at 0 the output is that of
+revision 1.1. CAPABILITY reads 0x0000_0303, so that software can tell the
+revision from 1.1 and the grade. *Debander Interface* gives the fields and
+the hazard rows.
+
+Differences at the Ports
+------------------------
+
+The flags of the clamp are registered beside the pix_out flops, and bits 0
+to 8 of pix_out_y and pix_out_c pass one spare gate between their flop and
+their port. Their clock-to-output arcs in the Liberty views are therefore
+longer than the grade's, and the setup budget of 275 ps is missed on some of
+them (see below). Bits 9 to 11, pix_out_de and the flags, the inputs, the
+AXI4-Lite ports, the latencies and the clock latencies at the ports are
+those of the grade.
+
+Spare Cells
+-----------
+
+The clamp takes spare cells of 17 clusters along the central channel and
+in two pin channels. Its ten flops are functional flops outside the scan
+chains, clocked on leaf nets of the clk and reg_clk trees. In the capture
+mode their state is not controlled, so read bit 8 of CONTROL and bits 0 to 8
+of pix_out_y and pix_out_c can capture unknown values and must be masked,
+and the faults of the compare and of the flag gates are not covered by
+scan. The following table, written by the ECO script, gives each spare cell
+used, its cluster and its function, and the spares left in each cluster
+that the clamp uses.
+
+.. include:: clamp_spares.rst
+

@@ -83,16 +83,16 @@ if {$sdc_mode eq "func"} {
 # the timer keeps only the gate's falling arc, so reg_clk would lose the
 # latency of the gate and of the tree ahead of it.  The input delay of the
 # scan interface below times SE against clk.
-if {$sdc_mode in {func capture}} {
+if {$sdc_mode eq "func"} {
   # scan_en selects the functional path of every scan flop.
   set_case_analysis 0 [get_ports scan_en]
 }
-# scan_en stays free in the shift mode too.  It is also the test enable of
-# the other clock gates, and a constant 1 there would leave their registers
-# unclocked, as at the divider's gate.  The SE pins of the scan flops, which
-# the tester holds at 1 while shifting, are held at 1 instead.  Left free,
-# they would also be timed for the switch between shift and capture, a half
-# cycle into the negative-edge flops, which the shift itself never makes.
+# scan_en stays free in both test modes.  It is also the test enable of the
+# other clock gates, and a constant 1 there would leave their registers
+# unclocked, as at the divider's gate.  In the capture mode it is free so
+# that its switch to every SE pin is timed, with both the D and the SI paths
+# of the scan flops.  The shift mode holds the SE pins at 1 instead, as the
+# tester does while shifting.
 if {$sdc_mode eq "shift"} {
   set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
   if {[llength $scan_flops]} {
@@ -140,6 +140,8 @@ set axi_outputs    [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bva
                                s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
 set axi_handshakes [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
 set scan_inputs    [get_ports {scan_in* scan_en scan_mode}]
+set scan_data_inputs [get_ports {scan_in* scan_mode}]
+set scan_enable    [get_ports scan_en]
 set scan_outputs   [get_ports scan_out*]
 set reset_inputs   [get_ports {rst_n s_axi_aresetn}]
 
@@ -203,10 +205,34 @@ if {$test_mode} {
   set scan_in_delay  $func_in_delay
   set scan_out_delay $func_out_delay
 }
-set_input_delay  {*}$clk_ref -max $scan_in_delay $scan_inputs
-set_input_delay  {*}$clk_ref -min 0 $scan_inputs
+if {$test_mode} {
+  set_input_delay  {*}$clk_ref -max $scan_in_delay $scan_data_inputs
+  set_input_delay  {*}$clk_ref -min 0 $scan_data_inputs
+} else {
+  set_input_delay  {*}$clk_ref -max $scan_in_delay $scan_inputs
+  set_input_delay  {*}$clk_ref -min 0 $scan_inputs
+}
 set_output_delay {*}$clk_ref -max $scan_out_delay $scan_outputs
 set_output_delay {*}$clk_ref -min 0 $scan_outputs
+
+# ----------------------------------------------------------------------------
+# Scan enable switch (clk, test modes)
+# ----------------------------------------------------------------------------
+
+# The tester switches scan_en while clk is low, within the scan budget after
+# the falling edge that ends a shift or capture pulse, and leaves out the
+# next pulse.  The negative-edge flops are checked against the falling edge
+# one cycle on, earlier than the first one that the tester gives.
+if {$test_mode} {
+  set_input_delay  {*}$clk_ref -clock_fall -max $scan_in_delay $scan_enable
+  set_input_delay  {*}$clk_ref -clock_fall -min 0 $scan_enable
+  # The rising-edge SE and test-enable pins first sample the switch on the
+  # second rising edge, since the pulse after it is left out.  The checker of
+  # the scan switch testbench fails any switch that the next pulse follows.
+  set_multicycle_path 2 -setup -from $scan_enable -rise_to [get_clocks {clk reg_clk}]
+  # Hold of the same paths stays on the rising edge before the switch.
+  set_multicycle_path 1 -hold -from $scan_enable -rise_to [get_clocks {clk reg_clk}]
+}
 
 if {$sdc_mode eq "func"} {
   # scan_en holds every SE pin low here, so no flop reads scan_in, which

@@ -112,7 +112,8 @@ proc constraint_lines {variant_name} {
   set variant $variant_name
   foreach name {clk_period reg_clk_edges divider_output test_mode mode mask_name
                 pixel_inputs pixel_outputs pixel_in_delay pixel_out_delay axi_inputs axi_outputs
-                axi_handshakes axi_delay scan_inputs scan_outputs scan_in_delay scan_out_delay
+                axi_handshakes axi_delay scan_inputs scan_data_inputs scan_enable scan_outputs
+                scan_in_delay scan_out_delay
                 reset_inputs reset_delay} {
     global $name
   }
@@ -148,6 +149,8 @@ proc constraint_lines {variant_name} {
     lappend lines "# at 1 instead."
     lappend lines "set_case_analysis 1 \[get_pins -of_objects \[get_cells -hierarchical -filter \"ref_name =~ SDF*\"\] \\"
     lappend lines "  -filter \"name == SE\"\]"
+  } elseif {$mode eq "capture"} {
+    lappend lines "# scan_en is left free, so that its switch to every SE pin is timed."
   } else {
     lappend lines "set_case_analysis 0 \[get_ports scan_en\]"
   }
@@ -205,10 +208,23 @@ proc constraint_lines {variant_name} {
   }
   lappend lines ""
   lappend lines "# Scan interface (clk)"
-  lappend lines "set_input_delay  [port_delay clk max $scan_in_delay input] [port_list $scan_inputs]"
-  lappend lines "set_input_delay  [port_delay clk min 0 input] [port_list $scan_inputs]"
+  set scan_delay_inputs [expr {$test_mode ? $scan_data_inputs : $scan_inputs}]
+  lappend lines "set_input_delay  [port_delay clk max $scan_in_delay input] [port_list $scan_delay_inputs]"
+  lappend lines "set_input_delay  [port_delay clk min 0 input] [port_list $scan_delay_inputs]"
   lappend lines "set_output_delay [port_delay clk max $scan_out_delay output] [port_list $scan_outputs]"
   lappend lines "set_output_delay [port_delay clk min 0 output] [port_list $scan_outputs]"
+  if {$test_mode} {
+    lappend lines ""
+    lappend lines "# scan_en switches while clk is low, within the scan budget after the"
+    lappend lines "# falling edge that ends the last shift or capture pulse, and the tester"
+    lappend lines "# leaves out the next pulse.  The rising-edge SE and test-enable pins"
+    lappend lines "# therefore capture one cycle later, with hold on the rising edge before"
+    lappend lines "# the switch."
+    lappend lines "set_input_delay  [port_delay clk max $scan_in_delay input] -clock_fall [port_list $scan_enable]"
+    lappend lines "set_input_delay  [port_delay clk min 0 input] -clock_fall [port_list $scan_enable]"
+    lappend lines "set_multicycle_path 2 -setup -from [port_list $scan_enable] -rise_to \[get_clocks {clk reg_clk}\]"
+    lappend lines "set_multicycle_path 1 -hold -from [port_list $scan_enable] -rise_to \[get_clocks {clk reg_clk}\]"
+  }
   if {$mode eq "func"} {
     lappend lines "# scan_en is held at 0, so scan_in reaches no flop that is read, and"
     lappend lines "# scan_out only shows a chain tail that nothing samples."

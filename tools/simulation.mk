@@ -32,6 +32,11 @@ SCAN_NETLIST    ?= $(BUILD_DIR)/3_place.v
 SCAN_STITCH_LOG ?= $(FLOW_WORK)/logs/asap7/debander/base/3_3_place_gp.log
 SCAN_DIR         = $(NETCHECK_DIR)/scan_shift
 
+# The switch run plays load, capture and unload with the tester's timing of
+# scan_en, which its checker holds to the test-mode constraints.
+# +follow_switch or +switch_ns=N make it break that timing.
+SCAN_SWITCH_PLUSARGS ?=
+
 # The netlist and the stitch report are copied first, because the flow may
 # rewrite them during the run.
 scan-shift: $(CELL_MODELS)
@@ -45,14 +50,27 @@ scan-shift: $(CELL_MODELS)
 	@tclsh scripts/scan_chains.tcl $(SCAN_DIR)/stitch.rpt $(SCAN_DIR)/netlist.v \
 	  > $(SCAN_DIR)/chains.f 2> $(SCAN_DIR)/chains.log \
 	  || { cat $(SCAN_DIR)/chains.log; echo "SCAN SHIFT FAIL: netlist chains differ from the stitch report"; exit 1; }
-	@$(NETLIST_SIM) --top scan_shift_tb -f $(SCAN_DIR)/chains.f \
+	@failed=0; \
+	$(NETLIST_SIM) --top scan_shift_tb -f $(SCAN_DIR)/chains.f \
 	  tb/scan_shift_tb.sv $(SCAN_DIR)/netlist.v $(NETLIST_MODELS) > $(SCAN_DIR)/sim.log 2>&1; \
 	status=$$?; \
 	grep '^chain ' $(SCAN_DIR)/sim.log; \
-	if [ $$status -eq 0 ] && grep '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log; then exit 0; fi; \
-	grep '^SCAN SHIFT FAIL' $(SCAN_DIR)/sim.log \
-	  || echo "SCAN SHIFT FAIL: simulator exit $$status, see $(SCAN_DIR)/sim.log"; \
-	exit 1
+	if [ $$status -ne 0 ] || ! grep '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log; then \
+	  grep '^SCAN SHIFT FAIL' $(SCAN_DIR)/sim.log \
+	    || echo "SCAN SHIFT FAIL: simulator exit $$status, see $(SCAN_DIR)/sim.log"; \
+	  failed=1; \
+	fi; \
+	$(NETLIST_SIM) --top scan_switch_tb -f $(SCAN_DIR)/chains.f $(SCAN_SWITCH_PLUSARGS) \
+	  tb/scan_switch_tb.sv tb/scan_enable_checker.sv $(SCAN_DIR)/netlist.v $(NETLIST_MODELS) \
+	  > $(SCAN_DIR)/switch.log 2>&1; \
+	status=$$?; \
+	grep -E '^(scan_en switches|ERROR: .*scan_enable_checker)' $(SCAN_DIR)/switch.log; \
+	if [ $$status -ne 0 ] || ! grep '^SCAN SWITCH PASS' $(SCAN_DIR)/switch.log; then \
+	  grep '^SCAN SWITCH FAIL' $(SCAN_DIR)/switch.log \
+	    || echo "SCAN SWITCH FAIL: simulator exit $$status, see $(SCAN_DIR)/switch.log"; \
+	  failed=1; \
+	fi; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Four-state reset run

@@ -1,4 +1,4 @@
-# debander abstract written by flow/abstract.tcl from run r19, commit d9bb5da194
+# debander abstract written by flow/abstract.tcl from run r19, commit 8448426d22
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

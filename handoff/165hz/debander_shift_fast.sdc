@@ -1,4 +1,4 @@
-# debander_shift_fast.sdc: written by flow/handoff_timing.tcl from the database of commit d9bb5da194, run r19
+# debander_shift_fast.sdc: written by flow/handoff_timing.tcl from the database of commit 8448426d22, run r19
 #
 # Constraints of the debander block in the shift mode at the fast corner (FF),
 # for the routed netlist and its parasitics.  They read without any other
@@ -66,10 +66,20 @@ set_output_delay -clock reg_clk -reference_pin [get_pins {u_axi_lite_slave.read_
 set_output_delay -clock reg_clk -reference_pin [get_pins {u_axi_lite_slave.read_word[26]$_DFFE_PP_/CLK}] -min 0 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
 
 # Scan interface (clk)
-set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level2.o2_word[78]$_DFFE_PP_/CLK}] -max 1500 [get_ports {scan_en {scan_in[*]} scan_mode}]
-set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level2.o2_word[78]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_en {scan_in[*]} scan_mode}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level2.o2_word[78]$_DFFE_PP_/CLK}] -max 1500 [get_ports {{scan_in[*]} scan_mode}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level2.o2_word[78]$_DFFE_PP_/CLK}] -min 0 [get_ports {{scan_in[*]} scan_mode}]
 set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level2.o2_word[78]$_DFFE_PP_/CLK}] -max 1500 [get_ports {{scan_out[*]}}]
 set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level2.o2_word[78]$_DFFE_PP_/CLK}] -min 0 [get_ports {{scan_out[*]}}]
+
+# scan_en switches while clk is low, within the scan budget after the
+# falling edge that ends the last shift or capture pulse, and the tester
+# leaves out the next pulse.  The rising-edge SE and test-enable pins
+# therefore capture one cycle later, with hold on the rising edge before
+# the switch.
+set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level2.o2_word[78]$_DFFE_PP_/CLK}] -max 1500 -clock_fall [get_ports {scan_en}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level2.o2_word[78]$_DFFE_PP_/CLK}] -min 0 -clock_fall [get_ports {scan_en}]
+set_multicycle_path 2 -setup -from [get_ports {scan_en}] -rise_to [get_clocks {clk reg_clk}]
+set_multicycle_path 1 -hold -from [get_ports {scan_en}] -rise_to [get_clocks {clk reg_clk}]
 
 # Resets, asynchronous into two-flop synchronizers on clk, counted from
 # the clk edge without the tree and bounded to the first stage.

@@ -104,7 +104,8 @@ Scan, test modes        clk, 5 ns           1.5 ns         1.5 ns
 ======================  ==================  =============  =============
 
 scan_en and scan_mode must be 0 in the func mode. scan_out is driven by the
-16 scan chains, which shift at 200 MHz.
+16 scan chains, which shift at 200 MHz. In the test modes the budget of
+scan_en counts from the falling clk edge, as section 4.1 gives.
 
 The budgets count from the mean clock arrival at the block's registers. The
 block's constraints find, when they are read, the register nearest that mean
@@ -142,6 +143,58 @@ shift, FF       +189.1 / +13.4    +189.1 / +10.9    +190.5 / +11.6
 capture, SS     +161.8 / +33.0    +161.8 / +33.0    +162.6 / +31.2
 capture, FF     +189.1 / +9.8     +189.1 / +10.9    +190.5 / +11.6
 ==============  ================  ================  ================
+
+Scan Enable Switch
+------------------
+
+The tester switches scan_en between shift and capture while clk is stopped
+low, and the hand-off SDCs of both test modes time the switch under the
+rules below. In the capture mode scan_en is left free and reaches the SE pin
+of every scan flop and the test enable of every clock gate but the
+divider's. In the shift mode the SE pins are held at 1, and scan_en reaches
+only those test enables.
+
+1. scan_en changes while clk is low, no earlier than the falling edge that
+   ends the last shift or capture pulse and at most 1.5 ns after it. This
+   window is the input delay of scan_en in the test modes, counted from the
+   falling clk edge at the mean clock arrival of the registers.
+2. The pulse that would follow that falling edge is left out, so the first
+   rising edge after the switch comes at least 7.5 ns after the falling
+   edge, and 6.0 ns after the latest switch. The rising-edge flops and the
+   clock gates are timed against that edge.
+3. The negative-edge flops at the chain heads are timed against the falling
+   edge one cycle after the switch's edge, which comes earlier than the
+   falling edge that the tester gives.
+
+The following table gives the worst slack of the scan_en paths in the
+capture mode, read by plain OpenSTA from each hand-off SDC with the routed
+netlist and the hand-off SPEF of its corner (run r24).
+
+============  ======  ====================  ====================
+Database      Corner  Rising-edge pins      Negative-edge pins
+                      setup / hold (ps)     setup / hold (ps)
+============  ======  ====================  ====================
+1.0           SS      +3,889.4 / +2,724.1   +1,565.1 / +203.9
+1.0           FF      +4,931.1 / +2,605.0   +2,546.5 / +85.0
+1.1           SS      +3,886.4 / +2,726.7   +1,560.0 / +206.4
+1.1           FF      +4,932.7 / +2,607.8   +2,547.3 / +87.8
+Derivative    SS      +4,344.5 / +2,651.0   +1,936.7 / +167.4
+Derivative    FF      +5,125.5 / +2,569.7   +2,717.5 / +72.5
+Speed grade   SS      +4,023.0 / +2,625.7   +1,734.1 / +158.1
+Speed grade   FF      +5,010.1 / +2,554.3   +2,589.3 / +68.6
+============  ======  ====================  ====================
+
+Of the 6.0 ns that rule 2 leaves between the latest switch and the next
+rising edge, the block needs 2.2 ns, and of the 3.5 ns to the falling edge
+of rule 3 it needs 2.0 ns, both at SS in revision 1.1. scan_en must
+therefore be stable at its pin at least 2.2 ns before the first rising edge
+and 2.0 ns before the first falling edge after a switch. It must also keep
+its old value until the falling edge of rule 1, since the hold margin into
+the negative-edge flops is only 68.6 ps (speed grade, FF). In the shift mode
+the test enables have at least +4,455.8 ps of setup and +2,711.5 ps of hold
+slack. The scan switch testbench of ``make scan-shift`` plays this sequence
+on the netlist, and its checker fails any switch outside the window of rule
+1 or followed by a pulse within 7.5 ns of that falling edge.
 
 Timing Model
 ============

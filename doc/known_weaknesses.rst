@@ -118,14 +118,18 @@ Hand-off Views
 The following items concern the stand-alone SDCs and the timing model that go
 to chip integration.
 
-13. The shift SDCs hold the SE pins of the scan flops at 1 rather than the
-    scan_en port, so that the clock gates whose test enable is scan_en pass
-    their clock (run r16). The pins are found by a query on cells ``SDF*``,
-    which a chip-level reading must scope to the block's instance. The
-    switch of scan_en between shift and capture is timed in no mode. At the
-    scan budget of 1.5 ns it would miss by about 0.9 ns into the
-    negative-edge flops at the chain heads, so the tester must leave more
-    than that between the last shift and the capture edge.
+13. Closed in run r24. The switch of scan_en between shift and capture was
+    timed in no mode until then. The capture mode now leaves scan_en free,
+    with its budget of 1.5 ns counted from the falling clk edge and the
+    pulse after the switch left out, and times it into all 18,488 SE and
+    test-enable pins of 1.0 (18,533 in 1.1, 11,739 in the derivative and
+    22,474 in the speed grade). The worst slack over the four databases is
+    +1,560.0 ps setup (1.1, SS) and +68.6 ps hold (speed grade, FF), and
+    *Debander Integration Notes*, section 4.1, gives the tester's rule. The
+    rule's left-out pulse is checked by the scan switch testbench only, not
+    by a tester program. The shift SDCs still find the SE pins of the scan
+    flops by a query on cells ``SDF*``, which a chip-level reading must scope
+    to the block's instance.
 
 14. The model check of the derivative passes with one listed difference. The
     timer of the layout tool, which extracts the model, times the two inputs

@@ -540,7 +540,10 @@ capture    1          0        every flop captures on clk
 
 In the test modes the divider's clock gate passes clk, because its test enable
 is scan_mode. Every other clock gate takes scan_en as its test enable. The
-negative-edge flops of the SRAM inputs sit at the head of their chains.
+negative-edge flops of the SRAM inputs sit at the head of their chains. The
+tester switches scan_en while clk is low, within 1.5 ns after the falling
+edge that ends a pulse, and leaves out the next pulse, as *Debander
+Integration Notes* give.
 scan_out is tied low in the RTL and is driven by the chains after stitching.
 
 Floorplan

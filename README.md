@@ -82,7 +82,6 @@ following:
 - The speed grade's model check passes with one listed pessimistic row
   (s_axi_wstrb[1], 9.5 ps), and its spare flops stand outside the scan
   chains by design.
-- The switch of scan_en between shift and capture is timed in no mode.
 - The derivative's 5.4 um pin channels rest on one routed result, not on a
   margin study.
 - Mutant survivors are proved by `make proofs`, and the clock-gate timer case

@@ -254,8 +254,14 @@ early: $(DEF_DIR)/3_place.def
 	signoff run signoff/debander.toml --early $<
 
 # Every check runs, so that one failure hides no other.
+# The function checks of revision 1.5 need only its sources, and run beside
+# the layouts.
+CI_CLAMP_FUNCTION_LOG = build/clamp_ci_function.log
+
 ci: route
 	status=0; \
+	mkdir -p build; \
+	$(MAKE) --no-print-directory clamp-ci-function > $(CI_CLAMP_FUNCTION_LOG) 2>&1 & function_job=$$!; \
 	signoff run signoff/debander.toml -j 8 --only lock,design,bench,coverage,mutants || status=1; \
 	$(MAKE) --no-print-directory check || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
@@ -268,6 +274,8 @@ ci: route
 	$(MAKE) --no-print-directory l2-ci || status=1; \
 	$(MAKE) --no-print-directory grade165-ci || status=1; \
 	$(MAKE) --no-print-directory clamp-ci || status=1; \
+	wait $$function_job || status=1; \
+	cat $(CI_CLAMP_FUNCTION_LOG); \
 	exit $$status
 
 clean:

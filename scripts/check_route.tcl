@@ -41,11 +41,13 @@ if {[file exists signoff/pending]} {
   close $file
 }
 # A row stands for the check it names, or for an item of it that begins
-# with the given kind.
+# with the given kind, under the configuration's name (CHECK_NAME, debander
+# by default).
+set check_name [expr {[info exists ::env(CHECK_NAME)] && $::env(CHECK_NAME) ne "" ? $::env(CHECK_NAME) : "debander"}]
 proc is_pending {check {kind ""}} {
-  global pending
+  global pending check_name
   foreach row $pending {
-    if {$row eq "debander:$check" || [string match "debander:$check:$kind*" $row]} {
+    if {$row eq "$check_name:$check" || [string match "$check_name:$check:$kind*" $row]} {
       return 1
     }
   }

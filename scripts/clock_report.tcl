@@ -223,16 +223,20 @@ foreach pin [get_pins -quiet -of_objects $gate_cells -filter "name == $gate_cloc
   }
 }
 
-# Spare flops of a metal-only ECO have their clocks tied off and are no
-# sinks of the tree.
+# Spare flops have their clocks tied off and are no sinks of the tree,
+# until a metal-only change clocks one from a leaf net.
 set spare_flops 0
+set used_spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} continue
-  if {[regexp {^spare_[a-z0-9]+_dff[0-9]+$} [get_full_name [get_cells -of_objects $pin]]]} {
-    incr spare_flops
-    continue
-  }
   set clocks [clock_names $pin]
+  if {[regexp {^spare_[a-z0-9]+_dff[0-9]+$} [get_full_name [get_cells -of_objects $pin]]]} {
+    if {![llength $clocks]} {
+      incr spare_flops
+      continue
+    }
+    incr used_spare_flops
+  }
   set time [latency $pin]
   if {$time eq ""} {
     lappend unclocked [get_full_name $pin]
@@ -436,6 +440,10 @@ if {$spare_count} {
     $spare_count $spare_area [expr {100.0 * $spare_count / $cell_count}] -- info]
   puts [format "  %-34s %7d %10s %8s %7s  %s" "spare flops, tied clocks, no sinks" \
     $spare_flops "" -- -- info]
+  if {$used_spare_flops} {
+    puts [format "  %-34s %7d %10s %8s %7s  %s" "spare flops on leaf nets, sinks" \
+      $used_spare_flops "" -- -- info]
+  }
 }
 
 set limit [dict get $limits hold_area]

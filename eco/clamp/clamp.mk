@@ -177,7 +177,7 @@ CLAMP_HANDOFF_COMMIT   ?= $(shell git log -1 --format=%H -- $(CLAMP_LAYOUT_INPUT
 CLAMP_HANDOFF_VARS      = HANDOFF_ODB=$(CLAMP_RESULTS)/6_final.odb HANDOFF_DIR=$(CLAMP_DIR)/handoff \
                           HANDOFF_WORK=$(CLAMP_DIR)/handoff_work ABSTRACT_DEF=$(CLAMP_FINAL)/debander.def \
                           HANDOFF_SDC_DIR=constraints/grade165 HANDOFF_SDC_FILES="$(G165_SDC_FILES)" HANDOFF_GRADE=165 \
-                          MODEL_WAIVERS=grade165/model_waivers.txt \
+                          MODEL_WAIVERS=eco/clamp/model_waivers.txt \
                           HANDOFF_ENDPOINT_LIST=constraints/grade165/unconstrained_endpoints.txt \
                           HANDOFF_COMMIT=$(CLAMP_HANDOFF_COMMIT) HANDOFF_RUN_NAME=$(CLAMP_HANDOFF_RUN_NAME)
 

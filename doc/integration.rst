@@ -794,10 +794,17 @@ Differences at the Ports
 The flags of the clamp are registered beside the pix_out flops, and bits 0
 to 8 of pix_out_y and pix_out_c pass one spare gate between their flop and
 their port. Their clock-to-output arcs in the Liberty views are therefore
-longer than the grade's, and the setup budget of 275 ps is missed on some of
-them (see below). Bits 9 to 11, pix_out_de and the flags, the inputs, the
-AXI4-Lite ports, the latencies and the clock latencies at the ports are
-those of the grade.
+longer than the grade's, and in run r25 the setup budget of 275 ps is missed
+by up to 40.3 ps at SS on 9 of them, worst on pix_out_y bits 4, 7, 6, 5 and
+2. The Liberty arcs of these bits carry one arc for the two flops that
+launch them and are pessimistic against flat timing by up to 20.8 ps, as the
+waivers of the model check list. Bits 9 to 11, pix_out_de and the flags, the
+inputs, the AXI4-Lite ports, the latencies and the clock latencies at the
+ports are those of the grade. The clock reports count the ten spare flops
+among the sinks (21,917 on clk, 554 on reg_clk), with insertion and skew as
+the grade's, and the power of run r25 is 226.1 mW, within 0.1 mW of the
+grade's. The tester's rule for the scan_en switch (section 4.1) holds as for
+the grade.
 
 Spare Cells
 -----------

@@ -10,9 +10,11 @@ Status
 
 Releases 1.0, 1.1 and 1.3 of the debander and the 165 Hz speed grade of
 release 1.4 were signed off together in the release run r23 of commit
-845d476, and ``signoff/pending`` is empty. The weaknesses below are known
-and stay listed, each with its cause and figure. The items are numbered through the whole
-document.
+845d476. Revision 1.5 of the grade (run r25) is not signed off: its setup
+misses stand in ``signoff/pending`` with the undecided equivalence search
+of CI and the hand-off SDC check that finds the same miss. The weaknesses
+below are known and stay listed, each with its cause and figure. The items
+are numbered through the whole document.
 
 Function and Verification
 =========================
@@ -211,3 +213,38 @@ The following items concern the 165 Hz speed grade of release 1.4.
     survivors of release 1.0, proved on the grade's copy by ``make
     proofs-g165`` with the limits of item 2 (4 proofs pass, and 4 broken
     edits fail).
+
+Revision 1.5
+============
+
+The following items concern the output clamp of revision 1.5.
+
+25. Setup at SS misses by 40.3 ps on 9 of the 65 output ports, worst on
+    pix_out_y bits 4, 7, 6, 5 and 2, and by 1.8 ps on 2 flag flops (run
+    r25). Each changed port bit passes a flag flop and a spare
+    gate, which cost 140 to 160 ps on paths that the grade leaves 100 to
+    121 ps, and the compare takes five levels of x1 and x2 spares 25 to 30
+    um apart. Eight mappings were tried (run record r25).
+
+26. The equivalence search of CI ends undecided on the routed netlist of
+    revision 1.5, since ten spare flops hold the clamp's registers under
+    other names, and CI gives it 300 s. The sign-off command's equiv and rtl
+    checks prove the netlist equal to the patched RTL in run r25.
+
+27. The ten spare flops of the clamp are functional flops outside the scan
+    chains and have no reset. In the capture mode their state is not
+    controlled, so read bit 8 of CONTROL and bits 0 to 8 of pix_out_y and
+    pix_out_c can capture unknown values, and the 49 gates of the compare
+    and the register path and the clamp's side of the 18 port gates are not
+    tested by scan.
+
+28. Eight inverters after pix_out flops hand their output net to a NOR2 or
+    NAND2 spare and keep only their input, so they serve no function. The
+    model check passes with waivers on 20 pix_out rows, where the model's
+    one arc for the two launching flops is pessimistic by up to 20.8 ps.
+
+29. After the scan_en constraints of run r24, the figures of
+    ``runs/signoff.csv`` of 1.0, 1.1, the derivative and the grade differ in
+    their exception and endpoint counts, so their record checks fail until
+    they are recorded again, and revision 1.5 has no recorded figures.
+

@@ -188,6 +188,22 @@ an empty HOME, with nothing else running, ended with exit status 0 in 25
 minutes (1,496 s). The commits that follow release 1.4 change
 only the README, the documents and the run records.
 
+Release 1.5, in Work
+====================
+
+Release 1.5 is to add revision 1.5 of the speed grade, the output clamp of
+section 14 of *Debander Specification*, made in the metal layers alone from
+the grade's spare cells, and the timing of the scan_en switch in the test
+modes of every database (run r24). It is not released. The sign-off of
+revision 1.5 (run r25) misses setup at SS by 40.3 ps on 9 pix_out ports and
+by 1.8 ps on 2 flag flops, both listed in ``signoff/pending``. The databases
+of 1.0, 1.1, the derivative and the grade are unchanged byte for byte
+(run r24), but their test-mode constraints and views changed, so the
+figures of ``runs/signoff.csv`` must be recorded again before a release
+run. Neither the record runs nor the release run have been made.
+
+The layout picture of revision 1.5 is ``runs/debander_1.5.png``.
+
 Cell Counts
 ===========
 

@@ -1491,22 +1491,50 @@ CONTROL.ENABLE. Its copy one reg_clk edge behind is a plain flop. The
 shadow's copy loads on frame_start_accepted through an AO22. The read bits
 take an AND-OR into bit 8 of the read data ahead of the read register's
 load mux (the CONTROL decode and the complement of CLAMP) and an OR into
-bit 9 (the CAPABILITY decode). The ECO script finds each of these nets by
-the registers and gate functions behind it, and stops if a net has another
-function.
+bit 9 (the CAPABILITY decode). The write enable is the CONTROL write decode, taken from that
+mux ahead of any strobe and ANDed with WSTRB[1] in a NOR2 on the
+complements. Each hold mux works on the flops' complement outputs, with an
+inverter after it, and the read term takes CLAMP through an inverter. The
+ECO script finds each of these nets by the registers and gate functions
+behind it, and stops if a net has another function.
 
 Each spare flop joins the clock tree in metal on the leaf net of the
 nearest flop of its own domain: reg_clk for CLAMP and its copy, clk for the
-shadow's copy and the flags. None is a scan flop, and none joins a chain.
+shadow's copy and the flags. A leaf counts for a domain only where its root,
+through buffers and inverters, is the divider's clock gate or the clk port,
+so that no other clock gate lies on the way. None is a scan flop, and none joins a chain.
 
 Spare Cells and Timing
 ----------------------
 
 The spare cells are taken by a script from the free spares nearest to
 their drivers and loads, with the compare ahead of the flags and the gates
-at the ports, and a spare buffer beside a compare gate whose load lies more
-than 25 um away. The generated table of the integration notes gives each
-spare cell used, its cluster and its function.
+at the ports, and a spare buffer beside a gate or flag flop whose load lies
+more than 25 um away (none on the port gates). The generated table of the
+integration notes gives each spare cell used, its cluster and its function.
+The following table gives the slack that the grade's database had at the
+paths that the clamp joins, and the slack of the new paths in run r25, at
+612 ps with the grade's OCV and uncertainty.
+
+====================================  ==================  ==================
+Path                                  Grade, r19 and r23  Revision 1.5, r25
+====================================  ==================  ==================
+Sample flops to pix_out flops, SS     above +100 ps       unchanged
+Sample flops to flag flops, SS        (new)               -1.8 ps
+pix_out flops to pix_out ports, SS    +100.7 to +121 ps   -40.3 ps worst,
+                                                          9 of 65 ports miss
+Flag flops to pix_out ports, SS       (new)               within the above
+Register path, reg_clk, SS            +114 ps worst       +31.0 ps (reset to
+                                                          CLAMP)
+Any path, hold at FF                  +11.6 ps            +11.6 ps
+====================================  ==================  ==================
+
+The misses stand in ``signoff/pending``. Eight mappings were tried (run
+record r25): the limits ahead of the pix_out register missed by 345 ps at
+global route, since the compare and the limit take seven levels of x1
+gates in one cycle; with the flags registered beside the pix_out flops, the
+compare fits its cycle within 1.8 ps, and the port paths, which the grade
+leaves 100 to 121 ps, lose 140 to 160 ps to a flag flop and a gate.
 
 Revision History
 ================

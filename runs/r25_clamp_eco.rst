@@ -111,3 +111,7 @@ Not Closed
 - The hand-off SDC check finds the same miss, and the model check passes
   with waivers on 20 pix_out rows, where the model is pessimistic.
 - No record run (``--record``) and no release run were made.
+- The spare-cell check without SPARES_USED fails on the ECO's database (102
+  outputs connected, 221 inputs off their tie nets, 10 flops clocked), as
+  it must. Its new branch for used spares was not run on a bad input, such
+  as a used spare with a tied input.

@@ -204,6 +204,12 @@ run. Neither the record runs nor the release run have been made.
 
 The layout picture of revision 1.5 is ``runs/debander_1.5.png``.
 
+CI now also takes revision 1.5, with its function checks beside the
+layouts. On a clean clone of commit 0e0c6cb with an empty HOME, ``.ci/run``
+ended with exit 0 in 2,093 s (35 min), above the aim of 30 minutes; the
+equivalence search of revision 1.5 ended undecided within its 300 s, as
+listed.
+
 Cell Counts
 ===========
 

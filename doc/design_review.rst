@@ -521,7 +521,7 @@ sets were found as stated. The faults are the following.
        and the port gates can capture unknown values, and the compare's
        faults are not observed.
      - Medium
-     - A metal-only change cannot add scan flops, and the issue asks for
+     - A metal-only change cannot add scan flops, and the change request asks for
        the spare flops as functional flops outside the chains. The
        floorplan check names them, the integration notes give the coverage
        that they cost, and the known weaknesses list it. A tester must mask

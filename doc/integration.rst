@@ -307,7 +307,7 @@ Active height H                 2 to 2160 lines
 Line period L                   W + 320 to 8191 clocks
 Horizontal blanking             at least 320 clocks
 Vertical blanking               at least 13 line periods
-Delay from input to output      13 L + P clocks
+Delay, sampling edge to output  13 L + P clocks
 ==============================  ===================================
 
 The panel raster of 4400 x 2250 with 3840 x 2160 active meets them with 560
@@ -506,13 +506,14 @@ follows.
 Design and Timing Generator
 ---------------------------
 
-The derivative gives each pixel a constant 5 L + P clocks after it enters,
-against 13 L + P for the 3-level block. At the 4K line period of 4,400
-clocks this is 22,144 clocks against 57,344. The tone mapper's timing
-generator must be set up for the block that is fitted. The raster limits of
-section 7 hold, except that the vertical blanking must be at least 5 line
-periods. CAPABILITY reads 0x0000_0102, and the level-2 registers read 0 and
-ignore writes. The block holds 12 fakeram7_256x256 macros.
+The derivative puts each pixel on its output ports 5 L + P clocks after the
+clk edge that samples it, against 13 L + P for the 3-level block. At the 4K
+line period of 4,400 clocks this is 22,144 clocks against 57,344. The tone
+mapper's timing generator must be set up for the block that is fitted. The
+raster limits of section 7 hold, except that the vertical blanking must be
+at least 5 line periods. CAPABILITY reads 0x0000_0102, and the level-2
+registers read 0 and ignore writes. The block holds 12 fakeram7_256x256
+macros.
 
 The following figures come from the sign-off runs and clock reports of each
 database. Power and IR drop rest on the abstract SRAM model and are

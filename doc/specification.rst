@@ -230,8 +230,8 @@ Level-0 target (expanded S1)                    138    expansion, 6 samples
 O0                                              142    blend, 4 samples
 ==============================================  =====  ======================
 
-An input pixel (x, y) on the input ports in clock cycle n gives output pixel
-(x, y) on the output ports in cycle n + D, with::
+An input pixel (x, y) sampled on clk edge n is on the output ports from clk
+edge n + D, with::
 
    D = 13 L + P
 

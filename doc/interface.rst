@@ -321,7 +321,7 @@ Raster
 
 The following table gives the outcomes of raster faults. Every error sets
 STATUS.RASTER_ERROR and ERROR_CODE, and an abort makes every pix_out port 0
-from cycle e + 2 until the output of the next accepted frame.
+from edge e + 2 until the output of the next accepted frame.
 
 .. list-table::
    :header-rows: 1

@@ -319,11 +319,11 @@ Code  Name     Condition
 6     MISSING  line_start without frame_start while idle and ready
 ====  =======  ===============================================================
 
-Let e be the cycle in which the offending input is on the input ports. Output
-cycles before e + 2 are as if the frame had continued. From cycle e + 2 on,
-every pix_out port is 0 until the output of the next accepted frame. The block
-is then idle and waits for a frame start, which it accepts in any cycle after
-e. The offending input is never accepted as a frame start. An error while idle
+Let e be the clk edge that samples the offending input. Output before edge
+e + 2 is as if the frame had continued, and from edge e + 2 on every pix_out
+port is 0 until the output of the next accepted frame. The block is then idle
+and waits for a frame start, which it accepts on any edge after e. The
+offending input is never accepted as a frame start. An error while idle
 (code 1 or 6) aborts nothing but sets the status as well. ERROR_CODE keeps the
 last code until the next error or a core reset.
 

@@ -158,8 +158,8 @@ and WVALID are both high and the slave holds no write. They are high for that
 one cycle, so AW and W complete on the same edge, and the order in which the
 master raises AWVALID and WVALID is free. The register is written on the next
 edge, and BVALID is high from the cycle after that until an edge at which
-BREADY is high. The slave holds a write from its handshake edge to the edge at which
-BVALID and BREADY are both high.
+BREADY is high. The slave holds a write from its handshake edge to the edge
+at which BVALID and BREADY are both high, that edge included.
 
 Read Channel
 ------------
@@ -169,7 +169,7 @@ high and the slave holds no read. The read data are taken on the edge after
 the handshake. RVALID and RDATA are valid from the cycle after it until an edge at
 which RREADY is high, and RDATA has no meaning while RVALID is low. The slave
 holds a read from its handshake edge to the edge at which RVALID and RREADY
-are both high.
+are both high, that edge included.
 
 Responses and Decoding
 ----------------------

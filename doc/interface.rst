@@ -296,7 +296,7 @@ The following table gives the outcomes of register accesses that meet.
    * - Write completing on the clk edge that samples an accepted frame start
      - The shadow copies the value before the write, and the write applies from the next frame.
    * - Write completing on an edge before the one that samples the frame start
-     - The write applies to that frame. After rst_n alone there is one exception, because reg_clk stops. A write applied on the last reg edge before the reset reaches the copy that the shadow takes only on reg edge 3 of the release, so a frame start sampled on edge 1 of the release uses the values from before that write, and the next frame uses the new ones.
+     - The write applies to that frame. After rst_n alone there is one exception, because reg_clk stops. For a write applied on the last reg edge before the reset, a frame start sampled on edge 1 of the release uses the values from before that write, and one sampled on edge 2 or later uses the new ones.
    * - Read and write of one address completing on one edge
      - The read returns the value before the write.
    * - Order of the read and write channels

@@ -340,6 +340,8 @@ from edge e + 2 until the output of the next accepted frame.
      - Code 6 at every line start and code 1 for the rest of each de run, with no abort. The outputs stay 0.
    * - Missing frame_start with the line at the expected line start
      - Taken as the next line of the frame in progress.
+   * - de without line_start, or frame_start, at the expected line start of line 2 or later
+     - With de alone, the frame ends with its lines so far and FRAME_SIZE takes them, and code 1 then aborts its flush. A frame_start, with or without line_start, gives code 2 and aborts the frame, which does not end, so FRAME_SIZE keeps its value.
    * - Line 1 earlier than W + 320 after line 0 (horizontal blanking below 320)
      - Code 2, abort.
    * - Later line not exactly L after the previous one

@@ -305,12 +305,12 @@ them, and otherwise the lowest code.
 Code  Name     Condition
 ====  =======  ===============================================================
 1     FLAG     frame_start without line_start, line_start without de, or de
-               without a line in progress outside an expected line start
-2     TIMING   line_start or frame_start at any clock other than the expected
-               line start while a frame is active or flushing (line 1 earlier
-               than W + 320 after line 0, a later line not exactly L after the
-               previous one, a frame start before the previous frame has
-               ended)
+               without a line in progress
+2     TIMING   line_start at any clock other than the expected line start, or
+               frame_start at any clock, while a frame is active or flushing
+               (line 1 earlier than W + 320 after line 0, a later line not
+               exactly L after the previous one, a frame start before the
+               previous frame has flushed)
 3     GAP      de falls before the W pixels of the line
 4     LONG     de stays high after W pixels (after 3840 on line 0), or line
                2160 of a frame starts

@@ -228,12 +228,16 @@ revision 1.1, so that software can tell it from 1.0, whose SPLIT address reads
 
 STATUS.RASTER_ERROR is set by any raster error and cleared by writing 1 to
 bit 0. STATUS.ERROR_CODE gives the code of the last raster error (0 for none)
-and is not cleared by the write. STATUS.FRAME_ACTIVE is high from the edge
-that accepts a frame start until the frame has flushed or been aborted.
+and is not cleared by the write. STATUS.FRAME_ACTIVE is high while a frame
+is in progress or flushing. FRAME_SIZE gives W and H of the last frame that
+ended normally.
 
-FRAME_SIZE gives W and H of the last frame that ended normally. It changes in
-the clk cycle in which the end of that frame is detected, which is the first
-expected line start that does not come.
+Each field of STATUS and FRAME_SIZE changes on the clk edge after the one that
+samples its cause (the accepted frame start, the offending input, or the first
+expected line start that does not come, which ends the frame), except that
+FRAME_ACTIVE falls on the edge after the first one that can sample an accepted
+frame start after the flush, and after an abort on the second edge after the
+one that samples the offending input.
 
 The configuration shadow copies every RW field on the clk edge that samples an
 accepted frame start, and the frame uses the copies until it has flushed. A

@@ -117,7 +117,8 @@ Event                                       Outcome at the ports
 rst_n falls                                 reg_clk_phase low from edge 2, and the last
                                             reg edge is edge 1 or 2. Every AXI VALID and
                                             READY low from edge 2. Every pix_out port 0
-                                            from edge 3.
+                                            from edge 3, and as if the frame had
+                                            continued before it.
 s_axi_aresetn falls, core running           Every AXI VALID and READY low from the first
                                             reg edge at or after edge 2 (edge 2 or 3).
 s_axi_aresetn rises, core running           First handshake on edge 8 or 9. Frame starts

@@ -120,7 +120,12 @@ rst_n falls                                 reg_clk_phase low from edge 2, and t
                                             from edge 3, and as if the frame had
                                             continued before it.
 s_axi_aresetn falls, core running           Every AXI VALID and READY low from the first
-                                            reg edge at or after edge 2 (edge 2 or 3).
+                                            reg edge at or after edge 2 (edge 2 or 3). A
+                                            frame start sampled before that reg edge is
+                                            accepted and continues with its own copy,
+                                            as for s_axi_aresetn alone in mid-frame.
+                                            One sampled on that edge or later is
+                                            ignored until the hold clears.
 s_axi_aresetn rises, core running           First handshake on edge 8 or 9. Frame starts
                                             accepted from edge 4 or 5 (the second reg
                                             edge at or after edge 2).

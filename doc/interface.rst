@@ -117,9 +117,15 @@ Event                                       Outcome at the ports
 rst_n falls                                 reg_clk_phase low from edge 2, and the last
                                             reg edge is edge 1 or 2. Every AXI VALID and
                                             READY low from edge 2. Every pix_out port 0
-                                            from edge 3.
+                                            from edge 3, and as if the frame had
+                                            continued before it.
 s_axi_aresetn falls, core running           Every AXI VALID and READY low from the first
-                                            reg edge at or after edge 2 (edge 2 or 3).
+                                            reg edge at or after edge 2 (edge 2 or 3). A
+                                            frame start sampled before that reg edge is
+                                            accepted and continues with its own copy,
+                                            as for s_axi_aresetn alone in mid-frame.
+                                            One sampled on that edge or later is
+                                            ignored until the hold clears.
 s_axi_aresetn rises, core running           First handshake on edge 8 or 9. Frame starts
                                             accepted from edge 4 or 5 (the second reg
                                             edge at or after edge 2).
@@ -158,8 +164,8 @@ and WVALID are both high and the slave holds no write. They are high for that
 one cycle, so AW and W complete on the same edge, and the order in which the
 master raises AWVALID and WVALID is free. The register is written on the next
 edge, and BVALID is high from the cycle after that until an edge at which
-BREADY is high. The slave holds a write from its handshake edge to the edge at which
-BVALID and BREADY are both high.
+BREADY is high. The slave holds a write from its handshake edge to the edge
+at which BVALID and BREADY are both high, that edge included.
 
 Read Channel
 ------------
@@ -169,7 +175,7 @@ high and the slave holds no read. The read data are taken on the edge after
 the handshake. RVALID and RDATA are valid from the cycle after it until an edge at
 which RREADY is high, and RDATA has no meaning while RVALID is low. The slave
 holds a read from its handshake edge to the edge at which RVALID and RREADY
-are both high.
+are both high, that edge included.
 
 Responses and Decoding
 ----------------------
@@ -228,12 +234,16 @@ revision 1.1, so that software can tell it from 1.0, whose SPLIT address reads
 
 STATUS.RASTER_ERROR is set by any raster error and cleared by writing 1 to
 bit 0. STATUS.ERROR_CODE gives the code of the last raster error (0 for none)
-and is not cleared by the write. STATUS.FRAME_ACTIVE is high from the edge
-that accepts a frame start until the frame has flushed or been aborted.
+and is not cleared by the write. STATUS.FRAME_ACTIVE is high while a frame
+is in progress or flushing. FRAME_SIZE gives W and H of the last frame that
+ended normally.
 
-FRAME_SIZE gives W and H of the last frame that ended normally. It changes in
-the clk cycle in which the end of that frame is detected, which is the first
-expected line start that does not come.
+Each field of STATUS and FRAME_SIZE changes on the clk edge after the one that
+samples its cause (the accepted frame start, the offending input, or the first
+expected line start that does not come, which ends the frame), except that
+FRAME_ACTIVE falls on the edge after the first one that can sample an accepted
+frame start after the flush, and after an abort on the second edge after the
+one that samples the offending input.
 
 The configuration shadow copies every RW field on the clk edge that samples an
 accepted frame start, and the frame uses the copies until it has flushed. A
@@ -296,7 +306,7 @@ The following table gives the outcomes of register accesses that meet.
    * - Write completing on the clk edge that samples an accepted frame start
      - The shadow copies the value before the write, and the write applies from the next frame.
    * - Write completing on an edge before the one that samples the frame start
-     - The write applies to that frame. After rst_n alone there is one exception, because reg_clk stops. A write applied on the last reg edge before the reset reaches the copy that the shadow takes only on reg edge 3 of the release, so a frame start sampled on edge 1 of the release uses the values from before that write, and the next frame uses the new ones.
+     - The write applies to that frame. After rst_n alone there is one exception, because reg_clk stops. For a write applied on the last reg edge before the reset, a frame start sampled on edge 1 of the release uses the values from before that write, and one sampled on edge 2 or later uses the new ones.
    * - Read and write of one address completing on one edge
      - The read returns the value before the write.
    * - Order of the read and write channels
@@ -321,7 +331,7 @@ Raster
 
 The following table gives the outcomes of raster faults. Every error sets
 STATUS.RASTER_ERROR and ERROR_CODE, and an abort makes every pix_out port 0
-from cycle e + 2 until the output of the next accepted frame.
+from edge e + 2 until the output of the next accepted frame.
 
 .. list-table::
    :header-rows: 1
@@ -340,6 +350,8 @@ from cycle e + 2 until the output of the next accepted frame.
      - Code 6 at every line start and code 1 for the rest of each de run, with no abort. The outputs stay 0.
    * - Missing frame_start with the line at the expected line start
      - Taken as the next line of the frame in progress.
+   * - de without line_start, or frame_start, at the expected line start of line 2 or later
+     - With de alone, the frame ends with its lines so far and FRAME_SIZE takes them, and code 1 then aborts its flush. A frame_start, with or without line_start, gives code 2 and aborts the frame, which does not end, so FRAME_SIZE keeps its value.
    * - Line 1 earlier than W + 320 after line 0 (horizontal blanking below 320)
      - Code 2, abort.
    * - Later line not exactly L after the previous one

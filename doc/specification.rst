@@ -230,8 +230,8 @@ Level-0 target (expanded S1)                    138    expansion, 6 samples
 O0                                              142    blend, 4 samples
 ==============================================  =====  ======================
 
-An input pixel (x, y) on the input ports in clock cycle n gives output pixel
-(x, y) on the output ports in cycle n + D, with::
+An input pixel (x, y) sampled on clk edge n is on the output ports from clk
+edge n + D, with::
 
    D = 13 L + P
 
@@ -305,12 +305,12 @@ them, and otherwise the lowest code.
 Code  Name     Condition
 ====  =======  ===============================================================
 1     FLAG     frame_start without line_start, line_start without de, or de
-               without a line in progress outside an expected line start
-2     TIMING   line_start or frame_start at any clock other than the expected
-               line start while a frame is active or flushing (line 1 earlier
-               than W + 320 after line 0, a later line not exactly L after the
-               previous one, a frame start before the previous frame has
-               ended)
+               without a line in progress
+2     TIMING   line_start at any clock other than the expected line start, or
+               frame_start at any clock, while a frame is active or flushing
+               (line 1 earlier than W + 320 after line 0, a later line not
+               exactly L after the previous one, a frame start before the
+               previous frame has flushed)
 3     GAP      de falls before the W pixels of the line
 4     LONG     de stays high after W pixels (after 3840 on line 0), or line
                2160 of a frame starts
@@ -319,11 +319,11 @@ Code  Name     Condition
 6     MISSING  line_start without frame_start while idle and ready
 ====  =======  ===============================================================
 
-Let e be the cycle in which the offending input is on the input ports. Output
-cycles before e + 2 are as if the frame had continued. From cycle e + 2 on,
-every pix_out port is 0 until the output of the next accepted frame. The block
-is then idle and waits for a frame start, which it accepts in any cycle after
-e. The offending input is never accepted as a frame start. An error while idle
+Let e be the clk edge that samples the offending input. Output before edge
+e + 2 is as if the frame had continued, and from edge e + 2 on every pix_out
+port is 0 until the output of the next accepted frame. The block is then idle
+and waits for a frame start, which it accepts on any edge after e. The
+offending input is never accepted as a frame start. An error while idle
 (code 1 or 6) aborts nothing but sets the status as well. ERROR_CODE keeps the
 last code until the next error or a core reset.
 

@@ -4,6 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
+include eco/slave/paths.mk
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC   = constraints/flow.sdc
@@ -195,11 +196,12 @@ include l2/layout.mk
 include grade165/source.mk
 include grade165/layout.mk
 include eco/clamp/clamp.mk
+include eco/slave/slave.mk
 
 # The netlist runs read the placed netlist, and the clock report the final
 # database, each rebuilt first when the layout changed.
 scan-shift four-state: $(BUILD_DIR)/3_place.v
-clock-report: $(RESULTS_DIR)/6_final.odb
+clock-report: $(SLAVE_base_RESULTS)/6_final.odb
 
 # The hand-off views and their checks come first, since the sign-off
 # command compares the committed views with them.  Every check runs, so that
@@ -207,14 +209,14 @@ clock-report: $(RESULTS_DIR)/6_final.odb
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: finish $(BUILD_DIR)/6_final.v
+signoff: slave-base slave-base-synth slave-base-src
 	status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run signoff/debander.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SLAVE_base_ROUTED) || status=1; \
 	$(MAKE) --no-print-directory four-state \
-	  FOUR_STATE_NETLISTS="synth=$(SYNTH_DIR)/debander.v final=$(BUILD_DIR)/6_final.v" || status=1; \
-	$(MAKE) --no-print-directory paths || status=1; \
+	  FOUR_STATE_NETLISTS="synth=$(SLAVE_base_NETLIST) final=$(SLAVE_base_ROUTED)" || status=1; \
+	$(MAKE) --no-print-directory paths FINAL_DIR=$(SLAVE_base_FINAL) || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory l2-signoff || status=1; \
 	$(MAKE) --no-print-directory grade165-signoff || status=1; \
@@ -258,7 +260,7 @@ early: $(DEF_DIR)/3_place.def
 # the layouts.
 CI_CLAMP_FUNCTION_LOG = build/clamp_ci_function.log
 
-ci: route
+ci: route slave-base-src slave-base-synth
 	status=0; \
 	mkdir -p build; \
 	$(MAKE) --no-print-directory clamp-ci-function > $(CI_CLAMP_FUNCTION_LOG) 2>&1 & function_job=$$!; \
@@ -274,6 +276,7 @@ ci: route
 	$(MAKE) --no-print-directory l2-ci || status=1; \
 	$(MAKE) --no-print-directory grade165-ci || status=1; \
 	$(MAKE) --no-print-directory clamp-ci || status=1; \
+	$(MAKE) --no-print-directory slave-ci || status=1; \
 	wait $$function_job || status=1; \
 	cat $(CI_CLAMP_FUNCTION_LOG); \
 	exit $$status

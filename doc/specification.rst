@@ -504,7 +504,10 @@ Core (rst_n)          Resets the clk-domain control: frame state, counters, vali
                       bits, error flags and FRAME_SIZE. Holds phase at 0, so
                       reg_clk stops and reg_clk_phase is low. Clears the AXI
                       output mask. The register file and the configuration shadow
-                      keep their contents. Datapath registers have no reset
+                      keep their contents. Datapath registers have no reset. The
+                      AXI slave stops with reg_clk. On the first reg_clk edge
+                      after the release the mask is still clear, so the slave
+                      takes no handshake there and clears BVALID and RVALID
 AXI (s_axi_aresetn)   Sets the clk-domain hold axi_reset_hold. While the hold is
                       set, the AXI slave and register file are reset at every
                       reg_clk edge, the AXI output mask is clear and no frame start

@@ -126,15 +126,15 @@ eco-equivalence: $(ECO_DIR)/$(ECO_EQUIV_STAGE).v $(ECO_SYNTH_DIR)/debander.v
 eco-equivalence-job:
 	$(call equivalence_job,$(ECO_EQUIV_NETLIST))
 
-ECO_SCAN_NETLIST ?= $(ECO_DIR)/6_final.v
+ECO_SCAN_NETLIST ?= $(SLAVE_eco1_ROUTED)
 
 eco-scan-shift: $(ECO_SCAN_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_SCAN_NETLIST) \
 	  SCAN_STITCH_LOG=$(ECO_DIR)/eco_split.log
 
-eco-four-state: $(ECO_SCAN_NETLIST) $(ECO_SYNTH_DIR)/debander.v
+eco-four-state: $(ECO_SCAN_NETLIST) $(SLAVE_eco1_NETLIST)
 	$(MAKE) --no-print-directory four-state \
-	  FOUR_STATE_NETLISTS="synth=$(ECO_SYNTH_DIR)/debander.v eco=$(ECO_SCAN_NETLIST)"
+	  FOUR_STATE_NETLISTS="synth=$(SLAVE_eco1_NETLIST) eco=$(ECO_SCAN_NETLIST)"
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the ECO database
@@ -145,11 +145,11 @@ eco-four-state: $(ECO_SCAN_NETLIST) $(ECO_SYNTH_DIR)/debander.v
 ECO_HANDOFF_RUN_NAME ?= r05
 ECO_LAYOUT_INPUTS     = $(LAYOUT_INPUTS) flow/eco_split.tcl
 ECO_HANDOFF_COMMIT   ?= $(shell git log -1 --format=%H -- $(ECO_LAYOUT_INPUTS) | cut -c1-10)
-ECO_HANDOFF_VARS      = HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb HANDOFF_DIR=$(ECO_DIR)/handoff \
-                        HANDOFF_WORK=$(ECO_DIR)/handoff_work ABSTRACT_DEF=$(ECO_FINAL)/debander.def \
+ECO_HANDOFF_VARS      = HANDOFF_ODB=$(SLAVE_eco1_RESULTS)/6_final.odb HANDOFF_DIR=$(ECO_DIR)/handoff \
+                        HANDOFF_WORK=$(ECO_DIR)/handoff_work ABSTRACT_DEF=$(SLAVE_eco1_FINAL)/debander.def \
                         HANDOFF_COMMIT=$(ECO_HANDOFF_COMMIT) HANDOFF_RUN_NAME=$(ECO_HANDOFF_RUN_NAME)
 
-eco-handoff: eco
+eco-handoff: slave-eco1
 	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
 
 # ----------------------------------------------------------------------------
@@ -161,7 +161,7 @@ eco-handoff: eco
 ECO_PATHS_SIGNOFF  = build/signoff/debander_eco1
 ECO_SIGNOFF_FLAGS ?=
 
-eco-signoff: eco $(ECO_SYNTH_DIR)/debander.v
+eco-signoff: slave-eco1 slave-eco1-synth slave-eco1-src
 	status=0; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	signoff run signoff/debander_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS) || status=1; \
@@ -171,12 +171,12 @@ eco-signoff: eco $(ECO_SYNTH_DIR)/debander.v
 	exit $$status
 
 eco-paths:
-	PATHS_ECO_CELLS='*split_*' $(MAKE) --no-print-directory paths FINAL_DIR=$(ECO_FINAL) \
+	PATHS_ECO_CELLS='*split_*' $(MAKE) --no-print-directory paths FINAL_DIR=$(SLAVE_eco1_FINAL) \
 	  PATHS_SIGNOFF=$(ECO_PATHS_SIGNOFF) BUILD_DIR=$(ECO_DIR)
 
 # The ECO runs on the routed database of the CI flow, and its routed result
 # is held to the same gate as the flow's.
-eco-ci: eco-src eco-synth
+eco-ci: eco-src eco-synth slave-eco1-src slave-eco1-synth
 	status=0; \
 	signoff run signoff/debander_eco1.toml -j 8 --only lock,design,bench,coverage,mutants || status=1; \
 	$(MAKE) --no-print-directory eco-check-route || status=1; \

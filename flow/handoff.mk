@@ -2,7 +2,7 @@
 # handoff.mk  Clock report and hand-off views of the routed block
 # ----------------------------------------------------------------------------
 
-HANDOFF_ODB     ?= $(RESULTS_DIR)/6_final.odb
+HANDOFF_ODB     ?= $(SLAVE_base_RESULTS)/6_final.odb
 HANDOFF_DIR      = $(BUILD_DIR)/handoff
 HANDOFF_WORK     = $(BUILD_DIR)/handoff_work
 HANDOFF_CORNERS  = slow fast
@@ -20,7 +20,8 @@ HANDOFF_GRADE     ?= 144
 # The database's commit is the last one that changed an input of the flow,
 # so that later commits of documents or checks leave the views alone.
 LAYOUT_INPUTS    = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/write_def.tcl \
-                   $(sort $(FLOOR_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINISH_HOOKS))
+                   $(sort $(FLOOR_HOOKS) $(PLACE_HOOKS) $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINISH_HOOKS)) \
+                   $(SLAVE_LAYOUT_INPUTS)
 HANDOFF_COMMIT  ?= $(shell git log -1 --format=%H -- $(LAYOUT_INPUTS) | cut -c1-10)
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/debander.lef $(HANDOFF_DIR)/debander.v \
@@ -189,7 +190,7 @@ clock-report check-clock-report:
 # Abstract check
 # ----------------------------------------------------------------------------
 
-ABSTRACT_DEF ?= $(FINAL_DIR)/debander.def
+ABSTRACT_DEF ?= $(SLAVE_base_FINAL)/debander.def
 
 # The check has no prerequisites, so it never rebuilds a view: it judges the
 # files as they stand and fails when one is missing.

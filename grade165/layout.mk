@@ -145,12 +145,14 @@ grade165-check-route: $(G165_DEF_DIR)/5_route.def
 	  $(PNR_RUN) scripts/check_route.tcl || status=1; \
 	done; exit $$status
 
-# Spare cells of the final database, or of G165_SPARE_ODB if given
+# Spare cells of the final database, or of G165_SPARE_ODB if given, with
+# G165_SPARES_USED set where an ECO has taken some
 G165_SPARE_ODB    ?= $(G165_RESULTS)/6_final.odb
+G165_SPARES_USED  ?=
 G165_SPARE_CONFIG  = $(G165_CONFIG) flow/config.mk
 
 grade165-check-spares: $(G165_SPARE_ODB)
-	CHECK_ODB=$(G165_SPARE_ODB) FLOW_CONFIG="$(G165_SPARE_CONFIG)" \
+	CHECK_ODB=$(G165_SPARE_ODB) FLOW_CONFIG="$(G165_SPARE_CONFIG)" SPARES_USED=$(G165_SPARES_USED) \
 	  $(PNR_RUN) scripts/check_spare_cells.tcl
 
 grade165-spare-table: $(G165_DIR)/spare_cells.rst
@@ -195,15 +197,15 @@ grade165-equivalence: $(G165_DIR)/$(G165_EQUIV_STAGE).v $(G165_NETLIST)
 grade165-equivalence-job:
 	$(call equivalence_job,$(G165_EQUIV_NETLIST))
 
-G165_SCAN_NETLIST ?= $(G165_DIR)/6_final.v
+G165_SCAN_NETLIST ?= $(SLAVE_grade165_ROUTED)
 
 grade165-scan-shift: $(G165_SCAN_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(G165_SCAN_NETLIST) \
 	  SCAN_STITCH_LOG=$(G165_LOGS)/3_3_place_gp.log
 
-grade165-four-state: $(G165_SCAN_NETLIST) $(G165_NETLIST)
+grade165-four-state: $(G165_SCAN_NETLIST) $(SLAVE_grade165_NETLIST)
 	$(MAKE) --no-print-directory four-state \
-	  FOUR_STATE_NETLISTS="synth=$(G165_NETLIST) final=$(G165_SCAN_NETLIST)"
+	  FOUR_STATE_NETLISTS="synth=$(SLAVE_grade165_NETLIST) final=$(G165_SCAN_NETLIST)"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -214,10 +216,11 @@ grade165-four-state: $(G165_SCAN_NETLIST) $(G165_NETLIST)
 G165_HANDOFF_RUN_NAME ?= r19
 G165_LAYOUT_INPUTS     = $(RTL_FILES) $(ECO_PATCHES) $(G165_PATCHES) $(G165_SDC_FILES) tools/synth.tcl tools/tools.mk \
                          flow/write_def.tcl grade165/source.mk \
-                         $(sort $(G165_FLOOR_HOOKS) $(G165_PLACE_HOOKS) $(G165_CTS_HOOKS) $(G165_ROUTE_HOOKS) $(G165_FINISH_HOOKS))
+                         $(sort $(G165_FLOOR_HOOKS) $(G165_PLACE_HOOKS) $(G165_CTS_HOOKS) $(G165_ROUTE_HOOKS) $(G165_FINISH_HOOKS)) \
+                         $(SLAVE_LAYOUT_INPUTS)
 G165_HANDOFF_COMMIT   ?= $(shell git log -1 --format=%H -- $(G165_LAYOUT_INPUTS) | cut -c1-10)
-G165_HANDOFF_VARS      = HANDOFF_ODB=$(G165_RESULTS)/6_final.odb HANDOFF_DIR=$(G165_DIR)/handoff \
-                         HANDOFF_WORK=$(G165_DIR)/handoff_work ABSTRACT_DEF=$(G165_FINAL)/debander.def \
+G165_HANDOFF_VARS      = HANDOFF_ODB=$(SLAVE_grade165_RESULTS)/6_final.odb HANDOFF_DIR=$(G165_DIR)/handoff \
+                         HANDOFF_WORK=$(G165_DIR)/handoff_work ABSTRACT_DEF=$(SLAVE_grade165_FINAL)/debander.def \
                          HANDOFF_SDC_DIR=constraints/grade165 HANDOFF_SDC_FILES="$(G165_SDC_FILES)" HANDOFF_GRADE=165 \
                          MODEL_WAIVERS=grade165/model_waivers.txt \
                          HANDOFF_ENDPOINT_LIST=constraints/grade165/unconstrained_endpoints.txt \
@@ -225,10 +228,10 @@ G165_HANDOFF_VARS      = HANDOFF_ODB=$(G165_RESULTS)/6_final.odb HANDOFF_DIR=$(G
 
 .PHONY: grade165-handoff grade165-clock-report
 
-grade165-handoff: grade165
+grade165-handoff: slave-grade165
 	$(MAKE) --no-print-directory handoff $(G165_HANDOFF_VARS)
 
-grade165-clock-report: $(G165_RESULTS)/6_final.odb
+grade165-clock-report: $(SLAVE_grade165_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory clock-report $(G165_HANDOFF_VARS)
 
 # The checks of the views, on the files as they stand
@@ -248,19 +251,19 @@ G165_SIGNOFF_FLAGS ?=
 
 .PHONY: grade165-signoff grade165-paths grade165-ci
 
-grade165-signoff: grade165 $(G165_NETLIST) grade165-src
+grade165-signoff: grade165 slave-grade165 slave-grade165-synth slave-grade165-src
 	status=0; \
 	$(MAKE) --no-print-directory grade165-handoff || status=1; \
 	signoff run signoff/debander_165hz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(G165_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade165-check || status=1; \
-	$(MAKE) --no-print-directory grade165-check-spares || status=1; \
+	$(MAKE) --no-print-directory grade165-check-spares G165_SPARE_ODB=$(SLAVE_grade165_RESULTS)/6_final.odb G165_SPARES_USED=1 || status=1; \
 	$(MAKE) --no-print-directory grade165-scan-shift || status=1; \
 	$(MAKE) --no-print-directory grade165-four-state || status=1; \
 	$(MAKE) --no-print-directory grade165-paths || status=1; \
 	exit $$status
 
 grade165-paths:
-	$(MAKE) --no-print-directory paths FINAL_DIR=$(G165_FINAL) \
+	$(MAKE) --no-print-directory paths FINAL_DIR=$(SLAVE_grade165_FINAL) \
 	  PATHS_SIGNOFF=$(G165_PATHS_SIGNOFF) PATHS_SDC_DIR=constraints/grade165 BUILD_DIR=$(G165_DIR)
 
 # The grade's function checks, its flow through detailed routing with the

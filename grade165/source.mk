@@ -39,6 +39,6 @@ $(G165_SRC)/design.json: $(STAMP_DIR)/g165_src.sha
 
 G165_FUNCTION_SIGNOFF = build/signoff/debander_165hz_function
 
-grade165-ci-function: grade165-src
+grade165-ci-function: grade165-src slave-grade165-src slave-grade165-synth
 	signoff run signoff/debander_165hz.toml -j 4 --only lock,design,bench,coverage,mutants \
 	  --out $(G165_FUNCTION_SIGNOFF)

@@ -174,15 +174,15 @@ l2-equivalence: $(L2_DIR)/$(L2_EQUIV_STAGE).v $(L2_NETLIST)
 l2-equivalence-job:
 	$(call equivalence_job,$(L2_EQUIV_NETLIST))
 
-L2_SCAN_NETLIST ?= $(L2_DIR)/6_final.v
+L2_SCAN_NETLIST ?= $(SLAVE_l2_ROUTED)
 
 l2-scan-shift: $(L2_SCAN_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(L2_SCAN_NETLIST) \
 	  SCAN_STITCH_LOG=$(L2_FLOW_WORK)/logs/asap7/debander/l2/3_3_place_gp.log
 
-l2-four-state: $(L2_SCAN_NETLIST) $(L2_NETLIST)
+l2-four-state: $(L2_SCAN_NETLIST) $(SLAVE_l2_NETLIST)
 	$(MAKE) --no-print-directory four-state \
-	  FOUR_STATE_NETLISTS="synth=$(L2_NETLIST) final=$(L2_SCAN_NETLIST)"
+	  FOUR_STATE_NETLISTS="synth=$(SLAVE_l2_NETLIST) final=$(L2_SCAN_NETLIST)"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -194,18 +194,19 @@ L2_HANDOFF_RUN_NAME ?= r15
 L2_MODEL_WAIVERS    ?= l2/model_waivers.txt
 L2_LAYOUT_INPUTS     = $(RTL_FILES) $(ECO_PATCHES) $(SDC_FILES) tools/synth.tcl tools/tools.mk \
                        flow/write_def.tcl l2/source.mk \
-                       $(sort $(L2_FLOOR_HOOKS) $(L2_PLACE_HOOKS) $(L2_CTS_HOOKS) $(L2_ROUTE_HOOKS) $(L2_FINISH_HOOKS))
+                       $(sort $(L2_FLOOR_HOOKS) $(L2_PLACE_HOOKS) $(L2_CTS_HOOKS) $(L2_ROUTE_HOOKS) $(L2_FINISH_HOOKS)) \
+                       $(SLAVE_LAYOUT_INPUTS)
 L2_HANDOFF_COMMIT   ?= $(shell git log -1 --format=%H -- $(L2_LAYOUT_INPUTS) | cut -c1-10)
-L2_HANDOFF_VARS      = HANDOFF_ODB=$(L2_RESULTS)/6_final.odb HANDOFF_DIR=$(L2_DIR)/handoff MODEL_WAIVERS=$(L2_MODEL_WAIVERS) \
-                       HANDOFF_WORK=$(L2_DIR)/handoff_work ABSTRACT_DEF=$(L2_FINAL)/debander.def \
+L2_HANDOFF_VARS      = HANDOFF_ODB=$(SLAVE_l2_RESULTS)/6_final.odb HANDOFF_DIR=$(L2_DIR)/handoff MODEL_WAIVERS=$(L2_MODEL_WAIVERS) \
+                       HANDOFF_WORK=$(L2_DIR)/handoff_work ABSTRACT_DEF=$(SLAVE_l2_FINAL)/debander.def \
                        HANDOFF_COMMIT=$(L2_HANDOFF_COMMIT) HANDOFF_RUN_NAME=$(L2_HANDOFF_RUN_NAME)
 
 .PHONY: l2-handoff l2-clock-report
 
-l2-handoff: l2
+l2-handoff: slave-l2
 	$(MAKE) --no-print-directory handoff $(L2_HANDOFF_VARS)
 
-l2-clock-report: $(L2_RESULTS)/6_final.odb
+l2-clock-report: $(SLAVE_l2_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory clock-report $(L2_HANDOFF_VARS)
 
 # ----------------------------------------------------------------------------
@@ -219,7 +220,7 @@ L2_SIGNOFF_FLAGS ?=
 
 .PHONY: l2-signoff l2-paths l2-ci
 
-l2-signoff: l2 $(L2_NETLIST) l2-src
+l2-signoff: slave-l2 slave-l2-synth slave-l2-src
 	status=0; \
 	$(MAKE) --no-print-directory l2-handoff || status=1; \
 	signoff run signoff/debander_l2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(L2_SIGNOFF_FLAGS) || status=1; \
@@ -230,7 +231,7 @@ l2-signoff: l2 $(L2_NETLIST) l2-src
 	exit $$status
 
 l2-paths:
-	$(MAKE) --no-print-directory paths FINAL_DIR=$(L2_FINAL) \
+	$(MAKE) --no-print-directory paths FINAL_DIR=$(SLAVE_l2_FINAL) \
 	  PATHS_SIGNOFF=$(L2_PATHS_SIGNOFF) BUILD_DIR=$(L2_DIR)
 
 # The checks of the views, on the files as they stand

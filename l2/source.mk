@@ -42,6 +42,6 @@ $(L2_SRC)/design.json: $(STAMP_DIR)/l2_src.sha
 
 L2_FUNCTION_SIGNOFF = build/signoff/debander_l2_function
 
-l2-ci-function: l2-src
+l2-ci-function: l2-src slave-l2-src slave-l2-synth
 	signoff run signoff/debander_l2.toml -j 4 --only lock,design,bench,coverage,mutants \
 	  --out $(L2_FUNCTION_SIGNOFF)

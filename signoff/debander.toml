@@ -1,15 +1,34 @@
 include = "signoff/debander.limits.toml"
-design = "design.json"
+design = "build/slave/base/src/design.json"
 related_clocks = [["clk", "reg_clk"]]
 
 [vars]
-synthesis = "build/flow/synth"
-layout    = "build/flow/final"
+synthesis = "build/slave/base/synth"
+layout    = "build/slave/base/final"
 
 [files]
 synth = "$synthesis/debander.v"
 def   = "$layout/debander.def"
 gds   = "$layout/debander.gds"
+
+# The AXI slave mend adds three cells to the routed database of release 1.0
+# and moves no other.
+[frozen]
+start  = "build/flow/final/debander.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the neighbours and the chip top are built around the floorplan, pins, outline and placement of release 1.0"
+
+[[goal]]
+figure = "cells_added"
+max    = 3
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 [[mode]]
 name = "func"
@@ -60,7 +79,7 @@ name    = "moved_clock_pin"
 build   = "python3 tests/faults/move_clk_pin.py"
 command = "make check-abstract"
 says    = "pin clk: shape differs from the DEF"
-needs   = ["build/flow/final/debander.def"]
+needs   = ["build/slave/base/final/debander.def"]
 
 [[fault]]
 name    = "shifted_model_arc"
@@ -73,7 +92,7 @@ name    = "unannotated_clock_net"
 build   = "python3 tests/faults/drop_spef_nets.py build/flow/handoff_work/clock_slow.spef build/flow/handoff_work/clock_slow.spef"
 command = "make check-clock-report HANDOFF_CORNERS=slow CLOCK_SPEF_IN=build/flow/handoff_work/clock_slow.spef"
 says    = "drives a clock net"
-needs   = ["build/flow/handoff_work/clock_slow.spef", "build/flow/orfs/results/asap7/debander/base/6_final.odb"]
+needs   = ["build/flow/handoff_work/clock_slow.spef", "build/flow/orfs/results/asap7/debander/slave/6_final.odb"]
 release = true
 
 [[rebuilt]]

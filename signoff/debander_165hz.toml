@@ -3,23 +3,42 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/debander_165hz.limits.toml"
-design = "build/grade165/src/design.json"
+design = "build/slave/grade165/src/design.json"
 related_clocks = [["clk", "reg_clk"]]
 
 [vars]
-synthesis = "build/grade165/synth"
-layout    = "build/grade165/final"
+synthesis = "build/slave/grade165/synth"
+layout    = "build/slave/grade165/final"
 
 [files]
 synth = "$synthesis/debander.v"
 def   = "$layout/debander.def"
 gds   = "$layout/debander.gds"
 
-# The grade replaces revision 1.1 in the chip floorplan.
+# The base layers of the grade are frozen at the chip, so the AXI slave mend
+# is made in the metal layers alone, from spare cells.  The grade's outline,
+# pins and pin order are those of revision 1.1, which it replaces in the chip
+# floorplan.
 [frozen]
-start  = "build/eco1/final/debander.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip floorplan and the neighbours are built around the outline, pins and pin order of revision 1.1"
+start  = "build/grade165/final/debander.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "the chip has frozen the base layers, the outline and the pins of the 165 Hz grade of release 1.4"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -86,7 +105,7 @@ name    = "moved_clock_pin"
 build   = "python3 tests/faults/move_clk_pin.py build/grade165/handoff/debander.lef"
 command = "make grade165-check-abstract"
 says    = "pin clk: shape differs from the DEF"
-needs   = ["build/grade165/final/debander.def"]
+needs   = ["build/slave/grade165/final/debander.def"]
 
 [[fault]]
 name    = "shifted_model_arc"
@@ -99,7 +118,7 @@ name    = "unannotated_clock_net"
 build   = "python3 tests/faults/drop_spef_nets.py build/grade165/handoff_work/clock_slow.spef build/grade165/handoff_work/clock_slow.spef"
 command = "make grade165-check-clock-report HANDOFF_CORNERS=slow CLOCK_SPEF_IN=build/grade165/handoff_work/clock_slow.spef"
 says    = "drives a clock net"
-needs   = ["build/grade165/handoff_work/clock_slow.spef", "build/grade165/orfs/results/asap7/debander/grade165/6_final.odb"]
+needs   = ["build/grade165/handoff_work/clock_slow.spef", "build/grade165/orfs/results/asap7/debander/grade165_slave/6_final.odb"]
 release = true
 
 # ----------------------------------------------------------------------------

@@ -3,12 +3,12 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/debander_165hz.limits.toml"
-design = "build/clamp/src/design.json"
+design = "build/slave/clamp/src/design.json"
 related_clocks = [["clk", "reg_clk"]]
 
 [vars]
-synthesis = "build/clamp/synth"
-layout    = "build/clamp/final"
+synthesis = "build/slave/clamp/synth"
+layout    = "build/slave/clamp/final"
 
 [files]
 synth = "$synthesis/debander.v"

@@ -1,11 +1,11 @@
 # Revision 1.1: the split-screen ECO on the routed database of release 1.0
 include = "signoff/debander.limits.toml"
-design = "build/eco1/src/design.json"
+design = "build/slave/eco1/src/design.json"
 related_clocks = [["clk", "reg_clk"]]
 
 [vars]
-synthesis = "build/eco1/synth"
-layout    = "build/eco1/final"
+synthesis = "build/slave/eco1/synth"
+layout    = "build/slave/eco1/final"
 
 [files]
 synth = "$synthesis/debander.v"
@@ -19,7 +19,7 @@ reason = "the neighbours and the chip top are built around the floorplan, pins, 
 
 [[goal]]
 figure = "cells_added"
-max = 464
+max = 467
 
 [[goal]]
 figure = "cells_removed"

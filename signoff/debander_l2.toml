@@ -3,17 +3,36 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/debander_l2.limits.toml"
-design = "build/l2/src/design.json"
+design = "build/slave/l2/src/design.json"
 related_clocks = [["clk", "reg_clk"]]
 
 [vars]
-synthesis = "build/l2/synth"
-layout    = "build/l2/final"
+synthesis = "build/slave/l2/synth"
+layout    = "build/slave/l2/final"
 
 [files]
 synth = "$synthesis/debander.v"
 def   = "$layout/debander.def"
 gds   = "$layout/debander.gds"
+
+# The AXI slave mend adds three cells to the derivative's routed database
+# and moves no other.
+[frozen]
+start  = "build/l2/final/debander.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the chip floorplan is built around the outline, pins and placement of the derivative of release 1.3"
+
+[[goal]]
+figure = "cells_added"
+max    = 3
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -80,7 +99,7 @@ name    = "moved_clock_pin"
 build   = "python3 tests/faults/move_clk_pin.py build/l2/handoff/debander.lef"
 command = "make l2-check-abstract"
 says    = "pin clk: shape differs from the DEF"
-needs   = ["build/l2/final/debander.def"]
+needs   = ["build/slave/l2/final/debander.def"]
 
 [[fault]]
 name    = "shifted_model_arc"
@@ -93,7 +112,7 @@ name    = "unannotated_clock_net"
 build   = "python3 tests/faults/drop_spef_nets.py build/l2/handoff_work/clock_slow.spef build/l2/handoff_work/clock_slow.spef _00001_"
 command = "make l2-check-clock-report HANDOFF_CORNERS=slow CLOCK_SPEF_IN=build/l2/handoff_work/clock_slow.spef"
 says    = "drives a clock net"
-needs   = ["build/l2/handoff_work/clock_slow.spef", "build/l2/orfs/results/asap7/debander/l2/6_final.odb"]
+needs   = ["build/l2/handoff_work/clock_slow.spef", "build/l2/orfs/results/asap7/debander/l2_slave/6_final.odb"]
 release = true
 
 # ----------------------------------------------------------------------------

@@ -123,12 +123,12 @@ clamp-check-route: $(CLAMP_RESULTS)/5_route.odb
 
 # The floorplan check of the grade, on the ECO's final database, names the
 # spare flops that the ECO took out of the spare set.
-clamp-check: $(CLAMP_RESULTS)/6_final.odb
-	CHECK_STAGE=placed CHECK_ODB=$(CLAMP_RESULTS)/6_final.odb FLOW_CONFIG=$(G165_CONFIG) \
+clamp-check: $(SLAVE_clamp_RESULTS)/6_final.odb
+	CHECK_STAGE=placed CHECK_ODB=$(SLAVE_clamp_RESULTS)/6_final.odb FLOW_CONFIG=$(G165_CONFIG) \
 	  $(PNR_RUN) scripts/check_floorplan.tcl
 
-clamp-check-spares: $(CLAMP_RESULTS)/6_final.odb
-	CHECK_ODB=$(CLAMP_RESULTS)/6_final.odb FLOW_CONFIG="$(G165_SPARE_CONFIG)" SPARES_USED=1 \
+clamp-check-spares: $(SLAVE_clamp_RESULTS)/6_final.odb
+	CHECK_ODB=$(SLAVE_clamp_RESULTS)/6_final.odb FLOW_CONFIG="$(G165_SPARE_CONFIG)" SPARES_USED=1 \
 	  $(PNR_RUN) scripts/check_spare_cells.tcl
 
 clamp-spare-table: $(CLAMP_DIR)/spare_cells.rst
@@ -149,15 +149,15 @@ clamp-equivalence: $(CLAMP_DIR)/$(CLAMP_EQUIV_STAGE).v $(CLAMP_NETLIST)
 clamp-equivalence-job:
 	$(call equivalence_job,$(CLAMP_EQUIV_NETLIST))
 
-CLAMP_SCAN_NETLIST ?= $(CLAMP_DIR)/6_final.v
+CLAMP_SCAN_NETLIST ?= $(SLAVE_clamp_ROUTED)
 
 clamp-scan-shift: $(CLAMP_SCAN_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(CLAMP_SCAN_NETLIST) \
 	  SCAN_STITCH_LOG=$(G165_LOGS)/3_3_place_gp.log
 
-clamp-four-state: $(CLAMP_SCAN_NETLIST) $(CLAMP_NETLIST)
+clamp-four-state: $(CLAMP_SCAN_NETLIST) $(SLAVE_clamp_NETLIST)
 	$(MAKE) --no-print-directory four-state \
-	  FOUR_STATE_NETLISTS="synth=$(CLAMP_NETLIST) eco=$(CLAMP_SCAN_NETLIST)"
+	  FOUR_STATE_NETLISTS="synth=$(SLAVE_clamp_NETLIST) eco=$(CLAMP_SCAN_NETLIST)"
 
 clamp-image: runs/debander_1.5.png
 
@@ -174,8 +174,8 @@ runs/debander_1.5.png: $(CLAMP_FINAL)/debander.def flow/image.tcl
 CLAMP_HANDOFF_RUN_NAME ?= r25
 CLAMP_LAYOUT_INPUTS     = $(G165_LAYOUT_INPUTS) flow/clamp/eco_clamp.tcl
 CLAMP_HANDOFF_COMMIT   ?= $(shell git log -1 --format=%H -- $(CLAMP_LAYOUT_INPUTS) | cut -c1-10)
-CLAMP_HANDOFF_VARS      = HANDOFF_ODB=$(CLAMP_RESULTS)/6_final.odb HANDOFF_DIR=$(CLAMP_DIR)/handoff \
-                          HANDOFF_WORK=$(CLAMP_DIR)/handoff_work ABSTRACT_DEF=$(CLAMP_FINAL)/debander.def \
+CLAMP_HANDOFF_VARS      = HANDOFF_ODB=$(SLAVE_clamp_RESULTS)/6_final.odb HANDOFF_DIR=$(CLAMP_DIR)/handoff \
+                          HANDOFF_WORK=$(CLAMP_DIR)/handoff_work ABSTRACT_DEF=$(SLAVE_clamp_FINAL)/debander.def \
                           HANDOFF_SDC_DIR=constraints/grade165 HANDOFF_SDC_FILES="$(G165_SDC_FILES)" HANDOFF_GRADE=165 \
                           MODEL_WAIVERS=eco/clamp/model_waivers.txt \
                           HANDOFF_ENDPOINT_LIST=constraints/grade165/unconstrained_endpoints.txt \
@@ -183,7 +183,7 @@ CLAMP_HANDOFF_VARS      = HANDOFF_ODB=$(CLAMP_RESULTS)/6_final.odb HANDOFF_DIR=$
 
 .PHONY: clamp-handoff clamp-check-abstract clamp-check-timing-model clamp-check-clock-report clamp-check-handoff-sdc
 
-clamp-handoff: clamp
+clamp-handoff: slave-clamp
 	$(MAKE) --no-print-directory handoff $(CLAMP_HANDOFF_VARS)
 
 clamp-check-abstract clamp-check-timing-model clamp-check-clock-report clamp-check-handoff-sdc:
@@ -200,7 +200,7 @@ CLAMP_SIGNOFF_FLAGS ?=
 
 .PHONY: clamp-signoff clamp-paths clamp-ci
 
-clamp-signoff: clamp $(CLAMP_NETLIST) clamp-src
+clamp-signoff: clamp slave-clamp slave-clamp-synth slave-clamp-src
 	status=0; \
 	$(MAKE) --no-print-directory clamp-handoff || status=1; \
 	signoff run signoff/debander_165hz_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(CLAMP_SIGNOFF_FLAGS) || status=1; \
@@ -212,12 +212,12 @@ clamp-signoff: clamp $(CLAMP_NETLIST) clamp-src
 	exit $$status
 
 clamp-paths:
-	PATHS_ECO_CELLS='spare_*' $(MAKE) --no-print-directory paths FINAL_DIR=$(CLAMP_FINAL) \
+	PATHS_ECO_CELLS='spare_*' $(MAKE) --no-print-directory paths FINAL_DIR=$(SLAVE_clamp_FINAL) \
 	  PATHS_SIGNOFF=$(CLAMP_PATHS_SIGNOFF) PATHS_SDC_DIR=constraints/grade165 BUILD_DIR=$(CLAMP_DIR)
 
 CLAMP_FUNCTION_SIGNOFF = build/signoff/debander_165hz_eco1_function
 
-clamp-ci-function: clamp-src clamp-synth
+clamp-ci-function: clamp-src clamp-synth slave-clamp-src slave-clamp-synth
 	signoff run signoff/debander_165hz_eco1.toml -j 4 --only lock,design,bench,coverage,mutants \
 	  --out $(CLAMP_FUNCTION_SIGNOFF)
 

@@ -140,9 +140,9 @@ eco-four-state: $(ECO_SCAN_NETLIST) $(SLAVE_eco1_NETLIST)
 # Hand-off views of the ECO database
 # ----------------------------------------------------------------------------
 
-# The views name run r05, the release run of revision 1.1, and the last
-# commit that changed an input of its database.
-ECO_HANDOFF_RUN_NAME ?= r05
+# The views name the run that gave them and the last commit that changed an
+# input of its database.
+ECO_HANDOFF_RUN_NAME ?= r29
 ECO_LAYOUT_INPUTS     = $(LAYOUT_INPUTS) flow/eco_split.tcl
 ECO_HANDOFF_COMMIT   ?= $(shell git log -1 --format=%H -- $(ECO_LAYOUT_INPUTS) | cut -c1-10)
 ECO_HANDOFF_VARS      = HANDOFF_ODB=$(SLAVE_eco1_RESULTS)/6_final.odb HANDOFF_DIR=$(ECO_DIR)/handoff \

@@ -9,7 +9,7 @@ HANDOFF_CORNERS  = slow fast
 HANDOFF_MODES    = func shift capture
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-HANDOFF_RUN_NAME ?= r04
+HANDOFF_RUN_NAME ?= r28
 HANDOFF_ENDPOINT_LIST ?= constraints/unconstrained_endpoints.txt
 
 # The constraints of the database's speed grade

@@ -213,7 +213,7 @@ grade165-four-state: $(G165_SCAN_NETLIST) $(SLAVE_grade165_NETLIST)
 
 # The views name the run that gave them and the last commit that changed an
 # input of the grade's database.
-G165_HANDOFF_RUN_NAME ?= r19
+G165_HANDOFF_RUN_NAME ?= r26
 G165_LAYOUT_INPUTS     = $(RTL_FILES) $(ECO_PATCHES) $(G165_PATCHES) $(G165_SDC_FILES) tools/synth.tcl tools/tools.mk \
                          flow/write_def.tcl grade165/source.mk \
                          $(sort $(G165_FLOOR_HOOKS) $(G165_PLACE_HOOKS) $(G165_CTS_HOOKS) $(G165_ROUTE_HOOKS) $(G165_FINISH_HOOKS)) \

@@ -188,9 +188,9 @@ l2-four-state: $(L2_SCAN_NETLIST) $(SLAVE_l2_NETLIST)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The views name run r15, the release run of release 1.3, and the last
-# commit that changed an input of the derivative's database.
-L2_HANDOFF_RUN_NAME ?= r15
+# The views name the run that gave them and the last commit that changed an
+# input of the derivative's database.
+L2_HANDOFF_RUN_NAME ?= r30
 L2_MODEL_WAIVERS    ?= l2/model_waivers.txt
 L2_LAYOUT_INPUTS     = $(RTL_FILES) $(ECO_PATCHES) $(SDC_FILES) tools/synth.tcl tools/tools.mk \
                        flow/write_def.tcl l2/source.mk \

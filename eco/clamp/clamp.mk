@@ -171,7 +171,7 @@ runs/debander_1.5.png: $(CLAMP_FINAL)/debander.def flow/image.tcl
 
 # The views name the run that gave them and the last commit that changed an
 # input of the ECO database.
-CLAMP_HANDOFF_RUN_NAME ?= r25
+CLAMP_HANDOFF_RUN_NAME ?= r27
 CLAMP_LAYOUT_INPUTS     = $(G165_LAYOUT_INPUTS) flow/clamp/eco_clamp.tcl
 CLAMP_HANDOFF_COMMIT   ?= $(shell git log -1 --format=%H -- $(CLAMP_LAYOUT_INPUTS) | cut -c1-10)
 CLAMP_HANDOFF_VARS      = HANDOFF_ODB=$(SLAVE_clamp_RESULTS)/6_final.odb HANDOFF_DIR=$(CLAMP_DIR)/handoff \

@@ -22,4 +22,4 @@ SLAVE_grade165_RESULTS = $(G165_FLOW_WORK)/results/asap7/debander/grade165_slave
 SLAVE_clamp_RESULTS    = $(G165_FLOW_WORK)/results/asap7/debander/clamp_slave
 
 # Inputs of every mended database, for the commit that the views name
-SLAVE_LAYOUT_INPUTS = eco/slave/rtl.patch eco/slave/paths.mk eco/slave/slave.mk flow/slave/eco_slave.tcl
+SLAVE_LAYOUT_INPUTS = eco/slave/rtl.patch flow/slave/eco_slave.tcl

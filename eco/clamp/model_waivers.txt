@@ -34,3 +34,8 @@ pix_out_y[2]  hold  fast  12  clamp gate joins the pix_out flop and a flag flop 
 pix_out_y[3]  hold  fast   6  clamp gate joins the pix_out flop and a flag flop on one arc
 pix_out_y[5]  hold  fast  10  clamp gate joins the pix_out flop and a flag flop on one arc
 pix_out_y[7]  hold  fast  10  clamp gate joins the pix_out flop and a flag flop on one arc
+
+# The read response takes this port through the spare OA21 of the AXI slave
+# mend, whose A1 and A2 share the flop's old D net.  The extraction's timer
+# takes the two inputs as switching together.
+s_axi_rready    hold  slow   5  OA21 with A1 and A2 on one net at the read response flop, timed as switching together by the extraction

@@ -1,4 +1,4 @@
-# debander abstract written by flow/abstract.tcl from run r04, commit 8448426d22
+# debander abstract written by flow/abstract.tcl from run r28, commit 855179137c
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,4 +1,4 @@
-# debander abstract written by flow/abstract.tcl from run r25, commit de3726d27d
+# debander abstract written by flow/abstract.tcl from run r27, commit 855179137c
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,4 +1,4 @@
-# debander_shift_fast.sdc: written by flow/handoff_timing.tcl from the database of commit de3726d27d, run r25
+# debander_shift_fast.sdc: written by flow/handoff_timing.tcl from the database of commit 855179137c, run r27
 #
 # Constraints of the debander block in the shift mode at the fast corner (FF),
 # for the routed netlist and its parasitics.  They read without any other

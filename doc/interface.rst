@@ -127,10 +127,13 @@ Both released on one edge, or rst_n last    First handshake on edge 9. Frame sta
                                             accepted from edge 5.
 rst_n rises alone                           reg_clk_phase high from edge 2, and the first
                                             reg edge is edge 3. Every AXI VALID and READY
-                                            low until edge 3, and from edge 3 as the
-                                            slave left them. First handshake on edge 7.
-                                            A frame start sampled on edge 1 or later is
-                                            accepted, one sampled on edge 0 is ignored.
+                                            low until edge 5, and no BVALID or RVALID
+                                            before a new handshake. A write taken on the
+                                            last reg edge before the reset is applied on
+                                            edge 3 with no response. First handshake on
+                                            edge 7. A frame start sampled on edge 1 or
+                                            later is accepted, one sampled on edge 0 is
+                                            ignored.
 ==========================================  ===========================================
 
 An access presented later than the first reg edge completes two reg edges
@@ -260,7 +263,7 @@ The following table gives the outcomes of the resets.
    * - rst_n alone in mid-frame
      - Outputs become 0 as in section 3 and stay 0 until the output of the next accepted frame. No error is recorded. Registers keep their values.
    * - rst_n alone during an AXI transfer
-     - The transfer stops with its VALID and READY outputs low. It resumes after the release, because reg_clk stopped and the slave state was kept. A BVALID or RVALID that was high is high again from edge 3 of the release, and no handshake completes on that edge. A master that saw a VALID output fall must be reset too.
+     - The AXI master is reset with the block (*Debander Integration Notes*, section 3). Every AXI VALID and READY output is low from edge 2 of rst_n, and a handshake is taken on the last reg edge (edge 1 or 2) only if the master still drives VALID on it. A write taken before that edge is applied by it. A write taken on it is applied on edge 3 of the release, so a frame start sampled on edge 1, 2 or 3 uses the value from before that write. Pending responses and read data are dropped, a request not yet taken is lost, and no BVALID or RVALID follows the release. The registers keep their values.
    * - s_axi_aresetn alone in mid-frame
      - The frame completes with its copied registers, and its output is unchanged. STATUS and FRAME_SIZE keep their values. The next frame start is accepted only after the hold clears, and it copies the reset values together with every write completed after the hold cleared.
    * - s_axi_aresetn alone during a transfer

@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------------
 #
 # Run in the layout tool from the project root with CHECK_ODB (the routed
-# database), DRC_REPORT (the router's violations), PLATFORM_DIR and
-# CHECK_CORNER.  The slow corner checks the structure and setup, the fast
-# one hold.  Any miss, or a check that cannot run, exits with 1.
+# database), CHECK_SDC (the constraints of its layout), DRC_REPORT (the
+# router's violations), PLATFORM_DIR and CHECK_CORNER.  The slow corner
+# checks the structure and setup, the fast one hold.  Any miss, or a check
+# that cannot run, exits with 1.
 
 set failures 0
 proc fail {text} {
@@ -17,7 +18,7 @@ proc pass {text} {
   puts "PASS  $text"
 }
 
-foreach name {CHECK_ODB DRC_REPORT PLATFORM_DIR} {
+foreach name {CHECK_ODB CHECK_SDC DRC_REPORT PLATFORM_DIR} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "FAIL  $name is not set or names no file"
     exit 1
@@ -121,7 +122,26 @@ if {$corner eq "slow"} {
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-source constraints/flow.sdc
+source $::env(CHECK_SDC)
+
+# The flow writes the constraints that it laid the database out with beside
+# it, so a gate that reads another speed grade's file fails here.
+set period [get_property [get_clocks clk] period]
+set stage_sdc [file rootname $::env(CHECK_ODB)].sdc
+set stage_period ""
+if {[file exists $stage_sdc]} {
+  set file [open $stage_sdc]
+  regexp -line {^create_clock -name clk -period ([0-9.]+)} [read $file] -> stage_period
+  close $file
+}
+if {$stage_period eq ""} {
+  fail "no clk period in $stage_sdc, the constraints of the layout"
+} elseif {abs($period - $stage_period) > 0.01} {
+  fail "$::env(CHECK_SDC) gives clk [format %.0f $period] ps, the layout was made at [format %.0f $stage_period] ps"
+} else {
+  pass "$::env(CHECK_SDC) gives clk [format %.0f $period] ps, as in the layout"
+}
+
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X

@@ -177,7 +177,7 @@ check: $(DEF_DIR)/3_place.def
 
 check-route: $(DEF_DIR)/5_route.def
 	status=0; for corner in slow fast; do \
-	  CHECK_CORNER=$$corner CHECK_ODB=$(RESULTS_DIR)/5_route.odb CHECK_SDC=$(FLOW_SDC) \
+	  CHECK_CORNER=$$corner CHECK_ODB=$(RESULTS_DIR)/5_route.odb CHECK_NAME=$@ CHECK_SDC=$(FLOW_SDC) \
 	  DRC_REPORT=$(FLOW_WORK)/reports/asap7/debander/base/5_route_drc.rpt \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(PNR_RUN) scripts/check_route.tcl || status=1; \

@@ -108,7 +108,7 @@ eco: $(ECO_FINAL)/debander.def $(ECO_FINAL)/debander.gds $(ECO_DIR)/6_final.v
 
 eco-check-route: $(ECO_RESULTS)/5_route.odb
 	status=0; for corner in slow fast; do \
-	  CHECK_CORNER=$$corner CHECK_ODB=$(ECO_RESULTS)/5_route.odb CHECK_SDC=$(FLOW_SDC) \
+	  CHECK_CORNER=$$corner CHECK_ODB=$(ECO_RESULTS)/5_route.odb CHECK_NAME=$@ CHECK_SDC=$(FLOW_SDC) \
 	  DRC_REPORT=$(FLOW_WORK)/reports/asap7/debander/eco1/5_route_drc.rpt \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(PNR_RUN) scripts/check_route.tcl || status=1; \

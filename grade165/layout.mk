@@ -139,7 +139,7 @@ grade165-check: $(G165_DEF_DIR)/3_place.def
 
 grade165-check-route: $(G165_DEF_DIR)/5_route.def
 	status=0; for corner in slow fast; do \
-	  CHECK_CORNER=$$corner CHECK_ODB=$(G165_RESULTS)/5_route.odb CHECK_SDC=$(G165_FLOW_SDC) \
+	  CHECK_CORNER=$$corner CHECK_ODB=$(G165_RESULTS)/5_route.odb CHECK_NAME=$@ CHECK_SDC=$(G165_FLOW_SDC) \
 	  DRC_REPORT=$(G165_REPORTS)/5_route_drc.rpt \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(PNR_RUN) scripts/check_route.tcl || status=1; \

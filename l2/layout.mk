@@ -135,7 +135,7 @@ l2-check: $(L2_DEF_DIR)/3_place.def
 
 l2-check-route: $(L2_DEF_DIR)/5_route.def
 	status=0; for corner in slow fast; do \
-	  CHECK_CORNER=$$corner CHECK_ODB=$(L2_RESULTS)/5_route.odb CHECK_SDC=$(FLOW_SDC) \
+	  CHECK_CORNER=$$corner CHECK_ODB=$(L2_RESULTS)/5_route.odb CHECK_NAME=$@ CHECK_SDC=$(FLOW_SDC) \
 	  DRC_REPORT=$(L2_REPORTS)/5_route_drc.rpt \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(PNR_RUN) scripts/check_route.tcl || status=1; \

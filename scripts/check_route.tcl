@@ -3,10 +3,14 @@
 # ----------------------------------------------------------------------------
 #
 # Run in the layout tool from the project root with CHECK_ODB (the routed
-# database), CHECK_SDC (the constraints of its layout), DRC_REPORT (the
-# router's violations), PLATFORM_DIR and CHECK_CORNER.  The slow corner
-# checks the structure and setup, the fast one hold.  Any miss, or a check
-# that cannot run, exits with 1.
+# database), CHECK_SDC (the constraints of its layout), CHECK_NAME (the make
+# target), DRC_REPORT, PLATFORM_DIR and CHECK_CORNER.  The slow corner also
+# checks the structure.  Any miss, or a check that cannot run, exits with 1.
+#
+# A miss stands only under a row of signoff/pending keyed CHECK_NAME/ITEM
+# (clamp-check-route/output_setup/slow), whose text begins with this gate's
+# own figure (82.0 ps, 12 endpoints), and only up to that figure.  The rows
+# of the sign-off command are not read here.
 
 set failures 0
 proc fail {text} {
@@ -24,35 +28,60 @@ foreach name {CHECK_ODB CHECK_SDC DRC_REPORT PLATFORM_DIR} {
     exit 1
   }
 }
+if {![info exists ::env(CHECK_NAME)] || ![regexp {^[^\s:/]+$} $::env(CHECK_NAME)]} {
+  puts "FAIL  CHECK_NAME is not set to a make target"
+  exit 1
+}
+set check_name $::env(CHECK_NAME)
 set corner $::env(CHECK_CORNER)
 if {$corner ni {slow fast}} {
   puts "FAIL  CHECK_CORNER is '$corner', not slow or fast"
   exit 1
 }
 
-# Rows of signoff/pending that let a miss stand
+# Rows of signoff/pending
 set pending {}
 if {[file exists signoff/pending]} {
   set file [open signoff/pending]
   foreach line [split [read $file] \n] {
-    if {[regexp {^(\S+)} $line -> key] && ![string match #* $key]} {
-      lappend pending $key
+    if {[regexp {^([^#\s]\S*)\s*(.*)$} $line -> key text]} {
+      dict set pending $key $text
     }
   }
   close $file
 }
-# A row stands for the check it names, or for an item of it that begins
-# with the given kind, under the configuration's name (CHECK_NAME, debander
-# by default).
-set check_name [expr {[info exists ::env(CHECK_NAME)] && $::env(CHECK_NAME) ne "" ? $::env(CHECK_NAME) : "debander"}]
-proc is_pending {check {kind ""}} {
+
+# listed ITEM UNIT: the figure that the row CHECK_NAME/ITEM allows, "" when
+# there is no such row, or "unreadable" when its text does not begin with a
+# figure in UNIT
+proc listed {item unit} {
   global pending check_name
-  foreach row $pending {
-    if {$row eq "$check_name:$check" || [string match "$check_name:$check:$kind*" $row]} {
-      return 1
-    }
+  set key $check_name/$item
+  if {![dict exists $pending $key]} {
+    return ""
   }
-  return 0
+  if {![regexp {^([0-9]+(?:\.[0-9]+)?) ([a-z]+)} [dict get $pending $key] -> figure text_unit]
+      || $text_unit ne $unit} {
+    return unreadable
+  }
+  return $figure
+}
+
+# judge ITEM TEXT AMOUNT UNIT: a miss of AMOUNT passes only up to the figure
+# of its row
+proc judge {item text amount unit} {
+  global check_name
+  set key $check_name/$item
+  set figure [listed $item $unit]
+  if {$figure eq ""} {
+    fail "$text, and signoff/pending has no row $key"
+  } elseif {$figure eq "unreadable"} {
+    fail "$text, and the row $key of signoff/pending does not begin with a figure in $unit"
+  } elseif {$amount > $figure} {
+    fail "$text, beyond the $figure $unit of the row $key in signoff/pending"
+  } else {
+    pass "$text, within the $figure $unit of the row $key in signoff/pending"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -186,20 +215,40 @@ foreach line [split $report \n] {
   }
   lappend unconstrained $name
 }
-if {[llength $unconstrained] && ![is_pending constrained]} {
-  fail "[llength $unconstrained] unconstrained endpoints, and signoff/pending lists none: [lrange $unconstrained 0 9]"
+set count [llength $unconstrained]
+if {$count} {
+  judge constrained "$count unconstrained endpoints, such as [lrange $unconstrained 0 9]" $count endpoints
 } else {
-  pass "no unconstrained endpoint[expr {[llength $unconstrained] ? " beyond those listed in signoff/pending" : ""}]"
+  pass "no unconstrained endpoint"
 }
 
-foreach check [dict get {slow max fast min} $corner] {
-  set kind [dict get {max setup min hold} $check]
-  set worst [worst_slack -$check]
-  set worst_ps [format %.1f $worst]
-  if {$worst < 0 && ![is_pending slack $kind]} {
-    fail "$kind slack at the $corner corner is $worst_ps ps, and signoff/pending lists no such miss"
-  } else {
-    pass "$kind slack at the $corner corner is $worst_ps ps[expr {$worst < 0 ? ", listed in signoff/pending" : ""}]"
+# Output ports are judged apart from registers and macros, so that a listed
+# port miss excuses no deeper miss inside.
+group_path -name output_ports -to [all_outputs]
+foreach delay {max min} {
+  set kind [dict get {max setup min hold} $delay]
+  set worst [dict create $kind "" output_$kind ""]
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set item [expr {[llength [get_ports -quiet $endpoint]] ? "output_$kind" : $kind}]
+    set slack [get_property $path slack]
+    if {[dict get $worst $item] eq "" || $slack < [lindex [dict get $worst $item] 0]} {
+      dict set worst $item [list $slack $endpoint]
+    }
+  }
+  dict for {item found} $worst {
+    set text "$item slack at the $corner corner"
+    if {$found eq ""} {
+      fail "$text: no path was timed"
+      continue
+    }
+    lassign $found slack endpoint
+    set slack_ps [format %.1f $slack]
+    if {$slack >= 0} {
+      pass "$text is $slack_ps ps at $endpoint"
+    } else {
+      judge $item/$corner "$text is $slack_ps ps at $endpoint" [format %.1f [expr {-$slack}]] ps
+    }
   }
 }
 

@@ -115,7 +115,7 @@ clamp: $(CLAMP_FINAL)/debander.def $(CLAMP_FINAL)/debander.gds $(CLAMP_DIR)/6_fi
 
 clamp-check-route: $(CLAMP_RESULTS)/5_route.odb
 	status=0; for corner in slow fast; do \
-	  CHECK_CORNER=$$corner CHECK_ODB=$(CLAMP_RESULTS)/5_route.odb CHECK_NAME=debander_165hz_eco1 CHECK_SDC=$(G165_FLOW_SDC) \
+	  CHECK_CORNER=$$corner CHECK_ODB=$(CLAMP_RESULTS)/5_route.odb CHECK_NAME=$@ CHECK_SDC=$(G165_FLOW_SDC) \
 	  DRC_REPORT=$(CLAMP_REPORTS)/5_route_drc.rpt \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(PNR_RUN) scripts/check_route.tcl || status=1; \

@@ -599,7 +599,8 @@ Speed grade floorplan check    make grade165-check           The fixed outline, 
 Speed grade spare cells        make grade165-check-spares    Clusters, tie-offs, open outputs, spare flops
                                                              off the tree and the chains, 30 um reach
 Speed grade routed gate        make grade165-check-route     Router DRC, setup and hold of the grade's
-                                                             routed database
+                                                             routed database at both corners, with the
+                                                             grade's constraints (612 ps)
 Speed grade equivalence        make grade165-equivalence     The grade's routed netlist against its RTL
                                                              copy
 Mutant proofs (speed grade)    make proofs-g165              The four survivors of the grade's draw
@@ -610,7 +611,8 @@ Clamp runs (revision 1.5)      clamp_codes, clamp_events,    Codes at and beside
                                                              frame-start edge, each reset alone, the
                                                              workload with CLAMP set
 Clamp routed gate              make clamp-check-route        Router DRC, setup and hold of the ECO's
-                                                             routed database
+                                                             routed database at both corners, with the
+                                                             grade's constraints (612 ps)
 Clamp equivalence              make clamp-equivalence        The ECO's routed netlist against the patched
                                                              RTL copy
 Clamp spare cells              make clamp-check-spares       The clusters as placed, every input of a used

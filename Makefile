@@ -4,6 +4,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
+include tools/equivalence.mk
 include eco/slave/paths.mk
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))

@@ -138,13 +138,15 @@ $(CLAMP_DIR)/spare_cells.rst: $(CLAMP_RESULTS)/6_final.odb scripts/spare_table.t
 	  || { tail -20 $@.log; exit 1; }
 	@tail -1 $@.log
 
-# The reference is the patched RTL copy, with its synthesis as hints.
+# The routed netlist of revision 1.5 carries the AXI slave mend, so the
+# reference is the mended copy, with its synthesis as hints.
 CLAMP_EQUIV_STAGE ?= 5_route
+CLAMP_EQUIV_DIR    = $(realpath build)/clamp/equivalence
 
-clamp-equivalence: $(CLAMP_DIR)/$(CLAMP_EQUIV_STAGE).v $(CLAMP_NETLIST)
+clamp-equivalence: $(SLAVE_clamp_DIR)/$(CLAMP_EQUIV_STAGE).v $(SLAVE_clamp_NETLIST)
 	$(MAKE) --no-print-directory clamp-equivalence-job CLAMP_EQUIV_NETLIST=$< \
-	  RTL_FILES="$$(ls $(CLAMP_SRC)/rtl/*.v | sort | tr '\n' ' ')" SYNTH_DIR=$(CLAMP_SYNTH_DIR) \
-	  EQUIV_DIR=$(realpath build)/clamp/equivalence
+	  RTL_FILES="$$(ls $(SLAVE_clamp_SRC)/rtl/*.v | sort | tr '\n' ' ')" SYNTH_DIR=$(dir $(SLAVE_clamp_NETLIST)) \
+	  EQUIV_DIR=$(CLAMP_EQUIV_DIR)
 
 clamp-equivalence-job:
 	$(call equivalence_job,$(CLAMP_EQUIV_NETLIST))
@@ -225,15 +227,22 @@ clamp-ci-function: clamp-src clamp-synth slave-clamp-src slave-clamp-synth
 # to the gate of the flow, with the equivalence of its netlist.  The
 # equivalence search finds no relation between the registers once spare
 # flops hold the clamp's registers under other names, so it has a budget of
-# its own, and an undecided result stands only while signoff/pending lists
-# it.  make ci runs clamp-ci-function beside the layouts.
+# its own.  Of its failures only the undecided verdict in the checker's
+# report stands, and only while signoff/pending lists it.  The old report is
+# removed first, so that a failed prerequisite leaves none to be read.  make
+# ci runs clamp-ci-function beside the layouts.
 CLAMP_EQUIV_BUDGET ?= 300
 
 clamp-ci: grade165-finish
 	status=0; \
 	$(MAKE) --no-print-directory clamp-check-route || status=1; \
+	rm -f $(CLAMP_EQUIV_DIR)/report.json; \
 	$(MAKE) --no-print-directory clamp-equivalence EQUIV_BUDGET=$(CLAMP_EQUIV_BUDGET) || { \
-	  if grep -q '^clamp-equivalence ' signoff/pending; then \
+	  if ! $(EQUIV_VERDICT) $(CLAMP_EQUIV_DIR)/report.json undecided; then \
+	    status=1; \
+	  elif grep -q '^clamp-equivalence ' signoff/pending; then \
 	    echo "clamp-equivalence: undecided, listed in signoff/pending"; \
-	  else status=1; fi; }; \
+	  else \
+	    echo "clamp-equivalence: undecided, and signoff/pending does not list it"; status=1; \
+	  fi; }; \
 	exit $$status

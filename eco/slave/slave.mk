@@ -5,7 +5,7 @@
 SLAVE_PATCHES = $(wildcard eco/slave/rtl.patch eco/slave/model.patch eco/slave/tb.patch)
 SLAVE_CASES   = $(sort $(wildcard eco/slave/cases/*/*))
 
-# slave_database ID,SOURCE,SDC,SDC_FILES,START,FLOW_MAKE,FLOW_WORK,VARIANT,SPARES,CONFIGURATION
+# slave_database ID,SOURCE,SDC,SDC_FILES,START,FLOW_MAKE,FLOW_WORK,VARIANT,SPARES
 #
 # SOURCE is the folder of the sources that the database was built from, and
 # START the flow results that hold its final database.  Without spares the
@@ -96,7 +96,7 @@ slave-$(1)-equivalence-job:
 # The gate of the flow on the routed ECO database
 slave-$(1)-check-route: $(SLAVE_$(1)_RESULTS)/5_route.odb
 	status=0; for corner in slow fast; do \
-	  CHECK_CORNER=$$$$corner CHECK_ODB=$(SLAVE_$(1)_RESULTS)/5_route.odb CHECK_NAME=$(10) \
+	  CHECK_CORNER=$$$$corner CHECK_ODB=$(SLAVE_$(1)_RESULTS)/5_route.odb CHECK_NAME=$$@ CHECK_SDC=$(3) \
 	  DRC_REPORT=$(7)/reports/asap7/debander/$(8)/5_route_drc.rpt \
 	  PLATFORM_DIR=$$(FLOW_HOME)/platforms/asap7 \
 	  $$(PNR_RUN) scripts/check_route.tcl || status=1; \
@@ -104,11 +104,11 @@ slave-$(1)-check-route: $(SLAVE_$(1)_RESULTS)/5_route.odb
 
 endef
 
-$(eval $(call slave_database,base,.,$(FLOW_SDC),$(SDC_FILES),$(RESULTS_DIR),FLOW_MAKE,$(FLOW_WORK),slave,0,debander))
-$(eval $(call slave_database,eco1,$(ECO_SRC),$(FLOW_SDC),$(SDC_FILES),$(ECO_RESULTS),FLOW_MAKE,$(FLOW_WORK),eco1_slave,0,debander_eco1))
-$(eval $(call slave_database,l2,$(L2_SRC),$(FLOW_SDC),$(SDC_FILES),$(L2_RESULTS),L2_FLOW_MAKE,$(L2_FLOW_WORK),l2_slave,0,debander_l2))
-$(eval $(call slave_database,grade165,$(G165_SRC),$(G165_FLOW_SDC),$(G165_SDC_FILES),$(G165_RESULTS),G165_FLOW_MAKE,$(G165_FLOW_WORK),grade165_slave,1,debander_165hz))
-$(eval $(call slave_database,clamp,$(CLAMP_SRC),$(G165_FLOW_SDC),$(G165_SDC_FILES),$(CLAMP_RESULTS),G165_FLOW_MAKE,$(G165_FLOW_WORK),clamp_slave,1,debander_165hz_eco1))
+$(eval $(call slave_database,base,.,$(FLOW_SDC),$(SDC_FILES),$(RESULTS_DIR),FLOW_MAKE,$(FLOW_WORK),slave,0))
+$(eval $(call slave_database,eco1,$(ECO_SRC),$(FLOW_SDC),$(SDC_FILES),$(ECO_RESULTS),FLOW_MAKE,$(FLOW_WORK),eco1_slave,0))
+$(eval $(call slave_database,l2,$(L2_SRC),$(FLOW_SDC),$(SDC_FILES),$(L2_RESULTS),L2_FLOW_MAKE,$(L2_FLOW_WORK),l2_slave,0))
+$(eval $(call slave_database,grade165,$(G165_SRC),$(G165_FLOW_SDC),$(G165_SDC_FILES),$(G165_RESULTS),G165_FLOW_MAKE,$(G165_FLOW_WORK),grade165_slave,1))
+$(eval $(call slave_database,clamp,$(CLAMP_SRC),$(G165_FLOW_SDC),$(G165_SDC_FILES),$(CLAMP_RESULTS),G165_FLOW_MAKE,$(G165_FLOW_WORK),clamp_slave,1))
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -822,3 +822,37 @@ that the clamp uses.
 
 .. include:: clamp_spares.rst
 
+
+AXI Slave Mend
+==============
+
+After rst_n alone, the AXI4-Lite slave of the earlier databases showed the
+BVALID or RVALID of a transfer caught by the reset once reg_clk ran again,
+although the master, reset with the core (section 3), had nothing
+outstanding, and a master that raised BREADY and RREADY only after its own
+handshakes then found the port stalled. Every database now clears both
+responses on the first reg_clk edge after a core reset, while the output
+mask is still clear. *Debander Interface* gives what the ports show for
+each phase of a transfer that rst_n catches. The registers, the latencies
+and every other port are unchanged.
+
+The mend is one change of the response flops' D inputs, each ANDed with
+axi_enable, made as an ECO on the routed database of each configuration.
+The following table gives the cells that it takes.
+
+=====================  ==================================  ======================
+Database               Cells                               Frozen against the
+                                                           database before it
+=====================  ==================================  ======================
+1.0, 1.1, derivative   Three new cells: slave_mask         Outline, pins and the
+                       (INVx1), slave_write_response and   placement of every
+                       slave_read_response (AND2x2)        other cell
+Speed grade, 1.5       Three spares: spare_p4s1_inv3       Base layers, outline
+                       (INVx3), spare_c09_oa1 and          and pins, with no cell
+                       spare_p5s1_oa1 (OA21x2, both A      added, moved or
+                       pins on the old D)                  resized
+=====================  ==================================  ======================
+
+The timing models of 1.1, the grade and revision 1.5 carry the arcs of
+s_axi_bready and s_axi_rready through the new gates with up to 3.8 ps of
+pessimism against flat timing, which the model check lists as waivers.

@@ -20,17 +20,17 @@ debander_165hz,bench_pixels_per_clock,1
 debander_165hz,cell_area_um2,14239.9
 debander_165hz,core_area_um2,143064
 debander_165hz,die_area_um2,146856
-debander_165hz,excepted_endpoints,54
-debander_165hz,exceptions,9
+debander_165hz,excepted_endpoints,38000
+debander_165hz,exceptions,11
 debander_165hz,hold_slack_ns,0.011596
 debander_165hz,max_delays_ns,2.185
 debander_165hz,multicycles,3
 debander_165hz,period_ns,0.612
-debander_165hz,power_mw,225.989
+debander_165hz,power_mw,225.99
 debander_165hz,setup_slack_ns,0.024992
-debander_165hz,synth_cells,66016
-debander_165hz,timed_endpoints,155947
-debander_165hz,wire_length_um,1.38392e+06
+debander_165hz,synth_cells,65798
+debander_165hz,timed_endpoints,178421
+debander_165hz,wire_length_um,1.38419e+06
 debander_eco1,bench_delay_lines,13.1125
 debander_eco1,bench_pixels_per_clock,1
 debander_eco1,cell_area_um2,12001.8

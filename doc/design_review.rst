@@ -613,8 +613,19 @@ Clamp runs (revision 1.5)      clamp_codes, clamp_events,    Codes at and beside
 Clamp routed gate              make clamp-check-route        Router DRC, setup and hold of the ECO's
                                                              routed database at both corners, with the
                                                              grade's constraints (612 ps)
-Clamp equivalence              make clamp-equivalence        The ECO's routed netlist against the patched
-                                                             RTL copy
+Clamp equivalence              make clamp-equivalence        The routed netlist of 1.5 with the AXI slave
+                                                             mend against its patched RTL copy. CI lets
+                                                             only the checker's undecided verdict stand,
+                                                             while signoff/pending lists it
 Clamp spare cells              make clamp-check-spares       The clusters as placed, every input of a used
                                                              spare off its tie net, the free ones tied
+Core reset during AXI          core_reset_transfer,          rst_n alone 1 to 14 cycles after a write and
+transfers (every database)     core_reset_write              a read, low 4 to 12, with the master reset
+                                                             and BREADY and RREADY late: no response
+                                                             after the release, next transfers complete
+Mended routed gates            make slave-ID-check-route     Router DRC, setup and hold of each mended
+                                                             database at both corners, with its layout's
+                                                             constraints
+Mended equivalence             make slave-ID-equivalence     Each mended routed netlist against its
+                                                             patched RTL copy (1.5's in clamp-ci)
 =============================  ============================  ==============================================

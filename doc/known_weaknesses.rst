@@ -253,3 +253,37 @@ The following items concern the output clamp of revision 1.5.
     stage, the ECO, its function checks and an equivalence search of 300 s
     that ends undecided.
 
+
+AXI Slave Mend
+==============
+
+The following items concern the mend of the AXI slave in every database
+(runs r26 to r30).
+
+31. The bench's master presents a request that the slave had not taken
+    again after an rst_n release, so that the vectors of core_reset and
+    split_events, whose expected registers assume those writes land, stay
+    valid. A master that drops such a request is not played.
+
+32. The bench holds one transfer at a time, so each trial of the two new
+    vector sets writes and reads one address. Which values a frame start
+    on edges 1 to 3 of the release sees after a caught write was read off
+    a simulation outside the bench, not asserted by a run.
+
+33. The model checks of 1.1, the grade and revision 1.5 pass with waivers
+    on the arcs of s_axi_bready and s_axi_rready through the mend's gates,
+    pessimistic by 3.1 to 3.8 ps. For the grade and 1.5 the cause is the
+    spare OA21 with both A pins on one net. For 1.1, whose gates are AND2,
+    the cause of the extra 1.2 ps over release 1.0 was not isolated.
+
+34. The routed gate of CI reads the clamp's spare-cell paths of revision
+    1.5 about 30 to 40 ps worse than the sign-off slack check (31.5 ps
+    against 1.8 ps on the flag flops, 82.0 ps against 40.3 ps at pix_out),
+    and the cause was not found. Its own rows in ``signoff/pending`` carry
+    the gate's figures. The gate compares only the clk period of its
+    constraints with the layout's.
+
+35. The verdict script of CI's equivalence step was seen to fail on a
+    killed run, a missing report and edited copies of a report, but never
+    on a real proof of a difference: a netlist with one inverter swapped
+    for a buffer ended undecided after 835 s.

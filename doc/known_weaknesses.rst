@@ -248,11 +248,12 @@ The following items concern the output clamp of revision 1.5.
     their exception and endpoint counts, so their record checks fail until
     they are recorded again, and revision 1.5 has no recorded figures.
 
-30. CI takes 35 minutes on a clean clone (2,093 s for commit 0e0c6cb),
-    above the aim of 30 minutes, since revision 1.5 adds the grade's final
-    stage, the ECO, its function checks and an equivalence search of 300 s
-    that ends undecided.
-
+30. CI takes 45 minutes on a clean clone (2,720 s for commit 108c5d4, with
+    a whole sign-off running beside it), above the aim of 30 minutes, since
+    revision 1.5 adds the grade's final stage, the ECO, its function checks
+    and an equivalence search of 300 s that ends undecided, and the AXI
+    slave mend adds five copies, syntheses, ECOs, routed gates and four
+    equivalence checks.
 
 AXI Slave Mend
 ==============

@@ -32,7 +32,7 @@ CTS_HOOKS   = flow/config.mk flow/post_cts.tcl
 ROUTE_HOOKS = flow/config.mk
 FINISH_HOOKS = flow/config.mk flow/layer_rc.tcl
 
-.PHONY: all synth synth-levels2 floorplan place cts route finish image timing check check-route early \
+.PHONY: all synth synth-levels2 floorplan place cts route finish image timing check check-route early base-signoff \
         equivalence paths signoff ci clean FORCE
 all: place
 
@@ -209,19 +209,26 @@ clock-report: $(SLAVE_base_RESULTS)/6_final.odb
 # one failure hides no other.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
+BASE_SIGNOFF_FLAGS ?=
 
-signoff: slave-base slave-base-synth slave-base-src
+signoff:
 	status=0; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run signoff/debander.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SLAVE_base_ROUTED) || status=1; \
-	$(MAKE) --no-print-directory four-state \
-	  FOUR_STATE_NETLISTS="synth=$(SLAVE_base_NETLIST) final=$(SLAVE_base_ROUTED)" || status=1; \
-	$(MAKE) --no-print-directory paths FINAL_DIR=$(SLAVE_base_FINAL) || status=1; \
+	$(MAKE) --no-print-directory base-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory l2-signoff || status=1; \
 	$(MAKE) --no-print-directory grade165-signoff || status=1; \
 	$(MAKE) --no-print-directory clamp-signoff || status=1; \
+	exit $$status
+
+# Release 1.0 alone
+base-signoff: slave-base slave-base-synth slave-base-src
+	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	signoff run signoff/debander.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(BASE_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SLAVE_base_ROUTED) || status=1; \
+	$(MAKE) --no-print-directory four-state \
+	  FOUR_STATE_NETLISTS="synth=$(SLAVE_base_NETLIST) final=$(SLAVE_base_ROUTED)" || status=1; \
+	$(MAKE) --no-print-directory paths FINAL_DIR=$(SLAVE_base_FINAL) || status=1; \
 	exit $$status
 
 # A stage's netlist without taps and fill

@@ -193,22 +193,25 @@ Release 1.5, in Work
 
 Release 1.5 is to add revision 1.5 of the speed grade, the output clamp of
 section 14 of *Debander Specification*, made in the metal layers alone from
-the grade's spare cells, and the timing of the scan_en switch in the test
-modes of every database (run r24). It is not released. The sign-off of
-revision 1.5 (run r25) misses setup at SS by 40.3 ps on 9 pix_out ports and
-by 1.8 ps on 2 flag flops, both listed in ``signoff/pending``. The databases
-of 1.0, 1.1, the derivative and the grade are unchanged byte for byte
-(run r24), but their test-mode constraints and views changed, so the
-figures of ``runs/signoff.csv`` must be recorded again before a release
-run. Neither the record runs nor the release run have been made.
+the grade's spare cells, the timing of the scan_en switch in the test modes
+of every database (run r24), and the AXI slave mend in every database. It
+is not released.
 
-The layout picture of revision 1.5 is ``runs/debander_1.5.png``.
+The mend clears the slave's responses on the first reg_clk edge after rst_n
+alone, so that a master reset with the core sees no stale BVALID or RVALID
+and is not stalled (*Debander Integration Notes*, section AXI Slave Mend).
+It is one RTL patch (``eco/slave/rtl.patch``), applied to a copy of each
+configuration's sources, and one ECO script (``flow/slave/eco_slave.tcl``),
+run on each routed database. 1.0, 1.1 and the derivative gain three cells
+with every other cell in place; the grade and revision 1.5 use three spare
+cells and keep their base layers. Runs r26 to r30 sign off the mended
+databases (run record *Runs r26 to r30: AXI Slave Mend*,
+``runs/r26_axi_slave_mend.rst``), which gives each run's verdict.
 
-CI now also takes revision 1.5, with its function checks beside the
-layouts. On a clean clone of commit 0e0c6cb with an empty HOME, ``.ci/run``
-ended with exit 0 in 2,093 s (35 min), above the aim of 30 minutes; the
-equivalence search of revision 1.5 ended undecided within its 300 s, as
-listed.
+Revision 1.5 misses setup at SS by 40.3 ps on 9 pix_out ports and by 1.8 ps
+on 2 flag flops, both listed in ``signoff/pending``, so the release run has
+not been made. The layout picture of revision 1.5 is
+``runs/debander_1.5.png``.
 
 Cell Counts
 ===========

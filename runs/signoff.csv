@@ -31,6 +31,22 @@ debander_165hz,setup_slack_ns,0.024992
 debander_165hz,synth_cells,65798
 debander_165hz,timed_endpoints,178421
 debander_165hz,wire_length_um,1.38419e+06
+debander_165hz_eco1,bench_delay_lines,13.1125
+debander_165hz_eco1,bench_pixels_per_clock,1
+debander_165hz_eco1,cell_area_um2,14239.9
+debander_165hz_eco1,core_area_um2,143064
+debander_165hz_eco1,die_area_um2,146856
+debander_165hz_eco1,excepted_endpoints,38000
+debander_165hz_eco1,exceptions,11
+debander_165hz_eco1,hold_slack_ns,0.011596
+debander_165hz_eco1,max_delays_ns,2.185
+debander_165hz_eco1,multicycles,3
+debander_165hz_eco1,period_ns,0.612
+debander_165hz_eco1,power_mw,226.067
+debander_165hz_eco1,setup_slack_ns,-0.040267
+debander_165hz_eco1,synth_cells,66294
+debander_165hz_eco1,timed_endpoints,178451
+debander_165hz_eco1,wire_length_um,1.38781e+06
 debander_eco1,bench_delay_lines,13.1125
 debander_eco1,bench_pixels_per_clock,1
 debander_eco1,cell_area_um2,12001.8

@@ -844,9 +844,10 @@ The following table gives the cells that it takes.
 Database               Cells                               Frozen against the
                                                            database before it
 =====================  ==================================  ======================
-1.0, 1.1, derivative   Three new cells: slave_mask         Outline, pins and the
-                       (INVx1), slave_write_response and   placement of every
-                       slave_read_response (AND2x2)        other cell
+1.0, 1.1, derivative   Three new cells:                    Outline, pins and the
+                       slave_mask_inverter (INVx1),        placement of every
+                       slave_write_response and            other cell
+                       slave_read_response (AND2x2)
 Speed grade, 1.5       Three spares: spare_p4s1_inv3       Base layers, outline
                        (INVx3), spare_c09_oa1 and          and pins, with no cell
                        spare_p5s1_oa1 (OA21x2, both A      added, moved or

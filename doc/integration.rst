@@ -854,6 +854,6 @@ Speed grade, 1.5       Three spares: spare_p4s1_inv3       Base layers, outline
                        pins on the old D)                  resized
 =====================  ==================================  ======================
 
-The timing models of 1.1, the grade and revision 1.5 carry the arcs of
-s_axi_bready and s_axi_rready through the new gates with up to 3.8 ps of
-pessimism against flat timing, which the model check lists as waivers.
+The timing models of the grade and revision 1.5 carry the hold arc of
+s_axi_rready through the spare OA21 with up to 3.6 ps of pessimism against
+flat timing, which the model check lists as a waiver.

@@ -271,11 +271,13 @@ The following items concern the mend of the AXI slave in every database
     on edges 1 to 3 of the release sees after a caught write was read off
     a simulation outside the bench, not asserted by a run.
 
-33. The model checks of 1.1, the grade and revision 1.5 pass with waivers
-    on the arcs of s_axi_bready and s_axi_rready through the mend's gates,
-    pessimistic by 3.1 to 3.8 ps. For the grade and 1.5 the cause is the
-    spare OA21 with both A pins on one net. For 1.1, whose gates are AND2,
-    the cause of the extra 1.2 ps over release 1.0 was not isolated.
+33. The model checks of the grade and revision 1.5 pass with a waiver on
+    the hold arc of s_axi_rready through the spare OA21 of the mend, whose
+    A1 and A2 share one net, pessimistic by 3.6 and 3.2 ps. Revision 1.1's
+    first mended layout needed waivers of 3.1 and 3.8 ps on the setup arcs
+    of s_axi_bready and s_axi_rready, whose cause was not isolated. Its
+    layout at commit 85c1260, with the inverter renamed, shows 0.1 and 0.7
+    ps there and needs none.
 
 34. The routed gate of CI reads the clamp's spare-cell paths of revision
     1.5 about 30 to 40 ps worse than the sign-off slack check (31.5 ps

@@ -147,7 +147,6 @@ ECO_LAYOUT_INPUTS     = $(LAYOUT_INPUTS) flow/eco_split.tcl
 ECO_HANDOFF_COMMIT   ?= $(shell git log -1 --format=%H -- $(ECO_LAYOUT_INPUTS) | cut -c1-10)
 ECO_HANDOFF_VARS      = HANDOFF_ODB=$(SLAVE_eco1_RESULTS)/6_final.odb HANDOFF_DIR=$(ECO_DIR)/handoff \
                         HANDOFF_WORK=$(ECO_DIR)/handoff_work ABSTRACT_DEF=$(SLAVE_eco1_FINAL)/debander.def \
-                        MODEL_WAIVERS=eco/model_waivers.txt \
                         HANDOFF_COMMIT=$(ECO_HANDOFF_COMMIT) HANDOFF_RUN_NAME=$(ECO_HANDOFF_RUN_NAME)
 
 eco-handoff: slave-eco1

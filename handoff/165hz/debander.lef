@@ -1,4 +1,4 @@
-# debander abstract written by flow/abstract.tcl from run r26, commit 855179137c
+# debander abstract written by flow/abstract.tcl from run r26, commit 85c12608cc
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

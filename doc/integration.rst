@@ -845,7 +845,7 @@ Database               Cells                               Frozen against the
                                                            database before it
 =====================  ==================================  ======================
 1.0, 1.1, derivative   Three new cells:                    Outline, pins and the
-                       slave_mask_inverter (INVx1),        placement of every
+                       slave_mask_inverter (INVx3),        placement of every
                        slave_write_response and            other cell
                        slave_read_response (AND2x2)
 Speed grade, 1.5       Three spares: spare_p4s1_inv3       Base layers, outline

@@ -223,9 +223,11 @@ proc wire_gate {inst operands} {
 
 # The mask, true, taken once between the mask flop and the responses.  A
 # new cell must not share its net's name, which netlist readers refuse.
+# The responses stand up to 85 um apart, which an INVx1 drives with 345 ps
+# of slew at SS, over the 320 ps limit, so a new inverter is an INVx3.
 lassign [location $mask_flop] mx my
 lassign $response_point rx ry
-set inverter [take_cell {INVx1 INVx3} [list [expr {($mx + $rx) / 2.0}] [expr {($my + $ry) / 2.0}]] mask_inverter]
+set inverter [take_cell {INVx3 INVx1} [list [expr {($mx + $rx) / 2.0}] [expr {($my + $ry) / 2.0}]] mask_inverter]
 set mask [odb::dbNet_create $block slave_mask]
 connect_pin $inverter Y $mask
 wire_gate $inverter [dict create mask_n $mask_n]

@@ -30,3 +30,5 @@ r22,4bb9b41,derivative sign-off PASS (record) with the constraints of r16; DEF a
 r23,845d476,release run of 1.0 / 1.1 / derivative / speed grade: four sign-off PASS (release); speed grade figures,25.0,0.0,11.6,0,0,14240,r23_release_1_4.rst
 r24,8448426,scan_en switch timed in the capture mode of all four databases; DEFs equal to release 1.4's; views rebuilt and checked; timing and crossings checks PASS on 1.0 / 1.1 / derivative / speed grade,16.7,0.0,11.9,,0,,r24_scan_enable_timing.rst
 r25,9b07a2d,revision 1.5 clamp ECO from spare cells: sign-off FAIL (slack listed in pending; rebuilt and record not yet in place); 102 spares, 0 cells added or moved,-40.3,,11.6,,0,14240,r25_clamp_eco.rst
+r26,dd7f374,AXI slave mend on the speed grade from 3 spare cells: sign-off PASS (--record); 0 cells added or moved,25.0,0.0,11.6,,0,14240,r26_axi_slave_mend.rst
+r27,108c5d4,AXI slave mend on revision 1.5 from 3 spare cells: sign-off OPEN (--record; slack listed in pending); 105 spares in use,-40.3,,11.6,,0,14240,r26_axi_slave_mend.rst

@@ -1,4 +1,4 @@
-# debander_func_slow.sdc: written by flow/handoff_timing.tcl from the database of commit 85c12608cc, run r28
+# debander_func_slow.sdc: written by flow/handoff_timing.tcl from the database of commit 5b8895520f, run r28
 #
 # Constraints of the debander block in the func mode at the slow corner (SS),
 # for the routed netlist and its parasitics.  They read without any other
@@ -11,7 +11,7 @@
 # driver, late and early with the derates, and their mean.
 #
 #   clock    reference pin                                                      late    early     mean
-#   clk      u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK           338.7    294.0    316.4
+#   clk      u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK    341.0    291.7    316.4
 #   reg_clk  u_register_file.level1_edge_threshold[10]$_DFF_P_/CLK             338.4    291.2    314.8
 #
 # reg_clk is divided from clk inside the block and rises on every other clk
@@ -59,10 +59,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Pixel interface and reg_clk_phase (clk)
-set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -max 280 [get_ports {{pix_in_c[*]} pix_in_de pix_in_frame_start pix_in_line_start {pix_in_y[*]}}]
-set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -min 0 [get_ports {{pix_in_c[*]} pix_in_de pix_in_frame_start pix_in_line_start {pix_in_y[*]}}]
-set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -max 315 [get_ports {{pix_out_c[*]} pix_out_de pix_out_frame_start pix_out_line_start {pix_out_y[*]} reg_clk_phase}]
-set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -min 0 [get_ports {{pix_out_c[*]} pix_out_de pix_out_frame_start pix_out_line_start {pix_out_y[*]} reg_clk_phase}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -max 280 [get_ports {{pix_in_c[*]} pix_in_de pix_in_frame_start pix_in_line_start {pix_in_y[*]}}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -min 0 [get_ports {{pix_in_c[*]} pix_in_de pix_in_frame_start pix_in_line_start {pix_in_y[*]}}]
+set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -max 315 [get_ports {{pix_out_c[*]} pix_out_de pix_out_frame_start pix_out_line_start {pix_out_y[*]} reg_clk_phase}]
+set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -min 0 [get_ports {{pix_out_c[*]} pix_out_de pix_out_frame_start pix_out_line_start {pix_out_y[*]} reg_clk_phase}]
 
 # AXI4-Lite interface (reg_clk)
 set_input_delay  -clock reg_clk -reference_pin [get_pins {u_register_file.level1_edge_threshold[10]$_DFF_P_/CLK}] -max 770 [get_ports {{s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
@@ -79,10 +79,10 @@ set_multicycle_path 1 -hold -start -from [get_cells {u_clock_divider.axi_enable$
   -to [get_ports {s_axi_arready s_axi_awready s_axi_bvalid s_axi_rvalid s_axi_wready}]
 
 # Scan interface (clk)
-set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -max 280 [get_ports {scan_en {scan_in[*]} scan_mode}]
-set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -min 0 [get_ports {scan_en {scan_in[*]} scan_mode}]
-set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -max 315 [get_ports {{scan_out[*]}}]
-set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -min 0 [get_ports {{scan_out[*]}}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -max 280 [get_ports {scan_en {scan_in[*]} scan_mode}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -min 0 [get_ports {scan_en {scan_in[*]} scan_mode}]
+set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -max 315 [get_ports {{scan_out[*]}}]
+set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -min 0 [get_ports {{scan_out[*]}}]
 # scan_en is held at 0, so scan_in reaches no flop that is read, and
 # scan_out only shows a chain tail that nothing samples.
 set_false_path -from [get_ports {{scan_in[*]}}]

@@ -1,4 +1,4 @@
-# debander_shift_slow.sdc: written by flow/handoff_timing.tcl from the database of commit 85c12608cc, run r28
+# debander_shift_slow.sdc: written by flow/handoff_timing.tcl from the database of commit 5b8895520f, run r28
 #
 # Constraints of the debander block in the shift mode at the slow corner (SS),
 # for the routed netlist and its parasitics.  They read without any other
@@ -11,7 +11,7 @@
 # driver, late and early with the derates, and their mean.
 #
 #   clock    reference pin                                                      late    early     mean
-#   clk      u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK           338.7    294.0    316.4
+#   clk      u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK    341.0    291.7    316.4
 #   reg_clk  u_register_file.level1_edge_threshold[10]$_DFF_P_/CLK             338.4    291.2    314.8
 #
 # In this mode scan_mode holds the divider's clock gate open, so reg_clk
@@ -53,10 +53,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Pixel interface and reg_clk_phase (clk)
-set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -max 1500 [get_ports {{pix_in_c[*]} pix_in_de pix_in_frame_start pix_in_line_start {pix_in_y[*]}}]
-set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -min 0 [get_ports {{pix_in_c[*]} pix_in_de pix_in_frame_start pix_in_line_start {pix_in_y[*]}}]
-set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -max 1500 [get_ports {{pix_out_c[*]} pix_out_de pix_out_frame_start pix_out_line_start {pix_out_y[*]} reg_clk_phase}]
-set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -min 0 [get_ports {{pix_out_c[*]} pix_out_de pix_out_frame_start pix_out_line_start {pix_out_y[*]} reg_clk_phase}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -max 1500 [get_ports {{pix_in_c[*]} pix_in_de pix_in_frame_start pix_in_line_start {pix_in_y[*]}}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -min 0 [get_ports {{pix_in_c[*]} pix_in_de pix_in_frame_start pix_in_line_start {pix_in_y[*]}}]
+set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -max 1500 [get_ports {{pix_out_c[*]} pix_out_de pix_out_frame_start pix_out_line_start {pix_out_y[*]} reg_clk_phase}]
+set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -min 0 [get_ports {{pix_out_c[*]} pix_out_de pix_out_frame_start pix_out_line_start {pix_out_y[*]} reg_clk_phase}]
 
 # AXI4-Lite interface (reg_clk)
 set_input_delay  -clock reg_clk -reference_pin [get_pins {u_register_file.level1_edge_threshold[10]$_DFF_P_/CLK}] -max 1500 [get_ports {{s_axi_araddr[*]} s_axi_arvalid {s_axi_awaddr[*]} s_axi_awvalid s_axi_bready s_axi_rready {s_axi_wdata[*]} {s_axi_wstrb[*]} s_axi_wvalid}]
@@ -65,18 +65,18 @@ set_output_delay -clock reg_clk -reference_pin [get_pins {u_register_file.level1
 set_output_delay -clock reg_clk -reference_pin [get_pins {u_register_file.level1_edge_threshold[10]$_DFF_P_/CLK}] -min 0 [get_ports {s_axi_arready s_axi_awready {s_axi_bresp[*]} s_axi_bvalid {s_axi_rdata[*]} {s_axi_rresp[*]} s_axi_rvalid s_axi_wready}]
 
 # Scan interface (clk)
-set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -max 1500 [get_ports {{scan_in[*]} scan_mode}]
-set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -min 0 [get_ports {{scan_in[*]} scan_mode}]
-set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -max 1500 [get_ports {{scan_out[*]}}]
-set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -min 0 [get_ports {{scan_out[*]}}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -max 1500 [get_ports {{scan_in[*]} scan_mode}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -min 0 [get_ports {{scan_in[*]} scan_mode}]
+set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -max 1500 [get_ports {{scan_out[*]}}]
+set_output_delay -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -min 0 [get_ports {{scan_out[*]}}]
 
 # scan_en switches while clk is low, within the scan budget after the
 # falling edge that ends the last shift or capture pulse, and the tester
 # leaves out the next pulse.  The rising-edge SE and test-enable pins
 # therefore capture one cycle later, with hold on the rising edge before
 # the switch.
-set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -max 1500 -clock_fall [get_ports {scan_en}]
-set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level0.u_reduce_tap3.word[182]$_DFF_P_/CLK}] -min 0 -clock_fall [get_ports {scan_en}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -max 1500 -clock_fall [get_ports {scan_en}]
+set_input_delay  -clock clk -reference_pin [get_pins {u_line_store_level1.u_channel6.g_whole.u_group.read_data[61]$_DFF_P_/CLK}] -min 0 -clock_fall [get_ports {scan_en}]
 set_multicycle_path 2 -setup -from [get_ports {scan_en}] -rise_to [get_clocks {clk reg_clk}]
 set_multicycle_path 1 -hold -from [get_ports {scan_en}] -rise_to [get_clocks {clk reg_clk}]
 

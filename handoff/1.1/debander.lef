@@ -1,4 +1,4 @@
-# debander abstract written by flow/abstract.tcl from run r29, commit 85c12608cc
+# debander abstract written by flow/abstract.tcl from run r29, commit 5b8895520f
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,4 +1,4 @@
-# debander_shift_slow.sdc: written by flow/handoff_timing.tcl from the database of commit 85c12608cc, run r29
+# debander_shift_slow.sdc: written by flow/handoff_timing.tcl from the database of commit 5b8895520f, run r29
 #
 # Constraints of the debander block in the shift mode at the slow corner (SS),
 # for the routed netlist and its parasitics.  They read without any other

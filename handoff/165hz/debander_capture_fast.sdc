@@ -1,4 +1,4 @@
-# debander_capture_fast.sdc: written by flow/handoff_timing.tcl from the database of commit 85c12608cc, run r26
+# debander_capture_fast.sdc: written by flow/handoff_timing.tcl from the database of commit 5b8895520f, run r26
 #
 # Constraints of the debander block in the capture mode at the fast corner (FF),
 # for the routed netlist and its parasitics.  They read without any other

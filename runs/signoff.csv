@@ -65,17 +65,17 @@ debander_eco1,timed_endpoints,132301
 debander_eco1,wire_length_um,1.41384e+06
 debander_l2,bench_delay_lines,5.1125
 debander_l2,bench_pixels_per_clock,1
-debander_l2,cell_area_um2,7369.97
+debander_l2,cell_area_um2,7370.22
 debander_l2,core_area_um2,64676.4
 debander_l2,die_area_um2,67243.7
-debander_l2,excepted_endpoints,54
-debander_l2,exceptions,9
+debander_l2,excepted_endpoints,21530
+debander_l2,exceptions,11
 debander_l2,hold_slack_ns,0.010791
 debander_l2,max_delays_ns,2.22
 debander_l2,multicycles,3
 debander_l2,period_ns,0.701
 debander_l2,power_mw,98.8022
 debander_l2,setup_slack_ns,0.042782
-debander_l2,synth_cells,35275
-debander_l2,timed_endpoints,79561
-debander_l2,wire_length_um,707406
+debander_l2,synth_cells,35270
+debander_l2,timed_endpoints,91300
+debander_l2,wire_length_um,707504

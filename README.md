@@ -18,28 +18,31 @@ spare cells for metal-only changes, and shift-mode constraints that clock
 every register of every database in plain OpenSTA. Revision 1.5 of the grade
 adds a register-selected clamp of the output to the narrow video range
 (CONTROL.CLAMP), made in the metal layers alone from those spare cells; it
-misses setup at SS and is not signed off.
+misses setup at SS and is not signed off. Every database now carries a mend
+of the AXI slave, made as an ECO on its routed database, so that after
+rst_n alone no stale write or read response reaches the master.
 
 ![Routed speed grade (659 x 223 um, 28 macros, 612 ps)](runs/debander_165hz.png)
 
 ## Targets and Results
 
 The following table gives the targets of the requirements against the results
-of each database. The first four columns come from the release run r23 of
-release commit 845d476: the
-sign-off run of each configuration (`signoff/debander.toml`,
-`signoff/debander_eco1.toml`, `signoff/debander_l2.toml`,
-`signoff/debander_165hz.toml`) and the project's clock report of the same
-layout (`handoff/clock_report_slow.txt` and the same file under
-`handoff/1.1/`, `handoff/l2/` and `handoff/165hz/`). Bench figures come from
-the workload run of each configuration's testbench. Run r23 rebuilt every
-database byte for byte as in runs r15 (1.0, 1.1, derivative) and r19 (speed
-grade), so its figures equal theirs. In those four columns every result meets
-its limit, and the speed grade's starting utilization is reported, since its
-outline is fixed. The column of revision 1.5 comes from its whole sign-off
-run r25 (`signoff/debander_165hz_eco1.toml`, commit 9b07a2d) and its clock
-report (`handoff/1.5/`, commit 0e0c6cb), and it is judged by the grade's
-limits; its setup misses stand in `signoff/pending`.
+of each database with the AXI slave mend. Each column comes from the
+sign-off runs of its configuration (`signoff/debander.toml` run r28,
+`signoff/debander_eco1.toml` r29, which made only some checks,
+`signoff/debander_l2.toml` r30, `signoff/debander_165hz.toml` r26,
+`signoff/debander_165hz_eco1.toml` r27; Open Items gives each verdict)
+and from the project's clock report of the same layout
+(`handoff/clock_report_slow.txt` and the same file under `handoff/1.1/`,
+`handoff/l2/`, `handoff/165hz/` and `handoff/1.5/`). Every mended database is
+built from the layout inputs of commit 85c1260. Runs r26 and r27 were made at
+commits dd7f374 and 108c5d4, whose grade and revision 1.5 DEFs are byte for
+byte those of 85c1260, and the other runs at 5a4073e (r28, whole run) and
+5b88955 (the checks of r28 run again, r29 and r30). Bench figures come from the
+workload run of each configuration's testbench. Every result given in the
+first four columns meets its limit, and the speed grade's starting utilization is
+reported, since its outline is fixed. Revision 1.5 is judged by the grade's
+limits, and its setup misses stand in `signoff/pending`.
 Power and IR drop rest on the abstract SRAM model of 2 mW a macro and on the
 macro's typical-only timing view, so they are estimates. Paths through the
 macros are timed from that typical view with a 10% derate. The speed grade is
@@ -49,55 +52,72 @@ database or a figure that was not recorded for it.
 
 | Target | Limit | Release 1.0 | Revision 1.1 | Derivative 1.3 | Speed grade 1.4 | Revision 1.5 |
 |---|---|---|---|---|---|---|
-| Core clock, worst setup slack at SS, 5% OCV, 21 ps uncertainty | 701 ps (1.4: 612 ps) | +16.7 ps, func (r23) | +17.4 ps, func (r23) | +42.8 ps, func (r23) | +25.0 ps, func (r23) | -40.3 ps, func, 9 ports and 2 flag flops miss, listed (r25) |
-| Register clock, setup | 1,403 ps (1.4: 1,224 ps) | met in every mode and corner (r23) | met in every mode and corner (r23) | met in every mode and corner (r23) | met in every mode and corner (r23) | met in every mode and corner (r25) |
-| Worst hold slack at SS and FF, every mode, 8 ps uncertainty | 0 ps | +11.9 ps, FF (r23) | +10.0 ps, FF (r23) | +10.8 ps, FF (r23) | +11.6 ps, FF (r23) | +11.6 ps, FF (r25) |
-| Port budgets, pixel in and out, AXI | 280 and 315 ps, 770 ps (1.4: 245 and 275 ps, 672 ps) | sdc and clocks checks pass (r23) | sdc and clocks checks pass (r23) | sdc and clocks checks pass (r23) | sdc and clocks checks pass (r23) | sdc and clocks checks pass; output setup misses as above (r25) |
-| Insertion delay, clk, SRAM clock pins included | 380 ps | 363.6 ps max at SS (r23) | 364.0 ps max at SS (r23) | 239.1 ps max at SS (r23) | 355.6 ps max at SS (r23) | 355.6 ps max at SS, 10 spare flops among the sinks (r25) |
-| Insertion delay through the divider (reg_clk) | 450 ps | 347.7 ps max at SS (r23) | 361.2 ps max at SS (r23) | 222.0 ps max at SS (r23) | 345.9 ps max at SS (r23) | 346.0 ps max at SS (r25) |
-| Skew per domain at SS, SRAM clock pins included | 60 ps | 41.9 ps clk, 16.7 ps reg_clk (r23) | 42.2 ps clk, 29.3 ps reg_clk (r23) | 30.4 ps clk, 14.9 ps reg_clk (r23) | 28.3 ps clk, 14.8 ps reg_clk (r23) | 27.3 ps clk, 14.8 ps reg_clk (r25) |
-| Hold buffers | under 7% of cell area | 2.75% (r23) | 2.74% (r23) | 2.40% (r23) | 3.83%, spare cells counted (r23) | 3.83%, as the grade (r25) |
-| SLVT share of cells | at most 35% | 14.74% (r23) | 14.71% (r23) | 14.01% (r23) | 15.07%, spare cells counted (r23) | 15.07%, as the grade (r25) |
-| Starting utilization | 62% | – | – | 62.01%, floorplan check (r23) | 63.28% in the fixed outline of 1.0, reported, not targeted (r23) | as the grade, no cell added |
-| Outline, 3:1, long side east-west | 146,100 to 147,600 um2 die (derivative: 66,900 to 67,800 um2, aspect 2.9 to 3.1) | 146,856 um2, 659.3 x 222.75 um (r23) | 146,856 um2, unchanged (r23) | 67,244 um2, aspect 2.995, 448.74 x 149.85 um (r23) | 146,856 um2, the outline and pins of 1.0, frozen check (r23) | the base layers, pins and outline of 1.4, frozen check (r25) |
-| Static IR drop per rail | 3% | 0.76%, estimate (r23) | 0.76%, estimate (r23) | 0.62%, estimate (r23) | 0.94%, estimate (r23) | 0.94%, estimate (r25) |
-| Throughput | 1 pixel per clock | 1.000 (r23) | 1.000 (r23) | 1.000 (r23) | 1.000 (r23) | 1.000 (r25) |
-| Output delay | at most 17 line times | 13.11 line times (r23) | 13.11 line times (r23) | 5.11 line times, 5 L + P (r23) | 13.11 line times, 13 L + P (r23) | 13.11 line times, 13 L + P (r25) |
-| Two levels against three | about a third fewer cells, 16 macros fewer | – | – | 37.2% fewer synthesized cells (35,275 against 56,132 synth_cells), 12 macros (r23) | – | – |
-| DRC, LVS, routing | clean | 0 violations (r23) | 0 violations (r23) | 0 violations (r23) | 0 violations (r23) | 0 violations (r25) |
-| Scan shift, four-state | pass | – | – | 16 chains of 733 or 734, 1,532 cycles, synth and final netlists (r23) | 16 chains of 1,403 or 1,404, 2,872 cycles, synth and final netlists (r23) | 16 chains of 1,403 or 1,404, 2,872 cycles, the 10 used spare flops outside them, final netlist (r25) |
-| ECO, cells added | at most 464, twice the plan | – | 254 (r23) | – | – | 0 (limit 0), 102 spares used (r25) |
-| ECO, cells removed and moved | 0 | – | 0 and 0 (r23) | – | – | 0 and 0, and 0 resized (r25) |
-| Hand-off SDCs in plain OpenSTA | no miss in any mode and corner | test modes, worst hold +9.8 ps (capture, FF), setup +161.8 ps (SS) (r23) | test modes, worst hold +10.9 ps (FF), setup +161.8 ps (SS) (r23) | worst hold +11.6 ps (FF), setup +39.8 ps (func SS) (r23) | worst hold +12.7 ps (FF), setup +24.4 ps (func SS) (r23) | worst hold +12.7 ps (FF), setup -45.6 ps (func SS), listed (r25) |
+| Core clock, worst setup slack at SS, 5% OCV, 21 ps uncertainty | 701 ps (1.4: 612 ps) | +16.7 ps, func (r28) | +17.4 ps, func (r29) | +42.8 ps, func (r30) | +25.0 ps, func (r26) | -40.3 ps, func, 9 ports and 2 flag flops miss, listed (r27) |
+| Register clock, setup | 1,403 ps (1.4: 1,224 ps) | met in every mode and corner (r28) | met in every mode and corner (r29) | met in every mode and corner (r30) | met in every mode and corner (r26) | met in every mode and corner (r27) |
+| Worst hold slack at SS and FF, every mode, 8 ps uncertainty | 0 ps | +11.9 ps, FF (r28) | +10.0 ps, FF (r29) | +10.8 ps, FF (r30) | +11.6 ps, FF (r26) | +11.6 ps, FF (r27) |
+| Port budgets, pixel in and out, AXI | 280 and 315 ps, 770 ps (1.4: 245 and 275 ps, 672 ps) | sdc and clocks checks pass (r28) | – (not run, r29) | sdc and clocks checks pass (r30) | sdc and clocks checks pass (r26) | sdc and clocks checks pass; output setup misses as above (r27) |
+| Insertion delay, clk, SRAM clock pins included | 380 ps | 363.6 ps max at SS (r28 views) | 364.0 ps max at SS (r29 views) | 239.1 ps max at SS (r30 views) | 355.6 ps max at SS (r26 views) | 355.6 ps max at SS, 10 spare flops among the sinks (r27 views) |
+| Insertion delay through the divider (reg_clk) | 450 ps | 347.7 ps max at SS | 361.2 ps max at SS | 222.0 ps max at SS | 345.9 ps max at SS | 346.0 ps max at SS |
+| Skew per domain at SS, SRAM clock pins included | 60 ps | 41.9 ps clk, 16.7 ps reg_clk | 42.2 ps clk, 29.3 ps reg_clk | 30.4 ps clk, 14.9 ps reg_clk | 28.3 ps clk, 14.8 ps reg_clk | 27.3 ps clk, 14.8 ps reg_clk |
+| Hold buffers | under 7% of cell area | 2.75% | 2.74% | 2.40% | 3.83%, spare cells counted | 3.83%, as the grade |
+| SLVT share of cells | at most 35% | 14.73% | 14.71% | 14.01% | 15.07%, spare cells counted | 15.07%, as the grade |
+| Starting utilization | 62% | – | – | 62.01%, floorplan check (r23) | 63.28% in the fixed outline of 1.0, reported, not targeted (r26) | as the grade, no cell added |
+| Outline, 3:1, long side east-west | 146,100 to 147,600 um2 die (derivative: 66,900 to 67,800 um2, aspect 2.9 to 3.1) | 146,856 um2, 659.3 x 222.75 um, placement frozen (r28) | 146,856 um2, unchanged (r29) | 67,244 um2, aspect 2.995, 448.74 x 149.85 um, placement frozen (r30) | 146,856 um2, the outline and pins of 1.0 and the base layers of 1.4, frozen check (r26) | the base layers, pins and outline of 1.4, frozen check (r27) |
+| Static IR drop per rail | 3% | 0.76%, estimate (r28) | – (not run, r29) | 0.62%, estimate (r30) | 0.94%, estimate (r26) | 0.94%, estimate (r27) |
+| Throughput | 1 pixel per clock | 1.000 (r28) | – (not run, r29) | 1.000 (r30) | 1.000 (r26) | 1.000 (r27) |
+| Output delay | at most 17 line times | 13.11 line times (r28) | – (not run, r29) | 5.11 line times, 5 L + P (r30) | 13.11 line times, 13 L + P (r26) | 13.11 line times, 13 L + P (r27) |
+| Two levels against three | about a third fewer cells, 16 macros fewer | – | – | 38.4% fewer synthesized cells (35,270 against 57,253 synth_cells of 1.0), 12 macros (r30, r28) | – | – |
+| DRC, LVS, routing | clean | 0 violations (r28) | routing check 0 violations (r29); DRC and LVS not run | 0 violations (r30) | 0 violations (r26) | 0 violations (r27) |
+| Scan shift, four-state | pass | 16 chains of 1,154 or 1,155, 2,374 cycles, synth and final netlists (r28) | – (not run, r29) | 16 chains of 733 or 734, 1,532 cycles, synth and final netlists (r30) | 16 chains of 1,403 or 1,404, 2,872 cycles, synth and final netlists (r26) | 16 chains of 1,403 or 1,404, 2,872 cycles, the 10 used spare flops outside them, synth and final netlists (r27) |
+| ECO, cells added | at most 464, twice the plan (mend: 3) | 3, the mend (r28) | 257, 254 of the split ECO and 3 of the mend (r29) | 3, the mend (r30) | 0 (limit 0), 3 spares used by the mend (r26) | 0 (limit 0), 105 spares used (r27) |
+| ECO, cells removed and moved | 0 | 0 and 0 (r28) | 0 and 0 (r29) | 0 and 0 (r30) | 0 and 0, and 0 resized (r26) | 0 and 0, and 0 resized (r27) |
+| Hand-off SDCs in plain OpenSTA | no miss in any mode and corner | worst hold +9.8 ps (FF), test-mode setup +161.8 ps (SS) (r28 views) | worst hold +9.9 ps (FF), setup +17.3 ps (func SS) (r29 views) | worst hold +11.6 ps (FF), setup +39.8 ps (func SS) (r30 views) | worst hold +12.7 ps (FF), setup +24.4 ps (func SS) (r26 views) | worst hold +12.7 ps (FF), setup -45.5 ps (func SS), listed (r27 views) |
 
 The commits, runs and content of every release, and the cell counts by what
 they count, are in [Debander Releases](doc/releases.rst).
 
 ## Open Items
 
-Releases 1.0 to 1.4 are signed off by the release run r23 of commit
-845d476, which rebuilt release 1.0, revision 1.1, the derivative and the
-165 Hz speed grade from a clean clone with an empty HOME and gave SIGNOFF
-PASS with the release bars on all four. Run r24 (commit 8448426) then timed
-the scan_en switch in the test modes of all four, with their DEFs byte for
-byte unchanged and new test-mode views; their figures must be recorded
-again before the next release run.
+Releases 1.0 to 1.4 were signed off by the release run r23 of commit
+845d476. Since then every database has taken the scan_en timing of run r24
+and the AXI slave mend, and runs r26 to r30 judge the mended databases:
+
+- The speed grade: SIGNOFF PASS (run r26, with `--record`).
+- Revision 1.5: SIGNOFF OPEN, with only its listed slack misses open (run
+  r27, with `--record`, see below).
+- The derivative: SIGNOFF PASS (run r30, commit b0017a5, with `--record`, views of 5b88955).
+- Release 1.0 is not signed off again. Its whole run r28 (commit 5a4073e,
+  with `--record`) passed 30 checks and failed the electrical check on the
+  mend's INVx1, whose net to both response gates had 345 ps of slew at SS
+  against 320 ps. Commit 5b88955 takes an INVx3, and at that commit the
+  frozen, equiv, electrical, slack and routing checks pass on 1.0, but the
+  whole run has not been made again. The 1.0 column gives run r28's
+  figures; setup and hold are those of the checks at 5b88955.
+- Revision 1.1 is not signed off again. Only the frozen, equiv, electrical,
+  slack and routing checks ran on its mended database (r29, commit
+  5b88955), and they pass. Its views are written and checked, and CI's
+  routed gate and equivalence check pass on it.
 
 Revision 1.5 (the output clamp) is not signed off. Its whole sign-off run
-r25 (commit 9b07a2d, with the views rebuilt at 0e0c6cb) passed 28 checks,
-the frozen, equiv, rtl, gatesim, drc and lvs checks among them, and leaves
-these items open in `signoff/pending`:
+r27 passed 29 checks, the frozen, equiv, rtl, gatesim, drc and lvs checks
+among them, and leaves these items open in `signoff/pending`:
 
 - Setup at SS misses by 40.3 ps on 9 pix_out ports and by 1.8 ps on 2 flag
   flops, after eight mappings of the spare cells (run record r25). The
   spare gates are of the smallest drives and stand 25 to 30 um apart, and
   a flag flop and a gate on each port path cost more than the grade's 100
-  to 121 ps there. The hand-off SDC check finds the same miss.
-- The equivalence search of CI ends undecided on the ECO's netlist, whose
-  spare flops hold the clamp's registers under other names. The sign-off
-  command's equiv and rtl checks prove it equal to the patched RTL.
+  to 121 ps there. The hand-off SDC check finds the same miss (-45.5 ps),
+  and CI's routed gate reads it as 31.5 ps on the flag flops and 82.0 ps at
+  the ports, each listed with the gate's own figure.
+- The equivalence search of CI ends undecided on the netlist of revision
+  1.5 after 279 s of its 300 s, since spare flops hold the clamp's
+  registers under other names. CI lets only that verdict of the checker's
+  report stand. The sign-off command's equiv and rtl checks prove the
+  netlist equal to the patched RTL.
 
-No record run and no release run of release 1.5 have been made.
+No release run of release 1.5 has been made. The ECO scripts of revisions
+1.1 and 1.5 and of the mend all run in the build and in CI; no script is
+left that only an older database needs.
 
 The known weaknesses stay listed, each with its cause and figure, in
 [Debander Known Weaknesses](doc/known_weaknesses.rst). They include the
@@ -117,6 +137,12 @@ following:
 - The ten spare flops of revision 1.5 stand outside the scan chains, so a
   tester must mask read bit 8 of CONTROL and bits 0 to 8 of the pixel
   outputs in capture.
+- The model checks of the grade and 1.5 pass with a listed pessimistic
+  row on s_axi_rready through the mend's spare OA21 (up to 3.6 ps).
+- The bench's master retries a request that the slave had not taken before
+  an rst_n release, and each rst_n trial plays one address.
+- CI takes 45 minutes on a clean clone (2,720 s for commit 108c5d4, with a
+  sign-off running beside it), above the aim of 30 minutes.
 
 ## Build and Test
 
@@ -128,10 +154,14 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks
 on every configuration, and the flow of every database at full size through
 detailed routing, with the routed design gate and the equivalence check
 against its RTL, and the floorplan check and early sign-off on every new
-layout.
+layout. It then runs the AXI slave mend on the routed database of each
+configuration, with the same gate and equivalence check against the
+mended RTL copy.
 `make signoff` rebuilds every database from a clean checkout to GDS, writes
 and checks its hand-off views (`make handoff`), and runs the whole sign-off
 command and the scan shift, four-state and worst-path runs on each.
+`make base-signoff`, `eco-signoff`, `l2-signoff`, `grade165-signoff` and
+`clamp-signoff` run one configuration each.
 `SIGNOFF_FLAGS=--release` adds the release bars. The steps of each command
 are given in [Debander Releases](doc/releases.rst).
 

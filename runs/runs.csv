@@ -32,3 +32,6 @@ r24,8448426,scan_en switch timed in the capture mode of all four databases; DEFs
 r25,9b07a2d,revision 1.5 clamp ECO from spare cells: sign-off FAIL (slack listed in pending; rebuilt and record not yet in place); 102 spares, 0 cells added or moved,-40.3,,11.6,,0,14240,r25_clamp_eco.rst
 r26,dd7f374,AXI slave mend on the speed grade from 3 spare cells: sign-off PASS (--record); 0 cells added or moved,25.0,0.0,11.6,,0,14240,r26_axi_slave_mend.rst
 r27,108c5d4,AXI slave mend on revision 1.5 from 3 spare cells: sign-off OPEN (--record; slack listed in pending); 105 spares in use,-40.3,,11.6,,0,14240,r26_axi_slave_mend.rst
+r28,5a4073e,AXI slave mend on release 1.0 (3 new cells): sign-off FAIL on electrical (INVx1 slew 345 ps); frozen/equiv/electrical/slack/routing pass again at 5b88955 with INVx3,16.7,0.0,11.9,,0,11963,r26_axi_slave_mend.rst
+r29,5b88955,AXI slave mend on revision 1.1: partial (frozen/equiv/electrical/slack/routing pass); no whole run,17.4,,10.0,,,,r26_axi_slave_mend.rst
+r30,b0017a5,AXI slave mend on the derivative (3 new cells): sign-off PASS (--record),42.8,0.0,10.8,,0,7370,r26_axi_slave_mend.rst

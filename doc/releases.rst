@@ -204,7 +204,7 @@ It is one RTL patch (``eco/slave/rtl.patch``), applied to a copy of each
 configuration's sources, and one ECO script (``flow/slave/eco_slave.tcl``),
 run on each routed database. 1.0, 1.1 and the derivative gain three cells
 with every other cell in place; the grade and revision 1.5 use three spare
-cells and keep their base layers. Runs r26 to r30 sign off the mended
+cells and keep their base layers. Runs r26 to r30 judge the mended
 databases (run record *Runs r26 to r30: AXI Slave Mend*,
 ``runs/r26_axi_slave_mend.rst``), which gives each run's verdict.
 

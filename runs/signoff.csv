@@ -1,7 +1,7 @@
 name,figure,value
 debander,bench_delay_lines,13.1125
 debander,bench_pixels_per_clock,1
-debander,cell_area_um2,11963
+debander,cell_area_um2,11963.1
 debander,core_area_um2,143064
 debander,die_area_um2,146856
 debander,excepted_endpoints,33016

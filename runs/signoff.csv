@@ -49,20 +49,20 @@ debander_165hz_eco1,timed_endpoints,178451
 debander_165hz_eco1,wire_length_um,1.38781e+06
 debander_eco1,bench_delay_lines,13.1125
 debander_eco1,bench_pixels_per_clock,1
-debander_eco1,cell_area_um2,12001.8
+debander_eco1,cell_area_um2,12002
 debander_eco1,core_area_um2,143064
 debander_eco1,die_area_um2,146856
-debander_eco1,excepted_endpoints,54
-debander_eco1,exceptions,9
-debander_eco1,hold_slack_ns,0.010029
+debander_eco1,excepted_endpoints,33106
+debander_eco1,exceptions,11
+debander_eco1,hold_slack_ns,0.010026
 debander_eco1,max_delays_ns,2.22
 debander_eco1,multicycles,3
 debander_eco1,period_ns,0.701
 debander_eco1,power_mw,195.079
 debander_eco1,setup_slack_ns,0.017404
-debander_eco1,synth_cells,56887
-debander_eco1,timed_endpoints,132301
-debander_eco1,wire_length_um,1.41384e+06
+debander_eco1,synth_cells,56377
+debander_eco1,timed_endpoints,150834
+debander_eco1,wire_length_um,1.41392e+06
 debander_l2,bench_delay_lines,5.1125
 debander_l2,bench_pixels_per_clock,1
 debander_l2,cell_area_um2,7370.22

@@ -10,13 +10,12 @@ Status
 
 Releases 1.0, 1.1 and 1.3 of the debander and the 165 Hz speed grade of
 release 1.4 were signed off together in the release run r23 of commit
-845d476. Every database now carries the AXI slave mend. The grade (run r26)
-and the derivative (run r30) are signed off with it. Release 1.0's whole
-run r28 failed only its electrical check, which commit 5b88955 mends, and
-1.0 and 1.1 have had only partial runs since. Revision 1.5 (run r27) is not
-signed off: its setup misses stand in ``signoff/pending`` with the
-undecided equivalence search of CI and the hand-off SDC check and routed
-gate that find the same miss. The weaknesses
+845d476. Every database now carries the AXI slave mend, and release 1.0
+(run r31), revision 1.1 (run r32), the derivative (run r30) and the grade
+(run r26) are signed off with it, each by a whole run with ``--record``.
+Revision 1.5 (run r27) is not signed off: its setup misses stand in
+``signoff/pending`` with the undecided equivalence search of CI and the
+hand-off SDC check and routed gate that find the same miss. The weaknesses
 below are known and stay listed, each with its cause and figure. The items
 are numbered through the whole document.
 
@@ -252,7 +251,7 @@ The following items concern the output clamp of revision 1.5.
     their exception and endpoint counts, so their record checks fail until
     they are recorded again, and revision 1.5 has no recorded figures.
 
-30. CI takes 45 minutes on a clean clone (2,720 s for commit 108c5d4, with
+30. CI takes 46 minutes on a clean clone (2,780 s for commit 7414075, with
     a whole sign-off running beside it), above the aim of 30 minutes, since
     revision 1.5 adds the grade's final stage, the ECO, its function checks
     and an equivalence search of 300 s that ends undecided, and the AXI
@@ -263,7 +262,7 @@ AXI Slave Mend
 ==============
 
 The following items concern the mend of the AXI slave in every database
-(runs r26 to r30).
+(runs r26 to r32).
 
 31. The bench's master presents a request that the slave had not taken
     again after an rst_n release, so that the vectors of core_reset and
@@ -295,12 +294,7 @@ The following items concern the mend of the AXI slave in every database
     on a real proof of a difference: a netlist with one inverter swapped
     for a buffer ended undecided after 835 s.
 
-36. Release 1.0 with the INVx3 of commit 5b88955 and revision 1.1 with the
-    mend have had only the frozen, equiv, electrical, slack and routing
-    checks of the sign-off command (runs r28 and r29), and CI's routed gate
-    and equivalence check, not a whole run.
-
-37. *Debander Interface*, Raster, gives the abort of the rows "No line 1
+36. *Debander Interface*, Raster, gives the abort of the rows "No line 1
     within 8191 clocks" and "Line longer than W pixels" by clock cycle,
     while the other aborts count from the edge that samples the offending
     input. A timeout has no such input, and its edge is not stated.

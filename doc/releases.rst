@@ -204,8 +204,8 @@ It is one RTL patch (``eco/slave/rtl.patch``), applied to a copy of each
 configuration's sources, and one ECO script (``flow/slave/eco_slave.tcl``),
 run on each routed database. 1.0, 1.1 and the derivative gain three cells
 with every other cell in place; the grade and revision 1.5 use three spare
-cells and keep their base layers. Runs r26 to r30 judge the mended
-databases (run record *Runs r26 to r30: AXI Slave Mend*,
+cells and keep their base layers. Runs r26 to r32 judge the mended
+databases (run record *Runs r26 to r32: AXI Slave Mend*,
 ``runs/r26_axi_slave_mend.rst``), which gives each run's verdict.
 
 Revision 1.5 misses setup at SS by 40.3 ps on 9 pix_out ports and by 1.8 ps
@@ -235,7 +235,12 @@ Speed grade, 1.4    66,044           66,016       87,715, of which 1,734 are
 ==================  ===============  ===========  ============================
 
 The 56,887 synth_cells of revision 1.1 are those of the patched RTL, and
-that netlist is only the reference of the equivalence check of the ECO. The
+that netlist is only the reference of the equivalence check of the ECO.
+The table gives the databases as released. The sign-off figure synth_cells
+of the copies with the AXI slave mend, each synthesized from its patched
+sources as the reference of its checks, reads 57,253 for 1.0 (run r31),
+56,377 for 1.1 (run r32), 35,270 for the derivative (run r30) and 65,798
+for the grade (run r26). The
 synthesis reports of release 1.0 and of the speed grade include the 28
 macros.
 

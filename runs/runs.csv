@@ -35,3 +35,5 @@ r27,108c5d4,AXI slave mend on revision 1.5 from 3 spare cells: sign-off OPEN (--
 r28,5a4073e,AXI slave mend on release 1.0 (3 new cells): sign-off FAIL on electrical (INVx1 slew 345 ps); frozen/equiv/electrical/slack/routing pass again at 5b88955 with INVx3,16.7,0.0,11.9,,0,11963,r26_axi_slave_mend.rst
 r29,5b88955,AXI slave mend on revision 1.1: partial (frozen/equiv/electrical/slack/routing pass); no whole run,17.4,,10.0,,,,r26_axi_slave_mend.rst
 r30,b0017a5,AXI slave mend on the derivative (3 new cells): sign-off PASS (--record),42.8,0.0,10.8,,0,7370,r26_axi_slave_mend.rst
+r31,7414075,AXI slave mend on release 1.0 (3 new cells; INVx3): sign-off PASS (--record),16.7,0.0,11.9,,0,11963,r26_axi_slave_mend.rst
+r32,7414075,AXI slave mend on revision 1.1 (257 cells against 1.0): sign-off PASS (--record),17.4,0.0,10.0,,0,12002,r26_axi_slave_mend.rst

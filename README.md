@@ -28,17 +28,18 @@ rst_n alone no stale write or read response reaches the master.
 
 The following table gives the targets of the requirements against the results
 of each database with the AXI slave mend. Each column comes from the
-sign-off runs of its configuration (`signoff/debander.toml` run r28,
-`signoff/debander_eco1.toml` r29, which made only some checks,
+sign-off runs of its configuration (`signoff/debander.toml` run r31,
+`signoff/debander_eco1.toml` r32,
 `signoff/debander_l2.toml` r30, `signoff/debander_165hz.toml` r26,
 `signoff/debander_165hz_eco1.toml` r27; Open Items gives each verdict)
 and from the project's clock report of the same layout
 (`handoff/clock_report_slow.txt` and the same file under `handoff/1.1/`,
 `handoff/l2/`, `handoff/165hz/` and `handoff/1.5/`). Every mended database is
-built from the layout inputs of commit 85c1260. Runs r26 and r27 were made at
+built from the layout inputs of commit 5b88955. Runs r26 and r27 were made at
 commits dd7f374 and 108c5d4, whose grade and revision 1.5 DEFs are byte for
-byte those of 85c1260, and the other runs at 5a4073e (r28, whole run) and
-5b88955 (the checks of r28 run again, r29 and r30). Bench figures come from the
+byte those of 5b88955, run r30 at b0017a5, and runs r31 and r32 at 7414075.
+The views of 1.0 and 1.1 were written by runs r28 and r29 from the same
+databases, and runs r31 and r32 checked them again. Bench figures come from the
 workload run of each configuration's testbench. Every result given in the
 first four columns meets its limit, and the speed grade's starting utilization is
 reported, since its outline is fixed. Revision 1.5 is judged by the grade's
@@ -52,25 +53,25 @@ database or a figure that was not recorded for it.
 
 | Target | Limit | Release 1.0 | Revision 1.1 | Derivative 1.3 | Speed grade 1.4 | Revision 1.5 |
 |---|---|---|---|---|---|---|
-| Core clock, worst setup slack at SS, 5% OCV, 21 ps uncertainty | 701 ps (1.4: 612 ps) | +16.7 ps, func (r28) | +17.4 ps, func (r29) | +42.8 ps, func (r30) | +25.0 ps, func (r26) | -40.3 ps, func, 9 ports and 2 flag flops miss, listed (r27) |
-| Register clock, setup | 1,403 ps (1.4: 1,224 ps) | met in every mode and corner (r28) | met in every mode and corner (r29) | met in every mode and corner (r30) | met in every mode and corner (r26) | met in every mode and corner (r27) |
-| Worst hold slack at SS and FF, every mode, 8 ps uncertainty | 0 ps | +11.9 ps, FF (r28) | +10.0 ps, FF (r29) | +10.8 ps, FF (r30) | +11.6 ps, FF (r26) | +11.6 ps, FF (r27) |
-| Port budgets, pixel in and out, AXI | 280 and 315 ps, 770 ps (1.4: 245 and 275 ps, 672 ps) | sdc and clocks checks pass (r28) | – (not run, r29) | sdc and clocks checks pass (r30) | sdc and clocks checks pass (r26) | sdc and clocks checks pass; output setup misses as above (r27) |
+| Core clock, worst setup slack at SS, 5% OCV, 21 ps uncertainty | 701 ps (1.4: 612 ps) | +16.7 ps, func (r31) | +17.4 ps, func (r32) | +42.8 ps, func (r30) | +25.0 ps, func (r26) | -40.3 ps, func, 9 ports and 2 flag flops miss, listed (r27) |
+| Register clock, setup | 1,403 ps (1.4: 1,224 ps) | met in every mode and corner (r31) | met in every mode and corner (r32) | met in every mode and corner (r30) | met in every mode and corner (r26) | met in every mode and corner (r27) |
+| Worst hold slack at SS and FF, every mode, 8 ps uncertainty | 0 ps | +11.9 ps, FF (r31) | +10.0 ps, FF (r32) | +10.8 ps, FF (r30) | +11.6 ps, FF (r26) | +11.6 ps, FF (r27) |
+| Port budgets, pixel in and out, AXI | 280 and 315 ps, 770 ps (1.4: 245 and 275 ps, 672 ps) | sdc and clocks checks pass (r31) | sdc and clocks checks pass (r32) | sdc and clocks checks pass (r30) | sdc and clocks checks pass (r26) | sdc and clocks checks pass; output setup misses as above (r27) |
 | Insertion delay, clk, SRAM clock pins included | 380 ps | 363.6 ps max at SS (r28 views) | 364.0 ps max at SS (r29 views) | 239.1 ps max at SS (r30 views) | 355.6 ps max at SS (r26 views) | 355.6 ps max at SS, 10 spare flops among the sinks (r27 views) |
 | Insertion delay through the divider (reg_clk) | 450 ps | 347.7 ps max at SS | 361.2 ps max at SS | 222.0 ps max at SS | 345.9 ps max at SS | 346.0 ps max at SS |
 | Skew per domain at SS, SRAM clock pins included | 60 ps | 41.9 ps clk, 16.7 ps reg_clk | 42.2 ps clk, 29.3 ps reg_clk | 30.4 ps clk, 14.9 ps reg_clk | 28.3 ps clk, 14.8 ps reg_clk | 27.3 ps clk, 14.8 ps reg_clk |
 | Hold buffers | under 7% of cell area | 2.75% | 2.74% | 2.40% | 3.83%, spare cells counted | 3.83%, as the grade |
 | SLVT share of cells | at most 35% | 14.73% | 14.71% | 14.01% | 15.07%, spare cells counted | 15.07%, as the grade |
 | Starting utilization | 62% | – | – | 62.01%, floorplan check (r23) | 63.28% in the fixed outline of 1.0, reported, not targeted (r26) | as the grade, no cell added |
-| Outline, 3:1, long side east-west | 146,100 to 147,600 um2 die (derivative: 66,900 to 67,800 um2, aspect 2.9 to 3.1) | 146,856 um2, 659.3 x 222.75 um, placement frozen (r28) | 146,856 um2, unchanged (r29) | 67,244 um2, aspect 2.995, 448.74 x 149.85 um, placement frozen (r30) | 146,856 um2, the outline and pins of 1.0 and the base layers of 1.4, frozen check (r26) | the base layers, pins and outline of 1.4, frozen check (r27) |
-| Static IR drop per rail | 3% | 0.76%, estimate (r28) | – (not run, r29) | 0.62%, estimate (r30) | 0.94%, estimate (r26) | 0.94%, estimate (r27) |
-| Throughput | 1 pixel per clock | 1.000 (r28) | – (not run, r29) | 1.000 (r30) | 1.000 (r26) | 1.000 (r27) |
-| Output delay | at most 17 line times | 13.11 line times (r28) | – (not run, r29) | 5.11 line times, 5 L + P (r30) | 13.11 line times, 13 L + P (r26) | 13.11 line times, 13 L + P (r27) |
-| Two levels against three | about a third fewer cells, 16 macros fewer | – | – | 38.4% fewer synthesized cells (35,270 against 57,253 synth_cells of 1.0), 12 macros (r30, r28) | – | – |
-| DRC, LVS, routing | clean | 0 violations (r28) | routing check 0 violations (r29); DRC and LVS not run | 0 violations (r30) | 0 violations (r26) | 0 violations (r27) |
-| Scan shift, four-state | pass | 16 chains of 1,154 or 1,155, 2,374 cycles, synth and final netlists (r28) | – (not run, r29) | 16 chains of 733 or 734, 1,532 cycles, synth and final netlists (r30) | 16 chains of 1,403 or 1,404, 2,872 cycles, synth and final netlists (r26) | 16 chains of 1,403 or 1,404, 2,872 cycles, the 10 used spare flops outside them, synth and final netlists (r27) |
-| ECO, cells added | at most 464, twice the plan (mend: 3) | 3, the mend (r28) | 257, 254 of the split ECO and 3 of the mend (r29) | 3, the mend (r30) | 0 (limit 0), 3 spares used by the mend (r26) | 0 (limit 0), 105 spares used (r27) |
-| ECO, cells removed and moved | 0 | 0 and 0 (r28) | 0 and 0 (r29) | 0 and 0 (r30) | 0 and 0, and 0 resized (r26) | 0 and 0, and 0 resized (r27) |
+| Outline, 3:1, long side east-west | 146,100 to 147,600 um2 die (derivative: 66,900 to 67,800 um2, aspect 2.9 to 3.1) | 146,856 um2, 659.3 x 222.75 um, placement frozen (r31) | 146,856 um2, unchanged, placement frozen (r32) | 67,244 um2, aspect 2.995, 448.74 x 149.85 um, placement frozen (r30) | 146,856 um2, the outline and pins of 1.0 and the base layers of 1.4, frozen check (r26) | the base layers, pins and outline of 1.4, frozen check (r27) |
+| Static IR drop per rail | 3% | 0.76%, estimate (r31) | 0.76%, estimate (r32) | 0.62%, estimate (r30) | 0.94%, estimate (r26) | 0.94%, estimate (r27) |
+| Throughput | 1 pixel per clock | 1.000 (r31) | 1.000 (r32) | 1.000 (r30) | 1.000 (r26) | 1.000 (r27) |
+| Output delay | at most 17 line times | 13.11 line times, 13 L + P (r31) | 13.11 line times, 13 L + P (r32) | 5.11 line times, 5 L + P (r30) | 13.11 line times, 13 L + P (r26) | 13.11 line times, 13 L + P (r27) |
+| Two levels against three | about a third fewer cells, 16 macros fewer | – | – | 38.4% fewer synthesized cells (35,270 against 57,253 synth_cells of 1.0), 12 macros (r30, r31) | – | – |
+| DRC, LVS, routing | clean | 0 violations (r31) | 0 violations (r32) | 0 violations (r30) | 0 violations (r26) | 0 violations (r27) |
+| Scan shift, four-state | pass | 16 chains of 1,154 or 1,155, 2,374 cycles, synth and final netlists (r31) | 16 chains of 1,157 or 1,158, 2,380 cycles, synth and final netlists (r32) | 16 chains of 733 or 734, 1,532 cycles, synth and final netlists (r30) | 16 chains of 1,403 or 1,404, 2,872 cycles, synth and final netlists (r26) | 16 chains of 1,403 or 1,404, 2,872 cycles, the 10 used spare flops outside them, synth and final netlists (r27) |
+| ECO, cells added | at most 464, twice the plan (mend: 3) | 3, the mend (r31) | 257, 254 of the split ECO and 3 of the mend (r32) | 3, the mend (r30) | 0 (limit 0), 3 spares used by the mend (r26) | 0 (limit 0), 105 spares used (r27) |
+| ECO, cells removed and moved | 0 | 0 and 0 (r31) | 0 and 0 (r32) | 0 and 0 (r30) | 0 and 0, and 0 resized (r26) | 0 and 0, and 0 resized (r27) |
 | Hand-off SDCs in plain OpenSTA | no miss in any mode and corner | worst hold +9.8 ps (FF), test-mode setup +161.8 ps (SS) (r28 views) | worst hold +9.9 ps (FF), setup +17.3 ps (func SS) (r29 views) | worst hold +11.6 ps (FF), setup +39.8 ps (func SS) (r30 views) | worst hold +12.7 ps (FF), setup +24.4 ps (func SS) (r26 views) | worst hold +12.7 ps (FF), setup -45.5 ps (func SS), listed (r27 views) |
 
 The commits, runs and content of every release, and the cell counts by what
@@ -80,23 +81,15 @@ they count, are in [Debander Releases](doc/releases.rst).
 
 Releases 1.0 to 1.4 were signed off by the release run r23 of commit
 845d476. Since then every database has taken the scan_en timing of run r24
-and the AXI slave mend, and runs r26 to r30 judge the mended databases:
+and the AXI slave mend, and runs r26 to r32 judge the mended databases, each
+a whole run with `--record`:
 
-- The speed grade: SIGNOFF PASS (run r26, with `--record`).
+- Release 1.0: SIGNOFF PASS (run r31, commit 7414075).
+- Revision 1.1: SIGNOFF PASS (run r32, commit 7414075).
+- The derivative: SIGNOFF PASS (run r30, commit b0017a5).
+- The speed grade: SIGNOFF PASS (run r26, commit dd7f374).
 - Revision 1.5: SIGNOFF OPEN, with only its listed slack misses open (run
-  r27, with `--record`, see below).
-- The derivative: SIGNOFF PASS (run r30, commit b0017a5, with `--record`, views of 5b88955).
-- Release 1.0 is not signed off again. Its whole run r28 (commit 5a4073e,
-  with `--record`) passed 30 checks and failed the electrical check on the
-  mend's INVx1, whose net to both response gates had 345 ps of slew at SS
-  against 320 ps. Commit 5b88955 takes an INVx3, and at that commit the
-  frozen, equiv, electrical, slack and routing checks pass on 1.0, but the
-  whole run has not been made again. The 1.0 column gives run r28's
-  figures; setup and hold are those of the checks at 5b88955.
-- Revision 1.1 is not signed off again. Only the frozen, equiv, electrical,
-  slack and routing checks ran on its mended database (r29, commit
-  5b88955), and they pass. Its views are written and checked, and CI's
-  routed gate and equivalence check pass on it.
+  r27, commit 108c5d4, see below).
 
 Revision 1.5 (the output clamp) is not signed off. Its whole sign-off run
 r27 passed 29 checks, the frozen, equiv, rtl, gatesim, drc and lvs checks
@@ -141,7 +134,7 @@ following:
   row on s_axi_rready through the mend's spare OA21 (up to 3.6 ps).
 - The bench's master retries a request that the slave had not taken before
   an rst_n release, and each rst_n trial plays one address.
-- CI takes 45 minutes on a clean clone (2,720 s for commit 108c5d4, with a
+- CI takes 46 minutes on a clean clone (2,780 s for commit 7414075, with a
   sign-off running beside it), above the aim of 30 minutes.
 
 ## Build and Test

@@ -251,8 +251,8 @@ The following items concern the output clamp of revision 1.5.
     their exception and endpoint counts, so their record checks fail until
     they are recorded again, and revision 1.5 has no recorded figures.
 
-30. CI takes 46 minutes on a clean clone (2,780 s for commit 7414075, with
-    a whole sign-off running beside it), above the aim of 30 minutes, since
+30. CI takes 44 minutes on a clean clone (2,645 s for commit ef3bc69, with
+    nothing else running), above the aim of 30 minutes, since
     revision 1.5 adds the grade's final stage, the ECO, its function checks
     and an equivalence search of 300 s that ends undecided, and the AXI
     slave mend adds five copies, syntheses, ECOs, routed gates and four

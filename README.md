@@ -134,8 +134,8 @@ following:
   row on s_axi_rready through the mend's spare OA21 (up to 3.6 ps).
 - The bench's master retries a request that the slave had not taken before
   an rst_n release, and each rst_n trial plays one address.
-- CI takes 46 minutes on a clean clone (2,780 s for commit 7414075, with a
-  sign-off running beside it), above the aim of 30 minutes.
+- CI takes 44 minutes on a clean clone (2,645 s for commit ef3bc69, with
+  nothing else running), above the aim of 30 minutes.
 
 ## Build and Test
 

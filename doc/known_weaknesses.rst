@@ -251,7 +251,7 @@ The following items concern the output clamp of revision 1.5.
     their exception and endpoint counts, so their record checks fail until
     they are recorded again, and revision 1.5 has no recorded figures.
 
-30. CI takes 44 minutes on a clean clone (2,645 s for commit ef3bc69, with
+30. CI takes 41 minutes on a clean clone (2,430 s for commit 4b33232, with
     nothing else running), above the aim of 30 minutes, since
     revision 1.5 adds the grade's final stage, the ECO, its function checks
     and an equivalence search of 300 s that ends undecided, and the AXI

@@ -134,7 +134,7 @@ following:
   row on s_axi_rready through the mend's spare OA21 (up to 3.6 ps).
 - The bench's master retries a request that the slave had not taken before
   an rst_n release, and each rst_n trial plays one address.
-- CI takes 44 minutes on a clean clone (2,645 s for commit ef3bc69, with
+- CI takes 41 minutes on a clean clone (2,430 s for commit 4b33232, with
   nothing else running), above the aim of 30 minutes.
 
 ## Build and Test
@@ -161,7 +161,9 @@ are given in [Debander Releases](doc/releases.rst).
 The project needs the installed tools named in
 [tools/README.rst](tools/README.rst), which also gives their versions and
 says which tool runs each step, the sign-off command `signoff`, and Python 3
-with numpy for the model. Only SIGNOFF PASS from `signoff` counts as signed
+with numpy for the model. CI needs 24 GB of free disk where the checkout
+lies (its build/ reached 21.2 GB for commit 4b33232) and stops at once
+with that reason when less is free. Only SIGNOFF PASS from `signoff` counts as signed
 off. Each design has one level, so flat timing across a hierarchy does not
 apply.
 

@@ -7,6 +7,11 @@ include tools/tools.mk
 include tools/equivalence.mk
 include eco/slave/paths.mk
 
+# frozen_start TOML: the database that a sign-off configuration holds its ECO
+# to, read from start in the [frozen] table.  Each sign-off target names it as
+# a prerequisite, so that the sign-off command finds it in a clean checkout.
+frozen_start = $(shell sed -n '/^\[frozen\]/,/^\[/s/^start *= *"\([^"]*\)".*/\1/p' $(1))
+
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC   = constraints/flow.sdc
 SDC_FILES  = $(wildcard constraints/*.sdc)
@@ -221,7 +226,7 @@ signoff:
 	exit $$status
 
 # Release 1.0 alone
-base-signoff: slave-base slave-base-synth slave-base-src
+base-signoff: slave-base slave-base-synth slave-base-src $(call frozen_start,signoff/debander.toml)
 	status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run signoff/debander.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(BASE_SIGNOFF_FLAGS) || status=1; \

@@ -161,7 +161,7 @@ eco-handoff: slave-eco1
 ECO_PATHS_SIGNOFF  = build/signoff/debander_eco1
 ECO_SIGNOFF_FLAGS ?=
 
-eco-signoff: slave-eco1 slave-eco1-synth slave-eco1-src
+eco-signoff: slave-eco1 slave-eco1-synth slave-eco1-src $(call frozen_start,signoff/debander_eco1.toml)
 	status=0; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	signoff run signoff/debander_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS) || status=1; \

@@ -251,7 +251,8 @@ G165_SIGNOFF_FLAGS ?=
 
 .PHONY: grade165-signoff grade165-paths grade165-ci
 
-grade165-signoff: grade165 slave-grade165 slave-grade165-synth slave-grade165-src
+grade165-signoff: grade165 slave-grade165 slave-grade165-synth slave-grade165-src \
+                  $(call frozen_start,signoff/debander_165hz.toml)
 	status=0; \
 	$(MAKE) --no-print-directory grade165-handoff || status=1; \
 	signoff run signoff/debander_165hz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(G165_SIGNOFF_FLAGS) || status=1; \

@@ -220,7 +220,7 @@ L2_SIGNOFF_FLAGS ?=
 
 .PHONY: l2-signoff l2-paths l2-ci
 
-l2-signoff: slave-l2 slave-l2-synth slave-l2-src
+l2-signoff: slave-l2 slave-l2-synth slave-l2-src $(call frozen_start,signoff/debander_l2.toml)
 	status=0; \
 	$(MAKE) --no-print-directory l2-handoff || status=1; \
 	signoff run signoff/debander_l2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(L2_SIGNOFF_FLAGS) || status=1; \

@@ -202,7 +202,7 @@ CLAMP_SIGNOFF_FLAGS ?=
 
 .PHONY: clamp-signoff clamp-paths clamp-ci
 
-clamp-signoff: clamp slave-clamp slave-clamp-synth slave-clamp-src
+clamp-signoff: clamp slave-clamp slave-clamp-synth slave-clamp-src $(call frozen_start,signoff/debander_165hz_eco1.toml)
 	status=0; \
 	$(MAKE) --no-print-directory clamp-handoff || status=1; \
 	signoff run signoff/debander_165hz_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(CLAMP_SIGNOFF_FLAGS) || status=1; \

@@ -154,7 +154,10 @@ mended RTL copy.
 and checks its hand-off views (`make handoff`), and runs the whole sign-off
 command and the scan shift, four-state and worst-path runs on each.
 `make base-signoff`, `eco-signoff`, `l2-signoff`, `grade165-signoff` and
-`clamp-signoff` run one configuration each.
+`clamp-signoff` run one configuration each. Each builds first the database
+that its configuration's ECOs are held to (start in the `[frozen]` table),
+since the sign-off command measures the cells added, removed and moved
+against it.
 `SIGNOFF_FLAGS=--release` adds the release bars. The steps of each command
 are given in [Debander Releases](doc/releases.rst).
 

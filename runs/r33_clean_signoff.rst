@@ -76,6 +76,19 @@ four-state runs passed on each, the worst-path reports of each ended
 complete, and the floorplan checks of the derivative and the grade and the
 grade's spare-cell check passed.
 
-The run then went on to revision 1.5 (``clamp-signoff``), whose sign-off
-run had not ended when this record was committed; its result is not
-given here, and revision 1.5 stands as run r27 left it.
+Revision 1.5 (``clamp-signoff``) ran last. Its frozen check passed 5 of 5
+items and its goals 8 of 8 (0 cells added, removed, moved or resized; 202
+nets routed again), and only its listed slack misses stay open, with the
+figures of run r27:
+
+.. code-block:: text
+
+   OPEN  slack        52 of 54 items passed, 502 s
+           fail setup/func/SS: -0.001792 ns (at least 0), ... 2 of 51901 endpoints miss
+           fail output_setup/func/SS: -0.040267 ns (at least 0), ... 9 of 65 endpoints miss
+   SIGNOFF OPEN debander_165hz_eco1 (not signed off): 30 passed; open: slack; not applicable: antenna, levels, faults
+
+Its hand-off SDC check failed on the listed func setup miss at SS
+(-45.483 ps, as in run r27), and its floorplan, spare-cell, scan shift,
+scan switch and four-state runs passed. The command ended at 08:20 UTC
+with exit status 2, from revision 1.5's open items alone.

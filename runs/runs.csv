@@ -37,4 +37,4 @@ r29,5b88955,AXI slave mend on revision 1.1: partial (frozen/equiv/electrical/sla
 r30,b0017a5,AXI slave mend on the derivative (3 new cells): sign-off PASS (--record),42.8,0.0,10.8,,0,7370,r26_axi_slave_mend.rst
 r31,7414075,AXI slave mend on release 1.0 (3 new cells; INVx3): sign-off PASS (--record),16.7,0.0,11.9,,0,11963,r26_axi_slave_mend.rst
 r32,7414075,AXI slave mend on revision 1.1 (257 cells against 1.0): sign-off PASS (--record),17.4,0.0,10.0,,0,12002,r26_axi_slave_mend.rst
-r33,86f9479,make signoff from a clean clone (no --record): 1.0/1.1/derivative/grade SIGNOFF PASS with frozen and goals measured; revision 1.5 not ended at commit,,,,,,,r33_clean_signoff.rst
+r33,86f9479,make signoff from a clean clone (no --record): 1.0/1.1/derivative/grade SIGNOFF PASS with frozen and goals measured; revision 1.5 SIGNOFF OPEN on its listed slack only,,,,,,,r33_clean_signoff.rst

@@ -94,8 +94,8 @@ a whole run with `--record`:
 Run r33 ran `make signoff` on a clean clone of commit 86f9479 with an
 empty HOME, without `--record`, which builds every database and judges all
 five in turn (run record r33, `runs/r33_clean_signoff.rst`). 1.0, 1.1, the
-derivative and the grade gave SIGNOFF PASS with the figures above; the run
-of revision 1.5 had not ended when this was committed.
+derivative and the grade gave SIGNOFF PASS with the figures above, and
+revision 1.5 SIGNOFF OPEN with only its listed slack misses open, as in r27.
 
 Revision 1.5 (the output clamp) is not signed off. Its whole sign-off run
 r27 passed 29 checks, the frozen, equiv, rtl, gatesim, drc and lvs checks
